@@ -1,0 +1,772 @@
+.. ============================================================================
+.. specification.rst: design specification of Helsingor-BTD
+.. ============================================================================
+
+==================================
+Helsingor-BTD Design Specification
+==================================
+
+1 Design
+========
+
+Helsingor-BTD is a SpaceFibre broadcast and time-distribution companion chip in IHP SG13G2, clocked at
+133 MHz. It receives every broadcast message of a payload router on an ingress link, drops the copy that
+arrives over the redundant network, logs the messages it forwards, corrects and restamps time messages,
+and returns the stream to the router on an egress link. It also measures the delay of the router's links
+with probes, selects a grandmaster, disciplines a local time and drives a PPS output. Pins, message
+formats and registers are defined in the Interface Specification.
+
+The chip is built in three levels. The top level ``helsingor`` contains the pad ring and all logic that
+touches a pin or crosses between clocks. The partitions ``forwarding`` and ``timekeeping`` are hardened
+separately and run on ``clk_core`` alone, so every clock-domain crossing and every pin-timed path lies in
+the top level. The top instantiates them as ``u_forwarding`` and ``u_timekeeping`` with no parameter
+override.
+
+The units are listed below with their planned sizes. Sizes are synthesis estimates in IHP standard cells,
+without buffers and tie cells.
+
+.. list-table:: Units and planned sizes
+   :header-rows: 1
+   :widths: 12 18 46 12 8
+
+   * - Level
+     - Unit
+     - Function
+     - Memories
+     - Cells
+   * - helsingor
+     - link_rx
+     - beat capture, framing and CRC check, commit or discard, arrival count
+     - RX FIFO
+     - 1,500
+   * - helsingor
+     - link_tx
+     - egress credits, CRC generation, residence correction, forwarded clock
+     - TX FIFO
+     - 1,300
+   * - helsingor
+     - FIFO control
+     - Gray-coded pointers, credit crossings, arrival time, port reset handshakes
+     -
+     - 900
+   * - helsingor
+     - SPI slave, register bank
+     - SPI mode 0 slave, request crossing into ``clk_core``, top registers, interrupts
+     -
+     - 2,300
+   * - helsingor
+     - memory test
+     - March C- sequencer and the collars of the two FIFO macros
+     -
+     - 1,500
+   * - helsingor
+     - clock, reset, test
+     - reset synchronizers, test clock muxes, scan access on the link pins
+     -
+     - 500
+   * - forwarding
+     - dedup
+     - sequence windows per channel and plane, read-compare-write
+     - 2 x 256x64
+     - 3,500
+   * - forwarding
+     - log
+     - 256 forwarded messages with arrival time, SPI readout
+     - 2 x 256x64
+     - 1,500
+   * - forwarding
+     - collars, registers
+     - four memory test collars, counters, configuration
+     -
+     - 2,000
+   * - timekeeping
+     - link_delay
+     - probes to 16 links, 16 samples per link, filter, asymmetry
+     - 1 x 256x32
+     - 3,500
+   * - timekeeping
+     - stamping
+     - arrival correction, restamp per destination link
+     -
+     - 1,500
+   * - timekeeping
+     - gm_select
+     - candidate table in flops, ranking, failover
+     -
+     - 6,800
+   * - timekeeping
+     - servo
+     - 96-bit time accumulator, PI loop, holdover average, PPS
+     -
+     - 4,200
+   * - timekeeping
+     - registers, collar
+     - configuration and status, one memory test collar
+     -
+     - 1,000
+
+The top level holds about 8,000 cells, forwarding 7,000 and timekeeping 17,000, for a total of about
+32,000. The candidate table dominates timekeeping and is sized by the parameter of section 12.
+
+2 Clocks and Modes
+==================
+
+The chip has four clock pins and one generated clock. The four pin clocks are mutually asynchronous.
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 26 10 10 42
+
+   * - Clock
+     - Source
+     - Period
+     - Setup unc.
+     - Domain
+   * - clk_core
+     - pad ``clk_core``
+     - 7.518 ns
+     - 0.226 ns
+     - both partitions, register bank, core sides of the FIFOs, memory test
+   * - rx_clk
+     - pad ``rx_clk``
+     - 10.0 ns
+     - 0.30 ns
+     - link_rx and port A (write) of the RX FIFO
+   * - tx_clk
+     - pad ``tx_clk_in``
+     - 10.0 ns
+     - 0.30 ns
+     - link_tx and port B (read) of the TX FIFO
+   * - tx_clk_out
+     - output ``tx_clk_out``, generated from tx_clk, divide by 1
+     - 10.0 ns
+     - 0.30 ns
+     - forwarded clock of the egress bundle
+   * - spi_sclk
+     - pad ``spi_sclk``
+     - 40.0 ns
+     - 1.20 ns
+     - SPI shift register and bit counter
+
+Timing is signed off in three modes, listed below, at the corners slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C. Setup is closed at the slow corner and hold at the slow and fast corners.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 10 10 10 14 56
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - BIST enables
+     - Clocking
+   * - func
+     - 0
+     - 0
+     - 0
+     - every domain on its own pin clock
+   * - mbist
+     - 0
+     - 0
+     - 1
+     - link sides of both two-port macros switched to ``clk_core`` by a glitch-free mux, so every test
+       path is timed at 133 MHz
+   * - shift
+     - 1
+     - 1
+     - free
+     - every domain clocked from the ``clk_core`` pad at 25 MHz (40 ns, setup uncertainty 1.20 ns)
+
+In ``shift`` every chain runs on one clock, so no lock-up latches are needed. Capture is not a signed-off
+mode.
+
+3 Message Path
+==============
+
+3.1 Flow
+--------
+
+A message on the link is seven 16-bit beats (Interface Specification, section 3.1). It passes through
+the chip in five steps.
+
+1. link_rx samples beats on ``rx_clk``, checks the CRC and writes each beat into the RX FIFO with a
+   16-bit tag. The tags of beats 0 and 1 hold a 32-bit count of ``rx_clk`` cycles at beat 0. The write
+   pointer seen by the core advances only when the message ends with a good CRC. A bad message is
+   discarded by rewinding the write pointer and its credit is returned at once. Framing follows
+   section 13.
+2. When beat 0 leaves the RX FIFO, the top converts the arrival count into an arrival time. A free-running
+   ``rx_clk`` count crosses into ``clk_core`` in Gray code, and the residence is its difference from the
+   stored count plus the fixed latency of the synchronizer. The arrival time is the current time less
+   10 ns for every cycle of residence. The time bus reaches the conversion with a fixed latency, for
+   which the conversion compensates. A message whose residence exceeds the limit of the Interface Specification,
+   section 4.2, is marked stale. Arrival time and stale flag travel with the message through both
+   partitions.
+3. forwarding takes one message every 8 ``clk_core`` cycles, runs the duplicate drop, logs the messages
+   it accepts and passes them to timekeeping.
+4. timekeeping corrects TIME messages by the source link's one-way delay, hands announces to gm_select
+   and probe responses to link_delay, inserts its own probes and the restamped TIME copies, and writes the
+   TX FIFO through the top.
+5. link_tx sends a message when it holds an egress credit. For TIME and PROBE messages it adds the
+   residence in the TX FIFO to the payload time as beat 0 leaves, using a 32-bit tag in ``tx_clk``
+   cycles held in the tags of beats 0 and 1. It then generates the CRC.
+
+Residence in either FIFO must stay out of the time correction, because it reaches microseconds under a
+backlog and grows without bound while the router withholds egress credits. Every pointer or count that
+crosses between clock domains moves by at most one Gray step per cycle of its source clock. A commit
+therefore advances the visible write pointer by one word per cycle, which keeps pace with back-to-back
+messages of seven beats.
+
+3.2 Dedup Schedule
+------------------
+
+The duplicate drop is scheduled from the read of a message's beat 0 from the RX FIFO, counted as
+cycle 0. The cycles are listed below.
+
+.. table:: Dedup cycle schedule
+
+   =======  ============================================================================================
+   Cycle    Event
+   =======  ============================================================================================
+   0        beat 0 read from the RX FIFO
+   1        beat 0 in the read data register at the FIFO macro
+   2        beat 0 in the input register of forwarding, both window macros read at the channel address
+   3        both windows in the read data registers at the macro pins
+   4        sequence compared against both windows, verdict formed
+   5 or 6   verdict passed on, new window of the arriving plane written, other window emptied if due
+   8        earliest read of the next message's beat 0
+   10       earliest window read for the next message
+   =======  ============================================================================================
+
+The next window read falls after the write-back, so no bypass is needed at one message per 8 cycles.
+The write-back lies within the 8-cycle bound of the Interface Specification, section 6.1. The top-level
+testbench reports ``FIGURE dedup_cycles_per_msg`` from the unit's own cycle and message counters once a
+backlog has drained.
+
+3.3 Critical Loops
+------------------
+
+SRAM read data sets the core's critical path. The kit's slow Liberty gives 5.15 ns from clock to read
+data on the 256x64 macro. With the 5% late derate and the setup uncertainty, 7.518 - 5.41 - 0.23 =
+1.88 ns remain for wiring, the setup time of the capturing register and the clock skew between them.
+Every read data pin therefore drives a register placed at the macro's pin edge, with no logic between,
+and both the function and the memory test collar read that register.
+
+The 96-bit time (64 bits of nanoseconds and 32 fraction bits) adds its increment in every cycle and
+must remain a one-cycle loop. Its upper bits use a carry-select or parallel-prefix adder. The PI update
+runs once per TIME message, so its multiplications may take several cycles.
+
+4 Internal Interfaces
+=====================
+
+4.1 Partition Ports
+-------------------
+
+Partition ports are grouped by prefix. Every port is registered inside the partition. The groups are
+listed below.
+
+.. list-table:: Partition ports
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Prefix
+     - forwarding
+     - timekeeping
+   * - clk_core, rst_n
+     - clock, and reset already synchronized to ``clk_core``
+     - same
+   * - in\_
+     - stream from the RX FIFO reader: ``valid``, ``ready``, ``first``, ``beat[15:0]``,
+       ``arrival[63:0]``, ``stale``
+     - same signals, from forwarding
+   * - out\_
+     - same signals, to timekeeping
+     - ``valid``, ``ready``, ``first``, ``beat[15:0]`` to the TX FIFO writer
+   * - time\_
+     -
+     - ``time_now[63:0]``, nanoseconds to the arrival-time conversion
+   * - reg\_
+     - ``address[6:0]``, ``write_data[15:0]``, ``write``, ``read``, ``read_data[15:0]``, ``ready``
+     - same
+   * - bist\_
+     - command bus in, ``inject[3:0]``, ``fail[3:0]``
+     - command bus in, ``inject``, ``fail``
+   * - scan\_, test_mode
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - same
+   * - pps, holdover, irq
+     -
+     - board outputs to the top, where ``irq`` is combined with the top's own interrupts
+
+4.2 Stream Protocol
+-------------------
+
+A message on a partition stream is six beats, beats 0 to 5 of the wire format. The CRC beat is dropped
+on ingress and generated again by link_tx. The rules are as follows.
+
+- ``first`` is high on beat 0 only. Once a message has started, its six beats follow in six consecutive
+  cycles with ``valid`` high.
+- ``arrival`` and ``stale`` are valid in the cycle of beat 5 and undefined otherwise.
+- ``ready`` is a registered output of the receiver and means that a new message may start. The sender
+  starts a message only in a cycle in which it sees ``ready`` high. Because both sides register their
+  ports, the sender may see ``ready`` up to two cycles late, so a receiver holds ``ready`` high only
+  while it has room for two whole messages beyond those it has seen start.
+- forwarding paces its own input. The top's reader spends 7 cycles per message because it also reads the
+  CRC word. forwarding drops ``in_ready`` within two cycles of a first beat and raises it again when the
+  next beat 0 may be read, at the earliest 8 cycles after the previous one.
+- A receiver that sees ``first`` while it still expects beats of an earlier message abandons that
+  message. This happens only after an ingress port reset has cut a message.
+- The top raises ``out_ready`` towards timekeeping only while the TX FIFO has room for two whole messages
+  (12 words) beyond the words already in flight, and holds it low while the egress port is in reset.
+  After an egress port reset, the TX FIFO writer discards beats until a beat with ``first``.
+- timekeeping stamps a TIME copy or a PROBE with ``time_now`` in the cycle in which its beat 0 leaves
+  the output register. The top writes that beat into the TX FIFO exactly ``STAMP_TO_WRITE_CYCLES`` later.
+  The constant is declared in both levels, and the stamp adds that many cycles of the nominal increment.
+
+4.3 Register Bus
+----------------
+
+The top decodes the SPI address and forwards each request to the level that owns it (top 0x00 to 0x1F,
+forwarding 0x20 to 0x3F, timekeeping 0x40 to 0x7F). It raises ``reg_write`` or ``reg_read`` for one
+cycle towards the owner only, with the full 7-bit address and the write data held until the answer. The
+partition answers with ``reg_ready`` high for one cycle within 16 cycles. On a read, ``reg_read_data`` is
+valid in that cycle and 0 otherwise. One request is outstanding at a time. An unused address in a
+partition's range reads 0 and changes nothing.
+
+4.4 Memory Test Bus
+-------------------
+
+The sequencer drives the command bus from registers, and each partition registers it once more at its
+boundary before the collars. The signals are listed below.
+
+.. table:: Memory test bus
+
+   ================  =====  ==================================================================
+   Signal            Dir    Meaning
+   ================  =====  ==================================================================
+   bist_enable       in     high for the whole test, drives each macro's BIST enable
+   bist_write        in     write at ``bist_address`` in this cycle
+   bist_read         in     read at ``bist_address`` in this cycle
+   bist_address      in     word address, 8 bits
+   bist_data         in     data background, copied to every bit of the word
+   bist_check        in     compare the read issued in this cycle against ``bist_data``
+   bist_clear        in     clear the sticky fail flags, sent at the start of each test
+   bist_inject       in     invert the expected data in the chosen collars
+   bist_fail         out    sticky fail flag per collar
+   ================  =====  ==================================================================
+
+A collar aligns the comparison with its read data register, three cycles after the command reaches the
+collar. When ``bist_enable`` falls, forwarding sets ``LOG_WRITE_INDEX`` and ``LOG_COUNT`` to 0 and
+timekeeping clears every link's sample count, sum and write index. The memories hold zeros after the
+test, which reads back as an empty window.
+
+5 Memories
+==========
+
+The chip contains seven SRAM macros, all 256 words deep. They are listed below.
+
+.. list-table:: Memory instances
+   :header-rows: 1
+   :widths: 22 32 12 34
+
+   * - Instance
+     - Macro
+     - Level
+     - Ports and content
+   * - u_rx_fifo_ram
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - helsingor
+     - A write on ``rx_clk``, B read on ``clk_core``. Beat and arrival count tag.
+   * - u_tx_fifo_ram
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - helsingor
+     - A write on ``clk_core``, B read on ``tx_clk``. Beat and residence tag.
+   * - u_window_ram_nominal
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - forwarding
+     - Window of plane 0 per channel.
+   * - u_window_ram_redundant
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - forwarding
+     - Window of plane 1 per channel.
+   * - u_log_ram_low
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - forwarding
+     - Log entry bits 63 to 0.
+   * - u_log_ram_high
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - forwarding
+     - Log entry bits 127 to 64.
+   * - u_delay_ram
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - timekeeping
+     - 16 samples for each of 16 links.
+
+A window word holds a valid bit, the 11-bit head and 52 seen bits. A log entry holds beats 0 to 5 and 32
+bits of arrival time. The RX FIFO holds 36 messages of seven words (252 of 256 words).
+
+Each macro sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1 and offers a functional port and
+a test port. The kit's Liberty times read data from ``A_CLK`` and ``B_CLK`` only, so each BIST clock pin
+is tied to the net of its functional clock pin. The macro outlines are 784.48 x 118.78 um (1P 256x64),
+416.64 x 118.78 um (1P 256x32) and 702.83 x 136.97 um (2P 256x32). The kit's fast SRAM view is
+characterized at -55 C and is used with the standard cells' fast corner at -40 C.
+
+6 Memory Test
+=============
+
+One March C- sequencer in the top runs on ``clk_core``. It starts after ``rst_n`` and on an SPI command,
+never after a port reset, and drives all seven macros in parallel because they share a depth of 256. A
+collar beside each macro expands the data background, drives the macro's BIST pins from registers,
+compares the registered read data and keeps a sticky fail flag. The top holds two collars, forwarding
+four and timekeeping one.
+
+A two-port macro is tested through port A and then through port B. During the test a glitch-free mux
+clocks the link side of each two-port macro, with its functional and BIST clock pins and the registers
+at its pins, from ``clk_core``. Every test read is then timed at 133 MHz by the kit's own arcs. The mux
+and the BIST enables change only while the port is idle, because the macro must not be accessed in the
+cycle before or after its BIST enable changes.
+
+The test takes 10 operations per word over 256 words and two ports, 5,120 cycles, plus the pipeline
+latency, about 5,300 cycles against the limit of 20,000. The top-level testbench reports
+``FIGURE mbist_cycles`` from the start to the done flag. No ingress credit is issued for a FIFO that is
+under test or not yet cleared.
+
+7 Pins and Package
+==================
+
+The package is an 80-pin ceramic flat pack with 24 pads on the west and east sides and 16 on the north
+and south sides. It carries 50 signal pads, 16 core supply pads, 12 I/O supply pads and two unused
+slots. The assignment by side is listed below. The order within each side is given in the Interface
+Specification, section 2.
+
+.. table:: Pads by side
+
+   =====  ==================================================  ===  ===  =====  =====  ======
+   Side   Signal pads                                         VDD  VSS  IOVDD  IOVSS  unused
+   =====  ==================================================  ===  ===  =====  =====  ======
+   west   ingress link ``rx_``, 19                            1    1    2      1      0
+   east   egress link ``tx_``, 20                             1    1    1      1      0
+   south  ``clk_core``, ``rst_n``, SPI, board outputs, 9      2    2    1      2      0
+   north  ``test_mode``, ``scan_en``, 2                       4    4    2      2      2
+   =====  ==================================================  ===  ===  =====  =====  ======
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. Pad instances are named
+``u_pad_<port>``, with ``u_pad_rx_data_<k>`` for bus bits and ``u_pad_vdd_<side><n>`` and the like for
+supplies. An unused slot is filled with I/O filler and has no bond pad.
+
+The west bundle is all inputs and is timed against ``rx_clk``. Its ``rx_credit`` carries the router's
+credits for the egress link. The east bundle is all outputs except ``tx_clk_in`` and is timed against
+``tx_clk_out``. Its ``tx_credit`` returns credits for the ingress link. Each credit path is reset with the
+link that it serves, not with the clock that it runs on. The freed and returned counts are kept in
+``clk_core``, so a reset of a link domain loses no credit.
+
+8 Port Budgets
+==============
+
+8.1 Link Window
+---------------
+
+The router's skew and the board take 6.5 ns of each 10 ns link window, which leaves 3.5 ns for the pad,
+the capture or launch flop and the insertion of the forwarded clock. The input delay of the west bundle
+is 1.0 ns minimum and 6.5 ns maximum against ``rx_clk`` at its pin, and the output delay of the east
+bundle is the same against ``tx_clk_out``.
+
+8.2 West Side
+-------------
+
+Data and ``rx_clk`` pass through the same input pad type. For hold, a rising data edge meets the rising
+clock edge, the pad delays cancel and the binding term is the clock insertion to the capture flops. With
+1.0 ns of minimum input delay, less 0.05 ns hold uncertainty and the flop's hold time, the insertion
+must stay below about 0.8 ns at the fast corner. The bundle spans about 1,500 um of the west edge, so the
+capture flops are placed behind their pads on a short spine from the ``rx_clk`` pad, which sits in the
+middle of the bundle.
+
+For setup the pads do not cancel. The input pad rises in about 0.13 ns and falls in 0.72 to 0.94 ns at
+the slow corner, so a falling data edge arrives up to 0.81 ns later than the clock. The margin is
+10 - 6.5 - 0.81 - 0.30 = 2.39 ns less the flop's setup time, about 2 ns.
+
+``rx_credit`` is captured on ``rx_clk`` under this budget and then crosses to ``tx_clk`` for link_tx.
+
+8.3 East Side
+-------------
+
+``tx_clk_out`` leaves through the same output pad type and load as the data, so the pad delays largely
+cancel. The launch flops' clock insertion, their clock-to-output delay and the wiring to the pads, less
+the path of the forwarded clock from ``tx_clk_in`` to ``tx_clk_out``, must fit in
+3.5 - 0.30 - 0.35 = 2.85 ns. The 0.30 ns is the setup uncertainty and the 0.35 ns is the difference
+between the two pads under the 5% derate. ``tx_credit`` is launched on ``tx_clk`` and timed with
+``tx_data`` against ``tx_clk_out``.
+
+8.4 Board Outputs and SPI
+-------------------------
+
+``pps``, ``holdover`` and ``irq`` must be valid 12 ns after the ``clk_core`` edge at its pin, into
+10 pF. With a period of 7.518 ns this is an output delay of 7.518 - 12 = -4.482 ns against ``clk_core``.
+The 16 mA output pad takes about 4.4 ns into 10 pF at the slow corner, which leaves about 7.6 ns for the
+clock insertion, the flop and the wiring.
+
+The SPI input and output delays are 16 ns against ``spi_sclk`` at 40 ns. MOSI is sampled on the rising
+edge, and MISO is launched from the rising edge and sampled by the master one whole period later. Each
+path then has 40 - 16 - 1.2 = 22.8 ns for pads, clock insertion and flop. A launch on the falling edge
+would leave about 4 ns for two pads and is not used.
+
+8.5 Loads, Scan Pins and Partitions
+-----------------------------------
+
+The budgets of every port are listed below. Loads not set by the board requirements are chosen here.
+Every link output, ``tx_clk_out`` included, has the same load, as the east budget needs.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 12 16 14 14 14
+
+   * - Ports
+     - Mode
+     - Reference
+     - Min (ns)
+     - Max (ns)
+     - Load
+   * - ``rx_data``, ``rx_valid``, ``rx_credit``
+     - func, mbist
+     - ``rx_clk`` pin
+     - 1.0
+     - 6.5
+     -
+   * - ``tx_data``, ``tx_valid``, ``tx_credit``
+     - func, mbist
+     - ``tx_clk_out``
+     - 1.0
+     - 6.5
+     - 5 pF
+   * - ``tx_clk_out``
+     - all
+     -
+     -
+     -
+     - 5 pF
+   * - ``spi_mosi``, ``spi_cs_n``
+     - func, mbist
+     - ``spi_sclk`` pin
+     - 0.0
+     - 16.0
+     -
+   * - ``spi_miso``
+     - func, mbist
+     - ``spi_sclk`` pin
+     - 0.0
+     - 16.0
+     - 10 pF
+   * - ``pps``, ``holdover``, ``irq``
+     - func, mbist
+     - ``clk_core`` pin
+     - 0.0
+     - -4.482
+     - 10 pF
+   * - ``rx_data[7:0]`` (scan in)
+     - shift
+     - ``clk_core`` pin
+     - 0.0
+     - 16.0
+     -
+   * - ``tx_data[7:0]`` (scan out)
+     - shift
+     - ``clk_core`` pin
+     - 0.0
+     - 16.0
+     - 5 pF
+   * - partition inputs
+     - all
+     - ``clk_core``
+     - 0.0
+     - half period
+     - buf_4 drive
+   * - partition outputs
+     - all
+     - ``clk_core``
+     - 0.0
+     - half period
+     - 10 fF
+
+``test_mode`` and ``scan_en`` are static in every mode. Each partition budget is half the period on each
+side of the boundary, 3.759 ns at 133 MHz and 20 ns in ``shift``, because every partition port is
+registered inside the partition.
+
+9 Floorplan
+===========
+
+9.1 Die and Core
+----------------
+
+The figures in this section are estimates made before synthesis and will be replaced by figures from
+the first synthesis. The core is 1.5 times as tall as it is wide, and its area follows from 53%
+utilization counted flat over the top's core area, with every standard cell and macro of all three
+levels. The derivation is listed below.
+
+.. table:: Core and die derivation
+
+   ==================================================  ==================
+   Quantity                                            Value
+   ==================================================  ==================
+   standard cells, about 32,000 at 20.3 um2            650,000 um2
+   macros, 4 x 93,181 + 49,489 + 2 x 96,267            614,744 um2
+   core at 53% utilization                             2,386,000 um2
+   core width, square root of area / 1.5               1,260 um
+   core height                                         1,890 um
+   ring per side, bond offset 140, pad 180, ring 50    370 um
+   die                                                 2,000 x 2,630 um
+   pad-limited height, 24 x 80 + 2 x 180 + 2 x 140     2,560 um
+   pad-limited width, 16 x 80 + 2 x 180 + 2 x 140      1,920 um
+   ==================================================  ==================
+
+The die height exceeds the pad-limited height by only 70 um. If the first synthesis gives a smaller area,
+the height is set by the west and east pads and the core is at least 1,820 um tall.
+
+9.2 Regions
+-----------
+
+The floorplan follows the data flow from the west pads to the east pads. Each region is sized from its
+own macros and cells at about 60% of its area, as listed below.
+
+.. table:: Regions
+
+   ===============  ==============  ========================================  ===========
+   Region           Size (um)       Content                                   Utilization
+   ===============  ==============  ========================================  ===========
+   west strip       100 x 1,890     link_rx capture flops and spine           16%
+   east strip       100 x 1,890     link_tx launch flops                      14%
+   forwarding       1,060 x 810     four 256x64 macros, 7,000 cells           60%
+   middle band      1,060 x 460     two FIFO macros, FIFO control, SPI,       59%
+                                    register bank, memory test sequencer
+   timekeeping      1,060 x 620     one 256x32 macro, 17,000 cells            60%
+   ===============  ==============  ========================================  ===========
+
+The edge strips are set by the port budgets of section 8 and not by their area. forwarding sits in the
+north. Its four macros are stacked in two facing pairs, with the pin edges of each pair towards a shared
+logic band, and a side column carries the vertical wiring. The macros block Metal1 to Metal4 and Metal5
+runs horizontally, so the column is needed. timekeeping sits in the south beside the clock, SPI and PPS
+pads. In the middle band the RX FIFO lies against the west strip below forwarding and the TX FIFO
+against the east strip above timekeeping. The register bank, SPI slave and sequencer fill the pockets
+beside them, with the SPI shift flops near the south pads.
+
+Macros are placed in R0 or MX only, with their pins towards the logic that uses them, and keep halos
+wide enough for global routing between stacked macros. The floorplan scripts find macros and pads by
+query and compute every outline from the core, the macro sizes and the synthesized cell area.
+
+10 Power Grid
+=============
+
+Signals are routed on Metal1 to Metal5. The core ring and grid use Metal5, TopMetal1 and TopMetal2. Each
+partition brings its supply pins out on TopMetal1, with Metal5 straps across its macros, and the top
+connects them from TopMetal2. The 16 core supply pads are spread over all four sides.
+
+A cell inside a partition sees the drop of the top grid and that of its own grid in series, so the
+static IR drop limit of 3% per rail is divided between the levels as listed below.
+
+.. table:: IR-drop budget per rail
+
+   ===========  =======  ===================================================
+   Level        Share    Path
+   ===========  =======  ===================================================
+   helsingor    2.0%     supply pads to partition pins and top-level cells
+   forwarding   1.0%     partition pins to its cells and macros
+   timekeeping  1.0%     partition pins to its cells and macros
+   ===========  =======  ===================================================
+
+DC current density in the grid and at the supply pads is checked against the limits in the technology
+LEF by the project's own script.
+
+11 Reset and Test
+=================
+
+``rst_n`` is asynchronous and is synchronized separately into ``clk_core``, ``rx_clk`` and ``tx_clk``
+(asynchronous assertion, synchronous release). The partitions receive it already synchronized. In the
+SPI domain ``rst_n`` clears everything, while ``spi_cs_n`` high clears only the bit counter and the shift
+register. A finished write therefore keeps its word and request toggle until ``clk_core`` acknowledges
+it.
+
+Each link port can be reset alone by a register bit. A port reset is a handshake across both sides of the
+port's FIFO. Both pointers, the commit pointer and the tag count restart together before any word is
+written or sent. The link side enters reset asynchronously and leaves it through the reset synchronizer
+of its domain, so a port reset completes without the link clock. Only a message already on the egress
+wire waits for ``tx_clk`` to finish. The framing and credit counts are not reset by a port reset
+(section 13). While a port is in reset it accepts no transfer and sends nothing.
+The outcome of each reset is given in the Interface Specification, section 12.
+
+With ``test_mode`` high the reset synchronizers are bypassed, the test clock muxes select ``clk_core``
+and ``scan_en`` holds every clock gate open. Eight chains enter on ``rx_data[k]`` and leave on
+``tx_data[k]`` for k from 0 to 7, balanced in length within 10%. Each partition declares its scan ports
+in the RTL and carries whole chain segments, and scan is inserted by the flow.
+
+12 Sizing Parameter
+===================
+
+The candidate depth ``CANDIDATES`` of gm_select is the one sizing parameter. It is a parameter of
+``timekeeping`` with a default of 8 and an accepted range of 4 to 12. Each entry costs about 750 cells,
+which moves the total as listed below.
+
+.. table:: Candidate depth and size
+
+   ==========  ===========  ===============
+   CANDIDATES  gm_select    chip total
+   ==========  ===========  ===============
+   4           3,800        29,000
+   8           6,800        32,000
+   12          9,800        35,000
+   ==========  ===========  ===============
+
+After the first synthesis the default is set to the value that brings the total nearest 32,000 cells.
+Because the top passes no parameter, the value is changed in the partition's default alone.
+
+13 Decisions
+============
+
+The points below were settled when the interface was specified, and they refine the design described
+above. Each is listed with the section of the Interface Specification that states it and the reason.
+
+.. list-table:: Decisions
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Decision
+     - Section
+     - Reason
+   * - Framing takes the first beat after ``rst_n`` as beat 0 and hunts only after two consecutive bad
+       CRCs.
+     - 4.1
+     - The router holds no credit before the chip issues them, so the first beat is known. One bad
+       message costs only itself.
+   * - Beat and message counts for credits are kept through port resets and cleared only by ``rst_n``.
+       One credit is returned per seven beats received while hunting or in port reset.
+     - 4.3
+     - Messages sent during a port reset would otherwise lose their credits for good.
+   * - An egress port reset finishes the message on the wire before flushing.
+     - 5.3
+     - The router never sees a cut message.
+   * - Partition streams carry a first-beat flag, and a receiver abandons a cut message.
+     - 4.4, 5.3
+     - A port reset in mid-message cannot misframe the streams behind it.
+   * - The TX FIFO takes a beat 0 only with room for the whole message.
+     - 7.4
+     - The delay from stamp to FIFO write is fixed, so a restamped TIME copy never leaves with an old
+       time.
+   * - PROBE payloads carry the departure time and are corrected in link_tx like TIME messages.
+     - 5.2, 7.2
+     - The wait in the TX FIFO drops out of the measured round trip.
+   * - The other plane's window is emptied when the arriving sequence is more than 52 ahead of its head.
+     - 6.1
+     - A silent plane cannot drop new messages after the sequence wraps.
+   * - Stale TIME messages are dropped and counted in ``STALE_COUNT``.
+     - 4.2, 7.4
+     - A TIME message with an unreliable arrival time must not be forwarded or used by the servo.
+   * - Port resets complete without the link clock.
+     - 11
+     - The memory test can run with ``rx_clk`` and ``tx_clk`` stopped.
+   * - Each collar can invert its expected data (``MBIST_INJECT``).
+     - 11
+     - The compare path and the fail reporting can be tested on silicon.
+
+14 Model Checking
+=================
+
+The findings of the Murphi models of the message protocol and the dedup pipeline are added here from the
+model runs.

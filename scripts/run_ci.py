@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_ci.py: continuous-integration steps and their verdicts
+# ============================================================================
+
+import os
+import subprocess
+import sys
+import time
+
+LEVELS = ["forwarding", "timekeeping", "helsingor"]
+LOG_DIR = "build/ci"
+
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+
+def signoff_function(level):
+    checks = "lock,design,bench,mutants"
+    return f"signoff run signoff/{level}.toml --only {checks} --out {LOG_DIR}/signoff_{level}"
+
+
+def early(level, database):
+    return f"signoff run signoff/{level}.toml --early {database}"
+
+
+STEPS = [
+    # name, command, expected outcome, time-out in seconds
+    ("model_selftest", "python3 model/test_model.py", "pass", 300),
+    ("function_forwarding", signoff_function("forwarding"), "pass", 2400),
+    ("function_timekeeping", signoff_function("timekeeping"), "pass", 2400),
+    ("function_helsingor", signoff_function("helsingor"), "pass", 2400),
+    ("place_forwarding", "make ci-place-forwarding", "pass", 2400),
+    ("floorplan_forwarding", "make check-floorplan-forwarding", "pass", 600),
+    ("floorplan_bad_input", "make check-floorplan-bad-input", "fail", 600),
+    ("early_forwarding", early("forwarding", "build/flow/forwarding/ci/3_place.odb"), "pass", 1800),
+    ("early_timekeeping", early("timekeeping", "build/flow/timekeeping/ci/1_synth.v"), "pass", 1800),
+    ("early_helsingor", early("helsingor", "build/flow/helsingor/ci/1_synth.v"), "pass", 1800),
+]
+
+
+# ----------------------------------------------------------------------------
+# Runner
+# ----------------------------------------------------------------------------
+
+def run_step(name, command, expected, timeout):
+    log_path = os.path.join(LOG_DIR, name + ".log")
+    start = time.time()
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=timeout)
+            code = result.returncode
+        except subprocess.TimeoutExpired:
+            code = None
+    seconds = time.time() - start
+    if code is None:
+        verdict = False
+        detail = f"timed out after {timeout} s"
+    elif expected == "pass":
+        verdict = code == 0
+        detail = f"exit {code}"
+    else:
+        verdict = code != 0
+        detail = f"exit {code}, a failure was expected"
+    return verdict, detail, seconds, log_path
+
+
+def tail(path, lines):
+    with open(path, errors="replace") as handle:
+        return handle.readlines()[-lines:]
+
+
+def main():
+    os.makedirs(LOG_DIR, exist_ok=True)
+    only = set(sys.argv[1:])
+    passed = 0
+    failed = 0
+    for name, command, expected, timeout in STEPS:
+        if only and name not in only:
+            continue
+        print(f"---- {name}: {command}", flush=True)
+        verdict, detail, seconds, log_path = run_step(name, command, expected, timeout)
+        for line in tail(log_path, 12):
+            print("   " + line.rstrip())
+        status = "PASS" if verdict else "FAIL"
+        print(f"{status} {name} ({detail}, {seconds:.0f} s)", flush=True)
+        if verdict:
+            passed += 1
+        else:
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
