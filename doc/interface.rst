@@ -120,7 +120,8 @@ taken over beats 0 to 5 with bit 15 of each beat first. For example, the beats 0
    ======  ===============  ======================================================================
 
 A TIME message on ingress carries the grandmaster's time when it left the source link. A PROBE that
-arrives on ingress is treated as data.
+arrives on ingress is forwarded like data, and its payload is corrected on egress like that of the chip's
+own probes.
 
 4 Ingress Link
 ==============
@@ -269,7 +270,8 @@ goes first and the copy holds the new message.
    ===============  =================================================================================
    Type             Handling
    ===============  =================================================================================
-   data, PROBE      forwarded unchanged
+   data             forwarded unchanged
+   PROBE            forwarded, with the TX FIFO residence added to its payload as section 5.2 states
    ANNOUNCE         offered to the grandmaster table and forwarded unchanged
    TIME             used by the servo when it comes from the selected grandmaster's link; forwarded
                     as one restamped copy for each link set in ``TIME_DESTINATIONS``; dropped when stale

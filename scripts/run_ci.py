@@ -7,6 +7,7 @@ import os
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 
 LEVELS = ["forwarding", "timekeeping", "helsingor"]
 LOG_DIR = "build/ci"
@@ -25,18 +26,25 @@ def early(level, database):
     return f"signoff run signoff/{level}.toml --early {database}"
 
 
-STEPS = [
-    # name, command, expected outcome, time-out in seconds
-    ("model_selftest", "python3 model/test_model.py", "pass", 300),
-    ("function_forwarding", signoff_function("forwarding"), "pass", 2400),
-    ("function_timekeeping", signoff_function("timekeeping"), "pass", 2400),
-    ("function_helsingor", signoff_function("helsingor"), "pass", 2400),
-    ("place_forwarding", "make ci-place-forwarding", "pass", 2400),
-    ("floorplan_forwarding", "make check-floorplan-forwarding", "pass", 600),
-    ("floorplan_bad_input", "make check-floorplan-bad-input", "fail", 600),
-    ("early_forwarding", early("forwarding", "build/flow/forwarding/ci/3_place.odb"), "pass", 1800),
-    ("early_timekeeping", early("timekeeping", "build/flow/timekeeping/ci/1_synth.v"), "pass", 1800),
-    ("early_helsingor", early("helsingor", "build/flow/helsingor/ci/1_synth.v"), "pass", 1800),
+# Steps of one group run side by side; groups run in order.
+GROUPS = [
+    [
+        # name, command, expected outcome, time-out in seconds
+        ("function_forwarding", signoff_function("forwarding"), "pass", 3600),
+        ("function_timekeeping", signoff_function("timekeeping"), "pass", 3600),
+        ("function_helsingor", signoff_function("helsingor"), "pass", 3600),
+        ("place_forwarding", "make ci-place-forwarding", "pass", 3600),
+        ("synth_timekeeping", "make ci-synth-timekeeping", "pass", 3600),
+        ("synth_helsingor", "make ci-synth-helsingor", "pass", 3600),
+        ("model_selftest", "python3 model/test_model.py", "pass", 300),
+    ],
+    [
+        ("floorplan_forwarding", "make check-floorplan-forwarding", "pass", 600),
+        ("floorplan_bad_input", "make check-floorplan-bad-input", "fail", 600),
+        ("early_forwarding", early("forwarding", "build/flow/forwarding/ci/3_place.odb"), "pass", 1800),
+        ("early_timekeeping", early("timekeeping", "build/flow/timekeeping/ci/1_synth.v"), "pass", 1800),
+        ("early_helsingor", early("helsingor", "build/flow/helsingor/ci/1_synth.v"), "pass", 1800),
+    ],
 ]
 
 
@@ -77,19 +85,20 @@ def main():
     only = set(sys.argv[1:])
     passed = 0
     failed = 0
-    for name, command, expected, timeout in STEPS:
-        if only and name not in only:
-            continue
-        print(f"---- {name}: {command}", flush=True)
-        verdict, detail, seconds, log_path = run_step(name, command, expected, timeout)
-        for line in tail(log_path, 12):
-            print("   " + line.rstrip())
-        status = "PASS" if verdict else "FAIL"
-        print(f"{status} {name} ({detail}, {seconds:.0f} s)", flush=True)
-        if verdict:
-            passed += 1
-        else:
-            failed += 1
+    for group in GROUPS:
+        steps = [step for step in group if not only or step[0] in only]
+        with ThreadPoolExecutor(max_workers=max(1, len(steps))) as pool:
+            results = list(pool.map(lambda step: (step, run_step(*step)), steps))
+        for (name, command, _expected, _timeout), (verdict, detail, seconds, log_path) in results:
+            print(f"---- {name}: {command}")
+            for line in tail(log_path, 12):
+                print("   " + line.rstrip())
+            status = "PASS" if verdict else "FAIL"
+            print(f"{status} {name} ({detail}, {seconds:.0f} s)", flush=True)
+            if verdict:
+                passed += 1
+            else:
+                failed += 1
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 

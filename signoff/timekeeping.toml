@@ -1,0 +1,34 @@
+# ============================================================================
+# timekeeping.toml: sign-off configuration of the timekeeping partition
+# ============================================================================
+
+include = "signoff/timekeeping.limits.toml"
+design = "designs/timekeeping.json"
+
+[files]
+synth = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/1_synth.v"
+odb   = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/6_final.odb"
+gds   = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/timekeeping_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/timekeeping_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/timekeeping_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
