@@ -29,3 +29,24 @@ bench:
 
 -include flow/flow.mk
 -include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of placed levels
+# ----------------------------------------------------------------------------
+
+PLACED_FORWARDING := build/flow/forwarding/results/ihp-sg13g2/forwarding/base/3_3_place_gp.odb
+KIT_LEF           := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+.PHONY: ci-synth-timekeeping ci-synth-helsingor check-floorplan-forwarding check-floorplan-bad-input
+
+ci-synth-timekeeping: synth-timekeeping
+
+ci-synth-helsingor: synth-helsingor
+
+check-floorplan-forwarding:
+	python3 scripts/check_floorplan.py $(PLACED_FORWARDING) --level forwarding
+
+check-floorplan-bad-input:
+	python3 scripts/check_floorplan.py tests/cases/check_floorplan/forwarding_bad.def --level forwarding \
+	    --lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef \
+	    --lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef

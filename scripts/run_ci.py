@@ -41,9 +41,9 @@ GROUPS = [
     [
         ("floorplan_forwarding", "make check-floorplan-forwarding", "pass", 600),
         ("floorplan_bad_input", "make check-floorplan-bad-input", "fail", 600),
-        ("early_forwarding", early("forwarding", "build/flow/forwarding/ci/3_place.odb"), "pass", 1800),
-        ("early_timekeeping", early("timekeeping", "build/flow/timekeeping/ci/1_synth.v"), "pass", 1800),
-        ("early_helsingor", early("helsingor", "build/flow/helsingor/ci/1_synth.v"), "pass", 1800),
+        ("early_forwarding", early("forwarding", "build/flow/forwarding/results/ihp-sg13g2/forwarding/base/3_3_place_gp.odb"), "pass", 1800),
+        ("early_timekeeping", early("timekeeping", "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/1_2_yosys.v"), "pass", 1800),
+        ("early_helsingor", early("helsingor", "build/flow/helsingor/results/ihp-sg13g2/helsingor/base/1_2_yosys.v"), "pass", 1800),
     ],
 ]
 

@@ -6,7 +6,7 @@ include = "signoff/timekeeping.limits.toml"
 design = "designs/timekeeping.json"
 
 [files]
-synth = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/1_synth.v"
+synth = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/1_2_yosys.v"
 odb   = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/6_final.odb"
 gds   = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/6_final.gds"
 
@@ -32,3 +32,23 @@ sdc  = ["constraints/timekeeping_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Port budgets: every partition port is registered, half the period each side
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 3.759]
+output_ns = [0.0, 3.759]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10

@@ -1,0 +1,6 @@
+# ============================================================================
+# helsingor_func.sdc: chip top, operation mode
+# ============================================================================
+
+set ::sdc_mode func
+source constraints/helsingor.sdc

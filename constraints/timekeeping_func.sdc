@@ -1,0 +1,6 @@
+# ============================================================================
+# timekeeping_func.sdc: timekeeping partition, operation mode
+# ============================================================================
+
+set ::sdc_mode func
+source constraints/timekeeping.sdc

@@ -1,0 +1,383 @@
+# ============================================================================
+# lib.tcl: floorplan, scan and layout helpers for every level
+# ============================================================================
+
+namespace eval flow {
+    # Plain flops and their scan twins
+    variable scan_twin {
+        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+        sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+        sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+        sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Units and grid
+# ----------------------------------------------------------------------------
+proc flow::block {} { return [ord::get_db_block] }
+
+proc flow::dbu {} { return [[flow::block] getDbUnitsPerMicron] }
+
+proc flow::um {value} { return [expr {double($value) / [flow::dbu]}] }
+
+proc flow::to_dbu {value} { return [expr {round($value * [flow::dbu])}] }
+
+proc flow::site {} {
+    set rows [[flow::block] getRows]
+    if {[llength $rows]} { return [[lindex $rows 0] getSite] }
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $::env(PLACE_SITE)]
+        if {$site ne "NULL"} { return $site }
+    }
+    error "site $::env(PLACE_SITE) not found"
+}
+
+# Round down to the placement grid: site width in x, row height in y.
+proc flow::snap_x {value} {
+    set step [flow::um [[flow::site] getWidth]]
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc flow::snap_y {value} {
+    set step [flow::um [[flow::site] getHeight]]
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc flow::up_x {value} {
+    set step [flow::um [[flow::site] getWidth]]
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc flow::up_y {value} {
+    set step [flow::um [[flow::site] getHeight]]
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# ----------------------------------------------------------------------------
+# Design queries
+# ----------------------------------------------------------------------------
+proc flow::master_area {master} {
+    return [expr {[flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
+}
+
+proc flow::is_buffer {master} {
+    return [regexp {^sg13g2_(buf|dlygate)} [$master getName]]
+}
+
+proc flow::is_tie {master} {
+    return [regexp {^sg13g2_tie(hi|lo)$} [$master getName]]
+}
+
+# Logic cells without buffers and ties, and the area that placement will
+# need for them: every flop as its scan twin, and one tie cell for each pin
+# that a tie drives, as the flow splits them.
+proc flow::logic_cells {{pattern *}} {
+    variable scan_twin
+    set db    [ord::get_db]
+    set count 0
+    set area  0.0
+    foreach inst [[flow::block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [flow::is_buffer $master]} continue
+        if {![string match $pattern [$inst getName]]} continue
+        if {[flow::is_tie $master]} {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+                set area [expr {$area + $loads * [flow::master_area $master]}]
+            }
+            continue
+        }
+        set name [$master getName]
+        if {[dict exists $scan_twin $name]} {
+            set master [$db findMaster [dict get $scan_twin $name]]
+        }
+        incr count
+        set area [expr {$area + [flow::master_area $master]}]
+    }
+    return [list $count $area]
+}
+
+proc flow::macros {{pattern *}} {
+    set found {}
+    foreach inst [[flow::block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        if {[string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    return [lsort -command flow::by_name $found]
+}
+
+proc flow::by_name {a b} { return [string compare [$a getName] [$b getName]] }
+
+proc flow::size {inst} {
+    set master [$inst getMaster]
+    return [list [flow::um [$master getWidth]] [flow::um [$master getHeight]]]
+}
+
+proc flow::core {} { return [flow::um_box [[flow::block] getCoreArea]] }
+
+proc flow::set_outline {die core} {
+    set ::env(DIE_AREA)  [join [lmap v $die  { format %.2f $v }]]
+    set ::env(CORE_AREA) [join [lmap v $core { format %.2f $v }]]
+    unset -nocomplain ::env(CORE_UTILIZATION)
+    utl::info FLW 900 "Outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
+}
+
+# ----------------------------------------------------------------------------
+# Macro placement
+# ----------------------------------------------------------------------------
+# Place a macro with its lower left corner at (x, y) in the given orientation,
+# and keep standard cells out of a halo around it.
+proc flow::place_macro {inst x y orient {halo ""}} {
+    if {$halo eq ""} { set halo $::env(MACRO_HALO) }
+    if {$orient ni {R0 MX}} { error "[$inst getName]: orientation $orient, only R0 and MX are allowed" }
+    $inst setOrient $orient
+    $inst setLocation [flow::to_dbu [flow::snap_x $x]] [flow::to_dbu [flow::snap_y $y]]
+    $inst setPlacementStatus FIRM
+
+    set box [$inst getBBox]
+    set margin [flow::to_dbu $halo]
+    set core [[flow::block] getCoreArea]
+    set x0 [expr {max([$core xMin], [$box xMin] - $margin)}]
+    set y0 [expr {max([$core yMin], [$box yMin] - $margin)}]
+    set x1 [expr {min([$core xMax], [$box xMax] + $margin)}]
+    set y1 [expr {min([$core yMax], [$box yMax] + $margin)}]
+    odb::dbBlockage_create [flow::block] $x0 $y0 $x1 $y1 $inst
+    utl::info FLW 901 [format "Macro %s at (%.2f, %.2f) %s, halo %.1f" \
+        [$inst getName] [flow::um [$box xMin]] [flow::um [$box yMin]] $orient $halo]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Constrain pins to a stretch of one die edge, in microns along that edge.
+proc flow::pins_on {side from to pins} {
+    if {![llength $pins]} return
+    set_io_pin_constraint -region $side:[expr {int(ceil($from))}]-[expr {int(floor($to))}] -pin_names $pins
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+proc flow::net_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { return "NULL" }
+    return [$iterm getNet]
+}
+
+proc flow::port_net {name} {
+    set bterm [[flow::block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "port $name not found" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [flow::block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# The scan enable net: a port's own net, or the net on an instance pin (the
+# scan_en pad's core side at the top).
+proc flow::enable_net {} {
+    set name $::env(SCAN_ENABLE)
+    if {[string first / $name] < 0} { return [flow::port_net $name] }
+    set iterm [[flow::block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "scan: no net on $name" }
+    return [$iterm getNet]
+}
+
+proc flow::tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 1 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [flow::is_tie [[$other getInst] getMaster]]} { return 1 }
+    }
+    return 0
+}
+
+# Drop a tie cell's output net from a pin, and the tie with its net once unused.
+proc flow::untie {iterm} {
+    set net [$iterm getNet]
+    $iterm disconnect
+    if {$net eq "NULL"} return
+    set loads 0
+    set ties {}
+    foreach other [$net getITerms] {
+        if {[flow::is_tie [[$other getInst] getMaster]]} { lappend ties [$other getInst] } else { incr loads }
+    }
+    if {!$loads && ![llength [$net getBTerms]]} {
+        foreach tie $ties { odb::dbInst_destroy $tie }
+        odb::dbNet_destroy $net
+    }
+}
+
+# Swap each plain flop for its scan twin with its test enable on the scan
+# enable net, and open every clock gate whose test enable is tied. Runs ahead
+# of the power grid, which scan replacement must not see.
+proc flow::scan_replace {} {
+    variable scan_twin
+    set block [flow::block]
+    set db [ord::get_db]
+    set enable [flow::enable_net]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![dict exists $scan_twin $name]} continue
+        set twin [$db findMaster [dict get $scan_twin $name]]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        set inst_name [$inst getName]
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $twin $inst_name]
+        foreach {pin net} $pins { [$scan findITerm $pin] connect $net }
+        [$scan findITerm SCE] connect $enable
+        incr swapped
+    }
+
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+        set sce [$inst findITerm SCE]
+        if {![flow::tied $sce]} continue
+        flow::untie $sce
+        $sce connect $enable
+        incr gates
+    }
+    utl::info FLW 910 "Scan: $swapped flops replaced, $gates tied clock gates opened by [$enable getName]"
+}
+
+proc flow::scan_flops {} {
+    set found {}
+    foreach inst [[flow::block] getInsts] {
+        if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} { lappend found $inst }
+    }
+    return $found
+}
+
+# A flop on an inverted clock captures on the falling edge.
+proc flow::falling_edge {inst} {
+    set net [flow::net_of $inst CLK]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc flow::matches_any {name patterns} {
+    foreach pattern $patterns { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+
+proc flow::centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Stitch every scan flop into the chains by location: flops are cut into
+# horizontal stripes of equal count, one per chain, and each stripe is walked
+# left to right and back. Chain k ends on the port or pin that SCAN_SINK names
+# for it (scan_out[k], or a partition's scan_in[k] at the top) and starts from
+# scan_in[k], or from what drove that pin.
+#
+# Falling-edge flops go first in their chain, where a rising-edge flop never
+# feeds them, so that each shift moves one place. No chain ends on a
+# synchronizer's first stage, matched by name in avoid_last.
+proc flow::scan_stitch {chains {avoid_last {}}} {
+    set block [flow::block]
+    set flops {}
+    foreach inst [flow::scan_flops] { lappend flops [list {*}[flow::centre $inst] $inst] }
+    set flops [lsort -integer -index 1 $flops]
+    set total [llength $flops]
+    if {$total < $chains} { error "scan: $total flops for $chains chains" }
+
+    set lengths {}
+    for {set k 0} {$k < $chains} {incr k} {
+        set first [expr {$k * $total / $chains}]
+        set last  [expr {($k + 1) * $total / $chains - 1}]
+        set stripe [lsort -integer -index 0 [lrange $flops $first $last]]
+        if {$k % 2} { set stripe [lreverse $stripe] }
+        set falling {}
+        set rising {}
+        foreach entry $stripe {
+            set inst [lindex $entry 2]
+            if {[flow::falling_edge $inst]} { lappend falling $inst } else { lappend rising $inst }
+        }
+        set members [concat $falling $rising]
+
+        for {set index [expr {[llength $members] - 1}]} {$index > [llength $falling]} {incr index -1} {
+            if {![flow::matches_any [[lindex $members $index] getName] $avoid_last]} break
+        }
+        set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+
+        # Chain ends
+        set sink_name [format $::env(SCAN_SINK) $k]
+        if {[string first / $sink_name] >= 0} {
+            set sink [$block findITerm $sink_name]
+            if {$sink eq "NULL"} { error "scan: no pin $sink_name" }
+            set previous [$sink getNet]
+            if {$previous eq "NULL"} { error "scan: $sink_name has no driver to start chain $k from" }
+            $sink disconnect
+        } else {
+            set sink [$block findBTerm $sink_name]
+            if {$sink eq "NULL"} { error "scan: no port $sink_name" }
+            set previous [flow::port_net scan_in\[$k\]]
+            flow::release_port $sink
+        }
+
+        foreach inst $members {
+            set scd [$inst findITerm SCD]
+            flow::untie $scd
+            $scd connect $previous
+            set previous [flow::net_of $inst Q]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block [$inst getName]_scan_q]
+                [$inst findITerm Q] connect $previous
+            }
+        }
+        $sink connect $previous
+        lappend lengths [llength $members]
+    }
+    utl::info FLW 911 "Scan: $chains chains stitched by location, lengths $lengths"
+}
+
+# Free an output port from its tie cell, keeping any net that still serves.
+proc flow::release_port {bterm} {
+    set net [$bterm getNet]
+    $bterm disconnect
+    if {$net eq "NULL"} return
+    set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {![llength [$net getBTerms]] && [llength $drivers] <= 1} {
+        foreach tie $drivers { if {[flow::is_tie [$tie getMaster]]} { odb::dbInst_destroy $tie } }
+        odb::dbNet_destroy $net
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stage helpers
+# ----------------------------------------------------------------------------
+# Pins are placed with the macros, so that the floorplan and its checks see
+# them; the placement stage places them again under the same constraints.
+proc flow::place_pins {} {
+    source [file join $::env(FLOW_ROOT) flow $::env(DESIGN_NAME) pins.tcl]
+    ::place_pins -hor_layers $::env(PIN_LAYERS_H) -ver_layers $::env(PIN_LAYERS_V)
+}
+
+# The stock macro stage runs the macro placer after the placement script. With
+# every macro placed by script it has nothing to do, and it fails on its own
+# utilization estimate, so it is replaced for this session.
+proc flow::skip_macro_placer {} {
+    foreach inst [flow::macros] {
+        if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} { error "[$inst getName] is not placed" }
+    }
+    proc ::rtl_macro_placer {args} { utl::info FLW 903 "Every macro placed by script, macro placer skipped" }
+}
+
+proc flow::um_box {box} {
+    return [list [flow::um [$box xMin]] [flow::um [$box yMin]] [flow::um [$box xMax]] [flow::um [$box yMax]]]
+}

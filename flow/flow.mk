@@ -1,0 +1,96 @@
+# ============================================================================
+# flow.mk: synthesis, floorplan and placement targets per level
+# ============================================================================
+# Each stage restarts from the previous stage's database and is redone only
+# when the content of its inputs changes (flow/stage.sh).
+
+FLOW_BUILD  ?= build/flow
+DESIGNS_DIR ?= designs
+FLOW_STAGE  := flow/stage.sh
+FLOW_RUN    := flow/run.sh
+
+export FLOW_BUILD
+
+# RTL file list of a level, from its design file
+flow_rtl = $(abspath $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS_DIR)/$(1).json))
+
+flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+# Scripts that the floorplan and placement stages run
+flow_common = $(addprefix flow/common/,config.mk lib.tcl make_tracks.tcl fastroute.tcl \
+    post_floorplan.tcl pdn_partition.tcl post_global_place.tcl post_cts.tcl) flow/stage.sh
+
+# ----------------------------------------------------------------------------
+# Synthesis, floorplan and placement
+# ----------------------------------------------------------------------------
+define flow_level
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+
+synth-$(1):
+	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) synth - \
+	    "do-yosys-canonicalize do-yosys" \
+	    $$(call flow_rtl,$(1)) $(DESIGNS_DIR)/$(1).json constraints/$(1).sdc \
+	    flow/$(1)/config.mk flow/common/config.mk flow/common/synth.tcl
+	python3 flow/count_cells.py $$(call flow_results,$(1))/1_2_yosys.v | tee $(FLOW_BUILD)/$(1)/cells.txt
+
+floorplan-$(1): synth-$(1) $(2)
+	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) floorplan synth \
+	    "do-1_synth do-floorplan" $$(wildcard flow/$(1)/*) $$(flow_common) $(3)
+
+place-$(1): floorplan-$(1)
+	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) place floorplan \
+	    "do-place" $$(wildcard flow/$(1)/*) $$(flow_common)
+	$(FLOW_RUN) $(1) flow/common/report_place.tcl report_place FLOW_ODB=3_place.odb
+	cp $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/report_place.log $(FLOW_BUILD)/$(1)/place_report.txt
+
+endef
+
+FLOW_VIEWS = $(foreach p,forwarding timekeeping,$(foreach c,slow typ fast,$(FLOW_BUILD)/views/$(p)_$(c).lib) $(FLOW_BUILD)/views/$(p).lef)
+
+$(eval $(call flow_level,forwarding))
+$(eval $(call flow_level,timekeeping))
+$(eval $(call flow_level,helsingor,views-forwarding views-timekeeping,$$(FLOW_VIEWS)))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+# One session for each corner: with several corners loaded, the fast view
+# gets the slow clock-to-output and hides hold misses at the top.
+ABSTRACT_SOURCE ?= 3_place
+
+define flow_views
+
+.PHONY: views-$(1)
+views-$(1): place-$(1)
+	mkdir -p $(FLOW_BUILD)/views
+	for corner in slow typ fast; do \
+	    $(FLOW_RUN) $(1) flow/common/views.tcl views_$$$$corner \
+	        CORNERS=$$$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) || exit 1; \
+	done
+	for corner in slow typ fast; do \
+	    cmp -s $$(call flow_results,$(1))/$(1)_$$$$corner.lib $(FLOW_BUILD)/views/$(1)_$$$$corner.lib || \
+	        cp $$(call flow_results,$(1))/$(1)_$$$$corner.lib $(FLOW_BUILD)/views/; \
+	done
+	cmp -s $$(call flow_results,$(1))/$(1).lef $(FLOW_BUILD)/views/$(1).lef || \
+	    cp $$(call flow_results,$(1))/$(1).lef $(FLOW_BUILD)/views/
+
+endef
+
+$(eval $(call flow_views,forwarding))
+$(eval $(call flow_views,timekeeping))
+
+# ----------------------------------------------------------------------------
+# Continuous integration: forwarding through global placement
+# ----------------------------------------------------------------------------
+.PHONY: ci-place-forwarding
+ci-place-forwarding: floorplan-forwarding
+	RTL_FILES="$(call flow_rtl,forwarding)" $(FLOW_STAGE) forwarding global_place floorplan \
+	    "do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
+	    $(wildcard flow/forwarding/*) $(flow_common)
+	$(FLOW_RUN) forwarding flow/common/ci_checks.tcl ci_checks FLOW_ODB=3_3_place_gp.odb
+	@log=$(FLOW_BUILD)/forwarding/logs/ihp-sg13g2/forwarding/base/ci_checks.log; \
+	if grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects|matches nothing)' $$log; then \
+	    echo "ci-place-forwarding: a constraint matches nothing"; exit 1; fi; \
+	grep -q '^CI checks passed' $$log || { echo "ci-place-forwarding: failed, see $$log"; exit 1; }
+	@echo "ci-place-forwarding: passed"

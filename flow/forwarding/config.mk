@@ -1,0 +1,12 @@
+# ============================================================================
+# config.mk: forwarding partition, ORFS settings
+# ============================================================================
+
+export DESIGN_NAME     = forwarding
+export DESIGN_NICKNAME = forwarding
+export SRAMS           = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Pins leave the bottom edge on both vertical signal layers.
+export PIN_LAYERS_V    = Metal2 Metal4
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk

@@ -1,0 +1,56 @@
+# ============================================================================
+# config.mk: chip top level with pad ring, ORFS settings
+# ============================================================================
+
+export DESIGN_NAME       = helsingor
+export DESIGN_NICKNAME   = helsingor
+export SRAMS             = RM_IHPSG13_2P_256x32_c2_bm_bist
+PARTITIONS               = forwarding timekeeping
+VIEWS                    = $(FLOW_ROOT)/$(or $(FLOW_BUILD),build/flow)/views
+IO_VIEWS                 = $(PLATFORM_DIR)/lib/sg13g2_io
+
+# ----------------------------------------------------------------------------
+# Pads and partition views
+# ----------------------------------------------------------------------------
+export EXTRA_SLOW_LIBS   = $(IO_VIEWS)_slow_1p08V_3p0V_125C.lib $(foreach p,$(PARTITIONS),$(VIEWS)/$(p)_slow.lib)
+export EXTRA_FAST_LIBS   = $(IO_VIEWS)_fast_1p32V_3p6V_m40C.lib $(foreach p,$(PARTITIONS),$(VIEWS)/$(p)_fast.lib)
+export EXTRA_TYP_LIBS    = $(IO_VIEWS)_typ_1p2V_3p3V_25C.lib $(foreach p,$(PARTITIONS),$(VIEWS)/$(p)_typ.lib)
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                           $(foreach p,$(PARTITIONS),$(VIEWS)/$(p).lef)
+export ADDITIONAL_GDS    = $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The partitions are hardened apart and stand as black boxes here. Hierarchy
+# is kept so that the strips are sized from the link ports' own cells.
+export SYNTH_BLACKBOXES   = $(PARTITIONS)
+export SYNTH_HIERARCHICAL = 1
+export DONT_USE_CELLS    += sg13g2_IOPad*
+export DONT_BUFFER_PORTS  = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export FOOTPRINT_TCL     = $(FLOW_ROOT)/flow/helsingor/pads.tcl
+export PDN_TCL           = $(FLOW_ROOT)/flow/helsingor/pdn.tcl
+export CORE_ASPECT_RATIO = 1.5
+export CORE_RING_SPACE   = 50
+export BLOCK_HALO        = 20
+export STRIP_WEST        = *u_link_rx*
+export STRIP_EAST        = *u_link_tx*
+export PRE_IO_PLACEMENT_TCL =
+
+# The top's own flops join each chain ahead of forwarding's segment.
+export SCAN_SINK         = u_forwarding/scan_in[%d]
+export SCAN_ENABLE       = u_pad_scan_en/p2c
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
+
+# Synthesis maps without the partition views, which come later. The
+# partitions' SRAMs are listed only so that their wrappers elaborate.
+PARTITION_SRAMS          = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export LIB_FILES         = $(filter-out $(VIEWS)/%,$(SLOW_LIB_FILES)) \
+                           $(foreach m,$(PARTITION_SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_LIBS   = $(LIB_FILES)
