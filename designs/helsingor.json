@@ -93,7 +93,9 @@
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "forwarding",
+    "timekeeping"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -24,7 +24,7 @@ MACROS = {
     "forwarding": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
     "timekeeping": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
     "helsingor": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
-                  "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+                  "RM_IHPSG13_2P_256x32_c2_bm_bist", "forwarding", "timekeeping"],
 }
 
 CORE_CLOCK = [{"port": "clk_core", "period_ns": 7.518, "target_ns": 7.518}]

@@ -1,0 +1,1217 @@
+// ============================================================================
+// bench_tests.svh: the runs of the chip testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Run helpers
+  // ==========================================================================
+
+  static task automatic background_traffic(input logic [7:0] channel, input int gap_low,
+                                           input int gap_high);
+    background_on = 1'b1;
+    fork
+      begin
+        while (background_on) begin
+          wait_queue_below(3);
+          if (background_on)
+            void'(push_fresh(channel, rand_range(gap_low, gap_high)));
+        end
+      end
+    join_none
+  endtask
+
+  static task automatic poll_status(input int bit_index, input bit value, input string where);
+    logic [15:0] status;
+    real         t0;
+    t0 = $realtime;
+    do
+      reg_read(REG_STATUS, status);
+    while (status[bit_index] != value && $realtime - t0 < 50000.0);
+    if (status[bit_index] != value)
+      error($sformatf("%s: STATUS bit %0d stays %0d", where, bit_index, !value));
+  endtask
+
+  static task automatic wait_probes(input int link, input int count, input real timeout_ns);
+    real t0;
+    t0 = $realtime;
+    while (probes_seen[link] < count && $realtime - t0 < timeout_ns)
+      #(500.0);
+    if (probes_seen[link] < count)
+      error($sformatf("%0d probes to link %0d in %0.0f ns, expected %0d", probes_seen[link], link,
+                      timeout_ns, count));
+  endtask
+
+  static function automatic void release_egress();
+    egress_hold = 1'b0;
+    egress_credit_pending = egress_credit_pending + egress_withheld;
+    egress_withheld = 0;
+  endfunction
+
+  static task automatic hold_egress();
+    egress_hold = 1'b1;
+    while (egress_credit_pending > 0)
+      #(20.0);
+  endtask
+
+  static task automatic wait_blocked(input real timeout_ns);
+    real t0;
+    t0 = $realtime;
+    while (!(send_q.size() > 0 && ingress_credits == 0) && $realtime - t0 < timeout_ns)
+      #(100.0);
+  endtask
+
+  // ==========================================================================
+  // workload: mixed traffic, time, announces, probes and the dedup figure
+  // ==========================================================================
+
+  static task automatic test_workload();
+    logic [15:0] words [0:3];
+    real         ratio;
+
+    watchdog_ns = 600000.0;
+    clocks_configured = 1'b1;
+    chip_reset();
+    wait_startup(1'b1);
+
+    reg_write(REG_ANNOUNCE_TIMEOUT, 16'd64);
+    reg_write(REG_TIME_DESTINATIONS, 16'h0044);
+    reg_write(REG_PROBE_CHANNEL, 16'h00E0);
+    reg_write(REG_PROBE_INTERVAL, 16'd4);
+    responder_on[3] = 1'b1;
+    responder_delay[3] = 250.0;
+    responder_turnaround[3] = 120;
+    responder_on[4] = 1'b1;
+    responder_delay[4] = 600.0;
+    responder_turnaround[4] = 40;
+    reg_write(REG_PROBE_ENABLE, 16'h0018);
+    reg_write(REG_TK_CONTROL, 16'h0001);
+    reg_write(REG_IRQ_ENABLE, 16'h000F);
+    reg_write(REG_TK_IRQ_ENABLE, 16'h001F);
+
+    generate_traffic(700, 8'h10, 8, 60, 3, 40, 1, 60);
+    wait_drain("workload traffic");
+    reg_write(REG_PROBE_ENABLE, 16'h0000);
+    #(3000.0);
+    wait_drain("workload probes");
+    check_counters("workload");
+    check_ingress_full("workload");
+
+    // Backlog for the duplicate drop figure: pairs of copies, so the egress keeps up once it
+    // runs. The counters are cleared while the backlog is held, so every counted message
+    // waited for the unit.
+    hold_egress();
+    for (int n = 0; n < 150; n++) begin
+      logic [7:0]  channel;
+      logic [10:0] s;
+      channel = 8'h30 + 8'(n % 4);
+      s = next_seq[channel];
+      next_seq[channel] = next_seq[channel] + 11'd1;
+      void'(push_data(channel, 1'b0, s));
+      void'(push_data(channel, 1'b1, s));
+    end
+    wait_blocked(20000.0);
+    #(2000.0);
+    reg_write(REG_DEDUP_CONTROL, 16'h0013);
+    release_egress();
+    wait_drain("dedup backlog");
+    reg_read(REG_DEDUP_MESSAGES, words[0]);
+    reg_read(REG_DEDUP_MESSAGES_H, words[1]);
+    reg_read(REG_DEDUP_CYCLES, words[2]);
+    reg_read(REG_DEDUP_CYCLES_H, words[3]);
+    if ({words[1], words[0]} == 32'd0)
+      error("DEDUP_MESSAGES is 0 after the backlog");
+    else begin
+      ratio = real'({words[3], words[2]}) / real'({words[1], words[0]});
+      $display("FIGURE dedup_cycles_per_msg %0.3f", ratio);
+      note($sformatf("duplicate drop: %0d messages in %0d cycles", {words[1], words[0]}, {words[3], words[2]}));
+      // one message's cycles are allowed on top for the clear
+      if ({words[3], words[2]} > 32'd8 * ({words[1], words[0]} + 32'd1))
+        error($sformatf("duplicate drop takes %0.3f cycles per message, more than 8", ratio));
+      if ({words[1], words[0]} < 32'd100)
+        error($sformatf("only %0d messages counted after the backlog", {words[1], words[0]}));
+    end
+
+    check_egress_balance("workload");
+    check_ingress_full("workload end");
+  endtask
+
+  // ==========================================================================
+  // resets: each reset alone in mid-traffic
+  // ==========================================================================
+
+  static task automatic check_reset_values();
+    reg_check(REG_IRQ_STATUS, 16'h0000, "IRQ_STATUS after rst_n");
+    reg_check(REG_CONTROL, 16'h0000, "CONTROL after rst_n");
+    reg_check(REG_MBIST_INJECT, 16'h0000, "MBIST_INJECT after rst_n");
+    reg_check(REG_IRQ_ENABLE, 16'h0000, "IRQ_ENABLE after rst_n");
+    reg_check(REG_RX_MESSAGES, 16'h0000, "RX_MESSAGES after rst_n");
+    reg_check(REG_RX_DISCARDS, 16'h0000, "RX_DISCARDS after rst_n");
+    reg_check(REG_TX_MESSAGES, 16'h0000, "TX_MESSAGES after rst_n");
+    reg_check(REG_STALE_LIMIT, 16'h0400, "STALE_LIMIT after rst_n");
+    reg_check(REG_DEDUP_CONTROL, 16'h0003, "DEDUP_CONTROL after rst_n");
+    reg_check(REG_ACCEPTED, 16'h0000, "ACCEPTED after rst_n");
+    reg_check(REG_DROPPED, 16'h0000, "DROPPED after rst_n");
+    reg_check(REG_LOG_WRITE_INDEX, 16'h0000, "LOG_WRITE_INDEX after rst_n");
+    reg_check(REG_LOG_COUNT, 16'h0000, "LOG_COUNT after rst_n");
+    reg_check(REG_LOG_SELECT, 16'h0000, "LOG_SELECT after rst_n");
+    reg_check(REG_TK_CONTROL, 16'h0000, "TK_CONTROL after rst_n");
+    reg_check(REG_TK_STATUS, 16'h0001, "TK_STATUS after rst_n");
+    reg_check(REG_TK_IRQ_STATUS, 16'h0000, "TK IRQ_STATUS after rst_n");
+    reg_check(REG_TK_IRQ_ENABLE, 16'h0000, "TK IRQ_ENABLE after rst_n");
+    reg_check(REG_TIME_SET0, 16'h0000, "TIME_SET0 after rst_n");
+    reg_check(REG_TIME_SET0 + 7'd3, 16'h0000, "TIME_SET3 after rst_n");
+    reg_check(REG_NOMINAL_INC0, 16'hE134, "NOMINAL_INC0 after rst_n");
+    reg_check(REG_NOMINAL_INC0 + 7'd1, 16'h84CF, "NOMINAL_INC1 after rst_n");
+    reg_check(REG_NOMINAL_INC0 + 7'd2, 16'h0007, "NOMINAL_INC2 after rst_n");
+    reg_check(REG_SERVO_KP, 16'h0400, "SERVO_KP after rst_n");
+    reg_check(REG_SERVO_KI, 16'h0010, "SERVO_KI after rst_n");
+    reg_check(REG_STEP_THRESHOLD, 16'h2710, "STEP_THRESHOLD after rst_n");
+    reg_check(REG_HOLDOVER_TIMEOUT, 16'h0400, "HOLDOVER_TIMEOUT after rst_n");
+    reg_check(REG_ANNOUNCE_TIMEOUT, 16'h0800, "ANNOUNCE_TIMEOUT after rst_n");
+    reg_check(REG_PROBE_ENABLE, 16'h0000, "PROBE_ENABLE after rst_n");
+    reg_check(REG_PROBE_INTERVAL, 16'h0100, "PROBE_INTERVAL after rst_n");
+    reg_check(REG_PROBE_CHANNEL, 16'h00FF, "PROBE_CHANNEL after rst_n");
+    reg_check(REG_TIME_DESTINATIONS, 16'h0000, "TIME_DESTINATIONS after rst_n");
+    reg_check(REG_LINK_SELECT, 16'h0000, "LINK_SELECT after rst_n");
+    reg_check(REG_LINK_DELAY, 16'h0000, "LINK_DELAY after rst_n");
+    reg_check(REG_LINK_ASYMMETRY, 16'h0000, "LINK_ASYMMETRY after rst_n");
+    reg_check(REG_LINK_SAMPLES, 16'h0000, "LINK_SAMPLES after rst_n");
+    reg_check(REG_GM_STATUS, 16'h0000, "GM_STATUS after rst_n");
+    reg_check(REG_OFFSET, 16'h0000, "OFFSET after rst_n");
+    reg_check(REG_STALE_COUNT, 16'h0000, "STALE_COUNT after rst_n");
+    reg_check(REG_PPS_WIDTH, 16'h0064, "PPS_WIDTH after rst_n");
+    reg_check(REG_SAMPLE_DISCARDS, 16'h0000, "SAMPLE_DISCARDS after rst_n");
+    reg_check(REG_ANNOUNCE_DROPS, 16'h0000, "ANNOUNCE_DROPS after rst_n");
+    reg_check(7'h1F, 16'h0000, "unused address 1F");
+    reg_write(REG_ID, 16'h1234);
+    reg_check(REG_ID, 16'h4B31, "ID after a write");
+    foreach (unused_addresses[i]) begin
+      reg_write(unused_addresses[i], 16'hFFFF);
+      reg_check(unused_addresses[i], 16'h0000, "unused address after a write");
+    end
+    if (holdover !== 1'b1)
+      error("holdover low after rst_n");
+  endtask
+
+  // bits not listed read 0, and write-only bits read 0
+  static task automatic check_register_bits();
+    reg_write(REG_LOG_SELECT, 16'hFFFF);
+    reg_check(REG_LOG_SELECT, 16'h00FF, "LOG_SELECT written with ones");
+    reg_write(REG_LOG_SELECT, 16'h0000);
+    reg_write(REG_PROBE_CHANNEL, 16'hFFFF);
+    reg_check(REG_PROBE_CHANNEL, 16'h00FF, "PROBE_CHANNEL written with ones");
+    reg_write(REG_LINK_SELECT, 16'hFFFF);
+    reg_check(REG_LINK_SELECT, 16'h000F, "LINK_SELECT written with ones");
+    reg_write(REG_LINK_SELECT, 16'h0000);
+    reg_write(REG_MBIST_INJECT, 16'hFFFF);
+    reg_check(REG_MBIST_INJECT, 16'h007F, "MBIST_INJECT written with ones");
+    reg_write(REG_MBIST_INJECT, 16'h0000);
+    reg_write(REG_IRQ_ENABLE, 16'hFFFF);
+    reg_check(REG_IRQ_ENABLE, 16'h000F, "IRQ_ENABLE written with ones");
+    reg_write(REG_IRQ_ENABLE, 16'h0000);
+    reg_write(REG_TK_IRQ_ENABLE, 16'hFFFF);
+    reg_check(REG_TK_IRQ_ENABLE, 16'h001F, "TK IRQ_ENABLE written with ones");
+    reg_write(REG_TK_IRQ_ENABLE, 16'h0000);
+    reg_write(REG_DEDUP_CONTROL, 16'hFFEF);
+    reg_check(REG_DEDUP_CONTROL, 16'h0003, "DEDUP_CONTROL written with ones");
+    reg_write(REG_NOMINAL_INC0 + 7'd2, 16'hFF07);
+    reg_check(REG_NOMINAL_INC0 + 7'd2, 16'h0007, "NOMINAL_INC2 written with ones above bit 7");
+    reg_check(REG_STATUS, 16'h0000, "STATUS bits above 3", 16'hFFF0);
+    reg_check(REG_MBIST_STATUS, 16'h0000, "MBIST_STATUS unlisted bits", 16'hF880);
+    reg_check(REG_LOG_WRITE_INDEX, 16'h0000, "LOG_WRITE_INDEX bits above 7", 16'hFF00);
+    reg_check(REG_TK_STATUS, 16'h0000, "TK_STATUS bits above 2", 16'hFFF8);
+    reg_check(REG_GM_STATUS, 16'h0000, "GM_STATUS bits 14 to 4", 16'h7FF0);
+  endtask
+
+  static task automatic test_resets();
+    logic [15:0] unused;
+    logic [15:0] value;
+    int          returned;
+    real         t_release;
+
+    watchdog_ns = 900000.0;
+    clocks_configured = 1'b1;
+    chip_reset();
+    wait_startup();
+    background_traffic(8'h40, 6, 14);
+    #(4000.0);
+
+    // ingress port reset, with a burst sent while the port is held
+    open_window(CLASS_OPTIONAL, $realtime - 2000.0);
+    reg_write(REG_CONTROL, 16'h0001);
+    poll_status(0, 1'b1, "ingress port reset");
+    close_window(spi_edge_time[16]);
+    open_window(CLASS_ABSENT, spi_edge_time[16]);
+    returned = ingress_credits_returned;
+    for (int n = 0; n < 10; n++)
+      void'(push_fresh(8'h41));
+    #(3000.0);
+    if (ingress_credits_returned != returned)
+      error($sformatf("%0d ingress credits returned while the ingress port is in reset",
+                      ingress_credits_returned - returned));
+    t_release = $realtime;
+    close_window(t_release);
+    open_window(CLASS_OPTIONAL, t_release);
+    reg_write(REG_CONTROL, 16'h0000);
+    poll_status(0, 1'b0, "ingress port release");
+    close_window(spi_edge_time[16]);
+    reg_write(REG_LOG_SELECT, 16'h0033);
+    reg_check(REG_LOG_SELECT, 16'h0033, "first access after the ingress port reset");
+    #(5000.0);
+    background_on = 1'b0;
+    wait_drain("ingress port reset");
+    check_ingress_full("ingress port reset");
+
+    // ingress port reset with the RX FIFO part full: the flushed messages never appear
+    hold_egress();
+    open_window(CLASS_OPTIONAL, $realtime);
+    for (int n = 0; n < 90; n++)
+      void'(push_fresh(8'h46));
+    wait_blocked(20000.0);
+    #(2000.0);
+    reg_write(REG_CONTROL, 16'h0001);
+    poll_status(0, 1'b1, "ingress port reset with a full RX FIFO");
+    close_window(spi_edge_time[16]);
+    open_window(CLASS_ABSENT, spi_edge_time[16]);
+    release_egress();
+    #(3000.0);
+    t_release = $realtime;
+    close_window(t_release);
+    open_window(CLASS_OPTIONAL, t_release);
+    reg_write(REG_CONTROL, 16'h0000);
+    poll_status(0, 1'b0, "ingress port release");
+    close_window(spi_edge_time[16]);
+    for (int n = 0; n < 10; n++)
+      void'(push_fresh(8'h47));
+    wait_drain("ingress port reset with a full RX FIFO");
+    check_ingress_full("ingress port reset with a full RX FIFO");
+
+    // egress port reset with the TX FIFO part full
+    background_traffic(8'h42, 6, 14);
+    hold_egress();
+    for (int n = 0; n < 40; n++)
+      void'(push_fresh(8'h43));
+    #(4000.0);
+    // every message not yet seen may be flushed, including one still arriving
+    foreach (expected_q[i])
+      expected_q[i].optional = 1'b1;
+    open_window(CLASS_OPTIONAL, $realtime - 1000.0);
+    reg_write(REG_CONTROL, 16'h0002);
+    poll_status(1, 1'b1, "egress port reset");
+    close_window(spi_edge_time[16]);
+    egress_silent_check = 1'b1;
+    release_egress();
+    for (int n = 0; n < 8; n++)
+      void'(push_fresh(8'h44));
+    #(3000.0);
+    egress_silent_check = 1'b0;
+    reg_write(REG_CONTROL, 16'h0000);
+    poll_status(1, 1'b0, "egress port release");
+    reg_write(REG_LOG_SELECT, 16'h0044);
+    reg_check(REG_LOG_SELECT, 16'h0044, "first access after the egress port reset");
+    #(5000.0);
+    background_on = 1'b0;
+    wait_drain("egress port reset");
+    check_ingress_full("egress port reset");
+    check_egress_balance("egress port reset");
+    check_counters("port resets");
+
+    // SPI frames cut by spi_cs_n
+    background_traffic(8'h48, 6, 14);
+    reg_write(REG_LOG_SELECT, 16'h0000);
+    spi_frame(1'b1, REG_LOG_SELECT, 16'h00A5, unused, 20);
+    reg_check(REG_LOG_SELECT, 16'h0000, "write cut after 20 edges");
+    spi_frame(1'b1, REG_LOG_SELECT, 16'h005A, unused, 31);
+    reg_check(REG_LOG_SELECT, 16'h0000, "write cut after 31 edges");
+    spi_frame(1'b0, REG_ID, 16'h0000, unused, 12);
+    reg_check(REG_ID, 16'h4B31, "read after a cut read");
+    reg_write(REG_LOG_SELECT, 16'h00C3);
+    reg_check(REG_LOG_SELECT, 16'h00C3, "write after cut frames");
+
+    // writes with spi_cs_n raised at the earliest moment, over many clk_core phases
+    spi_random_phase = 1'b1;
+    for (int n = 0; n < 16; n++) begin
+      value = 16'(rand32());
+      reg_write(REG_TIME_SET0 + 7'(n % 4), value);
+      reg_check(REG_TIME_SET0 + 7'(n % 4), value, "write with chip select raised at once");
+    end
+    spi_random_phase = 1'b0;
+    background_on = 1'b0;
+    wait_drain("SPI frames in traffic");
+    check_ingress_full("SPI frames in traffic");
+
+    // rst_n in mid-traffic
+    background_traffic(8'h45, 4, 12);
+    hold_egress();
+    #(3000.0);
+    release_egress();
+    #(real'(rand_range(100, 900)));
+    chip_reset(150.0);
+    check_reset_values();
+    wait_startup();
+    check_register_bits();
+    #(8000.0);
+    background_on = 1'b0;
+    wait_drain("after rst_n");
+    check_ingress_full("after rst_n");
+    check_egress_balance("after rst_n");
+    check_counters("after rst_n");
+  endtask
+
+  // ==========================================================================
+  // framing: bad CRCs, hunting and port resets released at every beat offset
+  // ==========================================================================
+
+  static task automatic test_framing();
+    ingress_item_t item;
+    int            release_beats [0:6];
+
+    watchdog_ns = 500000.0;
+    clocks_configured = 1'b1;
+    chip_reset();
+    wait_startup();
+    reg_write(REG_IRQ_ENABLE, 16'h0008);
+    for (int n = 0; n < 20; n++)
+      void'(push_fresh(8'h50, rand_range(0, 3)));
+    wait_drain("framing start");
+
+    // one bad CRC costs that message alone
+    void'(push_fresh(8'h51));
+    void'(push_fresh(8'h51));
+    item = new_item(data_message(8'h51, 1'b0, next_seq[8'h51]));
+    next_seq[8'h51] = next_seq[8'h51] + 11'd1;
+    item.bad_crc = 1'b1;
+    void'(push_item(item));
+    void'(push_fresh(8'h51));
+    void'(push_fresh(8'h51));
+    wait_drain("one bad CRC");
+    reg_check(REG_RX_DISCARDS, 16'd1, "RX_DISCARDS after one bad CRC");
+    reg_check(REG_IRQ_STATUS, 16'h0008, "rx_discard interrupt", 16'h0008);
+    if (irq !== 1'b1)
+      error("irq low with rx_discard set and enabled");
+    reg_write(REG_IRQ_STATUS, 16'h0008);
+    #(200.0);
+    if (irq !== 1'b0)
+      error("irq high after rx_discard was cleared");
+    check_ingress_full("one bad CRC");
+
+    // two bad CRCs in a row: hunting, then lock on two good CRCs seven beats apart
+    for (int n = 0; n < 2; n++) begin
+      item = new_item(data_message(8'h52, 1'b0, next_seq[8'h52]));
+      next_seq[8'h52] = next_seq[8'h52] + 11'd1;
+      item.bad_crc = 1'b1;
+      void'(push_item(item));
+    end
+    wait_sender_idle();
+    #(500.0);
+    reg_check(REG_STATUS, 16'h0000, "rx_locked while hunting", 16'h0008);
+    for (int n = 0; n < 6; n++)
+      void'(push_fresh(8'h52));
+    wait_drain("two bad CRCs");
+    reg_check(REG_STATUS, 16'h0008, "rx_locked after the lock", 16'h0008);
+    reg_check(REG_RX_DISCARDS, 16'(model_rx_discards), "RX_DISCARDS after hunting");
+    check_ingress_full("two bad CRCs");
+
+    // ingress port reset released at each beat offset of full-rate traffic
+    for (int k = 0; k < 7; k++) begin
+      open_window(CLASS_OPTIONAL, $realtime - 500.0);
+      reg_write(REG_CONTROL, 16'h0001);
+      poll_status(0, 1'b1, "ingress port reset");
+      close_window(spi_edge_time[16]);
+      open_window(CLASS_ABSENT, spi_edge_time[16]);
+      @(posedge rx_clk);
+      for (int n = 0; n < 60; n++)
+        void'(push_fresh(8'h60 + 8'(k)));
+      #(300.0 + real'(k) * rx_period);
+      close_window($realtime);
+      open_window(CLASS_OPTIONAL, $realtime);
+      reg_write(REG_CONTROL, 16'h0000);
+      release_beats[k] = sender_beat;
+      poll_status(0, 1'b0, "ingress port release");
+      close_window(spi_edge_time[16]);
+      wait_drain($sformatf("port reset released at offset %0d", k));
+      reg_check(REG_STATUS, 16'h0008, "rx_locked after a port reset", 16'h0008);
+    end
+    note($sformatf("release frames ended at beats %0d %0d %0d %0d %0d %0d %0d of the message on the link",
+                   release_beats[0], release_beats[1], release_beats[2], release_beats[3],
+                   release_beats[4], release_beats[5], release_beats[6]));
+    check_ingress_full("port resets at every offset");
+    check_egress_balance("framing");
+
+    // an inserted beat: the framing hunts and locks again
+    ingress_credit_limit = 37;
+    for (int n = 0; n < 5; n++)
+      void'(push_fresh(8'h70));
+    item = new_item(data_message(8'h70, 1'b0, 11'd0));
+    item.raw = 1'b1;
+    void'(push_item(item));
+    for (int n = 0; n < 14; n++)
+      void'(push_fresh(8'h70));
+    wait_drain("inserted beat");
+    #(2000.0);
+    if (ingress_credits < 35 || ingress_credits > 37)
+      error($sformatf("router holds %0d ingress credits after a slip, expected 35 to 37", ingress_credits));
+    reg_check(REG_STATUS, 16'h0008, "rx_locked after the slip", 16'h0008);
+  endtask
+
+  // ==========================================================================
+  // backlog: residence of logged and stamped times
+  // ==========================================================================
+
+  static task automatic test_backlog();
+    int ids [$];
+    int time_id;
+    int index;
+
+    watchdog_ns = 2600000.0;
+    clocks_configured = 1'b1;
+    chip_reset();
+    wait_startup();
+    match_increment_to_clock();
+    reg_write(REG_PPS_WIDTH, 16'd1);
+    time_load(64'd1_000_000_000 - 64'd6000);
+    pps_calibrate(1.0e9, 20000.0, 1);
+    check_time_read("after the time load");
+
+    // about 30 messages queued behind 16 copies of each TIME message
+    reg_write(REG_TIME_DESTINATIONS, 16'hFFFF);
+    hold_egress();
+    for (int n = 0; n < 3; n++) begin
+      ids.push_back(push_time(1, 1'b0, 100.0));
+      for (int m = 0; m < 10; m++)
+        ids.push_back(push_fresh(8'h80));
+    end
+    for (int m = 0; m < 30; m++)
+      ids.push_back(push_fresh(8'h80));
+    wait_blocked(20000.0);
+    #(5000.0);
+    release_egress();
+    wait_drain("backlog of time copies");
+    foreach (ids[i])
+      if (i % 12 == 11 || i == ids.size() - 1 || i == 22)
+        if (log_index_of.exists(ids[i]))
+          check_log_entry(log_index_of[ids[i]], 1'b1, "backlog log entry");
+        else
+          error($sformatf("bench: item %0d was not logged", ids[i]));
+
+    // egress credits withheld for 1 ms with a TIME message queued in the RX FIFO
+    reg_write(REG_TIME_DESTINATIONS, 16'h0002);
+    hold_egress();
+    for (int m = 0; m < 45; m++)
+      void'(push_fresh(8'h81));
+    time_id = push_time(1, 1'b0, 250.0);
+    for (int m = 0; m < 2; m++)
+      void'(push_fresh(8'h81));
+    #(1000000.0);
+    release_egress();
+    wait_drain("1 ms without egress credits");
+    reg_check(REG_STALE_COUNT, 16'(model_stale), "STALE_COUNT after 1 ms");
+    if (log_index_of.exists(time_id))
+      check_log_entry(log_index_of[time_id], 1'b1, "TIME message held 1 ms");
+
+    // the same with a residence limit of 1,024 cycles: the TIME message is stale
+    reg_write(REG_STALE_LIMIT, 16'd1);
+    reg_write(REG_TK_IRQ_ENABLE, 16'h0008);
+    hold_egress();
+    for (int m = 0; m < 45; m++)
+      void'(push_fresh(8'h82));
+    begin
+      ingress_item_t item;
+      item = new_item(make_message(CHANNEL_TIME, TYPE_TIME, 4'd1, 1'b0, next_seq[CHANNEL_TIME], 64'd0));
+      next_seq[CHANNEL_TIME] = next_seq[CHANNEL_TIME] + 11'd1;
+      item.auto_time = 1'b1;
+      item.expect_stale = 1'b1;
+      void'(push_item(item));
+    end
+    for (int m = 0; m < 2; m++)
+      void'(push_fresh(8'h82));
+    #(40000.0);
+    release_egress();
+    wait_drain("stale TIME message");
+    reg_check(REG_STALE_COUNT, 16'(model_stale), "STALE_COUNT after a stale TIME message");
+    reg_check(REG_TK_IRQ_STATUS, 16'h0008, "stale_time interrupt", 16'h0008);
+    if (irq !== 1'b1)
+      error("irq low with stale_time set and enabled");
+    reg_write(REG_STALE_LIMIT, 16'h0400);
+    check_counters("backlog");
+    check_ingress_full("backlog");
+    check_egress_balance("backlog");
+  endtask
+
+  // ==========================================================================
+  // phase: random phases and frequency offsets at full rate
+  // ==========================================================================
+
+  static task automatic test_phase();
+    int rx_ppm;
+    int tx_ppm;
+    logic [15:0] value;
+
+    watchdog_ns = 400000.0;
+    // link clocks within 300 ppm of 10 ns, every start phase random
+    rx_ppm = rand_range(-300, 300);
+    tx_ppm = rand_range(-300, 300);
+    rx_period = 10.0 * (1.0 + real'(rx_ppm) * 1.0e-6);
+    tx_period = 10.0 * (1.0 + real'(tx_ppm) * 1.0e-6);
+    rx_start = real'(rand32() % 10000) / 1000.0;
+    tx_start = real'(rand32() % 10000) / 1000.0;
+    core_start = real'(rand32() % 7000) / 1000.0;
+    rx_drive_delay = 1.0 + real'(rand32() % 5500) / 1000.0;
+    note($sformatf("rx_clk %0d ppm, tx_clk %0d ppm, starts %0.3f %0.3f %0.3f ns, drive %0.3f ns",
+                   rx_ppm, tx_ppm, rx_start, tx_start, core_start, rx_drive_delay));
+    clocks_configured = 1'b1;
+    chip_reset();
+    wait_startup();
+    reg_write(REG_TIME_DESTINATIONS, 16'h0005);
+    fork
+      generate_traffic(500, 8'h10, 6, 50, 0, 25, 2, 0);
+      begin
+        spi_random_phase = 1'b1;
+        for (int n = 0; n < 10; n++) begin
+          value = 16'(rand32());
+          reg_write(REG_TIME_SET0 + 7'd1, value);
+          reg_check(REG_TIME_SET0 + 7'd1, value, "write during traffic");
+        end
+        spi_random_phase = 1'b0;
+      end
+    join
+    wait_drain("phase traffic");
+    check_counters("phase");
+    check_ingress_full("phase");
+    check_egress_balance("phase");
+  endtask
+
+  // ==========================================================================
+  // dedup: window edges, wrap, lost and late copies, a silent plane
+  // ==========================================================================
+
+  static function automatic void worked(input logic [7:0] channel, input logic plane, input int s,
+                                 input bit forwarded);
+    int id;
+    id = push_data(channel, plane, 11'(s));
+    hand_verdict[id] = forwarded;
+  endfunction
+
+  static task automatic test_dedup();
+    logic [15:0] data;
+    int          first;
+
+    watchdog_ns = 1000000.0;
+    clocks_configured = 1'b1;
+    chip_reset();
+    wait_startup();
+
+    // differences of 52 and 53
+    worked(8'h20, 0, 100, 1);
+    worked(8'h20, 0, 48, 1);
+    worked(8'h20, 0, 48, 0);
+    worked(8'h20, 0, 47, 0);
+    worked(8'h20, 1, 47, 1);
+    worked(8'h20, 1, 100, 0);
+    worked(8'h20, 1, 47, 0);
+    worked(8'h20, 0, 101, 1);
+    worked(8'h20, 1, 101, 0);
+    worked(8'h20, 0, 49, 1);
+    worked(8'h20, 1, 49, 0);
+    worked(8'h20, 0, 48, 0);
+
+    // the other plane's window is emptied beyond 52
+    worked(8'h21, 1, 10, 1);
+    worked(8'h21, 0, 10, 0);
+    worked(8'h21, 0, 63, 1);
+    worked(8'h21, 1, 10, 1);
+    worked(8'h21, 1, 62, 1);
+    worked(8'h21, 0, 62, 0);
+
+    // sequence wrap
+    worked(8'h22, 0, 2045, 1);
+    worked(8'h22, 0, 2046, 1);
+    worked(8'h22, 0, 2047, 1);
+    worked(8'h22, 0, 0, 1);
+    worked(8'h22, 0, 1, 1);
+    worked(8'h22, 0, 2, 1);
+    worked(8'h22, 1, 2046, 0);
+    worked(8'h22, 1, 3, 1);
+    worked(8'h22, 0, 3, 0);
+
+    // lost and reordered copies
+    worked(8'h23, 0, 5, 1);
+    worked(8'h23, 1, 7, 1);
+    worked(8'h23, 0, 6, 1);
+    worked(8'h23, 0, 7, 0);
+    worked(8'h23, 1, 5, 0);
+    worked(8'h23, 1, 6, 0);
+    worked(8'h23, 1, 8, 1);
+    worked(8'h23, 0, 9, 1);
+    worked(8'h23, 1, 9, 0);
+    wait_drain("window edges");
+
+    // plane 1 falls silent while plane 0 runs through more than 2,048 sequences
+    for (int s = 0; s < 10; s++) begin
+      worked(8'h24, 0, s, 1);
+      worked(8'h24, 1, s, 0);
+    end
+    for (int n = 10; n < 2048 + 70; n++) begin
+      wait_queue_below(40);
+      if (n >= 2048 && n < 2048 + 10)
+        worked(8'h24, 0, n % 2048, 1);
+      else
+        void'(push_data(8'h24, 1'b0, 11'(n % 2048)));
+    end
+    wait_drain("silent plane across a wrap", 400000.0);
+
+    // drop disabled: every copy forwarded, windows still updated
+    reg_write(REG_DEDUP_CONTROL, 16'h0002);
+    worked(8'h25, 0, 1, 1);
+    worked(8'h25, 1, 1, 1);
+    worked(8'h25, 0, 1, 1);
+    wait_drain("drop disabled");
+    reg_write(REG_DEDUP_CONTROL, 16'h0003);
+    worked(8'h25, 1, 1, 0);
+    worked(8'h25, 0, 2, 1);
+    wait_drain("drop enabled again");
+
+    // logging disabled
+    reg_write(REG_DEDUP_CONTROL, 16'h0001);
+    for (int n = 0; n < 3; n++)
+      void'(push_fresh(8'h26));
+    wait_drain("log disabled");
+    reg_write(REG_DEDUP_CONTROL, 16'h0003);
+
+    // a PROBE and an unknown type on ingress are data
+    void'(push_message(make_message(8'h27, TYPE_PROBE, 4'd9, 1'b0, 11'd1, 64'h0000_1234_5678_9ABC)));
+    void'(push_message(make_message(8'h27, 8'h77, 4'd9, 1'b0, 11'd2, 64'hFEDC_BA98_7654_3210)));
+    wait_drain("ingress PROBE");
+
+    // random copies, late and old sequences, while the entry being written is read: the
+    // copy holds one whole message, the old or the new
+    fork
+      generate_traffic(400, 8'h28, 4, 60, 2);
+      for (int n = 0; n < 12; n++) begin
+        logic [15:0] words [0:7];
+        logic [15:0] index;
+        bit          old_match;
+        bit          new_match;
+        reg_read(REG_LOG_WRITE_INDEX, index);
+        reg_write(REG_LOG_SELECT, index);
+        for (int k = 0; k < 8; k++)
+          reg_read(REG_LOG_DATA0 + 7'(k), words[k]);
+        old_match = 1'b1;
+        new_match = 1'b1;
+        for (int k = 0; k < 6; k++) begin
+          if (words[k] != log_previous[index[7:0]][k])
+            old_match = 1'b0;
+          if (words[k] != log_beats[index[7:0]][k])
+            new_match = 1'b0;
+        end
+        if (!old_match && !new_match)
+          error($sformatf("log entry %0d copied while written holds neither message", index));
+      end
+    join
+    wait_drain("random copies");
+    check_counters("dedup");
+    first = (model_log_index + 256 - 3) % 256;
+    for (int k = 0; k < 3; k++)
+      check_log_entry((first + k) % 256, 1'b0, "log entry");
+
+    // counter_clear
+    reg_write(REG_DEDUP_CONTROL, 16'h0013);
+    reg_check(REG_ACCEPTED, 16'd0, "ACCEPTED after counter_clear");
+    reg_check(REG_DROPPED, 16'd0, "DROPPED after counter_clear");
+    reg_check(REG_DEDUP_MESSAGES, 16'd0, "DEDUP_MESSAGES after counter_clear");
+    reg_check(REG_DEDUP_MESSAGES_H, 16'd0, "DEDUP_MESSAGES_H after counter_clear");
+    reg_check(REG_DEDUP_CYCLES, 16'd0, "DEDUP_CYCLES after counter_clear");
+    reg_check(REG_DEDUP_CYCLES_H, 16'd0, "DEDUP_CYCLES_H after counter_clear");
+    reg_check(REG_DEDUP_CONTROL, 16'h0003, "DEDUP_CONTROL after counter_clear");
+    reg_read(REG_LOG_COUNT, data);
+    if (data != 16'(model_log_count))
+      error($sformatf("LOG_COUNT %0d after counter_clear, expected %0d", data, model_log_count));
+    check_ingress_full("dedup");
+    check_egress_balance("dedup");
+  endtask
+
+  // ==========================================================================
+  // time: grandmaster, servo, holdover, step, PPS and link delay
+  // ==========================================================================
+
+  // the two sources of the failover test, announced every 6 us while enabled
+  static task automatic announce_keeper();
+    announce_keeper_on = 1'b1;
+    fork
+      begin
+        while (announce_keeper_on) begin
+          if (keep_announcing[0]) void'(push_announce(1, 32'h0000_1111, 8'd10, 8'd5, 8'd3));
+          if (keep_announcing[1]) void'(push_announce(2, 32'h0000_2222, 8'd20, 8'd5, 8'd3));
+          if (keep_announcing[2]) void'(push_announce(3, 32'h0000_3333, 8'd5, 8'd5, 8'd3));
+          #(6000.0);
+        end
+      end
+    join_none
+  endtask
+
+  static task automatic check_gm(input int link, input logic [31:0] identity, input string where);
+    logic [31:0] value;
+    logic [15:0] status;
+    reg_read(REG_GM_STATUS, status);
+    if (status != {1'b1, 11'd0, 4'(link)})
+      error($sformatf("%s: GM_STATUS %04h, expected link %0d valid", where, status, link));
+    reg_read32(REG_GM_IDENTITY, value);
+    if (value != identity)
+      error($sformatf("%s: GM_IDENTITY %08h, expected %08h", where, value, identity));
+  endtask
+
+  static function automatic longint saturate32(input longint value);
+    if (value > 64'sd2147483647)
+      return 64'sd2147483647;
+    if (value < -64'sd2147483648)
+      return -64'sd2147483648;
+    return value;
+  endfunction
+
+  // The chip applied the sample at t_applied; the model learns it later and catches up. The
+  // switch into holdover is followed as the pin rises.
+  static function automatic void servo_apply(input int x, input real t_applied);
+    longint previous;
+    longint difference;
+    previous = servo_in_holdover ? servo_average : servo_correction;
+    if (servo_on) begin
+      servo_integral = servo_integral + longint'(x) * longint'(servo_ki);
+      servo_correction = saturate32(longint'(x) * longint'(servo_kp) + servo_integral);
+      difference = servo_correction - servo_average;
+      servo_average = servo_average + ((difference >= 0) ? difference / 256 : -((-difference + 255) / 256));
+    end
+    model_shift_ns(real'(servo_correction - previous) / 4294967296.0 *
+                   (($realtime - t_applied) / core_period));
+    model_increment = 40'(longint'(nominal_increment) + servo_correction);
+    servo_in_holdover = 1'b0;
+  endfunction
+
+  static task automatic offset_sample(input int link, input string where, input bit applied,
+                               input real model_error, output int x, output real t_applied);
+    int      id;
+    commit_t c;
+    real     expected;
+    real     origin;
+    int      count;
+
+    count = time_commits.size();
+    id = push_gm_time(link, 0);
+    wait_drain(where);
+    if (time_commits.size() <= count) begin
+      error($sformatf("%s: TIME message not committed", where));
+      x = 0;
+      t_applied = $realtime;
+      return;
+    end
+    c = time_commits[time_commits.size() - 1];
+    origin = real'(message_payload(c.beats));
+    expected = origin + real'(chip_delay[link]) - chip_ns(c.rel_arrival);
+    read_offset(x);
+    t_applied = (c.t_arrival + last_copy_launch_time) / 2.0;
+    if (applied)
+      servo_apply(x, t_applied);
+    if (applied) begin
+      if (real'(x) - expected > 25.0 + calibration_spread + model_error ||
+          expected - real'(x) > 25.0 + calibration_spread + model_error)
+        error($sformatf("%s: OFFSET %0d ns, expected %0.1f ns", where, x, expected));
+      else
+        note($sformatf("%s: OFFSET %0d ns, expected %0.1f ns", where, x, expected));
+    end
+  endtask
+
+  static task automatic test_time();
+    int          x;
+    int          x_previous;
+    real         t_applied;
+    real         t_first;
+    real         t_last;
+    real         t_predicted;
+    logic [15:0] data;
+    int          delay;
+    int          samples;
+    int          delay_before;
+    real         expected;
+    ingress_item_t item;
+
+    watchdog_ns = 1100000.0;
+    clocks_configured = 1'b1;
+    chip_reset();
+    wait_startup();
+    if (holdover !== 1'b1)
+      error("holdover low with no grandmaster");
+
+    // PPS after a time load
+    reg_write(REG_PPS_WIDTH, 16'd4);
+    time_load(64'd1_000_000_000 - 64'd5000);
+    pps_calibrate(1.0e9, 20000.0, 4);
+    reg_write(REG_PPS_WIDTH, 16'd1);
+    check_time_read("after the time load");
+    reg_check(REG_TK_IRQ_STATUS, 16'h0010, "pps interrupt", 16'h0010);
+    reg_write(REG_TK_IRQ_STATUS, 16'h001F);
+
+    // grandmaster table: eight candidates, a ninth dropped, ranked by priority, class,
+    // accuracy and identity
+    reg_write(REG_ANNOUNCE_TIMEOUT, 16'd24);
+    reg_write(REG_HOLDOVER_TIMEOUT, 16'd32);
+    reg_write(REG_TIME_DESTINATIONS, 16'h0100);
+    void'(push_announce(1, 32'h0000_1111, 8'd10, 8'd5, 8'd3));
+    void'(push_announce(2, 32'h0000_2222, 8'd20, 8'd5, 8'd3));
+    void'(push_announce(5, 32'h0000_0C00, 8'd10, 8'd6, 8'd0));
+    void'(push_announce(6, 32'h0000_0D00, 8'd10, 8'd5, 8'd4));
+    void'(push_announce(7, 32'h0000_1000, 8'd10, 8'd5, 8'd3));
+    void'(push_announce(8, 32'h0000_0F00, 8'd30, 8'd1, 8'd1));
+    void'(push_announce(9, 32'h0000_0900, 8'd40, 8'd1, 8'd1));
+    void'(push_announce(10, 32'h0000_0A00, 8'd50, 8'd1, 8'd1));
+    void'(push_announce(11, 32'h0000_0001, 8'd1, 8'd1, 8'd1));
+    wait_drain("announces");
+    t_first = announce_commits[announce_commits.size() - 1].t_arrival;
+    reg_check(REG_ANNOUNCE_DROPS, 16'd1, "ANNOUNCE_DROPS with the table full");
+    check_gm(7, 32'h0000_1000, "eight candidates");
+    reg_check(REG_TK_STATUS, 16'h0002, "gm_valid", 16'h0002);
+    reg_write(REG_TK_IRQ_STATUS, 16'h001F);
+    reg_write(REG_TK_IRQ_ENABLE, 16'h0001);
+
+    // only the two sources stay: the others time out
+    keep_announcing[0] = 1'b1;
+    keep_announcing[1] = 1'b1;
+    announce_keeper();
+    irq_rise_time = -1.0;
+    while ($realtime - t_first < 24.0 * 128.0 * core_period + 8000.0)
+      #(1000.0);
+    check_gm(1, 32'h0000_1111, "after the announce timeout");
+    if (irq_rise_time < t_first + 23.0 * 128.0 * core_period ||
+        irq_rise_time > t_first + 27.0 * 128.0 * core_period)
+      error($sformatf("gm_change %0.0f ns after the last announce of the old grandmaster, ANNOUNCE_TIMEOUT is %0.0f ns",
+                      irq_rise_time - t_first, 24.0 * 128.0 * core_period));
+    reg_write(REG_TK_IRQ_STATUS, 16'h001F);
+    void'(push_announce(11, 32'h0000_0001, 8'd1, 8'd1, 8'd1));
+    wait_drain("better candidate");
+    check_gm(11, 32'h0000_0001, "better candidate");
+    reg_check(REG_ANNOUNCE_DROPS, 16'd1, "ANNOUNCE_DROPS with free entries");
+    t_last = announce_commits[announce_commits.size() - 1].t_arrival;
+    while ($realtime - t_last < 24.0 * 128.0 * core_period + 8000.0)
+      #(1000.0);
+    check_gm(1, 32'h0000_1111, "better candidate timed out");
+    reg_write(REG_TK_IRQ_STATUS, 16'h001F);
+
+    // servo with large gains, so its corrections show in the next offset
+    servo_kp = 32767;
+    servo_ki = 256;
+    servo_integral = 0;
+    servo_correction = 0;
+    servo_average = 0;
+    reg_write(REG_SERVO_KP, 16'(servo_kp));
+    reg_write(REG_SERVO_KI, 16'(servo_ki));
+    reg_write(REG_TK_CONTROL, 16'h0001);
+    reg_write(REG_TK_IRQ_ENABLE, 16'h0000);
+    gm_base_t = $realtime;
+    gm_base_ns = chip_ns_at($realtime) + 4000.0;
+    offset_sample(1, "first offset sample", 1'b1, 2.0, x, t_applied);
+    if (holdover !== 1'b0)
+      error("holdover high after an offset sample");
+    reg_check(REG_TK_IRQ_STATUS, 16'h0004, "holdover_exit interrupt", 16'h0004);
+    for (int n = 0; n < 2; n++) begin
+      #(12000.0);
+      offset_sample(1, $sformatf("offset sample %0d", n + 2), 1'b1, 8.0, x, t_applied);
+    end
+
+    // holdover after HOLDOVER_TIMEOUT ticks without a sample, on the average increment
+    reg_write(REG_TK_IRQ_STATUS, 16'h001F);
+    while ($realtime - t_applied < 40.0 * 128.0 * core_period)
+      #(1000.0);
+    if (holdover !== 1'b1 || holdover_rise_time < t_applied)
+      error("no holdover after HOLDOVER_TIMEOUT without samples");
+    else if (holdover_rise_time < t_applied + 31.0 * 128.0 * core_period - 2000.0 ||
+             holdover_rise_time > t_applied + 34.0 * 128.0 * core_period)
+      error($sformatf("holdover %0.0f ns after the last sample, HOLDOVER_TIMEOUT is %0.0f ns",
+                      holdover_rise_time - t_applied, 32.0 * 128.0 * core_period));
+    reg_check(REG_TK_IRQ_STATUS, 16'h0002, "holdover_enter interrupt", 16'h0002);
+    reg_check(REG_TK_STATUS, 16'h0001, "TK_STATUS holdover", 16'h0001);
+    offset_sample(1, "offset after holdover", 1'b1, 10.0, x, t_applied);
+    if (holdover !== 1'b0)
+      error("holdover stays high after a sample");
+
+    // a step to just before the next second, then PPS from the new time
+    gm_base_t = $realtime;
+    gm_base_ns = 2.0e9 - 25000.0;
+    begin
+      int  count;
+      commit_t c;
+      count = time_commits.size();
+      item = new_item(make_message(CHANNEL_TIME, TYPE_TIME, 4'd1, 1'b0, next_seq[CHANNEL_TIME], 64'd0));
+      next_seq[CHANNEL_TIME] = next_seq[CHANNEL_TIME] + 11'd1;
+      item.gm_time = 1'b1;
+      item.skip_payload = 1'b1;
+      void'(push_item(item));
+      wait_drain("step");
+      read_offset(x);
+      if (time_commits.size() > count) begin
+        c = time_commits[time_commits.size() - 1];
+        expected = real'(message_payload(c.beats)) - chip_ns(c.rel_arrival);
+        if (real'(x) - expected > 40.0 + calibration_spread || expected - real'(x) > 40.0 + calibration_spread)
+          error($sformatf("step: OFFSET %0d ns, expected %0.1f ns", x, expected));
+      end
+    end
+    calibration = calibration + ns_to_units(real'(x));
+    t_predicted = $realtime + (2.0e9 - chip_ns_at($realtime)) / (real'(model_increment) / 4294967296.0) * core_period;
+    pps_calibrate(2.0e9, 40000.0, 1);
+    if (pps_rise_time < t_predicted - calibration_spread - 20.0 ||
+        pps_rise_time > t_predicted + 2.0 * core_period + calibration_spread + 20.0)
+      error($sformatf("pps after the step at %0.1f ns, expected at %0.1f ns", pps_rise_time, t_predicted));
+    gm_base_t = $realtime;
+    gm_base_ns = chip_ns_at($realtime) + 200.0;
+    offset_sample(1, "offset after the step", 1'b1, 10.0, x, t_applied);
+
+    // failover: the nominal source stops announcing
+    reg_write(REG_TK_IRQ_STATUS, 16'h001F);
+    reg_write(REG_TK_IRQ_ENABLE, 16'h0001);
+    keep_announcing[0] = 1'b0;
+    #(2000.0);
+    t_last = $realtime;
+    for (int k = announce_commits.size() - 1; k >= 0; k--)
+      if (message_link(announce_commits[k].beats) == 4'd1) begin
+        t_last = announce_commits[k].t_arrival;
+        break;
+      end
+    irq_rise_time = -1.0;
+    while ($realtime - t_last < 24.0 * 128.0 * core_period + 8000.0)
+      #(1000.0);
+    check_gm(2, 32'h0000_2222, "failover");
+    if (irq_rise_time < t_last + 23.0 * 128.0 * core_period ||
+        irq_rise_time > t_last + 27.0 * 128.0 * core_period)
+      error($sformatf("failover %0.0f ns after the last announce of the nominal source", irq_rise_time - t_last));
+    reg_write(REG_TK_IRQ_ENABLE, 16'h0000);
+    x_previous = x;
+    gm_base_t = $realtime;
+    gm_base_ns = chip_ns_at($realtime) + 7000.0;
+    offset_sample(1, "TIME from the old source", 1'b0, 0.0, x, t_applied);
+    if (x != x_previous)
+      error($sformatf("OFFSET moved from %0d to %0d on a TIME message from a link that is not the grandmaster's", x_previous, x));
+    gm_base_t = $realtime;
+    gm_base_ns = chip_ns_at($realtime) - 300.0;
+    offset_sample(2, "offset from the redundant source", 1'b1, 10.0, x, t_applied);
+    keep_announcing[1] = 1'b0;
+    #(24.0 * 128.0 * core_period + 10000.0);
+    reg_check(REG_GM_STATUS, 16'h0000, "no grandmaster", 16'h8000);
+    reg_check(REG_TK_STATUS, 16'h0001, "holdover without a grandmaster", 16'h0003);
+    if (holdover !== 1'b1)
+      error("holdover low without a grandmaster");
+    reg_write(REG_TK_CONTROL, 16'h0000);
+    time_load(64'd3_000_000_000 - 64'd5000);
+    pps_calibrate(3.0e9, 20000.0, 1);
+
+    // link delay by probes, with a backlog of about 30 messages in the TX FIFO
+    reg_write(REG_PROBE_CHANNEL, 16'h00E5);
+    reg_write(REG_PROBE_INTERVAL, 16'd2);
+    responder_on[3] = 1'b1;
+    responder_delay[3] = 350.0;
+    responder_turnaround[3] = 200;
+    responder_on[4] = 1'b1;
+    responder_delay[4] = 800.0;
+    responder_turnaround[4] = 64;
+    probe_order_check = 1'b1;
+    probe_spacing_check = 1'b1;
+    reg_write(REG_PROBE_ENABLE, 16'h0018);
+    item = new_item(make_message(responder_channel, TYPE_RESPONSE, 4'd3, 1'b0, responder_sequence,
+                                 {16'd0, 48'(longint'(chip_ns_at($realtime) + 5.0e9))}));
+    responder_sequence = responder_sequence + 11'd1;
+    item.expect_discard = 1'b1;
+    void'(push_item(item));
+    wait_probes(3, 4, 20000.0);
+    for (int episode = 0; episode < 3; episode++) begin
+      probe_spacing_check = 1'b0;
+      hold_egress();
+      for (int n = 0; n < 30; n++)
+        void'(push_fresh(8'h90));
+      #(4500.0);
+      release_egress();
+      #(4000.0);
+    end
+    wait_probes(3, 19, 80000.0);
+    wait_probes(4, 19, 10000.0);
+    reg_write(REG_PROBE_ENABLE, 16'h0000);
+    #(4000.0);
+    wait_drain("probes");
+    note($sformatf("probe departures within %0.1f ns of the chip time", probe_launch_error_max));
+    for (int l = 3; l <= 4; l++) begin
+      read_link(l, delay, samples);
+      expected = expected_filtered_delay(l);
+      if (samples != 16)
+        error($sformatf("LINK_SAMPLES of link %0d is %0d, expected 16", l, samples));
+      if (real'(delay) - expected > 26.0 || expected - real'(delay) > 26.0)
+        error($sformatf("LINK_DELAY of link %0d is %0d ns, the round trips at the pins give %0.1f ns",
+                        l, delay, expected));
+      else
+        note($sformatf("link %0d delay %0d ns, pins give %0.1f ns", l, delay, expected));
+      delay_before = delay;
+      reg_write(REG_LINK_ASYMMETRY, (l == 3) ? 16'hFFD8 : 16'h0019);
+      read_link(l, delay, samples);
+      if (delay != delay_before + ((l == 3) ? -40 : 25))
+        error($sformatf("LINK_DELAY of link %0d is %0d ns with LINK_ASYMMETRY, expected %0d", l, delay,
+                        delay_before + ((l == 3) ? -40 : 25)));
+      chip_delay[l] = delay;
+      chip_delay_known[l] = 1'b1;
+    end
+    reg_check(REG_SAMPLE_DISCARDS, 16'(model_sample_discards), "SAMPLE_DISCARDS");
+
+    // a grandmaster on the probed link: origin corrected by its one-way delay
+    reg_write(REG_TK_CONTROL, 16'h0001);
+    keep_announcing[2] = 1'b1;
+    #(7000.0);
+    check_gm(3, 32'h0000_3333, "grandmaster on link 3");
+    gm_base_t = $realtime;
+    gm_base_ns = chip_ns_at($realtime) + 150.0;
+    begin
+      int      count;
+      commit_t c;
+      count = time_commits.size();
+      void'(push_gm_time(3, int'(expected_filtered_delay(3))));
+      wait_drain("TIME over a probed link");
+      read_offset(x);
+      c = time_commits[time_commits.size() - 1];
+      expected = real'(message_payload(c.beats)) + real'(chip_delay[3]) - chip_ns(c.rel_arrival);
+      if (real'(x) - expected > 25.0 + calibration_spread + 10.0 ||
+          expected - real'(x) > 25.0 + calibration_spread + 10.0)
+        error($sformatf("OFFSET %0d ns for link 3, expected %0.1f ns", x, expected));
+    end
+    keep_announcing[2] = 1'b0;
+    announce_keeper_on = 1'b0;
+    wait_drain("time end");
+    check_ingress_full("time");
+  endtask
+
+  // ==========================================================================
+  // mbist: memory test at reset, from SPI, with faults
+  // ==========================================================================
+
+  static task automatic test_mbist();
+    logic [15:0] cycles;
+    logic [15:0] cycles_before;
+    logic [15:0] data;
+    int          delay;
+    int          samples;
+
+    watchdog_ns = 1400000.0;
+    clocks_configured = 1'b1;
+    chip_reset();
+    wait_startup();
+    reg_check(REG_IRQ_STATUS, 16'h0001, "mbist_done interrupt after rst_n", 16'h0007);
+    reg_write(REG_IRQ_STATUS, 16'h000F);
+    reg_write(REG_IRQ_ENABLE, 16'h0007);
+
+    // fill windows, log and delay samples
+    reg_write(REG_PROBE_CHANNEL, 16'h00E7);
+    reg_write(REG_PROBE_INTERVAL, 16'd1);
+    responder_on[5] = 1'b1;
+    responder_delay[5] = 200.0;
+    responder_turnaround[5] = 50;
+    reg_write(REG_PROBE_ENABLE, 16'h0020);
+    for (int s = 0; s < 40; s++)
+      void'(push_data(8'h90, 1'b0, 11'(s), 3));
+    wait_probes(5, 18, 40000.0);
+    reg_write(REG_PROBE_ENABLE, 16'h0000);
+    #(3000.0);
+    wait_drain("fill before the memory test");
+    read_link(5, delay, samples);
+    if (samples != 16)
+      error($sformatf("LINK_SAMPLES %0d before the memory test", samples));
+    reg_read(REG_MBIST_CYCLES, cycles_before);
+
+    // refused while the links run
+    reg_write(REG_CONTROL, 16'h0010);
+    reg_check(REG_MBIST_STATUS, 16'h0500, "start refused with the links running", 16'h077F);
+    reg_check(REG_IRQ_STATUS, 16'h0004, "mbist_refused interrupt", 16'h0007);
+    if (irq !== 1'b1)
+      error("irq low with mbist_refused set and enabled");
+    reg_check(REG_MBIST_CYCLES, cycles_before, "MBIST_CYCLES after a refused start");
+    reg_check(REG_LOG_COUNT, 16'(model_log_count), "LOG_COUNT after a refused start");
+    read_link(5, delay, samples);
+    if (samples != 16)
+      error($sformatf("LINK_SAMPLES %0d after a refused start", samples));
+    reg_write(REG_IRQ_STATUS, 16'h0007);
+    #(200.0);
+    if (irq !== 1'b0)
+      error("irq high after the interrupts were cleared");
+
+    // refused with the ingress port alone in reset; a port reset starts nothing
+    reg_write(REG_CONTROL, 16'h0001);
+    poll_status(0, 1'b1, "ingress port reset");
+    reg_check(REG_MBIST_STATUS, 16'h0500, "port reset starts no test", 16'h077F);
+    reg_write(REG_CONTROL, 16'h0011);
+    reg_check(REG_MBIST_STATUS, 16'h0500, "start refused with the egress port running", 16'h077F);
+    reg_write(REG_IRQ_STATUS, 16'h0007);
+
+    // accepted with both ports in reset and the link clocks running
+    reg_write(REG_CONTROL, 16'h0003);
+    poll_status(1, 1'b1, "egress port reset");
+    reg_write(REG_CONTROL, 16'h0013);
+    reg_check(REG_MBIST_STATUS, 16'h0200, "test running", 16'h077F);
+    for (int k = 0; k < 8; k++)
+      reg_check(REG_LOG_DATA0 + 7'(k), 16'h0000, "LOG_DATA copied during the test");
+    wait_mbist_done("memory test with the link clocks running", 7'h00, cycles);
+    reg_check(REG_IRQ_STATUS, 16'h0001, "mbist_done interrupt", 16'h0007);
+    reg_write(REG_IRQ_STATUS, 16'h0007);
+    reg_check(REG_LOG_WRITE_INDEX, 16'h0000, "LOG_WRITE_INDEX after the test");
+    reg_check(REG_LOG_COUNT, 16'h0000, "LOG_COUNT after the test");
+    read_link(5, delay, samples);
+    if (samples != 0 || delay != 0)
+      error($sformatf("link 5 keeps %0d samples and %0d ns after the test", samples, delay));
+    clear_windows();
+    clear_link_samples();
+    model_log_index = 0;
+    model_log_count = 0;
+
+    // with the link clocks stopped
+    rx_clock_on = 1'b0;
+    tx_clock_on = 1'b0;
+    #(200.0);
+    reg_write(REG_CONTROL, 16'h0013);
+    wait_mbist_done("memory test with the link clocks stopped", 7'h00, cycles);
+    rx_clock_on = 1'b1;
+    tx_clock_on = 1'b1;
+    #(200.0);
+
+    // one memory at a time reports a fault
+    for (int k = 0; k < 7; k++) begin
+      reg_write(REG_MBIST_INJECT, 16'(1 << k));
+      reg_write(REG_CONTROL, 16'h0013);
+      wait_mbist_done($sformatf("memory test with a fault in memory %0d", k), 7'(1 << k), cycles);
+      reg_check(REG_IRQ_STATUS, 16'h0003, "mbist_done and mbist_fail interrupts", 16'h0007);
+      reg_write(REG_IRQ_STATUS, 16'h0007);
+    end
+    reg_write(REG_MBIST_INJECT, 16'h0000);
+    reg_write(REG_CONTROL, 16'h0013);
+    wait_mbist_done("memory test after the faults", 7'h00, cycles);
+
+    // back in service: windows empty, old sequences forwarded again
+    reg_write(REG_CONTROL, 16'h0000);
+    poll_status(0, 1'b0, "ingress port release");
+    poll_status(1, 1'b0, "egress port release");
+    for (int s = 0; s < 20; s++)
+      void'(push_data(8'h90, 1'b0, 11'(s)));
+    wait_drain("after the memory tests");
+    reg_check(REG_LOG_COUNT, 16'(model_log_count), "LOG_COUNT after the memory tests");
+    check_log_entry(0, 1'b0, "first log entry after the memory tests");
+    check_ingress_full("mbist");
+    check_egress_balance("mbist");
+
+    // Test mode is specified only for scan, so the chip is shifted briefly with random data
+    // and must come back whole from rst_n.
+    bench_armed = 1'b0;
+    test_mode = 1'b1;
+    #(200.0);
+    scan_en = 1'b1;
+    repeat (100) begin
+      @(posedge clk_core);
+      rx_data <= 16'(rand32());
+    end
+    scan_en = 1'b0;
+    #(200.0);
+    test_mode = 1'b0;
+    chip_reset();
+    wait_startup();
+    for (int s = 0; s < 10; s++)
+      void'(push_fresh(8'h91));
+    wait_drain("after test mode");
+    check_ingress_full("after test mode");
+  endtask
