@@ -50,3 +50,15 @@ check-floorplan-bad-input:
 	python3 scripts/check_floorplan.py tests/cases/check_floorplan/forwarding_bad.def --level forwarding \
 	    --lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef \
 	    --lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# ----------------------------------------------------------------------------
+# Layout pictures of placed levels
+# ----------------------------------------------------------------------------
+
+PICTURE_STAGE ?= 3_place
+
+picture-%:
+	mkdir -p build/picture
+	LAYOUT_ODB=build/flow/$*/results/ihp-sg13g2/$*/base/$(PICTURE_STAGE).odb \
+	LAYOUT_BOXES=build/picture/$*.boxes openroad -exit -no_init scripts/layout_dump.tcl > build/picture/$*.log
+	python3 scripts/layout_picture.py build/picture/$*.boxes build/picture/$*_$(PICTURE_STAGE).png 600
