@@ -55,7 +55,8 @@ The chip takes four clocks, which may be mutually asynchronous. They are listed 
 The arrival and departure times convert FIFO residence at exactly 10 ns per link clock cycle. The
 frequency error of ``rx_clk`` and ``tx_clk_in`` therefore enters every time correction in proportion
 to the residence (100 ppm over 10 us of residence gives 1 ns). The local time runs on ``clk_core`` and is
-disciplined by the servo, so the accuracy of ``clk_core`` matters only in holdover.
+disciplined by the servo, so the accuracy of ``clk_core`` matters only in holdover, provided that the
+nominal increment matches its period (section 5).
 
 4 Reset and Power-up
 ====================
@@ -65,14 +66,16 @@ stable, and released while ``spi_cs_n`` is high. The power-up sequence is as fol
 
 1. ``rst_n`` rises. Every register takes its reset value, the time starts at zero and ``holdover`` is
    high.
-2. The memory test runs on all seven memories. It takes about 5,300 ``clk_core`` cycles (40 us at
-   133 MHz) and needs no link clock. ``MBIST_STATUS`` shows ``busy``, then ``done`` with one fail bit
+2. The memory test runs on all seven memories. It takes 5,143 ``clk_core`` cycles (39 us at 133 MHz)
+   and needs no link clock. ``MBIST_STATUS`` shows ``busy``, then ``done`` with one fail bit
    per memory.
 3. The chip returns 36 ingress credits on ``tx_credit``, which needs ``tx_clk_in``. The router's
-   ingress credit count must be zero after ``rst_n``, as at a link start.
+   ingress credit count must be zero after ``rst_n``, as at a link start. ``STATUS.credits_ready`` is
+   set once the credits have been released.
 4. The router sends on the ingress link. The chip takes the first beat after ``rst_n`` as beat 0 of a
    message, and ``STATUS.rx_locked`` is set.
-5. The router grants egress credits on ``rx_credit``. The chip's egress credit count starts at zero.
+5. The router grants egress credits on ``rx_credit``. The chip's egress credit count starts at zero,
+   and credits given in the first four ``rx_clk`` cycles after ``rst_n`` rises are lost.
 
 A memory test can also be started by SPI. Both link ports must be held in reset first, or the start is
 refused. The test clears the dedup windows, the log and the link-delay samples. The sequence is as
@@ -121,44 +124,57 @@ would lack the link delay. The bring-up sequence is listed below.
      - as needed
      - enable the interrupts of the top and timekeeping banks
    * - 4
+     - NOMINAL_INC0 to NOMINAL_INC2 (0x4C to 0x4E)
+     - period x 2^32
+     - set the nominal increment to the ``clk_core`` period in use
+   * - 5
      - TIME_SET0 to TIME_SET3 (0x48 to 0x4B), TK_CONTROL (0x40)
      - time, 0x0002
      - load a start time, if one is known
-   * - 5
+   * - 6
      - LINK_SELECT (0x58), LINK_ASYMMETRY (0x5B)
      - link, ns
      - set the signed asymmetry of each link
-   * - 6
+   * - 7
      - PROBE_CHANNEL (0x56), PROBE_INTERVAL (0x55)
      - as needed
      - channel and spacing of the probes
-   * - 7
+   * - 8
      - PROBE_ENABLE (0x54)
      - link mask
      - start probing the chosen links
-   * - 8
+   * - 9
      - LINK_SELECT (0x58), LINK_SAMPLES (0x5C)
      - link, 16
      - wait until every probed link holds 16 samples
-   * - 9
+   * - 10
      - TIME_DESTINATIONS (0x57)
      - link mask
      - choose the links that receive restamped TIME copies
-   * - 10
+   * - 11
      - SERVO_KP (0x4F), SERVO_KI (0x50), STEP_THRESHOLD (0x51)
      - as needed
      - servo gains and step threshold, if the reset values do not suit
-   * - 11
+   * - 12
      - TK_CONTROL (0x40)
      - 0x0001
      - enable the servo
-   * - 12
+   * - 13
      - GM_STATUS (0x5F), TK_STATUS (0x41)
      -
      - check that a grandmaster is valid and ``holdover`` has fallen
 
+The nominal increment is the ``clk_core`` period in units of 2^-32 ns, and its reset value
+(0x7_84CF_E134) is 7.518797 ns, which is 133 MHz. It must match the clock actually supplied. A 7.518 ns
+clock differs from it by 106 ppm and is written as 0x0007, 0x849B and 0xA5E3 to ``NOMINAL_INC2``,
+``NOMINAL_INC1`` and ``NOMINAL_INC0``. With a mismatch the local time runs off by that ratio while the
+servo is not enabled. The arrival-time conversion counts ``rx_clk`` cycles as 10 ns of real time, and
+the departure correction does the same with ``tx_clk``, so every arrival and departure time then carries
+an error in proportion to the FIFO residence, about 1 ns per 10 us at 106 ppm and 106 ns after a 1 ms
+backlog.
+
 Probes go to the enabled links in turn, one every ``PROBE_INTERVAL`` ticks of 128 ``clk_core`` cycles.
-With N links enabled, step 8 takes about 16 x N x ``PROBE_INTERVAL`` ticks, about 63 ms for 16 links at
+With N links enabled, step 9 takes about 16 x N x ``PROBE_INTERVAL`` ticks, about 63 ms for 16 links at
 the reset interval. TIME messages are not forwarded while ``TIME_DESTINATIONS`` is 0, which is its reset
 value. ``TK_CONTROL.servo_enable`` is bit 0 of the same register as ``time_load``, so a time load with
 the servo running is written as 0x0003.

@@ -167,15 +167,37 @@ test runs, and returned afterwards. No reset but ``rst_n`` loses or doubles a cr
 stops sending and the messages have drained, its count is 36 again. A beat lost or inserted on the link
 can move that count by one.
 
+A message whose beat 0 arrives while the RX FIFO has fewer than seven free words is an overrun. It is
+discarded and credited. ``STATUS.credits_ready`` is set once the 36 credits after ``rst_n`` have been
+released, and it stays 1 until the next ``rst_n``.
+
+Received messages are credited and counted as listed below.
+
+.. table:: Credits and counts of received messages
+
+   ==========================================  ==========================  ============================
+   Event                                       Credit                      Counted in
+   ==========================================  ==========================  ============================
+   message with a good CRC                     when it leaves the RX FIFO  ``RX_MESSAGES``
+   message with a bad CRC                      at once                     ``RX_DISCARDS``
+   seven beats received while hunting          one                         ``RX_DISCARDS``
+   message received while the port is in       one                         ``RX_DISCARDS``
+   reset
+   overrun                                     one                         ``RX_DISCARDS``
+   message flushed by an ingress port reset    one                         ``RX_MESSAGES`` at its commit
+                                                                           only
+   ==========================================  ==========================  ============================
+
 4.4 Ingress port reset
 ----------------------
 
 Writing 1 to ``CONTROL.rx_reset`` holds the ingress port in reset. ``STATUS.rx_in_reset`` rises when both
 sides of the RX FIFO have been reset. The message the core is reading at that moment is cut and credited
-as having left the FIFO, and the messages still in the FIFO are flushed and credited. While the port is in reset, beats are counted for
-framing and credits but nothing is written. Writing 0 releases the port. ``STATUS.rx_in_reset`` then
-falls, and the first message whose beat 0 arrives after that is the first one written. The framing state
-is not changed by a port reset.
+as having left the FIFO (section 6.1 gives its outcome), and the messages still in the FIFO are flushed and
+credited. While the port is in reset, beats are counted for framing and credits but nothing is written.
+Writing 0 releases the port. ``STATUS.rx_in_reset`` then falls, and the first message whose beat 0
+arrives after that is the first one written. A message whose beat 0 arrives up to four ``clk_core`` cycles
+before the status falls can be written too. The framing state is not changed by a port reset.
 
 5 Egress Link
 =============
@@ -187,6 +209,8 @@ A message leaves as seven beats in seven consecutive ``tx_clk_out`` cycles with 
 messages ``tx_valid`` and ``tx_data`` are 0. The chip generates the CRC. Each message needs one egress
 credit, taken at beat 0. Each ``rx_clk`` edge with ``rx_credit`` high gives one credit. The chip's credit
 count is zero after ``rst_n`` and is changed by nothing but ``rst_n``, credits and sent messages.
+The count has 16 bits, so at most 65,535 credits may be outstanding. ``rx_credit`` is ignored until four
+``rx_clk`` cycles after ``rst_n`` rises, and a credit given earlier is lost.
 
 5.2 Residence correction
 ------------------------
@@ -200,11 +224,14 @@ counted in ``tx_clk`` cycles of exactly 10 ns.
 ---------------------
 
 Writing 1 to ``CONTROL.tx_reset`` holds the egress port in reset. The message on the wire is finished
-while ``tx_clk_in`` runs, then the TX FIFO is flushed and ``STATUS.tx_in_reset`` rises. Both port resets
-complete without their link clock, and a message cut by a stopped clock is not resumed. Flushed messages are lost, and the egress
-credits held by the chip are kept. While the port is in reset nothing is sent, and the core's stream to
-the TX FIFO is stalled. After release, the TX FIFO accepts messages from their first beat, so a message
-that was cut by the reset on the core side is discarded whole.
+while ``tx_clk_in`` runs, then the TX FIFO is flushed and ``STATUS.tx_in_reset`` rises. Flushed messages
+are lost, and the egress credits held by the chip are kept. While the port is in reset nothing is sent,
+and the core's stream to the TX FIFO is stalled. After release, the TX FIFO accepts messages from their
+first beat, so a message that was cut by the reset on the core side is discarded whole.
+
+Both port resets complete without their link clock, and a message cut by a stopped clock is not resumed.
+A held port whose link clock shows no edge for 16 ``clk_core`` cycles is reset without that clock. After
+release, ``STATUS.rx_in_reset`` or ``STATUS.tx_in_reset`` stays 1 until the port's link clock runs.
 
 6 Forwarding
 ============
@@ -241,11 +268,33 @@ that falls silent cannot drop new messages after the sequence wraps. Copies of o
 more than 52 sequences apart are therefore both forwarded. ``DEDUP_CONTROL.drop_enable`` at 0 forwards
 every message while the windows are still updated.
 
+Each sequence is forwarded exactly once when every copy arrives no more than 52 sequences behind and no
+more than 971 ahead of the newest sequence of its channel on either plane. A channel that is silent on
+both planes for 1,024 sequences or more, or whose sender restarts its sequence, breaks the second bound.
+Its next message then reads as an old one, and it and the messages that follow are dropped until the
+sequence comes back to within 52 below the old head, up to 972 messages when they arrive in order. Only a
+memory test clears the windows sooner.
+
 The duplicate drop takes one message per eight ``clk_core`` cycles (16.7 million messages a second),
 above the 14.3 million that the ingress link can deliver. Its verdict is written back within eight
 cycles of the header's read from the RX FIFO. ``DEDUP_MESSAGES`` counts messages and ``DEDUP_CYCLES``
 counts cycles in which a message is in the unit or waiting for it, so their ratio is the cycles spent per
-message under load.
+message under load. A message is counted in ``DEDUP_MESSAGES`` when its window is written back, and in
+``ACCEPTED`` or ``DROPPED`` when its beat 5 arrives. A cycle is counted in ``DEDUP_CYCLES`` while a header
+has reached the input register of forwarding within the last eight cycles, or while a message is being
+received, assembled, or held or sent in the output buffer.
+
+The write-back comes before beat 5, so a message cut by an ingress port reset (section 4.4) ends as
+listed below.
+
+.. table:: Outcome of a cut message in forwarding
+
+   ============================  =========  ==================  =================  ==============
+   Cut                           Windows    Forwarded, logged   ACCEPTED, DROPPED  DEDUP_MESSAGES
+   ============================  =========  ==================  =================  ==============
+   before beat 1 arrives         unchanged  no                  not counted        not counted
+   after beat 1, before beat 5   updated    no                  not counted        counted
+   ============================  =========  ==================  =================  ==============
 
 6.2 Log
 -------
@@ -278,7 +327,9 @@ goes first and the copy holds the new message.
    PROBE_RESPONSE   used as a link-delay sample; not forwarded
    ===============  =================================================================================
 
-Messages leave in the order in which they arrived, with the chip's own probes placed between them.
+Messages leave in the order in which they arrived, with the chip's own probes placed between them. A
+probe that is due goes ahead of the waiting messages at the next message boundary, which can fall between
+two copies of one TIME message.
 
 7.2 Link delay
 --------------
@@ -288,12 +339,21 @@ When a link's bit in ``PROBE_ENABLE`` is set, the chip sends probes to it. Every
 channel ``PROBE_CHANNEL``, the destination in the link field, plane 0 and a sequence that counts probes.
 The payload holds the departure time (section 5.2).
 
+One 11-bit sequence counts the probes to all links, from 0 after ``rst_n``. The first probe goes to the
+lowest enabled link. ``PROBE_INTERVAL`` 0 acts as 1. A probe that is still waiting when the next interval
+ends is not doubled.
+
 A PROBE_RESPONSE from link L gives a round trip rtt = (arrival time - echoed departure time) modulo 2^48,
 less the turnaround. A sample outside 0 to 2^32 - 1 is discarded and counted in ``SAMPLE_DISCARDS``. The
 chip keeps the last 16 samples of each link. Once a link has 16 samples, its filtered delay is the sum of
 the 16 samples divided by 32 (rounded down), which is half the mean round trip. Before that it is zero.
 The one-way delay of link L is its filtered delay plus its signed ``LINK_ASYMMETRY``. A memory test
 clears every link's samples.
+
+A response is used whatever link it comes from, whether or not that link's bit in ``PROBE_ENABLE`` is
+set, and whether or not it is stale. Responses that arrive during a memory test are dropped.
+``LINK_DELAY`` and ``LINK_DELAY_H`` read the low 32 bits of the one-way delay, so a negative delay reads
+modulo 2^32.
 
 7.3 Grandmaster selection
 -------------------------
@@ -307,6 +367,9 @@ selected grandmaster is the valid entry with the lowest value of priority, class
 compared in that order. When the selected entry times out, the next best takes over within 16 cycles,
 which is the failover from the nominal source to the redundant one.
 
+With no grandmaster selected, ``GM_IDENTITY``, ``GM_IDENTITY_H`` and ``GM_STATUS`` read 0. ``gm_change``
+is raised whenever the selected identity or ``gm_valid`` changes.
+
 7.4 Time messages
 -----------------
 
@@ -318,7 +381,9 @@ Each restamped copy for a destination link d has beat 0 unchanged, beat 1 with d
 the original plane and sequence, and the payload (T + delay(L)) + (S - A), where S is the chip's time when
 the copy's beat 0 is accepted by the TX FIFO. The TX FIFO accepts a beat 0 only when it has room for the
 whole message, so S is taken at a fixed distance from the FIFO write, and the link adds the residence
-from there (section 5.2). The payload on the wire is thus the grandmaster's time at departure.
+from there (section 5.2). The payload on the wire is thus the grandmaster's time at departure, within
+50 ns, the sum of the arrival and departure tolerances of sections 4.2 and 5.2. ``TIME_DESTINATIONS`` is
+read when the TIME message reaches the output, and the copies leave in increasing link order.
 
 7.5 Servo and time
 ------------------
@@ -331,16 +396,19 @@ With ``TK_CONTROL.servo_enable`` set, each offset sample X (saturated to a signe
 applied as follows.
 
 - When the magnitude of X is at least ``STEP_THRESHOLD`` nanoseconds, the time steps by X in one cycle
-  and the PPS schedule is recomputed.
-- Otherwise the integral adds X times ``SERVO_KI``, the correction becomes X times ``SERVO_KP`` plus the
-  integral, saturated to a signed 32-bit value, and the increment becomes the nominal increment plus the
-  correction, in units of 2^-32 ns.
-- After each sample the average increment moves by one 256th of the difference to the increment in use,
-  rounded toward minus infinity.
+  and the PPS schedule is recomputed. The integral and the correction are left unchanged.
+- Otherwise the integral adds X times ``SERVO_KI`` and saturates at a signed 32-bit value, the
+  correction becomes X times ``SERVO_KP`` plus the integral, saturated to a signed 32-bit value, and the
+  increment becomes the nominal increment plus the correction, in units of 2^-32 ns.
+- After each sample, a step included, the average increment moves by one 256th of the difference to the
+  increment in use, rounded toward minus infinity. It starts at the nominal increment after ``rst_n``.
 
-``holdover`` is high while no grandmaster is selected, or when the last offset sample is more than
-``HOLDOVER_TIMEOUT`` ticks old. In holdover the increment is the average increment. The next sample ends
-holdover. ``holdover`` is high after ``rst_n``.
+While ``servo_enable`` is 0, the integral and the correction are 0, no step is taken, and the average
+increment follows the nominal increment. Samples still update ``OFFSET`` and end holdover.
+
+``holdover`` rises when no grandmaster is selected, or when the last offset sample is more than
+``HOLDOVER_TIMEOUT`` ticks old. In holdover the increment is the average increment. Only the next offset
+sample ends holdover, so a grandmaster selected again does not end it by itself. ``holdover`` is high after ``rst_n``.
 
 Writing ``TIME_SET0`` to ``TIME_SET3`` and then 1 to ``TK_CONTROL.time_load`` sets the nanoseconds to
 that value and the fraction to zero. Reading ``TIME0`` copies the 64-bit nanoseconds to a holding
@@ -350,8 +418,10 @@ register that ``TIME1`` to ``TIME3`` read.
 -------
 
 ``pps`` rises within two ``clk_core`` cycles after the nanosecond count reaches a whole multiple of 10^9,
-and stays high for ``PPS_WIDTH`` times 1,024 ns. After a step or a time load the next whole second is
-recomputed within 80 cycles, during which ``pps`` stays low.
+and stays high for ``PPS_WIDTH`` times 1,024 ns. ``PPS_WIDTH`` 0 gives a pulse of one ``clk_core``
+cycle. The time of zero after ``rst_n`` gives no pulse, so the first pulse is at 1 s. After a step or a
+time load the next whole second is recomputed within 80 cycles, during which ``pps`` stays low. A whole
+second that passes during the recomputation gives no pulse.
 
 8 Time Base of the Arrival Time
 ===============================
@@ -381,9 +451,9 @@ rising edge and one bit on each of the next fifteen edges, so the master samples
 seventeenth edge and bit 0 at the thirty-second, each one period after its launch. ``spi_miso`` is 0
 otherwise. A write takes effect after the thirty-second edge, and a frame that ends earlier is ignored.
 Between frames ``spi_cs_n`` must be high for at least one ``spi_sclk`` period. Raising ``spi_cs_n``
-clears only the bit count and the shift register, so a finished write still takes effect. A read of a
-register is taken at least 200 ns before the sixteenth edge. Reading or writing an unused address returns
-0 and changes nothing.
+clears only the bit count and the shift register, so a finished write still takes effect and ``spi_miso``
+is 0 between frames. A read of a register is taken at least 200 ns before the sixteenth edge. Reading or
+writing an unused address returns 0 and changes nothing.
 
 10 Registers
 ============
@@ -406,7 +476,7 @@ write only (reads 0). Bits not listed read 0. A counter wraps at 2^16.
    0x06    IRQ_STATUS         W1C   0x0000      0 mbist_done, 1 mbist_fail, 2 mbist_refused, 3 rx_discard
    0x07    IRQ_ENABLE         RW    0x0000      same bits as IRQ_STATUS
    0x08    RX_MESSAGES        RO    0x0000      messages committed to the RX FIFO
-   0x09    RX_DISCARDS        RO    0x0000      messages discarded (bad CRC, hunting, port reset)
+   0x09    RX_DISCARDS        RO    0x0000      messages discarded (section 4.3)
    0x0A    TX_MESSAGES        RO    0x0000      messages sent
    0x0B    STALE_LIMIT        RW    0x0400      residence limit in units of 1,024 rx_clk cycles
    ======  =================  ====  ==========  =========================================================
@@ -482,25 +552,28 @@ Writing ``counter_clear`` zeroes ACCEPTED, DROPPED, DEDUP_MESSAGES and DEDUP_CYC
    0x65    ANNOUNCE_DROPS      RO    0            announces dropped with the table full
    ======  ==================  ====  ===========  =========================================================
 
-``irq`` is high while any bit of ``IRQ_STATUS`` or ``TK_IRQ_STATUS`` is set together with its enable bit. An event
-that falls in the same cycle as a write of 1 to its status bit leaves the bit set.
+``irq`` is high while any bit of ``IRQ_STATUS`` or ``TK_IRQ_STATUS`` is set together with its enable
+bit. It is driven from a register, one ``clk_core`` cycle after those bits. An event that falls in the
+same cycle as a write of 1 to its status bit leaves the bit set.
 
 11 Memory Test
 ==============
 
 A March C- test runs on all seven memories in parallel: up (w0); up (r0, w1); up (r1, w0); down (r0,
 w1); down (r1, w0); up (r0). A two-port memory is tested first through port A and then through port B,
-so the whole test takes about 5,300 ``clk_core`` cycles and at most 20,000. Every memory holds zeros
-afterwards, which empties every dedup window, the log (``LOG_WRITE_INDEX`` and ``LOG_COUNT`` return to 0)
-and the link-delay samples. ``MBIST_STATUS`` gives a fail bit per memory, ``done`` when the test has
-ended and ``busy`` while it runs, and ``MBIST_CYCLES`` its length.
+so the test after ``rst_n`` takes 5,143 ``clk_core`` cycles and any test at most 20,000. Every memory
+holds zeros afterwards, which empties every dedup window, the log (``LOG_WRITE_INDEX`` and ``LOG_COUNT``
+return to 0 two cycles after the test) and the link-delay samples. ``MBIST_STATUS`` gives a fail bit per
+memory, ``done`` when the test has ended and ``busy`` while it runs, and ``MBIST_CYCLES`` its length.
 
 The test runs after every ``rst_n``. A write of 1 to ``CONTROL.mbist_start`` starts it when both
-``STATUS.rx_in_reset`` and ``STATUS.tx_in_reset`` are 1. Otherwise it is refused: ``refused`` is set,
-``mbist_refused`` is raised and nothing else changes. A start clears ``done``, ``refused`` and the fail
-bits. A port reset never starts the test. The test does not need ``rx_clk`` or ``tx_clk`` to run.
+``STATUS.rx_in_reset`` and ``STATUS.tx_in_reset`` are 1 and no test runs. Otherwise it is refused:
+``refused`` is set, ``mbist_refused`` is raised and nothing else changes. A start clears ``done``,
+``refused`` and the fail bits. A port reset never starts the test. The test does not need ``rx_clk`` or
+``tx_clk`` to run.
 ``MBIST_INJECT`` inverts the expected data in the chosen memories' collars, so those memories report a
-fail, which tests the compare path. Register reads of ``LOG_DATA0`` during a test copy zeros.
+fail, which tests the compare path. Register reads of ``LOG_DATA0`` during a test and in the two
+``clk_core`` cycles after it copy zeros.
 
 12 Resets
 =========
@@ -547,6 +620,9 @@ is not specified otherwise.
    LINK_ASYMMETRY write and a TIME message      the message uses the old or the new value; free
    announce update and timeout of one entry     the update wins and restarts the age
    memory test start with traffic               refused unless both ports are in reset
+   memory test start during a test              refused, the running test continues
+   probe due and the copies of a TIME message   the probe goes at the next boundary, which can lie
+                                                between two copies
    port reset and the memory test               the test is not started; a running test continues
    port release during a memory test            the port stays in reset until the test ends
    time_load and a step                         the load wins

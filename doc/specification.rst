@@ -197,19 +197,23 @@ the chip in five steps.
    section 13.
 2. When beat 0 leaves the RX FIFO, the top converts the arrival count into an arrival time. A free-running
    ``rx_clk`` count crosses into ``clk_core`` in Gray code, and the residence is its difference from the
-   stored count plus the fixed latency of the synchronizer. The arrival time is the current time less
-   10 ns for every cycle of residence. The time bus reaches the conversion with a fixed latency, for
-   which the conversion compensates. A message whose residence exceeds the limit of the Interface Specification,
-   section 4.2, is marked stale. Arrival time and stale flag travel with the message through both
-   partitions.
+   stored count plus the fixed latency of the synchronizer. The arrival time is ``time_now`` less 10 ns
+   for every cycle of residence and less 13 ns. The 13 ns are half an ``rx_clk`` cycle, by which the
+   count trails the last counted edge on average, and the two core cycles by which the count is seen
+   late, less the one cycle by which ``time_now`` trails the time (5 + 2 x 7.519 - 7.519 = 12.5 ns). A
+   message whose residence exceeds the limit of the Interface Specification, section 4.2, is marked
+   stale. Arrival time and stale flag travel with the message through both partitions.
 3. forwarding takes one message every 8 ``clk_core`` cycles, runs the duplicate drop, logs the messages
-   it accepts and passes them to timekeeping.
+   it accepts and passes them to timekeeping, at most one every 7 cycles.
 4. timekeeping corrects TIME messages by the source link's one-way delay, hands announces to gm_select
    and probe responses to link_delay, inserts its own probes and the restamped TIME copies, and writes the
    TX FIFO through the top.
 5. link_tx sends a message when it holds an egress credit. For TIME and PROBE messages it adds the
    residence in the TX FIFO to the payload time as beat 0 leaves, using a 32-bit tag in ``tx_clk``
-   cycles held in the tags of beats 0 and 1. It then generates the CRC.
+   cycles held in the tags of beats 0 and 1. The addend is 10 ns times the ``tx_clk`` count at launch
+   less the tag, less 35 ns. The tag is the count seen in ``clk_core`` in the stamp cycle, which trails
+   by two core cycles and half a ``tx_clk`` cycle, and the stamp refers to the FIFO write two cycles
+   later (5 + 4 x 7.519 = 35.1 ns). It then generates the CRC.
 
 Residence in either FIFO must stay out of the time correction, because it reaches microseconds under a
 backlog and grows without bound while the router withholds egress credits. Every pointer or count that
@@ -220,28 +224,36 @@ messages of seven beats.
 3.2 Dedup Schedule
 ------------------
 
-The duplicate drop is scheduled from the read of a message's beat 0 from the RX FIFO, counted as
-cycle 0. The cycles are listed below.
+The duplicate drop is scheduled from the cycle in which a message's header leaves the RX FIFO macro,
+counted as cycle 0. The top registers ``in_ready`` once, so the header reaches the input register of
+forwarding 4 cycles after the top samples ``in_ready`` high. forwarding then holds ``in_ready`` low for
+3 cycles after each header, which gives 8 cycles per message. The cycles are listed below.
 
 .. table:: Dedup cycle schedule
 
-   =======  ============================================================================================
-   Cycle    Event
-   =======  ============================================================================================
-   0        beat 0 read from the RX FIFO
-   1        beat 0 in the read data register at the FIFO macro
-   2        beat 0 in the input register of forwarding, both window macros read at the channel address
-   3        both windows in the read data registers at the macro pins
-   4        sequence compared against both windows, verdict formed
-   5 or 6   verdict passed on, new window of the arriving plane written, other window emptied if due
-   8        earliest read of the next message's beat 0
-   10       earliest window read for the next message
-   =======  ============================================================================================
+   =====  ============================================================================================
+   Cycle  Event
+   =====  ============================================================================================
+   -2     ``in_ready`` high at the top, sampled at the end of the cycle
+   -1     header read issued, only with all seven words of the message visible in the RX FIFO
+   0      header at the read data pins of the RX FIFO macro
+   1      header in the register at the FIFO pins, driven on the stream with ``first``
+   2      header in the input register of forwarding, both window macros read at the channel address
+   3      beat 1 (plane and sequence) in the input register, windows at the macro read data pins
+   4      windows in the registers at the macro pins, sequence compared against both heads
+   5      verdict and new window word formed, ``drop_enable`` taken
+   6      verdict passed on, new word written to the arriving plane's macro, other plane's valid bit
+          cleared if due, ``in_ready`` high again
+   8      earliest next header at the RX FIFO pins
+   10     earliest next header in the input register and next window read
+   =====  ============================================================================================
 
-The next window read falls after the write-back, so no bypass is needed at one message per 8 cycles.
-The write-back lies within the 8-cycle bound of the Interface Specification, section 6.1. The top-level
-testbench reports ``FIGURE dedup_cycles_per_msg`` from the unit's own cycle and message counters once a
-backlog has drained.
+The write-back falls in cycle 5 or 6, with the word formed in 5 and written in 6. The next window read
+comes 4 cycles later, so no bypass is needed at one message per 8 cycles, and the write-back lies within
+the 8-cycle bound of the Interface Specification, section 6.1. dedup asserts in simulation that the
+write-back falls within 6 cycles of the header reaching the input register and that no header arrives
+while a lookup is in flight. The top-level testbench reports ``FIGURE dedup_cycles_per_msg`` from the
+unit's own cycle and message counters once a backlog has drained.
 
 3.3 Critical Loops
 ------------------
@@ -254,7 +266,8 @@ and both the function and the memory test collar read that register.
 
 The 96-bit time (64 bits of nanoseconds and 32 fraction bits) adds its increment in every cycle and
 must remain a one-cycle loop. Its upper bits use a carry-select or parallel-prefix adder. The PI update
-runs once per TIME message, so its multiplications may take several cycles.
+runs once per TIME message, so its multiplications may take several cycles. The servo is pipelined with
+one wide add or one saturation per stage and takes a sample every 6 cycles at most.
 
 4 Internal Interfaces
 =====================
@@ -284,7 +297,7 @@ listed below.
      - ``valid``, ``ready``, ``first``, ``beat[15:0]`` to the TX FIFO writer
    * - time\_
      -
-     - ``time_now[63:0]``, nanoseconds to the arrival-time conversion
+     - ``time_now[63:0]``, nanoseconds to the arrival-time conversion, one cycle behind the time
    * - reg\_
      - ``address[6:0]``, ``write_data[15:0]``, ``write``, ``read``, ``read_data[15:0]``, ``ready``
      - same
@@ -312,16 +325,21 @@ on ingress and generated again by link_tx. The rules are as follows.
   ports, the sender may see ``ready`` up to two cycles late, so a receiver holds ``ready`` high only
   while it has room for two whole messages beyond those it has seen start.
 - forwarding paces its own input. The top's reader spends 7 cycles per message because it also reads the
-  CRC word. forwarding drops ``in_ready`` within two cycles of a first beat and raises it again when the
-  next beat 0 may be read, at the earliest 8 cycles after the previous one.
+  CRC word. It reads a header only in a cycle after it has seen ``in_ready`` high, and only when all
+  seven words of the message are visible, so beats 1 to 5 follow the header in consecutive cycles.
+  forwarding drops ``in_ready`` within two cycles of a first beat and raises it again when the next
+  beat 0 may be read, at the earliest 8 cycles after the previous one (section 3.2).
 - A receiver that sees ``first`` while it still expects beats of an earlier message abandons that
   message. This happens only after an ingress port reset has cut a message.
 - The top raises ``out_ready`` towards timekeeping only while the TX FIFO has room for two whole messages
   (12 words) beyond the words already in flight, and holds it low while the egress port is in reset.
+  The TX FIFO holds six words per message, because link_tx generates the CRC, and up to 255 words, so
+  ``out_ready`` is high while the reserved words plus 12 are at most 255.
   After an egress port reset, the TX FIFO writer discards beats until a beat with ``first``.
 - timekeeping stamps a TIME copy or a PROBE with ``time_now`` in the cycle in which its beat 0 leaves
-  the output register. The top writes that beat into the TX FIFO exactly ``STAMP_TO_WRITE_CYCLES`` later.
-  The constant is declared in both levels, and the stamp adds that many cycles of the nominal increment.
+  the output register. The top writes that beat into the TX FIFO exactly ``STAMP_TO_WRITE_CYCLES`` (2)
+  cycles later. The constant is declared in both levels, and the stamp adds that many cycles of the
+  nominal increment.
 
 4.3 Register Bus
 ----------------
@@ -331,7 +349,9 @@ forwarding 0x20 to 0x3F, timekeeping 0x40 to 0x7F). It raises ``reg_write`` or `
 cycle towards the owner only, with the full 7-bit address and the write data held until the answer. The
 partition answers with ``reg_ready`` high for one cycle within 16 cycles. On a read, ``reg_read_data`` is
 valid in that cycle and 0 otherwise. One request is outstanding at a time. An unused address in a
-partition's range reads 0 and changes nothing.
+partition's range reads 0 and changes nothing. The top ends a request that is not answered within
+31 cycles, and a read then returns 0. A ``LOG_DATA0`` read answers about 6 cycles after the request,
+because the copy waits for a cycle in which the log macros are not written.
 
 4.4 Memory Test Bus
 -------------------
@@ -356,9 +376,11 @@ boundary before the collars. The signals are listed below.
    ================  =====  ==================================================================
 
 A collar aligns the comparison with its read data register, three cycles after the command reaches the
-collar. When ``bist_enable`` falls, forwarding sets ``LOG_WRITE_INDEX`` and ``LOG_COUNT`` to 0 and
-timekeeping clears every link's sample count, sum and write index. The memories hold zeros after the
-test, which reads back as an empty window.
+collar. After the test, forwarding sets ``LOG_WRITE_INDEX`` and ``LOG_COUNT`` to 0 and timekeeping
+clears every link's sample count, sum and write index. The memories hold zeros after the test, which
+reads back as an empty window. Functional accesses are kept one cycle away from every change of
+``bist_enable``, so they stop a cycle before the test and resume two cycles after it. The log counts
+clear within those two cycles, and a ``LOG_DATA0`` copy taken in them returns zeros.
 
 5 Memories
 ==========
@@ -402,8 +424,21 @@ The chip contains seven SRAM macros, all 256 words deep. They are listed below.
      - timekeeping
      - 16 samples for each of 16 links.
 
-A window word holds a valid bit, the 11-bit head and 52 seen bits. A log entry holds beats 0 to 5 and 32
-bits of arrival time. The RX FIFO holds 36 messages of seven words (252 of 256 words).
+A window word holds a valid bit, the 11-bit head and 52 seen bits, placed as listed below. Emptying a
+window clears only its valid bit, so both window macros are written from one data register.
+
+.. table:: Window word
+
+   =======  ======  ==========================================================
+   Bits     Field   Meaning
+   =======  ======  ==========================================================
+   63       valid   the window holds a head
+   62:52    head    highest sequence recorded on the plane
+   51:0     seen    bit k set when sequence head - k - 1 has been seen
+   =======  ======  ==========================================================
+
+A log entry holds beats 0 to 5 and 32 bits of arrival time. The RX FIFO holds 36 messages of seven words
+(252 of 256 words).
 
 Each macro sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1 and offers a functional port and
 a test port. The kit's Liberty times read data from ``A_CLK`` and ``B_CLK`` only, so each BIST clock pin
@@ -420,14 +455,15 @@ collar beside each macro expands the data background, drives the macro's BIST pi
 compares the registered read data and keeps a sticky fail flag. The top holds two collars, forwarding
 four and timekeeping one.
 
-A two-port macro is tested through port A and then through port B. During the test a glitch-free mux
+A two-port macro is tested through port A and then through port B, and the single-port macros run the
+same march in both passes, so all collars follow one command stream. During the test a glitch-free mux
 clocks the link side of each two-port macro, with its functional and BIST clock pins and the registers
 at its pins, from ``clk_core``. Every test read is then timed at 133 MHz by the kit's own arcs. The mux
 and the BIST enables change only while the port is idle, because the macro must not be accessed in the
 cycle before or after its BIST enable changes.
 
 The test takes 10 operations per word over 256 words and two ports, 5,120 cycles, plus the pipeline
-latency, about 5,300 cycles against the limit of 20,000. The top-level testbench reports
+latency, 5,143 cycles after ``rst_n`` against the limit of 20,000. The top-level testbench reports
 ``FIGURE mbist_cycles`` from the start to the done flag. No ingress credit is issued for a FIFO that is
 under test or not yet cleared.
 
@@ -687,10 +723,12 @@ it.
 Each link port can be reset alone by a register bit. A port reset is a handshake across both sides of the
 port's FIFO. Both pointers, the commit pointer and the tag count restart together before any word is
 written or sent. The link side enters reset asynchronously and leaves it through the reset synchronizer
-of its domain, so a port reset completes without the link clock. Only a message already on the egress
-wire waits for ``tx_clk`` to finish. The framing and credit counts are not reset by a port reset
-(section 13). While a port is in reset it accepts no transfer and sends nothing.
-The outcome of each reset is given in the Interface Specification, section 12.
+of its domain, so a port reset completes without the link clock. A held port whose link clock shows no
+edge for 16 ``clk_core`` cycles is reset by force from ``clk_core``, so neither the handshake nor the
+memory test waits for that clock. Only a message already on the egress wire waits for ``tx_clk`` to
+finish. The framing and credit counts are not reset by a port reset (section 13). While a port is in
+reset it accepts no transfer and sends nothing. The outcome of each reset is given in the Interface
+Specification, section 12.
 
 With ``test_mode`` high the reset synchronizers are bypassed, the test clock muxes select ``clk_core``
 and ``scan_en`` holds every clock gate open. Eight chains enter on ``rx_data[k]`` and leave on
@@ -720,8 +758,9 @@ Because the top passes no parameter, the value is changed in the partition's def
 13 Decisions
 ============
 
-The points below were settled when the interface was specified, and they refine the design described
-above. Each is listed with the section of the Interface Specification that states it and the reason.
+The points below were settled when the interface was specified and when the RTL was written, and they
+refine the design described above. Each is listed with the section that states it, in the Interface
+Specification (I) or in this document (D), and the reason.
 
 .. list-table:: Decisions
    :header-rows: 1
@@ -732,41 +771,167 @@ above. Each is listed with the section of the Interface Specification that state
      - Reason
    * - Framing takes the first beat after ``rst_n`` as beat 0 and hunts only after two consecutive bad
        CRCs.
-     - 4.1
+     - I 4.1
      - The router holds no credit before the chip issues them, so the first beat is known. One bad
        message costs only itself.
    * - Beat and message counts for credits are kept through port resets and cleared only by ``rst_n``.
        One credit is returned per seven beats received while hunting or in port reset.
-     - 4.3
+     - I 4.3
      - Messages sent during a port reset would otherwise lose their credits for good.
    * - An egress port reset finishes the message on the wire before flushing.
-     - 5.3
+     - I 5.3
      - The router never sees a cut message.
    * - Partition streams carry a first-beat flag, and a receiver abandons a cut message.
-     - 4.4, 5.3
+     - I 4.4, 5.3
      - A port reset in mid-message cannot misframe the streams behind it.
    * - The TX FIFO takes a beat 0 only with room for the whole message.
-     - 7.4
+     - I 7.4
      - The delay from stamp to FIFO write is fixed, so a restamped TIME copy never leaves with an old
        time.
    * - PROBE payloads carry the departure time and are corrected in link_tx like TIME messages.
-     - 5.2, 7.2
+     - I 5.2, 7.2
      - The wait in the TX FIFO drops out of the measured round trip.
    * - The other plane's window is emptied when the arriving sequence is more than 52 ahead of its head.
-     - 6.1
+     - I 6.1
      - A silent plane cannot drop new messages after the sequence wraps.
    * - Stale TIME messages are dropped and counted in ``STALE_COUNT``.
-     - 4.2, 7.4
+     - I 4.2, 7.4
      - A TIME message with an unreliable arrival time must not be forwarded or used by the servo.
    * - Port resets complete without the link clock.
-     - 11
+     - I 11
      - The memory test can run with ``rx_clk`` and ``tx_clk`` stopped.
    * - Each collar can invert its expected data (``MBIST_INJECT``).
-     - 11
+     - I 11
      - The compare path and the fail reporting can be tested on silicon.
+   * - The top reads a header only after it has seen ``in_ready`` high, and starts a message only when
+       all seven words are visible.
+     - D 3.2, 4.2
+     - Otherwise the write-back drifts later after a stall or a gap between beats (section 14).
+   * - The window word is formed in cycle 5 and written in cycle 6, and the next window read comes in
+       cycle 10 at the earliest.
+     - D 3.2
+     - No bypass is needed, and the write-back stays within the 8-cycle bound.
+   * - Emptying a window clears only its valid bit.
+     - D 5
+     - Both window macros are written from one data register.
+   * - A message cut after its beat 1 still updates the windows and is counted in ``DEDUP_MESSAGES``
+       only.
+     - I 6.1
+     - The write-back precedes beat 5.
+   * - A jump of 1,024 or more sequences on a channel is a stated limitation.
+     - I 6.1
+     - The 11-bit sequence cannot tell it from an old message, and only a memory test clears the
+       windows (section 14).
+   * - A ``LOG_DATA0`` copy reads the log in a cycle with no log write.
+     - I 6.2, D 4.3
+     - The log macros are single-port, and the write must go first.
+   * - Functional accesses are kept one cycle away from every change of ``bist_enable``, and copies in
+       the two cycles after a test return zeros.
+     - I 11, D 4.4
+     - A macro must not be accessed in the cycle before or after its BIST enable changes.
+   * - A memory test start while a test runs is refused.
+     - I 11
+     - The running test is not cut short, so its fail bits and the cleared memories stay valid.
+   * - The single-port macros run March C- in both the port A and the port B pass.
+     - D 6
+     - All collars follow one command stream.
+   * - A held port whose link clock shows no edge for 16 ``clk_core`` cycles is reset by force.
+     - I 5.3, D 11
+     - The handshake and the memory test need no link clock.
+   * - A message whose beat 0 finds fewer than seven free RX FIFO words is discarded and credited.
+     - I 4.3
+     - A beat inserted on the link cannot overwrite committed messages.
+   * - ``rx_credit`` is ignored until four ``rx_clk`` cycles after ``rst_n`` rises.
+     - I 5.1
+     - The ``rx_clk`` domain leaves reset through its reset synchronizer.
+   * - The TX FIFO holds six words per message.
+     - D 4.2
+     - link_tx generates the CRC on the way out.
+   * - A register request not answered within 31 cycles reads 0.
+     - D 4.3
+     - A partition that does not answer cannot hold the SPI slave.
+   * - While ``servo_enable`` is 0 the integral and the correction are 0 and the average increment
+       follows the nominal increment.
+     - I 7.5
+     - The servo starts from the nominal increment when it is enabled.
+   * - The integral saturates at a signed 32-bit value.
+     - I 7.5
+     - It cannot wind up beyond the range of the correction.
+   * - A second that passes while the next second is recomputed gives no pulse.
+     - I 7.6
+     - ``pps`` stays low during the recomputation after a step or a time load.
+   * - Probes go ahead of waiting messages at any message boundary.
+     - I 7.1
+     - Probes keep their interval under a backlog, and link_tx removes their wait from the round trip.
+   * - Probe responses are used from any link and whether or not they are stale.
+     - I 7.2
+     - The round trip is converted correctly for any residence below 42 s.
 
 14 Model Checking
 =================
 
-The findings of the Murphi models of the message protocol and the dedup pipeline are added here from the
-model runs.
+Two Murphi models check the duplicate drop: ``dedup_protocol`` checks the drop rule and
+``dedup_pipeline`` the forwarding pipeline as scheduled in section 3.2. ``make model`` builds both with
+rumur, compiles the verifiers and runs them with four threads. It then runs each variant that must fail
+and requires its stated error. Both models are cut to the smallest size at which requests collide, as
+listed below. The full account is given in Model Checking of the Duplicate Drop.
+
+.. table:: Model sizes and runs
+
+   ==============  =========================================================  =========  =====
+   Model           Size                                                       States     Time
+   ==============  =========================================================  =========  =====
+   dedup_protocol  1 channel, 4-bit sequence, window 2, 3 live sequences      533,536    2 s
+   dedup_pipeline  2 channels, 3-bit sequence, window 1, buffer of 9 beats    1,498,363  39 s
+   ==============  =========================================================  =========  =====
+
+The pipeline time includes about 30 s for the liveness check.
+
+14.1 Protocol Model
+-------------------
+
+``dedup_protocol`` runs the rule of the Interface Specification, section 6.1, against two planes that
+lose, duplicate and reorder messages and that can fall silent and resume at any time. It checks that the
+first copy of each sequence is forwarded on whichever plane it arrives, that every later copy is
+dropped, and that a plane resuming after any number of sequence wraps drops no new sequence. Other
+channels, the payload, framing, CRC and ``drop_enable`` are left out.
+
+The rule holds within two bounds, given here at the chip's size: a copy arrives at most 52 sequences
+behind the newest sequence of its channel on either plane, and at most 971 ahead. Widening either bound
+by one, or removing the other plane's invalidation, gives a counterexample. Beyond the reorder bound, two
+copies more than 52 apart are both forwarded, as the interface states. Beyond the gap bound, a jump of
+1,024 or more reads as an old message and up to 972 messages are dropped. A channel silent on both
+planes for that long, or a sender that restarts its sequence, reaches this case. It is a stated
+limitation (Interface Specification, section 6.1), and only a memory test clears the windows.
+
+14.2 Pipeline Model
+-------------------
+
+``dedup_pipeline`` runs one ``clk_core`` cycle per rule, with both window tables, the top's RX FIFO
+read and the output buffer, under egress stalls. It checks that no window macro is read and written in
+one cycle, that each read sees every earlier write-back, that beats leave whole and in order, that the
+write-back falls in cycle 5 and within 8 cycles of the header read, that a header is read in every
+8-cycle slot once the egress is ready, and that the pipeline can always drain. The log, the memory test
+port, ``drop_enable``, the counters, the payload, the arrival time and the register stage on
+``out_ready`` are left out.
+
+The model passes only with the decisions below, which the RTL follows. A variant run without each
+shows what it prevents.
+
+.. table:: Decisions of the pipeline model
+
+   ==========================================  ==================================================
+   Decision                                    Variant without it
+   ==========================================  ==================================================
+   header read only while ``in_ready`` is      after a stall the write-back falls after cycle 5,
+   high                                        later the longer the stall
+   message started only with all seven         beat 1 waits in the FIFO, and the write-back falls
+   words visible                               after cycle 7
+   output buffer of 9 beats                    the next header is held one cycle, one message per
+                                               9 cycles
+   next window read at cycle 10 or later       with messages of 2 beats the read meets the
+                                               write-back and compares against a stale window
+   ==========================================  ==================================================
+
+The model writes back in cycle 5. The RTL forms the word in cycle 5 and writes it in cycle 6, which
+still leaves the next read 4 cycles later, so no bypass is needed.
