@@ -23,6 +23,7 @@
     "rtl/timekeeping/stamping.sv",
     "rtl/timekeeping/time_accumulator.sv",
     "rtl/timekeeping/timekeeping.sv",
+    "rtl/timekeeping/timekeeping_adder.sv",
     "rtl/timekeeping/timekeeping_gated_register.sv",
     "rtl/timekeeping/timekeeping_registers.sv",
     "rtl/top/clock_mux_glitch_free.sv",

@@ -11,3 +11,7 @@ export CORE_ASPECT_RATIO = 0.6
 export PIN_LAYERS_V      = Metal2 Metal4
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
+
+# The time count adds every cycle, and the area script maps its adders as
+# ripple chains, so this level is mapped with the speed script.
+export ABC_AREA          = 0

@@ -146,15 +146,9 @@ module gm_select #(
   // Ranking tree, one register level per comparison
   // ==========================================================================
 
-  function automatic rank_t better(input rank_t left, input rank_t right);
-    if (left.valid && (!right.valid || left.key < right.key)) begin
-      return left;
-    end
-    return right;
-  endfunction
-
   rank_t leaf [LEAVES];
   rank_t node [1:LEAVES-1];
+  rank_t pick [1:LEAVES-1];
 
   always_comb begin
     for (int index = 0; index < LEAVES; index++) begin
@@ -166,17 +160,40 @@ module gm_select #(
   end
 
   // Node k takes children 2k and 2k+1. Children from LEAVES up are leaves.
+  // The keys are compared by the carry out of a block adder.
+  for (genvar index = 1; index < LEAVES; index++) begin : g_node
+    rank_t       left;
+    rank_t       right;
+    logic        left_at_least;
+    logic [55:0] unused_difference;
+
+    if (index < LEAVES / 2) begin : g_inner
+      assign left  = node[2 * index];
+      assign right = node[2 * index + 1];
+    end else begin : g_bottom
+      assign left  = leaf[2 * index - LEAVES];
+      assign right = leaf[2 * index + 1 - LEAVES];
+    end
+
+    timekeeping_adder #(.WIDTH(56)) u_compare (
+      .left      (left.key),
+      .right     (~right.key),
+      .carry_in  (1'b1),
+      .sum       (unused_difference),
+      .carry_out (left_at_least)
+    );
+
+    assign pick[index] = (left.valid && (!right.valid || !left_at_least)) ? left : right;
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int index = 1; index < LEAVES; index++) begin
         node[index] <= '0;
       end
     end else begin
-      for (int index = 1; index < LEAVES / 2; index++) begin
-        node[index] <= better(node[2 * index], node[2 * index + 1]);
-      end
-      for (int index = LEAVES / 2; index < LEAVES; index++) begin
-        node[index] <= better(leaf[2 * index - LEAVES], leaf[2 * index + 1 - LEAVES]);
+      for (int index = 1; index < LEAVES; index++) begin
+        node[index] <= pick[index];
       end
     end
   end

@@ -282,16 +282,41 @@ module link_delay (
     .data_out    ({engine_link, engine_round_trip})
   );
 
-  // the history is taken from the view, then the sum is updated in place
-  history_t engine_next;
-  logic     engine_load;
+  // The history is taken from the view, the new sample is added while the
+  // evicted one is read, and the evicted one is taken off in the update.
+  history_t    engine_next;
+  logic        engine_load;
+  logic [35:0] sum_with_sample;
+  logic        unused_sample_carry;
+  logic [35:0] sum_without_evicted;
+  logic        unused_evicted_carry;
 
-  assign engine_load = (engine_state == ENGINE_READ) | (engine_state == ENGINE_UPDATE);
+  assign engine_load = (engine_state == ENGINE_READ) | (engine_state == ENGINE_WAIT)
+                     | (engine_state == ENGINE_UPDATE);
+
+  timekeeping_adder #(.WIDTH(36)) u_sample_adder (
+    .left      (engine.sum),
+    .right     ({4'b0, engine_round_trip}),
+    .carry_in  (1'b0),
+    .sum       (sum_with_sample),
+    .carry_out (unused_sample_carry)
+  );
+
+  timekeeping_adder #(.WIDTH(36)) u_evicted_adder (
+    .left      (engine.sum),
+    .right     (~{4'b0, evicted}),
+    .carry_in  (1'b1),
+    .sum       (sum_without_evicted),
+    .carry_out (unused_evicted_carry)
+  );
 
   always_comb begin
     engine_next = view_history;
-    if (engine_state == ENGINE_UPDATE) begin
-      engine_next.sum   = engine.sum + {4'b0, engine_round_trip} - {4'b0, evicted};
+    if (engine_state == ENGINE_WAIT) begin
+      engine_next     = engine;
+      engine_next.sum = sum_with_sample;
+    end else if (engine_state == ENGINE_UPDATE) begin
+      engine_next.sum   = sum_without_evicted;
       engine_next.count = (engine.count == 5'd16) ? 5'd16 : engine.count + 5'd1;
       engine_next.index = engine.index + 4'd1;
     end

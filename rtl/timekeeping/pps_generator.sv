@@ -30,31 +30,61 @@ module pps_generator (
   logic [5:0]  iteration;
 
   // ==========================================================================
-  // Shared compare and adder
+  // Compare and sums
   // ==========================================================================
 
+  // Every sum has fixed operands and the state only picks among the results,
+  // so no state decode lies ahead of an adder.
   logic        reached;
-  logic [63:0] adder_a;
-  logic [63:0] adder_b;
-  logic [63:0] adder_sum;
+  logic [63:0] unused_difference;
+  logic [63:0] pulse_end;
+  logic        unused_pulse_end_carry;
+  logic [63:0] target_next_second;
+  logic        unused_target_carry;
+  logic [63:0] dividend_next_second;
+  logic        unused_dividend_carry;
+  logic [63:0] second_floor;
+  logic        unused_floor_carry;
 
-  assign reached = (time_ns >= target);
+  timekeeping_adder #(.WIDTH(64)) u_compare (
+    .left      (time_ns),
+    .right     (~target),
+    .carry_in  (1'b1),
+    .sum       (unused_difference),
+    .carry_out (reached)
+  );
 
-  always_comb begin
-    adder_a = target;
-    adder_b = SECOND;
-    unique case (state)
-      WAIT_SECOND: adder_b = {38'b0, pps_width, 10'b0};
-      PULSE:       adder_a = dividend;
-      ALIGN: begin
-        adder_a = dividend;
-        adder_b = ~{34'b0, remainder};
-      end
-      default: ;
-    endcase
-  end
+  timekeeping_adder #(.WIDTH(64)) u_pulse_end_adder (
+    .left      (target),
+    .right     ({38'b0, pps_width, 10'b0}),
+    .carry_in  (1'b0),
+    .sum       (pulse_end),
+    .carry_out (unused_pulse_end_carry)
+  );
 
-  assign adder_sum = adder_a + adder_b + {63'b0, (state == ALIGN)};
+  timekeeping_adder #(.WIDTH(64)) u_target_adder (
+    .left      (target),
+    .right     (SECOND),
+    .carry_in  (1'b0),
+    .sum       (target_next_second),
+    .carry_out (unused_target_carry)
+  );
+
+  timekeeping_adder #(.WIDTH(64)) u_dividend_adder (
+    .left      (dividend),
+    .right     (SECOND),
+    .carry_in  (1'b0),
+    .sum       (dividend_next_second),
+    .carry_out (unused_dividend_carry)
+  );
+
+  timekeeping_adder #(.WIDTH(64)) u_floor_adder (
+    .left      (dividend),
+    .right     (~{34'b0, remainder}),
+    .carry_in  (1'b1),
+    .sum       (second_floor),
+    .carry_out (unused_floor_carry)
+  );
 
   // ==========================================================================
   // Remainder by one second, one bit a cycle
@@ -81,7 +111,7 @@ module pps_generator (
 
   always_comb begin
     target_load   = 1'b0;
-    target_next   = adder_sum;
+    target_next   = target_next_second;
     dividend_load = 1'b0;
     dividend_next = {dividend[62:0], dividend[63]};
     if (recompute) begin
@@ -91,12 +121,19 @@ module pps_generator (
       unique case (state)
         WAIT_SECOND: begin
           target_load   = reached;
+          target_next   = pulse_end;
           dividend_load = reached;
           dividend_next = target;
         end
-        PULSE:       target_load   = reached;
+        PULSE: begin
+          target_load = reached;
+          target_next = dividend_next_second;
+        end
         DIVIDE:      dividend_load = 1'b1;
-        ALIGN:       target_load   = 1'b1;
+        ALIGN: begin
+          target_load = 1'b1;
+          target_next = second_floor;
+        end
         NEXT_SECOND: target_load   = 1'b1;
         ARM:         target_load   = reached;
         default: ;

@@ -134,13 +134,13 @@ module servo #(
   // Update pipeline
   // ==========================================================================
 
-  // One wide add or one saturation per stage: 5 adds the integral product,
-  // 6 saturates the integral, 7 adds the proportional product, 8 saturates
-  // the correction, 9 and 10 form the increment, 11 and 12 move the average.
-  // Every sample takes the same path in order, and the stages a sample uses
-  // are free again before the next sample can reach them.
-  logic [12:1] stage_valid;
-  logic [8:1]  stage_step;
+  // The products are ready in stage 6. Stages 6 and 7 add the integral
+  // product in two halves and saturate, 8 and 9 do the same for the
+  // correction, the increment follows in 10 and 11, and 12 and 13 move the
+  // average. Samples are at least six cycles apart, so a sample has left
+  // every register of a stage pair before the next sample reaches it.
+  logic [13:1] stage_valid;
+  logic [9:1]  stage_step;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -150,8 +150,8 @@ module servo #(
       stage_valid <= '0;
       stage_step  <= '0;
     end else begin
-      stage_valid <= {stage_valid[11:1], take_valid};
-      stage_step  <= {stage_step[7:1], step_now};
+      stage_valid <= {stage_valid[12:1], take_valid};
+      stage_step  <= {stage_step[8:1], step_now};
     end
   end
 
@@ -162,66 +162,102 @@ module servo #(
     return {value[48], {31{~value[48]}}};
   endfunction
 
-  // sums, shared by the integral and correction stages
   logic [31:0] integral;
   logic [31:0] correction;
-  logic [47:0] proportional;
-  logic [48:0] partial_sum;
-  logic        integral_add;
-  logic        correction_add;
 
-  assign integral_add   = stage_valid[5] & ~stage_step[5];
-  assign correction_add = stage_valid[7] & ~stage_step[7];
+  // integral, lower half then upper half and saturation
+  logic [31:0] integral_low_sum;
+  logic        integral_low_carry_next;
+  logic [31:0] integral_low;
+  logic        integral_low_carry;
+  logic [16:0] integral_high;
 
-  timekeeping_gated_register #(.WIDTH(48)) u_proportional (
+  timekeeping_adder #(.WIDTH(32)) u_integral_adder (
+    .left      (integral),
+    .right     (product_integral[31:0]),
+    .carry_in  (1'b0),
+    .sum       (integral_low_sum),
+    .carry_out (integral_low_carry_next)
+  );
+
+  timekeeping_gated_register #(.WIDTH(33)) u_integral_low (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_enable (test_enable),
-    .load        (integral_add),
-    .data_in     (product_proportional),
-    .data_out    (proportional)
+    .load        (stage_valid[6] & ~stage_step[6]),
+    .data_in     ({integral_low_carry_next, integral_low_sum}),
+    .data_out    ({integral_low_carry, integral_low})
   );
 
-  timekeeping_gated_register #(.WIDTH(49)) u_partial_sum (
-    .clock       (clock),
-    .reset_n     (reset_n),
-    .test_enable (test_enable),
-    .load        (integral_add | correction_add),
-    .data_in     ({{17{integral[31]}}, integral}
-                  + (integral_add ? {product_integral[47], product_integral}
-                                  : {proportional[47], proportional})),
-    .data_out    (partial_sum)
-  );
+  assign integral_high = {17{integral[31]}} + {product_integral[47], product_integral[47:32]}
+                       + {16'b0, integral_low_carry};
 
   timekeeping_gated_register #(.WIDTH(32)) u_integral (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_enable (test_enable),
-    .load        (~servo_enable | (stage_valid[6] & ~stage_step[6])),
-    .data_in     (servo_enable ? saturate(partial_sum) : 32'b0),
+    .load        (~servo_enable | (stage_valid[7] & ~stage_step[7])),
+    .data_in     (servo_enable ? saturate({integral_high, integral_low}) : 32'b0),
     .data_out    (integral)
   );
+
+  // correction, the proportional product plus the new integral
+  logic [31:0] correction_low_sum;
+  logic        correction_low_carry_next;
+  logic [31:0] correction_low;
+  logic        correction_low_carry;
+  logic [16:0] correction_high;
+
+  timekeeping_adder #(.WIDTH(32)) u_correction_adder (
+    .left      (integral),
+    .right     (product_proportional[31:0]),
+    .carry_in  (1'b0),
+    .sum       (correction_low_sum),
+    .carry_out (correction_low_carry_next)
+  );
+
+  timekeeping_gated_register #(.WIDTH(33)) u_correction_low (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .load        (stage_valid[8] & ~stage_step[8]),
+    .data_in     ({correction_low_carry_next, correction_low_sum}),
+    .data_out    ({correction_low_carry, correction_low})
+  );
+
+  assign correction_high = {17{integral[31]}} + {product_proportional[47], product_proportional[47:32]}
+                         + {16'b0, correction_low_carry};
 
   timekeeping_gated_register #(.WIDTH(32)) u_correction (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_enable (test_enable),
-    .load        (~servo_enable | (stage_valid[8] & ~stage_step[8])),
-    .data_in     (servo_enable ? saturate(partial_sum) : 32'b0),
+    .load        (~servo_enable | (stage_valid[9] & ~stage_step[9])),
+    .data_in     (servo_enable ? saturate({correction_high, correction_low}) : 32'b0),
     .data_out    (correction)
   );
 
   // increment in use
   logic [39:0] corrected_increment;
+  logic [39:0] corrected_increment_next;
+  logic        unused_increment_carry;
   logic [39:0] increment;
   logic [39:0] average;
+
+  timekeeping_adder #(.WIDTH(40)) u_increment_adder (
+    .left      (nominal_increment),
+    .right     ({{8{correction[31]}}, correction}),
+    .carry_in  (1'b0),
+    .sum       (corrected_increment_next),
+    .carry_out (unused_increment_carry)
+  );
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       corrected_increment <= RESET_INCREMENT;
       increment           <= RESET_INCREMENT;
     end else begin
-      corrected_increment <= nominal_increment + {{8{correction[31]}}, correction};
+      corrected_increment <= corrected_increment_next;
       increment           <= holdover ? average : corrected_increment;
     end
   end
@@ -229,27 +265,45 @@ module servo #(
   // Average increment, floor of one 256th of the difference. It follows the
   // nominal increment while the servo is disabled.
   logic [40:0] average_difference;
+  logic        unused_difference_carry;
   logic [32:0] average_move;
   logic [7:0]  unused_average_fraction;
+  logic [39:0] average_next;
+  logic        unused_average_carry;
 
-  assign average_difference      = {1'b0, increment} - {1'b0, average};
+  timekeeping_adder #(.WIDTH(41)) u_difference_adder (
+    .left      ({1'b0, increment}),
+    .right     (~{1'b0, average}),
+    .carry_in  (1'b1),
+    .sum       (average_difference),
+    .carry_out (unused_difference_carry)
+  );
+
   assign unused_average_fraction = average_difference[7:0];
 
   timekeeping_gated_register #(.WIDTH(33)) u_average_move (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_enable (test_enable),
-    .load        (stage_valid[11]),
+    .load        (stage_valid[12]),
     .data_in     (average_difference[40:8]),
     .data_out    (average_move)
+  );
+
+  timekeeping_adder #(.WIDTH(40)) u_average_adder (
+    .left      (average),
+    .right     ({{7{average_move[32]}}, average_move}),
+    .carry_in  (1'b0),
+    .sum       (average_next),
+    .carry_out (unused_average_carry)
   );
 
   timekeeping_gated_register #(.WIDTH(40), .RESET_VALUE(RESET_INCREMENT)) u_average (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_enable (test_enable),
-    .load        (~servo_enable | stage_valid[12]),
-    .data_in     (servo_enable ? average + {{7{average_move[32]}}, average_move} : nominal_increment),
+    .load        (~servo_enable | stage_valid[13]),
+    .data_in     (servo_enable ? average_next : nominal_increment),
     .data_out    (average)
   );
 
@@ -262,6 +316,7 @@ module servo #(
   time_accumulator #(.RESET_INCREMENT(RESET_INCREMENT)) u_time_accumulator (
     .clock          (clock),
     .reset_n        (reset_n),
+    .test_enable    (test_enable),
     .increment      (increment),
     .step_valid     (step_now & servo_enable),
     .step_value     (offset),

@@ -178,15 +178,17 @@ module stamping (
   );
 
   // ==========================================================================
-  // First correction cycle, origin plus delay or arrival less departure
+  // First correction cycle, sums by halves
   // ==========================================================================
 
-  // The next message overwrites beat 0 at the end of this cycle and the first
-  // payload chunk two cycles later, so both correction cycles read the
-  // assembly registers directly.
+  // The next message overwrites beat 0 at the end of the first cycle and the
+  // first payload chunk two cycles later, so both correction cycles read the
+  // assembly registers directly. A TIME message needs origin plus delay less
+  // arrival, taken as one carry-save sum whose 32-bit halves are added in the
+  // first cycle and joined by the carry in the second. A probe response needs
+  // arrival less departure modulo 2^48 first.
   logic        first_valid;
   logic        first_is_time;
-  logic [63:0] first_sum;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -196,19 +198,61 @@ module stamping (
     end
   end
 
-  logic [63:0] corrected_origin;
-  logic [47:0] round_trip_raw;
+  assign first_is_time = (beat0[7:0] == TYPE_TIME);
 
-  assign first_is_time    = (beat0[7:0] == TYPE_TIME);
-  assign corrected_origin = payload + {{31{message_delay[32]}}, message_delay};
-  assign round_trip_raw   = arrival[47:0] - payload[47:0];
-  assign first_sum        = first_is_time ? corrected_origin : {16'b0, round_trip_raw};
+  // origin plus delay less arrival, as sum and carry vectors
+  logic [63:0] delay_wide;
+  logic [63:0] offset_sum_vector;
+  logic [63:0] offset_carry_vector;
+  logic [62:0] offset_majority;
+
+  assign delay_wide          = {{31{message_delay[32]}}, message_delay};
+  assign offset_sum_vector   = payload ^ delay_wide ^ ~arrival;
+  assign offset_majority     = (payload[62:0] & delay_wide[62:0]) | (payload[62:0] & ~arrival[62:0])
+                             | (delay_wide[62:0] & ~arrival[62:0]);
+  assign offset_carry_vector = {offset_majority, 1'b1};
+
+  logic [31:0] offset_low_sum;
+  logic        offset_low_carry;
+  logic [31:0] offset_high_sum;
+  logic        unused_offset_high_carry;
+  logic [47:0] round_trip_raw;
+  logic        unused_round_trip_carry;
+  logic [64:0] first_sum;
+
+  timekeeping_adder #(.WIDTH(32)) u_offset_low_adder (
+    .left      (offset_sum_vector[31:0]),
+    .right     (offset_carry_vector[31:0]),
+    .carry_in  (1'b0),
+    .sum       (offset_low_sum),
+    .carry_out (offset_low_carry)
+  );
+
+  // upper half without the carry from the lower half
+  timekeeping_adder #(.WIDTH(32)) u_offset_high_adder (
+    .left      (offset_sum_vector[63:32]),
+    .right     (offset_carry_vector[63:32]),
+    .carry_in  (1'b0),
+    .sum       (offset_high_sum),
+    .carry_out (unused_offset_high_carry)
+  );
+
+  timekeeping_adder #(.WIDTH(48)) u_round_trip_adder (
+    .left      (arrival[47:0]),
+    .right     (~payload[47:0]),
+    .carry_in  (1'b1),
+    .sum       (round_trip_raw),
+    .carry_out (unused_round_trip_carry)
+  );
+
+  assign first_sum = first_is_time ? {offset_high_sum, offset_low_carry, offset_low_sum}
+                                   : {17'b0, round_trip_raw};
 
   logic        second_valid;
   logic [7:0]  second_type;
   logic [15:0] second_beat0;
   logic [15:0] second_beat1;
-  logic [63:0] second_sum;
+  logic [64:0] second_sum;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -218,7 +262,7 @@ module stamping (
     end
   end
 
-  timekeeping_gated_register #(.WIDTH(96)) u_second (
+  timekeeping_gated_register #(.WIDTH(97)) u_second (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_enable (test_enable),
@@ -238,21 +282,40 @@ module stamping (
   assign announce_link     = beat1[15:12];
 
   // ==========================================================================
-  // Second correction cycle, less arrival or less turnaround
+  // Second correction cycle, carry into the upper half or less turnaround
   // ==========================================================================
 
   logic        second_is_time;
   logic        second_is_response;
+  logic [31:0] offset_high;
+  logic        unused_offset_carry;
   logic [63:0] offset_raw;
   logic [48:0] round_trip_signed;
+  logic        unused_turnaround_carry;
   logic        record_write;
   logic        record_drop;
   record_t     record_in;
 
   assign second_is_time     = (second_type == TYPE_TIME);
   assign second_is_response = (second_type == TYPE_PROBE_RESPONSE);
-  assign offset_raw         = second_sum - arrival;
-  assign round_trip_signed  = {1'b0, second_sum[47:0]} - {33'b0, payload[63:48]};
+
+  timekeeping_adder #(.WIDTH(32)) u_offset_carry_adder (
+    .left      (second_sum[64:33]),
+    .right     (32'b0),
+    .carry_in  (second_sum[32]),
+    .sum       (offset_high),
+    .carry_out (unused_offset_carry)
+  );
+
+  timekeeping_adder #(.WIDTH(49)) u_turnaround_adder (
+    .left      ({1'b0, second_sum[47:0]}),
+    .right     (~{33'b0, payload[63:48]}),
+    .carry_in  (1'b1),
+    .sum       (round_trip_signed),
+    .carry_out (unused_turnaround_carry)
+  );
+
+  assign offset_raw = {offset_high, second_sum[31:0]};
 
   assign record_drop  = second_valid && (second_is_response || (second_is_time && stale));
   assign record_write = second_valid && !record_drop;
@@ -457,35 +520,64 @@ module stamping (
   // Departure stamp: the time in the cycle beat 0 is at the output port, plus
   // the cycles until the TX FIFO write at the nominal increment. Beat 1 is
   // loaded in that cycle, and the offset enters the first payload chunk.
+  // The stamp then shifts down a chunk a beat, and the value chunk of the
+  // next beat is picked a cycle ahead, so no beat count selects a chunk in
+  // the cycle of the add.
   logic [41:0] stamp_offset;
   logic        fraction_carry;
   logic [63:0] departure;
+  logic        departure_load;
+  logic        departure_shift;
 
-  assign stamp_offset = 42'(STAMP_TO_WRITE_CYCLES) * {2'b0, nominal_increment};
+  // The offset is kept in a local register, a cycle behind the increment
+  // register, to keep the long route from the register bank off the adds.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      stamp_offset <= '0;
+    end else begin
+      stamp_offset <= 42'(STAMP_TO_WRITE_CYCLES) * {2'b0, nominal_increment};
+    end
+  end
+
+  assign departure_load  = sending && (send_beat == 3'd1);
+  assign departure_shift = sending && (send_beat >= 3'd2) && (send_beat <= 3'd4);
 
   timekeeping_gated_register #(.WIDTH(65)) u_departure (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_enable (test_enable),
-    .load        (sending && (send_beat == 3'd1)),
-    .data_in     ({time_fraction > ~stamp_offset[31:0], time_ns}),
+    .load        (departure_load | departure_shift),
+    .data_in     (departure_load ? {time_fraction > ~stamp_offset[31:0], time_ns}
+                                 : {fraction_carry, 16'b0, departure[63:16]}),
     .data_out    ({fraction_carry, departure})
   );
 
-  // payload, 16 bits a beat with the carry kept between beats
-  logic [1:0]  chunk;
+  logic [1:0]  next_chunk;
   logic [15:0] value_chunk;
+
+  assign next_chunk = 2'(send_beat - 3'd1);
+
+  timekeeping_gated_register #(.WIDTH(16)) u_value_chunk (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .load        (sending && (send_beat <= 3'd4)),
+    .data_in     (send_probe ? 16'd0 : work.value[16 * next_chunk +: 16]),
+    .data_out    (value_chunk)
+  );
+
+  // payload, 16 bits a beat with the carry kept between beats
+  logic        first_chunk;
   logic [15:0] departure_chunk;
   logic [15:0] offset_chunk;
   logic [1:0]  carry_in;
   logic [17:0] chunk_sum;
   logic [1:0]  chunk_carry;
 
-  assign chunk           = 2'(send_beat - 3'd2);
-  assign value_chunk     = send_probe   ? 16'd0 : work.value[16 * chunk +: 16];
-  assign departure_chunk = send_stamped ? departure[16 * chunk +: 16] : 16'd0;
-  assign offset_chunk    = (send_stamped && (chunk == 2'd0)) ? {6'b0, stamp_offset[41:32]} : 16'd0;
-  assign carry_in        = (chunk == 2'd0) ? {1'b0, send_stamped & fraction_carry} : chunk_carry;
+  assign first_chunk     = (send_beat == 3'd2);
+  assign departure_chunk = send_stamped ? departure[15:0] : 16'd0;
+  assign offset_chunk    = (send_stamped && first_chunk) ? {6'b0, stamp_offset[41:32]} : 16'd0;
+  assign carry_in        = first_chunk ? {1'b0, send_stamped & fraction_carry} : chunk_carry;
   assign chunk_sum       = {2'b0, value_chunk} + {2'b0, departure_chunk} + {2'b0, offset_chunk} + {16'b0, carry_in};
 
   always_ff @(posedge clock or negedge reset_n) begin

@@ -7,6 +7,7 @@ module time_accumulator #(
 ) (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
 
   input  logic [39:0] increment,
   input  logic        step_valid,
@@ -20,117 +21,160 @@ module time_accumulator #(
 );
 
   // ==========================================================================
-  // Addend, formed one cycle ahead
+  // Addend
   // ==========================================================================
 
-  // A step adds its signed nanoseconds together with the increment. Only the
-  // sign of the step reaches bits 95:64, so the upper word moves by -1, 0 or +1.
-  logic [32:0] step_addend;
-  logic [63:0] addend_low;
-  logic        addend_negative;
-  logic        step_pending;
+  // The addend is held from the step request until the step is applied, so
+  // exactly four equal increments pass between the sampled time and the edge
+  // that applies the step.
+  logic [39:0] addend;
+  logic        step_request;
+  logic        step_low_valid;
+  logic        step_high_valid;
+  logic        addend_hold;
 
-  assign step_addend = {step_value[31], step_value} + {25'b0, increment[39:32]};
+  assign addend_hold = step_valid | step_request | step_low_valid | step_high_valid;
+
+  timekeeping_gated_register #(.WIDTH(40), .RESET_VALUE(RESET_INCREMENT)) u_addend (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .load        (~addend_hold),
+    .data_in     (increment),
+    .data_out    (addend)
+  );
+
+  // ==========================================================================
+  // Step preparation
+  // ==========================================================================
+
+  // The step and four times the addend form one delta, which is added to the
+  // time of the cycle after the request in two 48-bit halves and applied on
+  // the fifth edge after the request. A load in any of these cycles cancels
+  // the step, because the load wins. Steps come at least six cycles apart, as
+  // offset samples do.
+  logic [32:0] step_delta;
+  logic [32:0] step_delta_next;
+
+  assign step_delta_next = {step_value[31], step_value} + {23'b0, addend[39:30]};
+
+  timekeeping_gated_register #(.WIDTH(33)) u_step_delta (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .load        (step_valid),
+    .data_in     (step_delta_next),
+    .data_out    (step_delta)
+  );
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      addend_low      <= {24'b0, RESET_INCREMENT};
-      addend_negative <= 1'b0;
-      step_pending    <= 1'b0;
-    end else if (step_valid) begin
-      addend_low      <= {step_addend[31:0], increment[31:0]};
-      addend_negative <= step_addend[32];
-      step_pending    <= 1'b1;
+      step_request    <= 1'b0;
+      step_low_valid  <= 1'b0;
+      step_high_valid <= 1'b0;
     end else begin
-      addend_low      <= {24'b0, increment};
-      addend_negative <= 1'b0;
-      step_pending    <= 1'b0;
+      step_request    <= step_valid & ~load_valid;
+      step_low_valid  <= step_request & ~load_valid;
+      step_high_valid <= step_low_valid & ~load_valid;
     end
   end
+
+  // lower 48 bits, time plus the delta
+  logic [47:0] step_low_sum;
+  logic        step_low_carry_next;
+  logic [47:0] step_low;
+  logic        step_low_carry;
+
+  timekeeping_adder #(.WIDTH(48)) u_step_low_adder (
+    .left      ({time_ns[15:0], time_fraction}),
+    .right     ({step_delta[15:0], addend[29:0], 2'b0}),
+    .carry_in  (1'b0),
+    .sum       (step_low_sum),
+    .carry_out (step_low_carry_next)
+  );
+
+  timekeeping_gated_register #(.WIDTH(49)) u_step_low (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .load        (step_request),
+    .data_in     ({step_low_carry_next, step_low_sum}),
+    .data_out    ({step_low_carry, step_low})
+  );
+
+  // upper 48 bits, the time first and the sum in the next cycle
+  logic [47:0] step_high;
+  logic [47:0] step_high_sum;
+  logic        unused_step_high_carry;
+
+  timekeeping_adder #(.WIDTH(48)) u_step_high_adder (
+    .left      (step_high),
+    .right     ({{31{step_delta[32]}}, step_delta[32:16]}),
+    .carry_in  (step_low_carry),
+    .sum       (step_high_sum),
+    .carry_out (unused_step_high_carry)
+  );
+
+  timekeeping_gated_register #(.WIDTH(48)) u_step_high (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .load        (step_request | step_low_valid),
+    .data_in     (step_request ? time_ns[63:16] : step_high_sum),
+    .data_out    (step_high)
+  );
+
+  // ==========================================================================
+  // Jump, a prepared step or a load
+  // ==========================================================================
 
   // The load value comes from registers that no write changes before the
   // load is applied.
-  logic load_pending;
+  logic        jump;
+  logic        jump_load;
+  logic [95:0] jump_value;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      load_pending <= 1'b0;
+      jump      <= 1'b0;
+      jump_load <= 1'b0;
     end else begin
-      load_pending <= load_valid;
+      jump      <= load_valid | step_high_valid;
+      jump_load <= load_valid;
     end
   end
 
-  // ==========================================================================
-  // Fraction and nanoseconds 31:0, Sklansky adders with carry select
-  // ==========================================================================
-
-  function automatic logic [32:0] prefix_add(input logic [31:0] left, input logic [31:0] right,
-                                             input logic carry_in);
-    logic [31:0] propagate;
-    logic [31:0] group_generate;
-    logic [31:0] group_propagate;
-    logic [32:0] carry;
-    propagate       = left ^ right;
-    group_generate  = left & right;
-    group_propagate = propagate;
-    // Each level merges a bit in the upper half of its block with the last
-    // bit of the lower half, which that level leaves untouched.
-    for (int level = 0; level < 5; level++) begin
-      for (int position = 0; position < 32; position++) begin
-        if (((position >> level) & 1) == 1) begin
-          group_generate[position]  = group_generate[position]
-                                    | (group_propagate[position]
-                                       & group_generate[((position >> level) << level) - 1]);
-          group_propagate[position] = group_propagate[position]
-                                    & group_propagate[((position >> level) << level) - 1];
-        end
-      end
-    end
-    carry[0] = carry_in;
-    for (int position = 0; position < 32; position++) begin
-      carry[position + 1] = group_generate[position] | (group_propagate[position] & carry_in);
-    end
-    return {carry[32], propagate ^ carry[31:0]};
-  endfunction
-
-  logic [32:0] fraction_sum;
-  logic [32:0] middle_sum_without_carry;
-  logic [32:0] middle_sum_with_carry;
-  logic [31:0] middle_next;
-  logic        middle_carry;
-
-  // Both middle sums are formed while the fraction carry settles.
-  assign fraction_sum             = prefix_add(time_fraction, addend_low[31:0], 1'b0);
-  assign middle_sum_without_carry = prefix_add(time_ns[31:0], addend_low[63:32], 1'b0);
-  assign middle_sum_with_carry    = prefix_add(time_ns[31:0], addend_low[63:32], 1'b1);
-  assign middle_next              = fraction_sum[32] ? middle_sum_with_carry[31:0] : middle_sum_without_carry[31:0];
-  assign middle_carry             = fraction_sum[32] ? middle_sum_with_carry[32] : middle_sum_without_carry[32];
+  assign jump_value = jump_load ? {load_value, 32'b0} : {step_high, step_low};
 
   // ==========================================================================
-  // Upper 32 bits, carry select
+  // Count
   // ==========================================================================
 
-  logic [31:0] upper;
-  logic [31:0] upper_increment;
-  logic [31:0] upper_decrement;
-  logic [31:0] upper_with_carry;
-  logic [31:0] upper_without_carry;
-  logic [31:0] upper_next;
+  // Only the lower 40 bits take the increment. The upper 56 bits advance by
+  // the carry out of them, through an incrementer that runs alongside.
+  logic [39:0] low_next;
+  logic        low_carry;
+  logic [55:0] upper_increment;
+  logic        unused_upper_carry;
+  logic [55:0] upper_next;
 
-  assign upper               = time_ns[63:32];
-  assign upper_increment     = upper + 32'd1;
-  assign upper_decrement     = upper - 32'd1;
-  assign upper_with_carry    = addend_negative ? upper : upper_increment;
-  assign upper_without_carry = addend_negative ? upper_decrement : upper;
-  assign upper_next          = middle_carry ? upper_with_carry : upper_without_carry;
+  timekeeping_adder #(.WIDTH(40)) u_low_adder (
+    .left      ({time_ns[7:0], time_fraction}),
+    .right     (addend),
+    .carry_in  (1'b0),
+    .sum       (low_next),
+    .carry_out (low_carry)
+  );
 
-  // ==========================================================================
-  // Time register
-  // ==========================================================================
+  timekeeping_adder #(.WIDTH(56)) u_upper_incrementer (
+    .left      (time_ns[63:8]),
+    .right     (56'b0),
+    .carry_in  (1'b1),
+    .sum       (upper_increment),
+    .carry_out (unused_upper_carry)
+  );
 
-  logic [95:0] time_next;
-
-  assign time_next = load_pending ? {load_value, 32'b0} : {upper_next, middle_next, fraction_sum[31:0]};
+  assign upper_next = low_carry ? upper_increment : time_ns[63:8];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -138,9 +182,9 @@ module time_accumulator #(
       time_fraction <= '0;
       time_changed  <= 1'b0;
     end else begin
-      time_ns       <= time_next[95:32];
-      time_fraction <= time_next[31:0];
-      time_changed  <= load_pending | step_pending;
+      time_ns       <= jump ? jump_value[95:32] : {upper_next, low_next[39:32]};
+      time_fraction <= jump ? jump_value[31:0] : low_next[31:0];
+      time_changed  <= jump;
     end
   end
 
