@@ -739,21 +739,28 @@ in the RTL and carries whole chain segments, and scan is inserted by the flow.
 ===================
 
 The candidate depth ``CANDIDATES`` of gm_select is the one sizing parameter. It is a parameter of
-``timekeeping`` with a default of 8 and an accepted range of 4 to 12. Each entry costs about 750 cells,
-which moves the total as listed below.
+``timekeeping`` with an accepted range of 4 to 12. The plan put each entry at about 750 cells and the
+default at 8.
 
-.. table:: Candidate depth and size
+The logic cells at the first synthesis of every level (run place-1, and the timekeeping synthesis of
+run place-2 at commit bb6646f) are listed below, without buffers and tie cells.
 
-   ==========  ===========  ===============
-   CANDIDATES  gm_select    chip total
-   ==========  ===========  ===============
-   4           3,800        29,000
-   8           6,800        32,000
-   12          9,800        35,000
-   ==========  ===========  ===============
+.. table:: Logic cells by level and candidate depth
 
-After the first synthesis the default is set to the value that brings the total nearest 32,000 cells.
-Because the top passes no parameter, the value is changed in the partition's default alone.
+   ==========  ===========  ===========  ===========  ===========
+   CANDIDATES  forwarding   timekeeping  helsingor    chip total
+   ==========  ===========  ===========  ===========  ===========
+   4           4,220        20,684       8,877        33,781
+   5           4,220        21,595       8,877        34,692
+   6           4,220        22,123       8,877        35,220
+   8           4,220        23,479       8,877        36,576
+   ==========  ===========  ===========  ===========  ===========
+
+Each entry costs about 700 cells. Even at the smallest accepted depth the chip lies 1,781 cells (5.6%)
+above the planned 32,000, so ``CANDIDATES`` is set to 4, the value nearest the estimate. The excess comes
+from stamping (3,400 cells against 1,500 planned, for its three-message queue) and the servo (6,100
+against 4,200, for two multipliers that take a sample every six cycles), while forwarding lies 2,800
+below its plan. Because the top passes no parameter, the value is set in the partition's default alone.
 
 13 Decisions
 ============

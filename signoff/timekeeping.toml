@@ -33,6 +33,14 @@ sdc  = ["constraints/timekeeping_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The bench runs the whole chip, so the other levels' memories need their models too.
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # ----------------------------------------------------------------------------
 # Port budgets: every partition port is registered, half the period each side
 # ----------------------------------------------------------------------------

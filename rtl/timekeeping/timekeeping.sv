@@ -3,7 +3,7 @@
 // ============================================================================
 
 module timekeeping #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 4
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

@@ -16,9 +16,11 @@ module timekeeping_gated_register #(
 
   logic gated_clock;
 
+  // The gate stays open while reset is asserted, so the reset value is also
+  // taken when reset_n is low from power-up and never falls.
   clock_gate u_clock_gate (
     .clock       (clock),
-    .enable      (load),
+    .enable      (load | ~reset_n),
     .test_enable (test_enable),
     .gated_clock (gated_clock)
   );

@@ -207,9 +207,11 @@ module register_bank (
     end
   end
 
+  // The gate stays open while reset is asserted, so the reset value is also
+  // taken when reset_n is low from power-up and never falls.
   clock_gate u_limit_gate (
     .clock       (clock),
-    .enable      (top_write && (request_address[4:0] == ADDRESS_STALE_LIMIT)),
+    .enable      (!reset_n || (top_write && (request_address[4:0] == ADDRESS_STALE_LIMIT))),
     .test_enable (scan_en),
     .gated_clock (limit_clock)
   );
