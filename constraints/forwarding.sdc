@@ -17,6 +17,17 @@ create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup [expr {$shift ? 1.20 : 0.226}] [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
+if {$::sdc_mode eq "flow"} {
+    # The test pins are free here. They switch only while the chip shifts at 40 ns, so a shift
+    # clock on the same port times them, and the scan enable's wide fanout is not held to 133 MHz.
+    create_clock -name clk_shift -period 40.0 -add [get_ports clk_core]
+    set_clock_uncertainty -setup 1.20 [get_clocks clk_shift]
+    set_clock_uncertainty -hold  0.05 [get_clocks clk_shift]
+
+    # One clock or the other runs, never both
+    set_clock_groups -physically_exclusive -group [get_clocks clk_shift] -group [get_clocks clk_core]
+}
+
 # ----------------------------------------------------------------------------
 # Test pins
 # ----------------------------------------------------------------------------
@@ -45,9 +56,24 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 set outside [at_mean_arrival clk_core]
 set half    [expr {$period / 2.0}]
-set inputs  [all_inputs -no_clocks]
+set test_inputs [get_ports {test_mode scan_en}]
+set inputs  {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {test_mode scan_en}} { lappend inputs $port }
+}
 
 set_input_delay  {*}$outside -max $half $inputs
 set_input_delay  {*}$outside -min 0.0   $inputs
 set_output_delay {*}$outside -max $half [all_outputs]
 set_output_delay {*}$outside -min 0.0   [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Test pins
+# ----------------------------------------------------------------------------
+if {$::sdc_mode eq "flow"} {
+    set_input_delay -clock clk_shift -max 20.0 $test_inputs
+    set_input_delay -clock clk_shift -min 0.0  $test_inputs
+} else {
+    set_input_delay {*}$outside -max $half $test_inputs
+    set_input_delay {*}$outside -min 0.0   $test_inputs
+}

@@ -221,9 +221,11 @@ proc flow::scan_replace {} {
     set db [ord::get_db]
     set enable [flow::enable_net]
     set swapped 0
+    set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
         if {![dict exists $scan_twin $name]} continue
+        if {[flow::excluded $inst $excluded]} continue
         set twin [$db findMaster [dict get $scan_twin $name]]
         set pins {}
         foreach iterm [$inst getITerms] {
@@ -249,6 +251,15 @@ proc flow::scan_replace {} {
         incr gates
     }
     utl::info FLW 910 "Scan: $swapped flops replaced, $gates tied clock gates opened by [$enable getName]"
+}
+
+# A flop that steers a clock stays out of the chains: shifting through it would
+# switch the clock that shifts the chain.
+proc flow::excluded {inst patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} { return 1 }
+    }
+    return 0
 }
 
 proc flow::scan_flops {} {

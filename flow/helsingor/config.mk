@@ -45,8 +45,14 @@ export PRE_IO_PLACEMENT_TCL =
 # The top's own flops join each chain ahead of forwarding's segment.
 export SCAN_SINK         = u_forwarding/scan_in[%d]
 export SCAN_ENABLE       = u_pad_scan_en/p2c
+# Flops inside the glitch-free memory clock muxes steer clocks, so they stay out of the chains.
+export SCAN_EXCLUDE      = u_rx_memory_clock_mux/* u_tx_memory_clock_mux/*
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
+
+# ABC's area script turns the hunt's seven-beat CRC into a chain of per-beat updates (-0.626 ns on
+# rx_clk in run place-2); the speed script keeps it a tree.
+export ABC_AREA          = 0
 
 # Synthesis maps without the partition views, which come later. The
 # partitions' SRAMs are listed only so that their wrappers elaborate.

@@ -1,0 +1,27 @@
+.. ============================================================================
+.. README.rst: table of flow and sign-off runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Every run that decided something has a record beside this table. Setup figures are at the slow corner
+with 5% derates and the specification's uncertainties; before the clock tree they use ideal clocks, and
+hold is then not yet repaired. Overflow and DRC stay empty until global and detailed routing run.
+
+.. table:: Runs
+
+   ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
+   Run       Commit    Level        Stage        WNS (ns)   TNS (ns)   Hold      Overflow  DRC    Area (um2)
+   ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
+   place-1   b54ef4e   forwarding   placement    +0.458     0          -0.217                     500,982
+   place-1   b54ef4e   timekeeping  placement    -2.745     -373.4     -0.152                     550,198
+   place-1   b54ef4e   helsingor    placement    +0.566     0          -0.244                     2,048,343
+   place-2   PLACE2    forwarding   placement    +1.182     0          -0.189                     499,351
+   place-2   PLACE2    timekeeping  placement    +0.386     0          -0.118                     544,491
+   place-2   PLACE2    helsingor    placement    +0.110     0          -0.233                     2,067,070
+   ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
+
+The helsingor row gives its worst clock other than ``tx_clk_out``, which run place-2 explains. The
+area is the placed standard-cell and macro area that OpenROAD reports for the level.
