@@ -762,6 +762,10 @@ from stamping (3,400 cells against 1,500 planned, for its three-message queue) a
 against 4,200, for two multipliers that take a sample every six cycles), while forwarding lies 2,800
 below its plan. Because the top passes no parameter, the value is set in the partition's default alone.
 
+Mapping timekeeping and the top with ABC's speed script to close timing (run place-2, commit e319882)
+moved the counts to 4,220 for forwarding, 20,846 for timekeeping and 8,032 for the top, 33,098 in all,
+3.4% above the estimate.
+
 13 Decisions
 ============
 

@@ -18,9 +18,9 @@ hold is then not yet repaired. Overflow and DRC stay empty until global and deta
    place-1   b54ef4e   forwarding   placement    +0.458     0          -0.217                     500,982
    place-1   b54ef4e   timekeeping  placement    -2.745     -373.4     -0.152                     550,198
    place-1   b54ef4e   helsingor    placement    +0.566     0          -0.244                     2,048,343
-   place-2   PLACE2    forwarding   placement    +1.182     0          -0.189                     499,351
-   place-2   PLACE2    timekeeping  placement    +0.386     0          -0.118                     544,491
-   place-2   PLACE2    helsingor    placement    +0.110     0          -0.233                     2,067,070
+   place-2   e319882  forwarding   placement    +1.182     0          -0.189                     499,351
+   place-2   e319882  timekeeping  placement    +0.386     0          -0.118                     544,491
+   place-2   e319882  helsingor    placement    +0.110     0          -0.233                     2,067,070
    ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
 
 The helsingor row gives its worst clock other than ``tx_clk_out``, which run place-2 explains. The

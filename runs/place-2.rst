@@ -7,7 +7,8 @@ Run place-2: Trial Netlist Placed
 =================================
 
 This run placed all three levels after the fixes that run place-1 called for, with ``CANDIDATES`` at 4.
-It is ``make place-helsingor`` on four cores, which rebuilds the partitions, their views and the top.
+It is ``make place-helsingor`` on four cores at commit e319882, which rebuilds the partitions, their
+views and the top.
 
 Changes since place-1
 =====================
