@@ -34,22 +34,28 @@ bench:
 # Floorplan and scan targets of placed levels
 # ----------------------------------------------------------------------------
 
-PLACED_FORWARDING := build/flow/forwarding/results/ihp-sg13g2/forwarding/base/3_3_place_gp.odb
+PLACED_FORWARDING := build/flow/forwarding/results/ihp-sg13g2/forwarding/base/3_place.odb
 KIT_LEF           := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
-.PHONY: ci-synth-timekeeping ci-synth-helsingor check-floorplan-forwarding check-floorplan-bad-input
+.PHONY: ci-views check-floorplan-forwarding check-floorplan-bad-input
 
-ci-synth-timekeeping: synth-timekeeping
-
-ci-synth-helsingor: synth-helsingor
+# the partitions placed and their views written, for the early run at the top
+ci-views: views-forwarding views-timekeeping
 
 check-floorplan-forwarding:
 	python3 scripts/check_floorplan.py $(PLACED_FORWARDING) --level forwarding
 
+# The bad floorplan must be rejected for its 25 planted faults, not for a crash.
 check-floorplan-bad-input:
-	python3 scripts/check_floorplan.py tests/cases/check_floorplan/forwarding_bad.def --level forwarding \
+	@set +e; \
+	out=$$(python3 scripts/check_floorplan.py tests/cases/check_floorplan/forwarding_bad.def --level forwarding \
 	    --lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef \
-	    --lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+	    --lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-bad-input: the bad floorplan was accepted"; exit 1; fi; \
+	echo "$$out" | grep -q '^check_floorplan: 25 failures$$' || \
+	    { echo "check-floorplan-bad-input: rejected, but not for the planted faults"; exit 1; }; \
+	echo "check-floorplan-bad-input: rejected as expected"
 
 # ----------------------------------------------------------------------------
 # Layout pictures of placed levels

@@ -81,14 +81,13 @@ $(eval $(call flow_views,forwarding))
 $(eval $(call flow_views,timekeeping))
 
 # ----------------------------------------------------------------------------
-# Continuous integration: forwarding through global placement
+# Continuous integration: forwarding through placement
 # ----------------------------------------------------------------------------
+# Global placement alone leaves cells inside the macros' keep-outs until
+# legalization, so the checks read the legal placement.
 .PHONY: ci-place-forwarding
-ci-place-forwarding: floorplan-forwarding
-	RTL_FILES="$(call flow_rtl,forwarding)" $(FLOW_STAGE) forwarding global_place floorplan \
-	    "do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
-	    $(wildcard flow/forwarding/*) $(flow_common)
-	$(FLOW_RUN) forwarding flow/common/ci_checks.tcl ci_checks FLOW_ODB=3_3_place_gp.odb
+ci-place-forwarding: place-forwarding
+	$(FLOW_RUN) forwarding flow/common/ci_checks.tcl ci_checks FLOW_ODB=3_place.odb
 	@log=$(FLOW_BUILD)/forwarding/logs/ihp-sg13g2/forwarding/base/ci_checks.log; \
 	if grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects|matches nothing)' $$log; then \
 	    echo "ci-place-forwarding: a constraint matches nothing"; exit 1; fi; \

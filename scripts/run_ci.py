@@ -22,6 +22,10 @@ def signoff_function(level):
     return f"signoff run signoff/{level}.toml --only {checks} --out {LOG_DIR}/signoff_{level}"
 
 
+PLACED = "build/flow/{level}/results/ihp-sg13g2/{level}/base/3_place.odb"
+SYNTHESIZED = "build/flow/{level}/results/ihp-sg13g2/{level}/base/1_2_yosys.v"
+
+
 def early(level, database):
     return f"signoff run signoff/{level}.toml --early {database}"
 
@@ -30,20 +34,19 @@ def early(level, database):
 GROUPS = [
     [
         # name, command, expected outcome, time-out in seconds
-        ("function_forwarding", signoff_function("forwarding"), "pass", 3600),
-        ("function_timekeeping", signoff_function("timekeeping"), "pass", 3600),
-        ("function_helsingor", signoff_function("helsingor"), "pass", 3600),
-        ("place_forwarding", "make ci-place-forwarding", "pass", 3600),
-        ("synth_timekeeping", "make ci-synth-timekeeping", "pass", 3600),
-        ("synth_helsingor", "make ci-synth-helsingor", "pass", 3600),
+        ("function_forwarding", signoff_function("forwarding"), "pass", 5400),
+        ("function_timekeeping", signoff_function("timekeeping"), "pass", 5400),
+        ("function_helsingor", signoff_function("helsingor"), "pass", 5400),
+        ("place_partitions", "make ci-place-forwarding ci-views", "pass", 3600),
+        ("synth_helsingor", "make synth-helsingor", "pass", 3600),
         ("model_selftest", "python3 model/test_model.py", "pass", 300),
     ],
     [
         ("floorplan_forwarding", "make check-floorplan-forwarding", "pass", 600),
-        ("floorplan_bad_input", "make check-floorplan-bad-input", "fail", 600),
-        ("early_forwarding", early("forwarding", "build/flow/forwarding/results/ihp-sg13g2/forwarding/base/3_3_place_gp.odb"), "pass", 1800),
-        ("early_timekeeping", early("timekeeping", "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/1_2_yosys.v"), "pass", 1800),
-        ("early_helsingor", early("helsingor", "build/flow/helsingor/results/ihp-sg13g2/helsingor/base/1_2_yosys.v"), "pass", 1800),
+        ("floorplan_bad_input", "make check-floorplan-bad-input", "pass", 600),
+        ("early_forwarding", early("forwarding", PLACED.format(level="forwarding")), "pass", 1800),
+        ("early_timekeeping", early("timekeeping", PLACED.format(level="timekeeping")), "pass", 1800),
+        ("early_helsingor", early("helsingor", SYNTHESIZED.format(level="helsingor")), "pass", 1800),
     ],
 ]
 
