@@ -153,6 +153,9 @@
       if (driven && reset_at_edge && bench_armed)
         bench::framing_beat(driven_data, t_edge, bench::rel_at(t_edge), driven_id, driven_beat);
       driven = 1'b0;
+      // busy until the chip has sampled the last beat, so a drain never misses its commit
+      if (state == 0)
+        sender_busy = 1'b0;
       if (!rst_n) begin
         state = 0;
         sender_busy = 1'b0;
@@ -190,10 +193,9 @@
         driven_beat = beat;
         sender_beat = beat;
         beat++;
-        if (current.raw || beat == 7) begin
+        if (current.raw || beat == 7)
           state = 0;
-          sender_busy = 1'b0;
-        end else
+        else
           wait_count = current.beat_gap;
       end else begin
         if (state == 1)
@@ -261,6 +263,8 @@
       if (tx_credit === 1'b1) begin
         ingress_credits++;
         ingress_credits_returned++;
+        if (ingress_credits_returned == credit_watch_number)
+          credit_watch_time = t_edge;
         if (ingress_credits > ingress_credit_limit)
           bench::error($sformatf("router holds %0d ingress credits, more than %0d", ingress_credits,
                           ingress_credit_limit));

@@ -214,6 +214,7 @@
     c.beats = m;
     c.t_arrival = t_arrival;
     c.rel_arrival = rel_arrival;
+    c.credit_number = 36 + model_rx_messages + model_rx_discards;
 
     case (message_type(m))
       TYPE_TIME: begin

@@ -155,6 +155,7 @@
     message_t    beats;
     real         t_arrival;
     logic [95:0] rel_arrival;
+    int          credit_number;
   } commit_t;
   commit_t time_commits [$];
   commit_t announce_commits [$];
@@ -234,6 +235,8 @@
   int  ingress_credits          = 0;
   int  ingress_credit_limit     = 36;
   int  ingress_credits_returned = 0;
+  int  credit_watch_number      = -1;
+  real credit_watch_time        = -1.0;
   bit  ingress_pause            = 1'b0;
   bit  sender_busy              = 1'b0;
   real rx_drive_delay           = 2.0;
@@ -361,6 +364,15 @@
   // ==========================================================================
   // Timekeeping runs
   // ==========================================================================
+
+  // Messages queued ahead of a TIME message that must wait in the RX FIFO. The router's 16
+  // egress credits and the 42 messages of the TX FIFO take the first 58, so the TIME message
+  // lies about 17 deep in the RX FIFO of 36.
+  localparam int BACKLOG_FILLERS = 75;
+
+  // grandmaster table depth, Design Specification section 12
+  localparam int CANDIDATES     = 4;
+  localparam int BEST_CANDIDATE = 2 * CANDIDATES;
 
   bit  keep_announcing [0:3];
   bit  announce_keeper_on = 1'b0;

@@ -87,6 +87,8 @@
     ingress_credits = 0;
     ingress_credit_limit = 36;
     ingress_credits_returned = 0;
+    credit_watch_number = -1;
+    credit_watch_time = -1.0;
     egress_given = 0;
     egress_received = 0;
     egress_credit_pending = 0;
@@ -383,6 +385,8 @@
         quiet++;
       else
         quiet = 0;
+      if (quiet >= 20)
+        break;
       if ($realtime - t0 > timeout_ns) begin
         foreach (expected_q[i])
           if (!expected_q[i].optional) begin

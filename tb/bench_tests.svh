@@ -60,6 +60,59 @@
       #(100.0);
   endtask
 
+  // The egress is held until the TIME message has spent hold_ns in the RX FIFO. Its ingress
+  // credit comes back when it leaves the RX FIFO, so the credit's time gives the residence.
+  static task automatic hold_in_rx_fifo(input int id, input real hold_ns, input string where);
+    commit_t c;
+    bit      found;
+    real     t0;
+    real     residence;
+    real     hold_cycles;
+
+    found = 1'b0;
+    t0 = $realtime;
+    while (!found && $realtime - t0 < 50000.0) begin
+      for (int k = time_commits.size() - 1; k >= 0 && !found; k--)
+        if (time_commits[k].id == id) begin
+          c = time_commits[k];
+          found = 1'b1;
+        end
+      if (!found)
+        #(50.0);
+    end
+    if (!found) begin
+      error($sformatf("%s: TIME message not received", where));
+      release_egress();
+      return;
+    end
+
+    credit_watch_time = -1.0;
+    credit_watch_number = c.credit_number;
+    if (ingress_credits_returned >= c.credit_number)
+      error($sformatf("%s: the TIME message left the RX FIFO before the egress was released", where));
+    while ($realtime < c.t_arrival + hold_ns)
+      #(100.0);
+    if (credit_watch_time >= 0.0)
+      error($sformatf("%s: the TIME message left the RX FIFO %0.0f ns after its arrival, egress held",
+                      where, credit_watch_time - c.t_arrival));
+    release_egress();
+
+    t0 = $realtime;
+    while (credit_watch_time < 0.0 && $realtime - t0 < 50000.0)
+      #(50.0);
+    credit_watch_number = -1;
+    if (credit_watch_time < 0.0) begin
+      error($sformatf("%s: no ingress credit for the TIME message after the release", where));
+      return;
+    end
+    residence = (credit_watch_time - c.t_arrival) / rx_period;
+    hold_cycles = hold_ns / rx_period;
+    note($sformatf("%s: %0.0f rx_clk cycles in the RX FIFO", where, residence));
+    if (residence < hold_cycles || residence > hold_cycles + 1000.0)
+      error($sformatf("%s: %0.0f rx_clk cycles in the RX FIFO, expected %0.0f to %0.0f", where,
+                      residence, hold_cycles, hold_cycles + 1000.0));
+  endtask
+
   // ==========================================================================
   // workload: mixed traffic, time, announces, probes and the dedup figure
   // ==========================================================================
@@ -223,6 +276,64 @@
     reg_check(REG_GM_STATUS, 16'h0000, "GM_STATUS bits 14 to 4", 16'h7FF0);
   endtask
 
+  // Every read-write register takes a value of its own, in rising and then in falling address
+  // order, and a write to any other address changes none of them.
+  static task automatic check_register_writes();
+    logic [6:0]  address [0:25] = '{7'h01, 7'h05, 7'h07, 7'h0B, 7'h20, 7'h2A, 7'h40, 7'h43, 7'h48,
+                                    7'h49, 7'h4A, 7'h4B, 7'h4C, 7'h4D, 7'h4E, 7'h4F, 7'h50, 7'h51,
+                                    7'h52, 7'h53, 7'h54, 7'h55, 7'h56, 7'h57, 7'h58, 7'h63};
+    logic [15:0] value   [0:25] = '{16'h0000, 16'h0055, 16'h0005, 16'h0123, 16'h0003, 16'h00A7,
+                                    16'h0000, 16'h0012, 16'h1357, 16'h2468, 16'h0BCD, 16'h0EF0,
+                                    16'hE134, 16'h84CF, 16'h0007, 16'h3C21, 16'h0A1B, 16'h2B2C,
+                                    16'h0321, 16'h0654, 16'h0000, 16'h1F2E, 16'h00C7, 16'h4321,
+                                    16'h0009, 16'h0033};
+    logic [15:0] mask    [0:25] = '{16'h0003, 16'h007F, 16'h000F, 16'hFFFF, 16'h0003, 16'h00FF,
+                                    16'h0001, 16'h001F, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF,
+                                    16'hFFFF, 16'hFFFF, 16'h00FF, 16'hFFFF, 16'hFFFF, 16'hFFFF,
+                                    16'hFFFF, 16'hFFFF, 16'h0000, 16'hFFFF, 16'h00FF, 16'hFFFF,
+                                    16'h000F, 16'hFFFF};
+    logic [15:0] reset   [0:25] = '{16'h0000, 16'h0000, 16'h0000, 16'h0400, 16'h0003, 16'h0000,
+                                    16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+                                    16'hE134, 16'h84CF, 16'h0007, 16'h0400, 16'h0010, 16'h2710,
+                                    16'h0400, 16'h0800, 16'h0000, 16'h0100, 16'h00FF, 16'h0000,
+                                    16'h0000, 16'h0064};
+    // bits whose value would disturb the run are written as they are
+    logic [15:0] flip    [0:25] = '{16'h0000, 16'h007F, 16'h000F, 16'h0FFF, 16'h0000, 16'h00FF,
+                                    16'h0000, 16'h001F, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF,
+                                    16'h0000, 16'h0000, 16'h0000, 16'hFFFF, 16'hFFFF, 16'hFFFF,
+                                    16'hFFFF, 16'hFFFF, 16'h0000, 16'hFFFF, 16'h00FF, 16'hFFFF,
+                                    16'h000F, 16'h00FF};
+    bit          listed;
+    int          k;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < 26; n++) begin
+        k = (pass == 0) ? n : 25 - n;
+        reg_write(address[k], value[k] ^ (pass == 0 ? 16'h0000 : flip[k]));
+      end
+      if (pass == 0) begin
+        reg_write(REG_LINK_ASYMMETRY, 16'h7E5D);
+        for (int a = 0; a < 128; a++) begin
+          listed = (7'(a) == REG_LINK_ASYMMETRY);
+          foreach (address[i])
+            if (address[i] == 7'(a))
+              listed = 1'b1;
+          if (!listed)
+            reg_write(7'(a), (7'(a) == REG_IRQ_STATUS || 7'(a) == REG_TK_IRQ_STATUS) ? 16'h0000 :
+                             {9'h0B4, 7'(a)});
+        end
+      end
+      for (int i = 0; i < 26; i++)
+        reg_check(address[i], value[i] ^ (pass == 0 ? 16'h0000 : flip[i]),
+                  $sformatf("register %02h after writes to the others", address[i]), mask[i]);
+    end
+    reg_write(REG_LINK_SELECT, 16'h0009);
+    reg_check(REG_LINK_ASYMMETRY, 16'h7E5D, "LINK_ASYMMETRY of link 9 after writes to the others");
+    reg_write(REG_LINK_ASYMMETRY, 16'h0000);
+    for (int i = 0; i < 26; i++)
+      reg_write(address[i], reset[i]);
+  endtask
+
   static task automatic test_resets();
     logic [15:0] unused;
     logic [15:0] value;
@@ -350,6 +461,7 @@
     check_reset_values();
     wait_startup();
     check_register_bits();
+    check_register_writes();
     #(8000.0);
     background_on = 1'b0;
     wait_drain("after rst_n");
@@ -494,44 +606,76 @@
         else
           error($sformatf("bench: item %0d was not logged", ids[i]));
 
-    // egress credits withheld for 1 ms with a TIME message queued in the RX FIFO
+    // TIME messages close together behind a held egress, so timekeeping stalls forwarding while
+    // their copies leave; idle cycles spread their arrivals
+    reg_write(REG_TIME_DESTINATIONS, 16'h0007);
+    for (int episode = 0; episode < 2; episode++) begin
+      hold_egress();
+      for (int n = 0; n < 30; n++)
+        if (n % 4 == 3)
+          void'(push_fresh(8'h84, rand_range(0, 12)));
+        else
+          void'(push_time(1, 1'b0, real'(rand_range(-200, 200)), rand_range(0, 12)));
+      #(real'(rand_range(3000, 6000)));
+      release_egress();
+      wait_drain("TIME messages close together");
+    end
+
+    // a TIME message held 1 ms in the RX FIFO is not stale at the reset value of STALE_LIMIT
     reg_write(REG_TIME_DESTINATIONS, 16'h0002);
+    reg_write(REG_TK_IRQ_ENABLE, 16'h0008);
     hold_egress();
-    for (int m = 0; m < 45; m++)
+    for (int m = 0; m < BACKLOG_FILLERS; m++)
       void'(push_fresh(8'h81));
     time_id = push_time(1, 1'b0, 250.0);
     for (int m = 0; m < 2; m++)
       void'(push_fresh(8'h81));
-    #(1000000.0);
-    release_egress();
+    hold_in_rx_fifo(time_id, 1000000.0, "TIME message held 1 ms");
     wait_drain("1 ms without egress credits");
-    reg_check(REG_STALE_COUNT, 16'(model_stale), "STALE_COUNT after 1 ms");
+    reg_check(REG_STALE_COUNT, 16'd0, "STALE_COUNT after 1 ms at the reset limit");
+    reg_check(REG_TK_IRQ_STATUS, 16'h0000, "stale_time after 1 ms at the reset limit", 16'h0008);
     if (log_index_of.exists(time_id))
       check_log_entry(log_index_of[time_id], 1'b1, "TIME message held 1 ms");
+    else
+      error("TIME message held 1 ms not logged");
 
-    // the same with a residence limit of 1,024 cycles: the TIME message is stale
-    reg_write(REG_STALE_LIMIT, 16'd1);
-    reg_write(REG_TK_IRQ_ENABLE, 16'h0008);
+    // a limit of 5,120 cycles keeps a message held 40 us
+    reg_write(REG_STALE_LIMIT, 16'd5);
     hold_egress();
-    for (int m = 0; m < 45; m++)
+    for (int m = 0; m < BACKLOG_FILLERS; m++)
       void'(push_fresh(8'h82));
+    time_id = push_time(1, 1'b0, -150.0);
+    hold_in_rx_fifo(time_id, 40000.0, "TIME message held 40 us, limit 5");
+    wait_drain("TIME message held 40 us, limit 5");
+    reg_check(REG_STALE_COUNT, 16'd0, "STALE_COUNT after 40 us at limit 5");
+
+    // a limit of 1,024 cycles: the same message is stale, dropped, counted and interrupts
+    reg_write(REG_STALE_LIMIT, 16'd1);
+    hold_egress();
+    for (int m = 0; m < BACKLOG_FILLERS; m++)
+      void'(push_fresh(8'h83));
     begin
       ingress_item_t item;
       item = new_item(make_message(CHANNEL_TIME, TYPE_TIME, 4'd1, 1'b0, next_seq[CHANNEL_TIME], 64'd0));
       next_seq[CHANNEL_TIME] = next_seq[CHANNEL_TIME] + 11'd1;
       item.auto_time = 1'b1;
       item.expect_stale = 1'b1;
-      void'(push_item(item));
+      time_id = push_item(item);
     end
     for (int m = 0; m < 2; m++)
-      void'(push_fresh(8'h82));
-    #(40000.0);
-    release_egress();
+      void'(push_fresh(8'h83));
+    if (irq !== 1'b0)
+      error("irq high before the stale TIME message");
+    hold_in_rx_fifo(time_id, 40000.0, "stale TIME message");
     wait_drain("stale TIME message");
-    reg_check(REG_STALE_COUNT, 16'(model_stale), "STALE_COUNT after a stale TIME message");
+    reg_check(REG_STALE_COUNT, 16'd1, "STALE_COUNT after a stale TIME message");
     reg_check(REG_TK_IRQ_STATUS, 16'h0008, "stale_time interrupt", 16'h0008);
     if (irq !== 1'b1)
       error("irq low with stale_time set and enabled");
+    reg_write(REG_TK_IRQ_STATUS, 16'h0008);
+    #(200.0);
+    if (irq !== 1'b0)
+      error("irq high after stale_time was cleared");
     reg_write(REG_STALE_LIMIT, 16'h0400);
     check_counters("backlog");
     check_ingress_full("backlog");
@@ -594,6 +738,7 @@
 
   static task automatic test_dedup();
     logic [15:0] data;
+    logic [15:0] cycles;
     int          first;
 
     watchdog_ns = 1000000.0;
@@ -659,6 +804,27 @@
         void'(push_data(8'h24, 1'b0, 11'(n % 2048)));
     end
     wait_drain("silent plane across a wrap", 400000.0);
+
+    // every seen bit: each of the 52 sequences below the head arrives late, is forwarded once,
+    // then dropped on its own plane and on the other
+    worked(8'h2C, 0, 200, 1);
+    worked(8'h2D, 0, 200, 1);
+    for (int k = 52; k >= 1; k--) begin
+      wait_queue_below(24);
+      worked(8'h2C, 0, 200 - k, 1);
+      worked(8'h2C, 0, 200 - k, 0);
+      worked(8'h2D, 0, 200 - k, 1);
+      worked(8'h2D, 1, 200 - k, 0);
+    end
+
+    // a full window on plane 0 drops nothing of plane 1 outside it, above or below
+    worked(8'h2C, 1, 140, 1);
+    worked(8'h2C, 1, 147, 1);
+    for (int s = 201; s <= 252; s++) begin
+      wait_queue_below(24);
+      worked(8'h2C, 1, s, 1);
+    end
+    wait_drain("seen bits");
 
     // drop disabled: every copy forwarded, windows still updated
     reg_write(REG_DEDUP_CONTROL, 16'h0002);
@@ -726,6 +892,26 @@
     reg_read(REG_LOG_COUNT, data);
     if (data != 16'(model_log_count))
       error($sformatf("LOG_COUNT %0d after counter_clear, expected %0d", data, model_log_count));
+
+    // the holding registers keep the copy of the last DEDUP_MESSAGES read
+    for (int n = 0; n < 10; n++)
+      void'(push_fresh(8'h2F));
+    wait_drain("counted messages");
+    reg_check(REG_DEDUP_MESSAGES, 16'd10, "DEDUP_MESSAGES after ten messages");
+    reg_check(REG_DEDUP_MESSAGES_H, 16'd0, "DEDUP_MESSAGES_H after ten messages");
+    reg_read(REG_DEDUP_CYCLES, cycles);
+    reg_check(REG_DEDUP_CYCLES_H, 16'd0, "DEDUP_CYCLES_H after ten messages");
+    if (cycles < 16'd80)
+      error($sformatf("DEDUP_CYCLES %0d after ten messages, at least 80 expected", cycles));
+    for (int n = 0; n < 10; n++)
+      void'(push_fresh(8'h2F));
+    wait_drain("counted messages after the copy");
+    reg_check(REG_DEDUP_CYCLES, cycles, "DEDUP_CYCLES holds the copy");
+    reg_check(REG_DEDUP_MESSAGES_H, 16'd0, "DEDUP_MESSAGES_H holds the copy");
+    reg_check(REG_DEDUP_MESSAGES, 16'd20, "DEDUP_MESSAGES after twenty messages");
+    reg_read(REG_DEDUP_CYCLES, data);
+    if (data <= cycles)
+      error($sformatf("DEDUP_CYCLES %0d after twenty messages, %0d after ten", data, cycles));
     check_ingress_full("dedup");
     check_egress_balance("dedup");
   endtask
@@ -747,6 +933,21 @@
         end
       end
     join_none
+  endtask
+
+  // Announces of the table test. Candidate 2 beats the nominal source on identity alone, 3 loses
+  // on accuracy, 4 on class and the rest on priority, each with a lower identity. The best
+  // candidate beats them all.
+  static task automatic push_candidate(input int k);
+    case (k)
+      0:              void'(push_announce(1, 32'h0000_1111, 8'd10, 8'd5, 8'd3));
+      1:              void'(push_announce(2, 32'h0000_2222, 8'd20, 8'd5, 8'd3));
+      2:              void'(push_announce(7, 32'h0000_1000, 8'd10, 8'd5, 8'd3));
+      3:              void'(push_announce(6, 32'h0000_0D00, 8'd10, 8'd5, 8'd4));
+      4:              void'(push_announce(5, 32'h0000_0C00, 8'd10, 8'd6, 8'd0));
+      BEST_CANDIDATE: void'(push_announce(11, 32'h0000_0001, 8'd1, 8'd1, 8'd1));
+      default:        void'(push_announce(k + 4, 32'h0000_0100 * k, 8'(10 * k), 8'd1, 8'd1));
+    endcase
   endtask
 
   static task automatic check_gm(input int link, input logic [31:0] identity, input string where);
@@ -819,7 +1020,103 @@
     end
   endtask
 
+  // A load 5 us before a whole second: pps rises at that second for PPS_WIDTH. Only pin times
+  // are used, because the chip time model does not reach so far.
+  static task automatic pps_after_load(input longint second, input int width_units, input string where);
+    int  rises;
+    real t_load;
+    real t_expected;
+    real width;
+
+    rises = pps_rises;
+    time_load(second - 64'd5000);
+    t_load = spi_edge_time[32];
+    t_expected = t_load + 5000.0 / chip_rate();
+    while (pps_rises == rises && $realtime - t_load < 20000.0)
+      #(10.0);
+    if (pps_rises == rises) begin
+      error($sformatf("%s: no pps within 20 us of a load 5 us before the second", where));
+      return;
+    end
+    if (pps_rise_time < t_expected - 50.0 || pps_rise_time > t_expected + 200.0)
+      error($sformatf("%s: pps %0.1f ns after the load, expected %0.1f ns", where,
+                      pps_rise_time - t_load, t_expected - t_load));
+    while (pps && $realtime - pps_rise_time < 1024.0 * width_units + 1000.0)
+      #(5.0);
+    width = (pps_fall_time - pps_rise_time) * chip_rate();
+    if (pps || width < 1024.0 * width_units - 2.0 * increment_ns() - 1.0 ||
+        width > 1024.0 * width_units + 2.0 * increment_ns() + 1.0)
+      error($sformatf("%s: pps high for %0.1f ns, PPS_WIDTH gives %0d ns", where, width, 1024 * width_units));
+  endtask
+
+  // With a nominal increment of 0.5 ns, samples below the time pull the average increment just
+  // under 0.5 ns, and holdover then runs the time at that rate. A time load calibrates the model
+  // again afterwards.
+  static task automatic holdover_on_average();
+    ingress_item_t item;
+    real           value [0:1];
+    real           t_read [0:1];
+    real           low;
+    real           high;
+    real           rate;
+    real           expected_rate;
+
+    reg_write(REG_NOMINAL_INC0 + 7'd2, 16'h0000);
+    reg_write(REG_NOMINAL_INC0 + 7'd1, 16'h8000);
+    reg_write(REG_NOMINAL_INC0, 16'h0000);
+    nominal_increment = 40'h0_8000_0000;
+    model_increment = nominal_increment;
+    reg_write(REG_TK_CONTROL, 16'h0001);
+
+    // the model learns the time again from a read, which is close enough at this rate
+    read_time(value[0], low, high);
+    calibration = ns_to_units(value[0]) - rel_at((spi_edge_time[8] + spi_edge_time[16] - 200.0) / 2.0);
+
+    // the first sample ends holdover, the second moves the average
+    for (int n = 0; n < 2; n++) begin
+      item = new_item(make_message(CHANNEL_TIME, TYPE_TIME, 4'd1, 1'b0, next_seq[CHANNEL_TIME], 64'd0));
+      next_seq[CHANNEL_TIME] = next_seq[CHANNEL_TIME] + 11'd1;
+      item.auto_time = 1'b1;
+      item.auto_offset = -2000.0;
+      item.skip_payload = 1'b1;
+      item.gap = 20;
+      void'(push_item(item));
+    end
+    wait_drain("samples at 0.5 ns");
+    if (holdover !== 1'b0)
+      error("holdover high after samples at 0.5 ns");
+    t_read[0] = $realtime;
+    while (holdover !== 1'b1 && $realtime - t_read[0] < 60000.0)
+      #(500.0);
+    #(1000.0);
+    if (holdover !== 1'b1)
+      error("no holdover after samples at 0.5 ns");
+
+    for (int k = 0; k < 2; k++) begin
+      read_time(value[k], low, high);
+      t_read[k] = (spi_edge_time[8] + spi_edge_time[16] - 200.0) / 2.0;
+      if (k == 0)
+        #(40000.0);
+    end
+    rate = (value[1] - value[0]) / (t_read[1] - t_read[0]);
+    expected_rate = 0.5 / core_period;
+    note($sformatf("holdover after samples at 0.5 ns: the time advances %0.4f ns per ns", rate));
+    if (rate < expected_rate * 0.95 || rate > expected_rate * 1.05)
+      error($sformatf("holdover after samples at 0.5 ns: the time advances %0.4f ns per ns, expected %0.4f",
+                      rate, expected_rate));
+
+    reg_write(REG_TK_CONTROL, 16'h0000);
+    reg_write(REG_NOMINAL_INC0, 16'hE134);
+    reg_write(REG_NOMINAL_INC0 + 7'd1, 16'h84CF);
+    reg_write(REG_NOMINAL_INC0 + 7'd2, 16'h0007);
+    nominal_increment = NOMINAL_INCREMENT;
+    model_increment = NOMINAL_INCREMENT;
+    time_load(64'd1_000_000_000 - 64'd5000);
+    pps_calibrate(1.0e9, 20000.0, 1);
+  endtask
+
   static task automatic test_time();
+    int          servo_offsets [0:5] = '{-2600, -1200, -3400, 2200, -700, 300};
     int          x;
     int          x_previous;
     real         t_applied;
@@ -849,24 +1146,19 @@
     reg_check(REG_TK_IRQ_STATUS, 16'h0010, "pps interrupt", 16'h0010);
     reg_write(REG_TK_IRQ_STATUS, 16'h001F);
 
-    // grandmaster table: eight candidates, a ninth dropped, ranked by priority, class,
-    // accuracy and identity
+    // grandmaster table: full with the two sources and candidates ranked against the nominal
+    // source, then two more announces dropped, the better of them ahead of every entry
     reg_write(REG_ANNOUNCE_TIMEOUT, 16'd24);
     reg_write(REG_HOLDOVER_TIMEOUT, 16'd32);
     reg_write(REG_TIME_DESTINATIONS, 16'h0100);
-    void'(push_announce(1, 32'h0000_1111, 8'd10, 8'd5, 8'd3));
-    void'(push_announce(2, 32'h0000_2222, 8'd20, 8'd5, 8'd3));
-    void'(push_announce(5, 32'h0000_0C00, 8'd10, 8'd6, 8'd0));
-    void'(push_announce(6, 32'h0000_0D00, 8'd10, 8'd5, 8'd4));
-    void'(push_announce(7, 32'h0000_1000, 8'd10, 8'd5, 8'd3));
-    void'(push_announce(8, 32'h0000_0F00, 8'd30, 8'd1, 8'd1));
-    void'(push_announce(9, 32'h0000_0900, 8'd40, 8'd1, 8'd1));
-    void'(push_announce(10, 32'h0000_0A00, 8'd50, 8'd1, 8'd1));
-    void'(push_announce(11, 32'h0000_0001, 8'd1, 8'd1, 8'd1));
+    for (int k = 0; k < CANDIDATES; k++)
+      push_candidate(k);
+    push_candidate(BEST_CANDIDATE);
+    push_candidate(CANDIDATES);
     wait_drain("announces");
     t_first = announce_commits[announce_commits.size() - 1].t_arrival;
-    reg_check(REG_ANNOUNCE_DROPS, 16'd1, "ANNOUNCE_DROPS with the table full");
-    check_gm(7, 32'h0000_1000, "eight candidates");
+    reg_check(REG_ANNOUNCE_DROPS, 16'd2, "ANNOUNCE_DROPS with the table full");
+    check_gm(7, 32'h0000_1000, $sformatf("%0d candidates", CANDIDATES));
     reg_check(REG_TK_STATUS, 16'h0002, "gm_valid", 16'h0002);
     reg_write(REG_TK_IRQ_STATUS, 16'h001F);
     reg_write(REG_TK_IRQ_ENABLE, 16'h0001);
@@ -884,15 +1176,32 @@
       error($sformatf("gm_change %0.0f ns after the last announce of the old grandmaster, ANNOUNCE_TIMEOUT is %0.0f ns",
                       irq_rise_time - t_first, 24.0 * 128.0 * core_period));
     reg_write(REG_TK_IRQ_STATUS, 16'h001F);
-    void'(push_announce(11, 32'h0000_0001, 8'd1, 8'd1, 8'd1));
+
+    // Freed entries take candidates ranked below the nominal source and then the best one,
+    // which fills the table, so the next new identity is dropped again.
+    for (int k = CANDIDATES; k < 2 * CANDIDATES - 3; k++)
+      push_candidate(k);
+    wait_drain("candidates in freed entries");
+    check_gm(1, 32'h0000_1111, "candidates ranked below the nominal source");
+    reg_check(REG_ANNOUNCE_DROPS, 16'd2, "ANNOUNCE_DROPS with free entries");
+    push_candidate(BEST_CANDIDATE);
     wait_drain("better candidate");
     check_gm(11, 32'h0000_0001, "better candidate");
-    reg_check(REG_ANNOUNCE_DROPS, 16'd1, "ANNOUNCE_DROPS with free entries");
-    t_last = announce_commits[announce_commits.size() - 1].t_arrival;
+    reg_check(REG_ANNOUNCE_DROPS, 16'd2, "ANNOUNCE_DROPS as the table fills");
+    push_candidate(2);
+    wait_drain("table full again");
+    reg_check(REG_ANNOUNCE_DROPS, 16'd3, "ANNOUNCE_DROPS with the table full again");
+    check_gm(11, 32'h0000_0001, "table full again");
+    for (int k = announce_commits.size() - 1; k >= 0; k--)
+      if (message_payload(announce_commits[k].beats)[31:0] == 32'h0000_0001) begin
+        t_last = announce_commits[k].t_arrival;
+        break;
+      end
     while ($realtime - t_last < 24.0 * 128.0 * core_period + 8000.0)
       #(1000.0);
     check_gm(1, 32'h0000_1111, "better candidate timed out");
     reg_write(REG_TK_IRQ_STATUS, 16'h001F);
+    holdover_on_average();
 
     // servo with large gains, so its corrections show in the next offset
     servo_kp = 32767;
@@ -990,6 +1299,26 @@
     gm_base_t = $realtime;
     gm_base_ns = chip_ns_at($realtime) - 300.0;
     offset_sample(2, "offset from the redundant source", 1'b1, 10.0, x, t_applied);
+
+    // samples of both signs and several sizes, each checked by the next
+    foreach (servo_offsets[i]) begin
+      #(12000.0);
+      gm_base_t = $realtime;
+      gm_base_ns = chip_ns_at($realtime) + real'(servo_offsets[i]);
+      offset_sample(2, $sformatf("offset sample of %0d ns", servo_offsets[i]), 1'b1, 10.0, x, t_applied);
+    end
+
+    // the integral alone steers the time
+    servo_kp = 0;
+    servo_ki = 65535;
+    reg_write(REG_SERVO_KP, 16'(servo_kp));
+    reg_write(REG_SERVO_KI, 16'(servo_ki));
+    for (int n = 0; n < 3; n++) begin
+      #(12000.0);
+      gm_base_t = $realtime;
+      gm_base_ns = chip_ns_at($realtime) + 1500.0;
+      offset_sample(2, $sformatf("integral sample %0d", n + 1), 1'b1, 10.0, x, t_applied);
+    end
     keep_announcing[1] = 1'b0;
     #(24.0 * 128.0 * core_period + 10000.0);
     reg_check(REG_GM_STATUS, 16'h0000, "no grandmaster", 16'h8000);
@@ -997,6 +1326,11 @@
     if (holdover !== 1'b1)
       error("holdover low without a grandmaster");
     reg_write(REG_TK_CONTROL, 16'h0000);
+
+    // whole seconds far from zero: the next second after the load carries into bit 48, and
+    // the end of the pulse carries into bit 32
+    pps_after_load(64'd281_475_000_000_000, 1, "second across 2^48");
+    pps_after_load(64'd2_279_206_000_000_000, 1, "pulse end across 2^32");
     time_load(64'd3_000_000_000 - 64'd5000);
     pps_calibrate(3.0e9, 20000.0, 1);
 
@@ -1054,6 +1388,25 @@
     end
     reg_check(REG_SAMPLE_DISCARDS, 16'(model_sample_discards), "SAMPLE_DISCARDS");
 
+    // TIME messages from links 3 and 4 back to back, each corrected by its own link's delay
+    for (int n = 0; n < 6; n++)
+      void'(push_time(3 + n % 2, 1'b0, real'(rand_range(-300, 300))));
+    wait_drain("TIME messages from two probed links");
+
+    // after the highest enabled link the probes return to the lowest, for every lowest link
+    responder_on[3] = 1'b0;
+    responder_on[4] = 1'b0;
+    reg_write(REG_PROBE_INTERVAL, 16'd1);
+    for (int k = 0; k < 15; k++) begin
+      int seen_before;
+      seen_before = probes_seen[k];
+      reg_write(REG_PROBE_ENABLE, 16'h8000 | 16'(1 << k));
+      wait_probes(k, seen_before + 2, 12000.0);
+    end
+    reg_write(REG_PROBE_ENABLE, 16'h0000);
+    #(3000.0);
+    wait_drain("probes to every lowest link");
+
     // a grandmaster on the probed link: origin corrected by its one-way delay
     reg_write(REG_TK_CONTROL, 16'h0001);
     keep_announcing[2] = 1'b1;
@@ -1105,16 +1458,28 @@
     responder_on[5] = 1'b1;
     responder_delay[5] = 200.0;
     responder_turnaround[5] = 50;
-    reg_write(REG_PROBE_ENABLE, 16'h0020);
+    // a short link whose round trip lies just above its turnaround
+    responder_on[6] = 1'b1;
+    responder_delay[6] = 40.0;
+    responder_turnaround[6] = 16'h0410;
+    reg_write(REG_PROBE_ENABLE, 16'h0060);
     for (int s = 0; s < 40; s++)
       void'(push_data(8'h90, 1'b0, 11'(s), 3));
-    wait_probes(5, 18, 40000.0);
+    wait_probes(5, 18, 60000.0);
+    wait_probes(6, 18, 10000.0);
     reg_write(REG_PROBE_ENABLE, 16'h0000);
     #(3000.0);
     wait_drain("fill before the memory test");
-    read_link(5, delay, samples);
-    if (samples != 16)
-      error($sformatf("LINK_SAMPLES %0d before the memory test", samples));
+    for (int l = 5; l <= 6; l++) begin
+      real expected;
+      read_link(l, delay, samples);
+      expected = expected_filtered_delay(l);
+      if (samples != 16)
+        error($sformatf("LINK_SAMPLES %0d of link %0d before the memory test", samples, l));
+      if (real'(delay) - expected > 26.0 || expected - real'(delay) > 26.0)
+        error($sformatf("LINK_DELAY of link %0d is %0d ns, the round trips at the pins give %0.1f ns",
+                        l, delay, expected));
+    end
     reg_read(REG_MBIST_CYCLES, cycles_before);
 
     // refused while the links run
@@ -1146,6 +1511,8 @@
     poll_status(1, 1'b1, "egress port reset");
     reg_write(REG_CONTROL, 16'h0013);
     reg_check(REG_MBIST_STATUS, 16'h0200, "test running", 16'h077F);
+    reg_check(REG_LOG_WRITE_INDEX, 16'(model_log_index), "LOG_WRITE_INDEX during the test");
+    reg_check(REG_LOG_COUNT, 16'(model_log_count), "LOG_COUNT during the test");
     for (int k = 0; k < 8; k++)
       reg_check(REG_LOG_DATA0 + 7'(k), 16'h0000, "LOG_DATA copied during the test");
     wait_mbist_done("memory test with the link clocks running", 7'h00, cycles);
