@@ -31,7 +31,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - The router's count is zero after ``rst_n`` and the 36 credits follow the test and clear. Each
        credit path is reset with the link it serves, and the counts are kept in ``clk_core``.
      - bench runs resets (router count back to 36 after each reset alone) and mbist
-     - pending
+     - bench run resets passes (commit e42cd83)
    * - R2
      - With both TX FIFO pointers at 140, an egress port reset zeroes only the read pointer. link_tx
        resends 20 messages and, after a wrap, sends one spliced from two halves with a valid CRC. On the
@@ -40,7 +40,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - A port reset is a handshake across both sides, and all pointers and counts restart together. A
        port reset never starts the memory test.
      - bench run resets, with the FIFO part full and after a pointer wrap
-     - pending
+     - bench run resets passes (commit e42cd83)
    * - R3
      - A port reset released on beat 4 at full rate leaves every seven-beat group across two messages.
        Nothing passes, while a random group meets the CRC about 218 times a second and is forwarded with
@@ -49,7 +49,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - The framing hunts by checking the CRC at every beat and locks on two good CRCs seven beats apart.
        Nothing is written while hunting, and credits still return per seven beats.
      - bench run framing, with a release at each of the seven beat offsets
-     - pending
+     - bench run framing passes (commit e42cd83)
    * - R4
      - Test reads of the link-side ports of the two-port macros are launched by ``clk_core`` but timed
        from ``rx_clk`` or ``tx_clk``. They appear asynchronous, so 133 MHz cannot be shown, and the TX
@@ -59,7 +59,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
        shares its functional clock net, and the mux switches only while the port is idle.
      - ``mbist`` timing at both corners, open until the run lands. Bench run mbist with link clocks
        running and stopped
-     - pending
+     - bench run mbist passes (commit e42cd83); mbist timing not run yet
    * - R5
      - With egress credits withheld for 1 ms, a TIME message leaves the RX FIFO 100,000 ``rx_clk``
        cycles after arrival. A 16-bit count sees 34,464 cycles and the correction is 655 us short.
@@ -67,7 +67,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - Arrival and residence counts of 32 bits in the tags of beats 0 and 1, and a residence limit
        beyond which a TIME message is stale.
      - bench runs backlog (egress credits withheld for 1 ms with a TIME message queued) and time
-     - pending
+     - bench run backlog passes, 100,131 cycles held (commit e42cd83)
    * - R6
      - A commit moving a Gray pointer from 7 to 14 changes three bits at once. A ``clk_core`` sample in
        the skew can read 0, which gives 505 words of occupancy and stale reads, thousands of times a
@@ -76,7 +76,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - Every crossing pointer or count moves one Gray step per source cycle, so a commit advances the
        visible pointer one word per cycle.
      - bench run phase (random clock phases at full rate) and the sign-off crossing check
-     - pending
+     - bench runs phase, seeds 1 and 2, pass (commit e42cd83)
    * - R7
      - Neither partition sees ``rx_clk``, so the arrival time could only allow for a fixed latency. A
        backlog of 12 messages behind 16 TIME copies puts 0.84 us of residence into each logged and
@@ -85,7 +85,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - The top converts the arrival count into a time as the message leaves the RX FIFO, using a
        Gray-coded ``rx_clk`` count, and the time travels with the message.
      - bench run backlog, about 30 messages, logged and stamped times against pin arrival
-     - pending
+     - bench run backlog passes (commit e42cd83)
    * - R8
      - ``spi_cs_n`` rises about 20 ns after the last SPI edge, and ``clk_core`` may capture the word up
        to 30 ns after that edge. Clearing on ``spi_cs_n`` loses or corrupts the write, depending on
@@ -94,7 +94,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - ``spi_cs_n`` clears only the bit counter and shift register. The finished word and its request
        toggle are held until ``clk_core`` acknowledges them.
      - bench run resets, with ``spi_cs_n`` raised at the minimum time over many ``clk_core`` phases
-     - pending
+     - bench run resets passes (commit e42cd83)
    * - R9
      - ``tx_credit`` was an output in the port list and a captured input in the budgets. Either the
        output is unconstrained, or no ingress credit is returned and ingress stalls after 36 messages.
@@ -102,7 +102,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - ``tx_credit`` is an output launched on ``tx_clk`` and timed with ``tx_data`` against
        ``tx_clk_out``. ``rx_credit`` is an input captured on ``rx_clk`` under the west budget.
      - ``func`` timing of ``tx_credit`` at both corners, open until the run lands. Bench run resets
-     - pending
+     - open: func timing after the clock tree not run
    * - R10
      - A forwarding region of 880 x 720 um with four 784 x 119 um macros leaves 245 um of height for
        logic. That is 81% utilization overall and more than the placeable area with 40 um halos, while
@@ -111,7 +111,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - Strips of about 100 um, and regions sized from their own contents at about 60% (1,060 x 810,
        1,060 x 620 and 1,060 x 460 um), computed by the floorplan scripts.
      - placement and global route of each level without overflow, open until the run lands
-     - pending
+     - placed in run place-2 at 63% to 69%; global route not run
    * - R11
      - Smaller errors. The dedup write-back falls in cycle 5 or 6, not 4. The unit sizes summed to
        31,000 cells. The east budget left out the 0.3 ns setup uncertainty, and the west input pad's
@@ -120,7 +120,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - Corrected in the Design Specification, sections 1, 3.2 and 8.
      - RTL assertion that the write-back falls within 8 cycles of the header's FIFO read. Bench runs
        dedup and workload
-     - pending
+     - assertion holds in every bench run (commit e42cd83)
 
 2 Interface Review
 ==================
@@ -145,7 +145,7 @@ listed below.
      - The other plane's window is emptied when the arriving sequence runs more than 52 ahead of its
        head.
      - bench run dedup
-     - pending
+     - bench run dedup passes (commit e42cd83)
    * - I2
      - Messages that arrive while the ingress port is in reset are never committed or discarded, so
        their credits never return and the router's count stays short.
@@ -153,7 +153,7 @@ listed below.
      - Beat and message counts are kept through port resets and cleared only by ``rst_n``. One credit
        returns for every seven beats received in port reset.
      - bench run resets
-     - pending
+     - bench run resets passes (commit e42cd83)
    * - I3
      - A port reset in mid-message leaves a partial message on a partition stream, and every later
        message is framed at the wrong beat.
@@ -161,14 +161,14 @@ listed below.
      - The streams carry a first-beat flag, and a receiver abandons a message cut short by a new first
        beat.
      - bench runs resets and framing
-     - pending
+     - bench runs resets and framing pass (commit e42cd83)
    * - I4
      - One corrupted message sends the framing hunting, and the hunt discards the next two good
        messages as well.
      - medium
      - The framing locks at beat 0 after ``rst_n`` and hunts only after two consecutive bad CRCs.
      - bench run framing
-     - pending
+     - bench run framing passes (commit e42cd83)
    * - I5
      - A PROBE waits in the TX FIFO behind a backlog, and that wait enters the measured round trip and
        the link delay.
@@ -176,11 +176,11 @@ listed below.
      - The PROBE payload carries its departure time, which link_tx corrects by the FIFO residence like
        a TIME message.
      - bench run time
-     - pending
+     - bench run time passes (commit e42cd83)
    * - I6
      - A restamped TIME copy waits for room in the TX FIFO after its stamp and leaves with an old time.
      - high
      - The TX FIFO takes a beat 0 only with room for the whole message, and the stamp is taken a fixed
        number of cycles before the write.
      - bench run backlog
-     - pending
+     - bench run backlog passes (commit e42cd83)
