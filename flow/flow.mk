@@ -25,7 +25,7 @@ flow_common = $(addprefix flow/common/,config.mk lib.tcl make_tracks.tcl fastrou
 # ----------------------------------------------------------------------------
 define flow_level
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1)
 
 synth-$(1):
 	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) synth - \
@@ -43,6 +43,12 @@ place-$(1): floorplan-$(1)
 	    "do-place" $$(wildcard flow/$(1)/*) $$(flow_common)
 	$(FLOW_RUN) $(1) flow/common/report_place.tcl report_place FLOW_ODB=3_place.odb
 	cp $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/report_place.log $(FLOW_BUILD)/$(1)/place_report.txt
+
+cts-$(1): place-$(1)
+	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) cts place \
+	    "do-cts" $$(wildcard flow/$(1)/*) $$(flow_common)
+	$(FLOW_RUN) $(1) flow/common/report_place.tcl report_cts FLOW_ODB=4_cts.odb FLOW_SDC_NAME=4_cts.sdc
+	cp $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/report_cts.log $(FLOW_BUILD)/$(1)/cts_report.txt
 
 endef
 

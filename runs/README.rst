@@ -6,7 +6,9 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Setup figures are at the slow corner
+Every run that decided something has a record beside this table: place-1 and place-2 for the
+placement of all levels, and bench-1 for the testbench, the mutants and one whole CI run at commit
+e42cd83 (5 minutes 3 seconds, 11 steps passed). Setup figures are at the slow corner
 with 5% derates and the specification's uncertainties; before the clock tree they use ideal clocks, and
 hold is then not yet repaired. Overflow and DRC stay empty until global and detailed routing run.
 
@@ -18,9 +20,9 @@ hold is then not yet repaired. Overflow and DRC stay empty until global and deta
    place-1   b54ef4e   forwarding   placement    +0.458     0          -0.217                     500,982
    place-1   b54ef4e   timekeeping  placement    -2.745     -373.4     -0.152                     550,198
    place-1   b54ef4e   helsingor    placement    +0.566     0          -0.244                     2,048,343
-   place-2   e319882  forwarding   placement    +1.182     0          -0.189                     499,351
-   place-2   e319882  timekeeping  placement    +0.386     0          -0.118                     544,491
-   place-2   e319882  helsingor    placement    +0.110     0          -0.233                     2,067,070
+   place-2   e319882   forwarding   placement    +1.182     0          -0.189                     499,351
+   place-2   e319882   timekeeping  placement    +0.386     0          -0.118                     544,491
+   place-2   e319882   helsingor    placement    +0.110     0          -0.233                     2,067,070
    ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
 
 The helsingor row gives its worst clock other than ``tx_clk_out``, which run place-2 explains. The

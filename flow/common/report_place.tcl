@@ -4,7 +4,13 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_COMMON)/lib.tcl
-load_design $::env(FLOW_ODB) 3_place.sdc
+set sdc_name [expr {[info exists ::env(FLOW_SDC_NAME)] ? $::env(FLOW_SDC_NAME) : "3_place.sdc"}]
+load_design $::env(FLOW_ODB) $sdc_name
+
+# After the tree the clocks are propagated; before it they stay ideal.
+if {$sdc_name ne "3_place.sdc"} {
+    set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

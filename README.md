@@ -21,21 +21,24 @@ Each figure names the run that gave it; runs/ holds the records and the commit o
 are at the slow corner (1.08 V, 125 C) with 5% derates and the specification's uncertainties, after
 placement with ideal clocks.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| clk_core, forwarding | 7.518 ns (133 MHz) | +1.182 ns setup slack | place-2 |
-| clk_core, timekeeping | 7.518 ns | +0.386 ns | place-2 |
-| clk_core, helsingor | 7.518 ns | +1.135 ns | place-2 |
-| rx_clk, tx_clk, spi_sclk | 10, 10, 40 ns | +0.110, +2.155, +0.308 ns | place-2 |
-| Egress bundle against tx_clk_out | 6.5 ns output delay | -1.849 ns with ideal clocks; judged after the clock tree | place-2 |
-| Logic cells, all levels | about 32,000 | 33,098 (+3.4%) at CANDIDATES = 4, the smallest accepted | place-2 |
-| Dedup rate | at most 8 core cycles per message | 8.000 | bench, workload run |
-| Memory test, all seven memories | at most 20,000 cycles | 5,143 | bench, workload run |
-| Hold, both corners | no violation | not judged before the clock tree | |
-| Core utilization at RTL freeze, 1.5 aspect | 53% | not reached (no RTL freeze yet) | |
-| Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | not run | |
-| Signals on Metal1 to Metal5, DC EM limits | met | not routed | |
-| DRC, LVS, seal ring, fill | clean | not run | |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| clk_core, forwarding | 7.518 ns (133 MHz) | +1.182 ns setup slack | place-2 | e319882 |
+| clk_core, timekeeping | 7.518 ns | +0.386 ns | place-2 | e319882 |
+| clk_core, helsingor | 7.518 ns | +1.135 ns | place-2 | e319882 |
+| rx_clk, tx_clk, spi_sclk | 10, 10, 40 ns | +0.110, +2.155, +0.308 ns | place-2 | e319882 |
+| Egress bundle against tx_clk_out | 6.5 ns output delay | -1.849 ns with ideal clocks; judged after the clock tree | place-2 | e319882 |
+| Logic cells, all levels | about 32,000 | 33,098 (+3.4%) at CANDIDATES = 4, the smallest accepted | place-2 | e319882 |
+| Dedup rate | at most 8 core cycles per message | 8.000 | bench-1 | e42cd83 |
+| Memory test, all seven memories | at most 20,000 cycles | 5,143 | bench-1 | e42cd83 |
+| Mutants caught (bar 26 of 30) | forwarding, timekeeping, helsingor | 28, 27, 26 of 30 | bench-1 | e42cd83 |
+| Hold, both corners | no violation | not judged before the clock tree | | |
+| Core utilization at RTL freeze, 1.5 aspect | 53% | not reached (no RTL freeze yet) | | |
+| Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | not run | | |
+| Signals on Metal1 to Metal5, DC EM limits | met | not routed | | |
+| DRC, LVS, seal ring, fill | clean | not run | | |
+
+Misses and open items, each with its figure, are listed in signoff/pending.
 
 ## Test command
 
