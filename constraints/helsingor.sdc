@@ -44,7 +44,13 @@ if {$::sdc_mode eq "flow"} {
     # every domain. A 40 ns shift clock on the same pad stands for that path
     # instead, which gives the chains hold repair without timing the link
     # domains at 133 MHz.
-    create_clock -name clk_shift -period 40.0 -add [get_ports clk_core]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        create_clock -name clk_shift -period 40.0 -add [get_ports clk_core]
+    } else {
+        # The tree builder refuses two clocks on one port (CTS-0114), so until the tree is built
+        # the shift clock is virtual.
+        create_clock -name clk_shift -period 40.0
+    }
     set_clock_uncertainty -setup 1.20 [get_clocks clk_shift]
     set_clock_uncertainty -hold  0.05 [get_clocks clk_shift]
 

@@ -25,7 +25,7 @@ flow_common = $(addprefix flow/common/,config.mk lib.tcl make_tracks.tcl fastrou
 # ----------------------------------------------------------------------------
 define flow_level
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) cts-estimate-$(1)
 
 synth-$(1):
 	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) synth - \
@@ -49,6 +49,14 @@ cts-$(1): place-$(1)
 	    "do-cts" $$(wildcard flow/$(1)/*) $$(flow_common)
 	$(FLOW_RUN) $(1) flow/common/report_place.tcl report_cts FLOW_ODB=4_cts.odb FLOW_SDC_NAME=4_cts.sdc
 	cp $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/report_cts.log $(FLOW_BUILD)/$(1)/cts_report.txt
+
+# a trial tree in a session of its own, one corner at a time
+cts-estimate-$(1): place-$(1)
+	for corner in slow fast; do \
+	    $(FLOW_RUN) $(1) flow/common/cts_estimate.tcl cts_estimate_$$$$corner CORNERS=$$$$corner || exit 1; \
+	    grep -A40 '^clock  ' $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/cts_estimate_$$$$corner.log \
+	        > $(FLOW_BUILD)/$(1)/cts_estimate_$$$$corner.txt; \
+	done
 
 endef
 

@@ -8,9 +8,9 @@ probes, selects a grandmaster, disciplines a 96-bit local time and drives a PPS 
 three levels: the top `helsingor` with the pad ring, and the partitions `forwarding` and `timekeeping`,
 with seven SRAMs, at 133 MHz.
 
-![Top level after placement (run place-1)](runs/pictures/helsingor_3_place.png)
+![Top level after placement (run place-2)](runs/pictures/helsingor_3_place.png)
 
-The picture shows the top level after placement in run place-1: the partitions in green (forwarding
+The picture shows the top level after placement in run place-2: the partitions in green (forwarding
 north, timekeeping south), the two FIFO memories in blue, top-level cells in red and the pad ring in grey.
 
 **Status: trial netlist.** All levels are synthesized and placed; nothing is routed or signed off yet.
@@ -23,11 +23,11 @@ placement with ideal clocks.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| clk_core, forwarding | 7.518 ns (133 MHz) | +1.182 ns setup slack | place-2 | e319882 |
-| clk_core, timekeeping | 7.518 ns | +0.386 ns | place-2 | e319882 |
-| clk_core, helsingor | 7.518 ns | +1.135 ns | place-2 | e319882 |
-| rx_clk, tx_clk, spi_sclk | 10, 10, 40 ns | +0.110, +2.155, +0.308 ns | place-2 | e319882 |
-| Egress bundle against tx_clk_out | 6.5 ns output delay | -1.849 ns with ideal clocks; judged after the clock tree | place-2 | e319882 |
+| clk_core, forwarding | 7.518 ns (133 MHz) | +1.145 ns setup slack | place-3 | COMMIT |
+| clk_core, timekeeping | 7.518 ns | +0.098 ns | place-3 | COMMIT |
+| clk_core, helsingor | 7.518 ns | +0.973 ns | place-3 | COMMIT |
+| rx_clk, tx_clk, spi_sclk | 10, 10, 40 ns | +0.175, +2.199, +0.445 ns | place-3 | COMMIT |
+| Egress bundle against tx_clk_out | 6.5 ns output delay | +0.173 ns setup (slow), +1.138 ns hold (fast) on a trial tree; -1.846 ns with ideal clocks (place-3) | cts-1 | COMMIT |
 | Logic cells, all levels | about 32,000 | 33,098 (+3.4%) at CANDIDATES = 4, the smallest accepted | place-2 | e319882 |
 | Dedup rate | at most 8 core cycles per message | 8.000 | bench-1 | e42cd83 |
 | Memory test, all seven memories | at most 20,000 cycles | 5,143 | bench-1 | e42cd83 |
