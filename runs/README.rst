@@ -24,10 +24,10 @@ hold is then not yet repaired. Overflow and DRC stay empty until global and deta
    place-2   e319882   forwarding   placement    +1.182     0          -0.189                     499,351
    place-2   e319882   timekeeping  placement    +0.386     0          -0.118                     544,491
    place-2   e319882   helsingor    placement    +0.110     0          -0.233                     2,067,070
-   place-3   COMMIT    forwarding   placement    +1.145     0          -0.186                     499,249
-   place-3   COMMIT    timekeeping  placement    +0.098     0          -0.120                     543,865
-   place-3   COMMIT    helsingor    placement    +0.175     0          -0.235                     2,066,924
-   cts-1     COMMIT    helsingor    trial tree   +0.161     0          -0.533                     2,067,070
+   place-3   e6e35ba   forwarding   placement    +1.145     0          -0.186                     499,249
+   place-3   e6e35ba   timekeeping  placement    +0.098     0          -0.120                     543,865
+   place-3   e6e35ba   helsingor    placement    +0.175     0          -0.235                     2,066,924
+   cts-1     e6e35ba   helsingor    trial tree   +0.161     0          -0.533                     2,067,070
    ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
 
 The helsingor row gives its worst clock other than ``tx_clk_out``, which run place-2 explains. The

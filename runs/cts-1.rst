@@ -8,7 +8,7 @@ Run cts-1: Trial Tree of the Top
 
 Run place-2 left the egress bundle at -1.849 ns against ``tx_clk_out``, with ideal clocks. This run
 builds a clock tree on the placed top in a session of its own, for each corner alone, with
-``make cts-estimate-helsingor`` at commit 8fd51c4 plus the constraint change below. Nothing is repaired
+``make cts-estimate-helsingor`` at commit e6e35ba. Nothing is repaired
 and the database is not saved.
 
 The flow's own clock-tree stage first stopped on the shift clock::

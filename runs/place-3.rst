@@ -9,7 +9,7 @@ Run place-3: Placement with a Virtual Shift Clock
 The tree builder refused the shift clock that the flow SDCs added on the ``clk_core`` port
 (CTS-0114, run cts-1), so until the tree is built the shift clock is now virtual, and it joins the port
 only once ``clock_tree_built`` is set. This run is ``make cts-helsingor`` through placement, at commit
-COMMIT, which placed all three levels again with that change. Nothing else changed since place-2.
+e6e35ba, which placed all three levels again with that change. Nothing else changed since place-2.
 
 .. table:: Placed slack at the slow corner with ideal clocks
 

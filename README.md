@@ -23,11 +23,11 @@ placement with ideal clocks.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| clk_core, forwarding | 7.518 ns (133 MHz) | +1.145 ns setup slack | place-3 | COMMIT |
-| clk_core, timekeeping | 7.518 ns | +0.098 ns | place-3 | COMMIT |
-| clk_core, helsingor | 7.518 ns | +0.973 ns | place-3 | COMMIT |
-| rx_clk, tx_clk, spi_sclk | 10, 10, 40 ns | +0.175, +2.199, +0.445 ns | place-3 | COMMIT |
-| Egress bundle against tx_clk_out | 6.5 ns output delay | +0.173 ns setup (slow), +1.138 ns hold (fast) on a trial tree; -1.846 ns with ideal clocks (place-3) | cts-1 | COMMIT |
+| clk_core, forwarding | 7.518 ns (133 MHz) | +1.145 ns setup slack | place-3 | e6e35ba |
+| clk_core, timekeeping | 7.518 ns | +0.098 ns | place-3 | e6e35ba |
+| clk_core, helsingor | 7.518 ns | +0.973 ns | place-3 | e6e35ba |
+| rx_clk, tx_clk, spi_sclk | 10, 10, 40 ns | +0.175, +2.199, +0.445 ns | place-3 | e6e35ba |
+| Egress bundle against tx_clk_out | 6.5 ns output delay | +0.173 ns setup (slow), +1.138 ns hold (fast) on a trial tree; -1.846 ns with ideal clocks (place-3) | cts-1 | e6e35ba |
 | Logic cells, all levels | about 32,000 | 33,098 (+3.4%) at CANDIDATES = 4, the smallest accepted | place-2 | e319882 |
 | Dedup rate | at most 8 core cycles per message | 8.000 | bench-1 | e42cd83 |
 | Memory test, all seven memories | at most 20,000 cycles | 5,143 | bench-1 | e42cd83 |
