@@ -107,3 +107,21 @@ ci-place-forwarding: place-forwarding
 	    echo "ci-place-forwarding: a constraint matches nothing"; exit 1; fi; \
 	grep -q '^CI checks passed' $$log || { echo "ci-place-forwarding: failed, see $$log"; exit 1; }
 	@echo "ci-place-forwarding: passed"
+
+# ----------------------------------------------------------------------------
+# The CI checks on a damaged placement: each class of fault must be reported
+# ----------------------------------------------------------------------------
+.PHONY: ci-checks-bad-input
+ci-checks-bad-input: place-forwarding
+	$(FLOW_RUN) forwarding tests/cases/ci_checks/damage.tcl ci_damage
+	-$(FLOW_RUN) forwarding flow/common/ci_checks.tcl ci_checks_bad FLOW_ODB=ci_damaged.odb \
+	    CI_EXTRA_SDC=tests/cases/ci_checks/bad.sdc
+	@log=$(FLOW_BUILD)/forwarding/logs/ihp-sg13g2/forwarding/base/ci_checks_bad.log; \
+	missing=0; \
+	for pattern in 'unconstrained endpoints' 'orientation R90' 'overlaps' 'supply pins are not on a supply net' \
+	               'no_such_port'; do \
+	    grep -q "$$pattern" $$log || { echo "ci-checks-bad-input: no report of '$$pattern'"; missing=1; }; \
+	done; \
+	if grep -q '^CI checks passed' $$log; then echo "ci-checks-bad-input: the damaged placement passed"; exit 1; fi; \
+	[ $$missing -eq 0 ] || exit 1; \
+	echo "ci-checks-bad-input: every planted fault was reported"

@@ -44,6 +44,7 @@ GROUPS = [
     [
         ("floorplan_forwarding", "make check-floorplan-forwarding", "pass", 600),
         ("floorplan_bad_input", "make check-floorplan-bad-input", "pass", 600),
+        ("ci_checks_bad_input", "make ci-checks-bad-input", "pass", 900),
         ("early_forwarding", early("forwarding", PLACED.format(level="forwarding")), "pass", 1800),
         ("early_timekeeping", early("timekeeping", PLACED.format(level="timekeeping")), "pass", 1800),
         ("early_helsingor", early("helsingor", SYNTHESIZED.format(level="helsingor")), "pass", 1800),

@@ -9,6 +9,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_COMMON)/lib.tcl
 load_design $::env(FLOW_ODB) 2_floorplan.sdc
 
+# A bad-input test adds its own constraints here.
+if {[info exists ::env(CI_EXTRA_SDC)] && $::env(CI_EXTRA_SDC) ne ""} {
+    read_sdc $::env(FLOW_ROOT)/$::env(CI_EXTRA_SDC)
+}
+
 set failures {}
 proc fail {message} {
     global failures

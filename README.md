@@ -48,8 +48,8 @@ Misses and open items, each with its figure, are listed in signoff/pending.
 `signoff run --only lock,design,bench,mutants` on each level, the flow through global placement of
 `forwarding` with its checks (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), synthesis of the other two levels, `signoff run --early` on every level, the
-floorplan check on the placed partition and on a bad input that it must reject, and the reference
-model's self-test. The last line reads `N passed, N failed`.
+floorplan check on the placed partition, the floorplan and CI checks on bad inputs that they must
+reject (tests/cases/), and the reference model's self-test. The last line reads `N passed, N failed`.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make views-LEVEL`, `make picture-LEVEL`,
 `make model` (Murphi models, outside CI).
