@@ -1,6 +1,6 @@
 # Duplicate drop cases from the model checks
 
-Each case below comes from a counterexample or a decision of the two Murphi models (model/findings.rst)
+Each case below comes from a counterexample or a decision of the two Murphi models (Model Checking of the Duplicate Drop)
 and is to become a testbench case. Sequences are given at full size (11 bits, window 52). The expected
 verdicts of the protocol cases are in `model_dedup.hex`, which `model/make_cases.py` writes from the
 reference model, under the channel named in the table. Every case starts from empty windows.
