@@ -45,14 +45,16 @@ Misses and open items, each with its figure, are listed in signoff/pending.
     make ci
 
 `.ci/run` installs what the checks need and calls it. It runs, side by side where they are independent:
-`signoff run --only lock,design,bench,mutants` on each level, the flow through global placement of
+`signoff run --only lock,design,bench,mutants` on each level, the flow through placement of
 `forwarding` with its checks (unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies), synthesis of the other two levels, `signoff run --early` on every level, the
+unconnected supplies), placement and timing views of `timekeeping`, synthesis of the top,
+`signoff run --early` on every level, the
 floorplan check on the placed partition, the floorplan and CI checks on bad inputs that they must
 reject (tests/cases/), and the reference model's self-test. The last line reads `N passed, N failed`.
 
-Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make views-LEVEL`, `make picture-LEVEL`,
-`make model` (Murphi models, outside CI).
+Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make views-LEVEL`, `make cts-estimate-LEVEL`
+(a trial clock tree, one corner at a time), `make picture-LEVEL`, `make model` (Murphi models, outside
+CI).
 
 ## Required tools
 
