@@ -633,8 +633,8 @@ registered inside the partition.
 9.1 Die and Core
 ----------------
 
-The figures in this section are estimates made before synthesis and will be replaced by figures from
-the first synthesis. The core is 1.5 times as tall as it is wide, and its area follows from 53%
+The figures of sections 9.1 and 9.2 are the plan's estimates made before synthesis; section 9.3 gives
+the outline that the floorplan scripts derived from the first synthesis. The core is 1.5 times as tall as it is wide, and its area follows from 53%
 utilization counted flat over the top's core area, with every standard cell and macro of all three
 levels. The derivation is listed below.
 
@@ -687,6 +687,29 @@ beside them, with the SPI shift flops near the south pads.
 Macros are placed in R0 or MX only, with their pins towards the logic that uses them, and keep halos
 wide enough for global routing between stacked macros. The floorplan scripts find macros and pads by
 query and compute every outline from the core, the macro sizes and the synthesized cell area.
+
+9.3 As Placed
+-------------
+
+The floorplan scripts derive the outline from the synthesized cells and the macro sizes. After run
+place-3 (commit e6e35ba) the outline is as listed below.
+
+.. table:: Outline after the first synthesis
+
+   ==========================  ==========================  ==================
+   Item                        Size (um)                   Utilization
+   ==========================  ==========================  ==================
+   die                         2,149.9 x 2,857.7
+   top core                    1,409.8 x 2,116.8           69%
+   forwarding                  1,017.6 x 771.1             66%
+   timekeeping                 1,209.6 x 733.3             63%
+   ==========================  ==========================  ==================
+
+The die is 150 um wider and 228 um taller than the estimate, because timekeeping came out 1,210 um wide
+and the core keeps its 1.5 aspect ratio. Each utilization is of the level's own placeable area; the
+flat utilization of section 9.1 is judged at RTL freeze. The strips are reserved by the regions' sizes
+only, and the link units do not yet keep to them (the open items of the sign-off configuration list the
+figures).
 
 10 Power Grid
 =============
