@@ -8,7 +8,8 @@ Runs
 
 Every run that decided something has a record beside this table: place-1 and place-2 for the
 placement of all levels, place-3 for the same after the shift clock became
-virtual before the tree, cts-1 for a trial clock tree of the top, and bench-1 for the testbench, the mutants and one whole CI run at commit
+virtual before the tree, cts-1 for a trial clock tree of the top, strip-1 for a failed attempt to hold the link units
+in their edge strips, and bench-1 for the testbench, the mutants and one whole CI run at commit
 e42cd83 (5 minutes 3 seconds, 11 steps passed). Setup figures are at the slow corner
 with 5% derates and the specification's uncertainties; before the clock tree they use ideal clocks, and
 hold is then not yet repaired. Overflow and DRC stay empty until global and detailed routing run.
