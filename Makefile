@@ -29,6 +29,7 @@ bench:
 
 -include flow/flow.mk
 -include model/model.mk
+-include checks/*/*.mk
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of placed levels
@@ -40,7 +41,8 @@ KIT_LEF           := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 .PHONY: ci-views check-floorplan-forwarding check-floorplan-bad-input
 
 # the partitions placed and their views written, for the early run at the top
-ci-views: views-forwarding views-timekeeping
+ci-views:
+	$(MAKE) views-forwarding views-timekeeping ABSTRACT_SOURCE=3_place
 
 check-floorplan-forwarding:
 	python3 scripts/check_floorplan.py $(PLACED_FORWARDING) --level forwarding

@@ -66,6 +66,12 @@ if {$::sdc_mode eq "flow"} {
     # Scan data leaves on tx_data only while shifting, where the shift clock
     # times it, so timekeeping's chain ends are not egress data here.
     set_false_path -from [get_clocks clk_core] -to [get_clocks tx_clk_out]
+
+    # With both corners loaded the forwarded clock takes the fast pad delay
+    # against slow data, and repair would pad the egress bundle for a hold miss
+    # that one corner alone does not have. The mode files time it one corner
+    # at a time, and the flow leaves it alone.
+    set_false_path -to [get_clocks tx_clk_out]
 }
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,7 @@ FLOW_BUILD  ?= build/flow
 DESIGNS_DIR ?= designs
 FLOW_STAGE  := flow/stage.sh
 FLOW_RUN    := flow/run.sh
+ROUTE_CORES ?= 8
 
 export FLOW_BUILD
 
@@ -25,7 +26,7 @@ flow_common = $(addprefix flow/common/,config.mk lib.tcl make_tracks.tcl fastrou
 # ----------------------------------------------------------------------------
 define flow_level
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) cts-estimate-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) cts-estimate-$(1)
 
 synth-$(1):
 	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) synth - \
@@ -50,6 +51,24 @@ cts-$(1): place-$(1)
 	$(FLOW_RUN) $(1) flow/common/report_place.tcl report_cts FLOW_ODB=4_cts.odb FLOW_SDC_NAME=4_cts.sdc
 	cp $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/report_cts.log $(FLOW_BUILD)/$(1)/cts_report.txt
 
+grt-$(1): cts-$(1)
+	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) grt cts \
+	    "do-5_1_grt" $$(wildcard flow/$(1)/*) $$(flow_common)
+	$(FLOW_RUN) $(1) flow/common/report_place.tcl report_grt FLOW_ODB=5_1_grt.odb FLOW_SDC_NAME=5_1_grt.sdc \
+	    FLOW_PARASITICS=global_routing
+	cp $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/report_grt.log $(FLOW_BUILD)/$(1)/grt_report.txt
+
+# Detailed routing takes most of the run, so it gets eight threads.
+route-$(1): grt-$(1)
+	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) route grt \
+	    "NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	    $$(wildcard flow/$(1)/*) $$(flow_common)
+
+final-$(1): route-$(1)
+	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) final route \
+	    "$$(if $$(filter helsingor,$(1)),,USE_FILL=1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
+	    $$(wildcard flow/$(1)/*) $$(flow_common)
+
 # a trial tree in a session of its own, one corner at a time
 cts-estimate-$(1): place-$(1)
 	for corner in slow fast; do \
@@ -71,12 +90,12 @@ $(eval $(call flow_level,helsingor,views-forwarding views-timekeeping,$$(FLOW_VI
 # ----------------------------------------------------------------------------
 # One session for each corner: with several corners loaded, the fast view
 # gets the slow clock-to-output and hides hold misses at the top.
-ABSTRACT_SOURCE ?= 3_place
+ABSTRACT_SOURCE ?= 6_final
 
 define flow_views
 
 .PHONY: views-$(1)
-views-$(1): place-$(1)
+views-$(1): $$(if $$(filter 6_final,$(ABSTRACT_SOURCE)),final-$(1),place-$(1))
 	mkdir -p $(FLOW_BUILD)/views
 	for corner in slow typ fast; do \
 	    $(FLOW_RUN) $(1) flow/common/views.tcl views_$$$$corner \

@@ -11,7 +11,8 @@ load_design $::env(FLOW_ODB) $sdc_name
 if {$sdc_name ne "3_place.sdc"} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+set parasitics [expr {[info exists ::env(FLOW_PARASITICS)] ? $::env(FLOW_PARASITICS) : "placement"}]
+estimate_parasitics -$parasitics
 
 # ----------------------------------------------------------------------------
 # Slack by clock, slow corner

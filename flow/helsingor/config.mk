@@ -60,3 +60,6 @@ PARTITION_SRAMS          = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_
 export LIB_FILES         = $(filter-out $(VIEWS)/%,$(SLOW_LIB_FILES)) \
                            $(foreach m,$(PARTITION_SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_LIBS   = $(LIB_FILES)
+
+# Clock tree: hold buffers on the partitions' pins need a wider legalizer search.
+export POST_CTS_TCL      = $(FLOW_ROOT)/flow/helsingor/post_cts.tcl
