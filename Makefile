@@ -14,6 +14,8 @@ help:
 	@echo "make model              Murphi models of the dedup protocol and pipeline"
 	@echo "make synth-LEVEL        synthesis of forwarding, timekeeping or helsingor"
 	@echo "make place-LEVEL        floorplan and placement of a level"
+	@echo "make final-LEVEL        a level through routing to its GDS"
+	@echo "make signoff            every level to GDS, the sign-off command and the own checks"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -58,6 +60,47 @@ check-floorplan-bad-input:
 	echo "$$out" | grep -q '^check_floorplan: 25 failures$$' || \
 	    { echo "check-floorplan-bad-input: rejected, but not for the planted faults"; exit 1; }; \
 	echo "check-floorplan-bad-input: rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ----------------------------------------------------------------------------
+# Every level to GDS, the partitions' views from their final layouts, the chip
+# finished with seal ring and fill, then the sign-off command on each level
+# (partitions first) and the project's own checks. A failing level does not
+# stop the others, and the target fails at the end.
+
+OWN_CHECKS := check-scan check-scan-bad-input check-xcheck check-xcheck-bad-input \
+              check-flat-timing check-flat-timing-bad-input check-skew \
+              check-utilization check-utilization-bad-input check-em check-em-bad-input \
+              check-ir-sum check-ir-sum-bad-input check-pins check-pins-bad-input
+
+.PHONY: signoff layouts signoff-levels own-checks
+
+layouts:
+	$(MAKE) final-forwarding final-timekeeping
+	$(MAKE) views-forwarding views-timekeeping
+	$(MAKE) final-helsingor
+	$(MAKE) chip-gds
+
+signoff-%:
+	mkdir -p build/signoff_logs
+	set -o pipefail; $(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_logs/$*.log
+
+signoff-levels:
+	status=0; \
+	$(MAKE) -k -j2 signoff-forwarding signoff-timekeeping || status=1; \
+	$(MAKE) signoff-helsingor || status=1; \
+	exit $$status
+
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS)
+
+signoff: layouts
+	status=0; \
+	$(MAKE) signoff-levels || status=1; \
+	$(MAKE) own-checks || status=1; \
+	for level in $(LEVELS); do grep -h '^SIGNOFF ' build/signoff_logs/$$level.log | tail -1 | sed "s/^/$$level: /"; done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout pictures of placed levels

@@ -67,7 +67,7 @@ route-$(1): grt-$(1)
 final-$(1): route-$(1)
 	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) final route \
 	    "$$(if $$(filter helsingor,$(1)),,USE_FILL=1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
-	    $$(wildcard flow/$(1)/*) $$(flow_common)
+	    $$(wildcard flow/$(1)/*) $$(flow_common) $(4)
 
 # a trial tree in a session of its own, one corner at a time
 cts-estimate-$(1): place-$(1)
@@ -79,11 +79,12 @@ cts-estimate-$(1): place-$(1)
 
 endef
 
+PARTITION_GDS = $(foreach p,forwarding timekeeping,$(call flow_results,$(p))/6_final.gds)
 FLOW_VIEWS = $(foreach p,forwarding timekeeping,$(foreach c,slow typ fast,$(FLOW_BUILD)/views/$(p)_$(c).lib) $(FLOW_BUILD)/views/$(p).lef)
 
 $(eval $(call flow_level,forwarding))
 $(eval $(call flow_level,timekeeping))
-$(eval $(call flow_level,helsingor,views-forwarding views-timekeeping,$$(FLOW_VIEWS)))
+$(eval $(call flow_level,helsingor,views-forwarding views-timekeeping,$$(FLOW_VIEWS),$$(PARTITION_GDS)))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -144,3 +145,8 @@ ci-checks-bad-input: place-forwarding
 	if grep -q '^CI checks passed' $$log; then echo "ci-checks-bad-input: the damaged placement passed"; exit 1; fi; \
 	[ $$missing -eq 0 ] || exit 1; \
 	echo "ci-checks-bad-input: every planted fault was reported"
+
+# ----------------------------------------------------------------------------
+# Chip finishing: seal ring and fill on the top's GDS
+# ----------------------------------------------------------------------------
+-include flow/helsingor/finish.mk

@@ -88,15 +88,29 @@ module link_rx (
   // ==========================================================================
   // window_crc holds the CRC over the six beats before the current one, so every beat can be
   // checked as the CRC of a seven-beat window.
+  //
+  // The CRC is linear, so the window's CRC is the initial value's term plus one term for each
+  // beat, each a shallow XOR tree. A chain of six beat updates was the deepest path of rx_clk.
   logic        history_clock;
   logic [15:0] history [6];
   logic [15:0] window_crc;
-  logic [15:0] crc_chain [7];
+  logic [15:0] window_crc_next;
+  logic [15:0] initial_term [7];
+  logic [15:0] beat_term [6];
 
-  assign crc_chain[0] = 16'hFFFF;
+  assign initial_term[0] = 16'hFFFF;
+
+  for (genvar k = 0; k < 6; k++) begin : g_initial
+    crc16_beat u_advance (
+      .crc_in  (initial_term[k]),
+      .beat    (16'h0000),
+      .crc_out (initial_term[k + 1])
+    );
+  end
 
   for (genvar k = 0; k < 6; k++) begin : g_window
     logic [15:0] window_beat;
+    logic [15:0] term [6 - k];
 
     if (k == 5) begin : g_latest
       assign window_beat = beat;
@@ -104,11 +118,29 @@ module link_rx (
       assign window_beat = history[4 - k];
     end
 
-    crc16_beat u_crc (
-      .crc_in  (crc_chain[k]),
+    crc16_beat u_inject (
+      .crc_in  (16'h0000),
       .beat    (window_beat),
-      .crc_out (crc_chain[k + 1])
+      .crc_out (term[0])
     );
+
+    // later beats of the window shift this one's term onward
+    for (genvar later = 0; later < 5 - k; later++) begin : g_advance
+      crc16_beat u_advance (
+        .crc_in  (term[later]),
+        .beat    (16'h0000),
+        .crc_out (term[later + 1])
+      );
+    end
+
+    assign beat_term[k] = term[5 - k];
+  end
+
+  always_comb begin
+    window_crc_next = initial_term[6];
+    for (int k = 0; k < 6; k++) begin
+      window_crc_next ^= beat_term[k];
+    end
   end
 
   clock_gate u_history_gate (
@@ -129,7 +161,7 @@ module link_rx (
       for (int k = 1; k < 6; k++) begin
         history[k] <= history[k - 1];
       end
-      window_crc <= crc_chain[6];
+      window_crc <= window_crc_next;
     end
   end
 
