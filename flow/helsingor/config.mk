@@ -64,3 +64,6 @@ export ADDITIONAL_LIBS   = $(LIB_FILES)
 
 # Clock tree: hold buffers on the partitions' pins need a wider legalizer search.
 export POST_CTS_TCL      = $(FLOW_ROOT)/flow/helsingor/post_cts.tcl
+
+# Global route: antenna diodes at the partitions' edges first
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/helsingor/pre_grt.tcl

@@ -1,0 +1,56 @@
+# ============================================================================
+# power_em.mk: current density and summed IR drop checks
+# ============================================================================
+
+CHECK_STAGE   ?= 6_final
+CHECKS_BUILD  ?= build/checks
+CHECK_THREADS ?= 4
+POWER_EM_WORK  = $(CHECKS_BUILD)/power_em
+POWER_EM_CASES = tests/cases/power_em
+
+power_em_summaries = $(foreach level,helsingor forwarding timekeeping,$(POWER_EM_WORK)/$(level)/summary.json)
+
+.PHONY: power-grid-forwarding power-grid-timekeeping power-grid-helsingor
+.PHONY: check-em check-ir-sum check-em-bad-input check-ir-sum-bad-input
+
+# ----------------------------------------------------------------------------
+# Currents and drops per level
+# ----------------------------------------------------------------------------
+power-grid-forwarding power-grid-timekeeping:
+	python3 checks/power_em/power_grid.py $(subst power-grid-,,$@) --stage $(CHECK_STAGE) \
+	    --flow $(or $(FLOW_BUILD),build/flow) --out $(POWER_EM_WORK) --threads $(CHECK_THREADS)
+
+# The top draws each partition's own power through its pins.
+power-grid-helsingor: power-grid-forwarding power-grid-timekeeping
+	python3 checks/power_em/power_grid.py helsingor --stage $(CHECK_STAGE) \
+	    --flow $(or $(FLOW_BUILD),build/flow) --out $(POWER_EM_WORK) --threads $(CHECK_THREADS)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-em: power-grid-helsingor
+	python3 checks/power_em/check_em.py $(power_em_summaries)
+
+check-ir-sum: power-grid-helsingor
+	python3 checks/power_em/check_ir_sum.py --stage $(CHECK_STAGE) $(power_em_summaries)
+
+# Two hand-written segments exceed their limits, one metal and one via.
+check-em-bad-input:
+	@set +e; \
+	out=$$(python3 checks/power_em/check_em.py $(POWER_EM_CASES)/em_over_limit/summary.json 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -eq 0 ]; then echo "check-em-bad-input: the currents above the limit were accepted"; exit 1; fi; \
+	echo "$$out" | grep -q '^check_em: 2 failures$$' || \
+	    { echo "check-em-bad-input: rejected, but not for the two planted segments"; exit 1; }; \
+	echo "check-em-bad-input: rejected as expected"
+
+# The hand-written VDD drops add up to 3.1%, and the VSS drops to 2.4%.
+check-ir-sum-bad-input:
+	@set +e; \
+	out=$$(python3 checks/power_em/check_ir_sum.py $(POWER_EM_CASES)/ir_sum_over/*.json 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -eq 0 ]; then echo "check-ir-sum-bad-input: the drops above the limit were accepted"; exit 1; fi; \
+	echo "$$out" | grep -q '^FAIL VDD: the drops in series reach 3.100%' && \
+	    echo "$$out" | grep -q '^check_ir_sum: 1 failures$$' || \
+	    { echo "check-ir-sum-bad-input: rejected, but not for the planted VDD drops"; exit 1; }; \
+	echo "check-ir-sum-bad-input: rejected as expected"

@@ -1,0 +1,306 @@
+#!/usr/bin/env python3
+# ============================================================================
+# power_grid.py: supply currents and static drop of one level
+# ============================================================================
+"""Gather the supply currents and the static drop of a level's database.
+
+A full sign-off run of the same database gives both: its ir/NET.current.csv and
+its drop/NET items. Otherwise OpenROAD solves the grid here, with the power of
+the sign-off run's workload where it exists, or else a vectorless estimate at
+the corner and mode that the sign-off power check uses.
+"""
+
+import argparse
+import csv
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import tomllib
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+NETS = ["VDD", "VSS"]
+PARTITIONS = {"u_forwarding": "forwarding", "u_timekeeping": "timekeeping"}
+TIMEOUT = 1800
+
+
+class CannotRun(Exception):
+    pass
+
+
+def results(flow, level, stage):
+    return os.path.join(flow, level, "results", "ihp-sg13g2", level, "base", f"{stage}.odb")
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(chunk)
+    return sha.hexdigest()
+
+
+# ----------------------------------------------------------------------------
+# Sign-off configuration and results
+# ----------------------------------------------------------------------------
+def read_configuration(level):
+    """The mode, corner and views that the sign-off power check uses for a level."""
+    path = os.path.join(ROOT, "signoff", f"{level}.toml")
+    merged = {"mode": [], "corner": [], "macro": [], "power": {}}
+    todo = [path]
+    while todo:
+        name = todo.pop()
+        if not os.path.isfile(name):
+            raise CannotRun(f"sign-off configuration {name} does not exist")
+        with open(name, "rb") as stream:
+            try:
+                table = tomllib.load(stream)
+            except tomllib.TOMLDecodeError as error:
+                raise CannotRun(f"cannot read {name}: {error}")
+        if "include" in table:
+            todo += [os.path.join(ROOT, entry) for entry in
+                     ([table["include"]] if isinstance(table["include"], str) else table["include"])]
+        for key in ("mode", "corner", "macro"):
+            merged[key] += table.get(key, [])
+        merged["power"].update(table.get("power", {}))
+    if not merged["mode"]:
+        raise CannotRun(f"{path} names no mode")
+    mode = next((m for m in merged["mode"] if m["name"] == merged["power"].get("mode")), merged["mode"][0])
+    corners = sorted({corner["name"] for corner in merged["corner"]})
+    corner = merged["power"].get("corner") or next((name for name in corners if name.startswith("typ")), None)
+    if corner not in corners:
+        raise CannotRun(f"{path}: no typical corner among {corners}")
+    return mode, corner, merged["macro"]
+
+
+def libraries(level, corner, macros):
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lib")
+    sram = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib")
+    libs = [os.path.join(platform, f"sg13g2_stdcell_{corner}.lib")]
+    for macro in macros:
+        if "lib" in macro:
+            libs.append(os.path.join(ROOT, macro["lib"]["typical"]))
+        elif macro["name"].startswith("RM_IHPSG13_"):
+            libs.append(os.path.join(sram, f"{macro['name']}_{corner}.lib"))
+    missing = [lib for lib in libs if not os.path.isfile(lib)]
+    if missing:
+        raise CannotRun(f"{level}: missing Liberty {', '.join(missing)}")
+    return libs
+
+
+def nominal_voltage(lib):
+    with open(lib) as stream:
+        match = re.search(r"\bnom_voltage\s*:\s*\"?([\d.]+)", stream.read())
+    if not match:
+        raise CannotRun(f"{lib} states no nom_voltage")
+    return float(match.group(1))
+
+
+def signoff_run(signoff, level, odb, sha):
+    """The sign-off report of a level, if it judged this very database."""
+    path = os.path.join(signoff, level, "report.json")
+    if not os.path.isfile(path):
+        return None
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except (OSError, json.JSONDecodeError) as error:
+        raise CannotRun(f"cannot read {path}: {error}")
+    if report.get("early") or report.get("inputs", {}).get(os.path.relpath(odb, ROOT)) != sha:
+        return None
+    return report
+
+
+def figure_of(report, check, name):
+    """A figure of a sign-off report, from its check or from the run's own list, or None."""
+    for table in ((report or {}).get("checks", {}).get(check, {}).get("figures", {}), (report or {}).get("figures", {})):
+        value = table.get(name)
+        value = value.get("value") if isinstance(value, dict) else value
+        if isinstance(value, (int, float)):
+            return float(value)
+    return None
+
+
+def signoff_drops(report, path):
+    """drop/NET items of the sign-off ir check, in percent of the supply."""
+    items = {item["name"]: item for item in report.get("checks", {}).get("ir", {}).get("items", [])}
+    drops = {}
+    for net in NETS:
+        item = items.get(f"drop/{net}")
+        if item is None:
+            return None
+        match = re.match(r"^([\d.eE+-]+) % \(at most [\d.eE+-]+\), ([\d.eE+-]+) mV at (\S+)", item.get("text", ""))
+        if not match:
+            raise CannotRun(f"{path}: cannot read the item drop/{net}: {item.get('text')!r}")
+        drops[net] = {"pct": float(match.group(1)), "volts": float(match.group(2)) / 1e3, "at": match.group(3)}
+    return drops
+
+
+# ----------------------------------------------------------------------------
+# OpenROAD
+# ----------------------------------------------------------------------------
+def run_openroad(level, work, env, threads):
+    log = os.path.join(work, "power_grid.log")
+    for net in NETS:
+        for kind in ("current", "voltage"):
+            stale = os.path.join(work, f"{net}.{kind}.csv")
+            if os.path.exists(stale):
+                os.remove(stale)
+    try:
+        with open(log, "w") as stream:
+            result = subprocess.run(["openroad", "-threads", str(threads), "-exit", "-no_init",
+                                     os.path.join(ROOT, "checks", "power_em", "power_grid.tcl")],
+                                    cwd=ROOT, env=dict(os.environ, **env), stdout=stream, stderr=subprocess.STDOUT,
+                                    timeout=TIMEOUT)
+    except FileNotFoundError:
+        raise CannotRun("openroad is not on the path")
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"{level}: OpenROAD took more than {TIMEOUT} s (see {log})")
+    with open(log) as stream:
+        text = stream.read()
+    if result.returncode != 0 or "GRID done" not in text:
+        raise CannotRun(f"{level}: OpenROAD stopped (exit {result.returncode}, see {log})")
+    # The solver invents its own sources when none of the given ones lies on its nodes.
+    if re.search(r"PSM-007[123]\]", text):
+        raise CannotRun(f"{level}: the solver found no node under the supply pins (see {log})")
+    return text
+
+
+def worst_drop(path, net, volts, skipped):
+    if not os.path.isfile(path):
+        raise CannotRun(f"the solver wrote no {path}")
+    worst = None
+    with open(path) as stream:
+        for row in csv.DictReader(stream):
+            try:
+                instance, value = row["Instance"].replace("\\", ""), float(row["Voltage"])
+            except (KeyError, TypeError, ValueError):
+                raise CannotRun(f"{path}: unreadable row {row}")
+            if instance in skipped:
+                continue
+            drop = volts - value if net != "VSS" else value
+            if worst is None or drop > worst[0]:
+                worst = (drop, instance)
+    if worst is None:
+        raise CannotRun(f"{path} holds no instance voltage")
+    return {"volts": worst[0], "pct": 100 * worst[0] / volts, "at": worst[1]}
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def gather(args):
+    odb = os.path.abspath(results(args.flow, args.level, args.stage))
+    if not os.path.isfile(odb):
+        raise CannotRun(f"{args.level}: database {odb} does not exist")
+    sha = digest(odb)
+    work = os.path.abspath(os.path.join(args.out, args.level))
+    os.makedirs(work, exist_ok=True)
+    summary_path = os.path.join(work, "summary.json")
+    if os.path.exists(summary_path):
+        os.remove(summary_path)
+
+    mode, corner, macros = read_configuration(args.level)
+    libs = libraries(args.level, corner, macros)
+    volts = nominal_voltage(libs[0])
+    report = signoff_run(args.signoff, args.level, odb, sha)
+    signoff_ir = os.path.join(args.signoff, args.level, "ir")
+    instances = os.path.join(args.signoff, args.level, "power", "instances.tsv")
+    if report and all(os.path.isfile(os.path.join(signoff_ir, f"{net}.current.csv")) for net in NETS):
+        power = "none"
+        currents = {net: os.path.abspath(os.path.join(signoff_ir, f"{net}.current.csv")) for net in NETS}
+        source = "currents of the sign-off run"
+    elif report and os.path.isfile(instances):
+        power = "workload"
+        currents = {net: os.path.join(work, f"{net}.current.csv") for net in NETS}
+        source = "power of the sign-off run's workload"
+    else:
+        power = "estimate"
+        currents = {net: os.path.join(work, f"{net}.current.csv") for net in NETS}
+        source = f"vectorless estimate, mode {mode['name']}, corner {corner}"
+
+    # A partition counts in the top with the power of its own run.
+    blocks = []
+    if args.level == "helsingor":
+        for instance, partition in PARTITIONS.items():
+            partition_odb = results(args.flow, partition, args.stage)
+            partition_report = signoff_run(args.signoff, partition, os.path.abspath(partition_odb),
+                                           digest(partition_odb)) if os.path.isfile(partition_odb) else None
+            figure = figure_of(partition_report, "power", "power_mw")
+            if figure:
+                blocks += [instance, str(figure / 1e3)]
+                continue
+            own = os.path.join(args.out, partition, "summary.json")
+            if not os.path.isfile(own):
+                raise CannotRun(f"helsingor: the power of {partition} is not known; gather {partition} first")
+            with open(own) as stream:
+                partition_summary = json.load(stream)
+            if partition_summary.get("stage") != args.stage:
+                raise CannotRun(f"helsingor: the power of {partition} was gathered at {partition_summary.get('stage')}")
+            blocks += [instance, str(partition_summary["power_w"])]
+
+    env = {"GRID_ODB": odb, "GRID_OUT": os.path.abspath(work), "GRID_NETS": " ".join(NETS), "GRID_VOLTS": str(volts),
+           "GRID_POWER": power, "GRID_LIBS": " ".join(libs), "GRID_SDC": " ".join(mode["sdc"]),
+           "GRID_INSTANCES": instances, "GRID_BLOCKS": " ".join(blocks)}
+    text = run_openroad(args.level, work, env, args.threads)
+    for net, path in currents.items():
+        if not os.path.isfile(path):
+            raise CannotRun(f"{args.level}: no currents for {net} in {path}")
+
+    # ------------------------------------------------------------------------
+    # Power and drop
+    # ------------------------------------------------------------------------
+    skipped = set()
+    with open(os.path.join(work, "shapes.txt")) as stream:
+        for line in stream:
+            if line.startswith("pad "):
+                skipped.add(line.split()[1].replace("\\", ""))
+    drops, power_w = {}, None
+    if power != "none":
+        totals = re.findall(r"^Net\s*:\s*(\S+)\s*\nCorner\s*:.*\nTotal power\s*:\s*([\d.eE+-]+) W", text, re.M)
+        if sorted(net for net, _ in totals) != sorted(NETS):
+            raise CannotRun(f"{args.level}: the solver's report gives no total power for each net")
+        power_w = max(float(value) for _, value in totals)
+        for net in NETS:
+            drops[net] = worst_drop(os.path.join(work, f"{net}.voltage.csv"), net, volts, skipped)
+            drops[net]["source"] = "OpenROAD analyze_power_grid, " + source
+    figure = figure_of(report, "power", "power_mw")
+    if figure:
+        power_w = figure / 1e3
+    signed = signoff_drops(report, os.path.join(args.signoff, args.level, "report.json")) if report else None
+    if signed:
+        for net in NETS:
+            drops[net] = dict(signed[net], source="sign-off run")
+    if not drops or power_w is None:
+        raise CannotRun(f"{args.level}: the sign-off run has currents but no drop or power figures")
+
+    summary = {"level": args.level, "stage": args.stage, "odb": odb, "sha256": sha, "volts": volts,
+               "power_w": power_w, "power_source": source, "currents": currents,
+               "shapes": os.path.join(work, "shapes.txt"), "drops": drops}
+    with open(summary_path, "w") as stream:
+        json.dump(summary, stream, indent=1)
+    print(f"{args.level}: {power_w * 1e3:.2f} mW ({source}); "
+          + ", ".join(f"{net} drop {drops[net]['volts'] * 1e3:.2f} mV = {drops[net]['pct']:.3f}%" for net in NETS))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=["forwarding", "timekeeping", "helsingor"])
+    parser.add_argument("--stage", default="6_final")
+    parser.add_argument("--flow", default=os.path.join(ROOT, "build", "flow"))
+    parser.add_argument("--signoff", default=os.path.join(ROOT, "build", "signoff"))
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "power_em"))
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+    try:
+        gather(args)
+    except (CannotRun, OSError, KeyError, ValueError) as error:
+        print(f"FAIL power_grid could not run: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
