@@ -8,6 +8,7 @@ FLOW_BUILD  ?= build/flow
 DESIGNS_DIR ?= designs
 FLOW_STAGE  := flow/stage.sh
 FLOW_RUN    := flow/run.sh
+
 ROUTE_CORES ?= 8
 
 export FLOW_BUILD
@@ -15,18 +16,23 @@ export FLOW_BUILD
 # RTL file list of a level, from its design file
 flow_rtl = $(abspath $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS_DIR)/$(1).json))
 
-flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(or $(2),base)
 
 # Scripts that the floorplan and placement stages run
 flow_common = $(addprefix flow/common/,config.mk lib.tcl make_tracks.tcl fastroute.tcl \
     post_floorplan.tcl pdn_partition.tcl post_global_place.tcl post_cts.tcl) flow/stage.sh
+
+# A stage's slack report, written again only when the stage has run since
+flow_report = [ $(FLOW_BUILD)/$(1)/$(2)_report.txt -nt $(FLOW_BUILD)/$(1)/$(2).hash ] || { \
+	$(FLOW_RUN) $(1) flow/common/report_place.tcl $(3) $(4) && \
+	cp $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/$(3).log $(FLOW_BUILD)/$(1)/$(2)_report.txt; }
 
 # ----------------------------------------------------------------------------
 # Synthesis, floorplan and placement
 # ----------------------------------------------------------------------------
 define flow_level
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) cts-estimate-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) eco-$(1) cts-estimate-$(1)
 
 synth-$(1):
 	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) synth - \
@@ -42,21 +48,17 @@ floorplan-$(1): synth-$(1) $(2)
 place-$(1): floorplan-$(1)
 	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) place floorplan \
 	    "do-place" $$(wildcard flow/$(1)/*) $$(flow_common)
-	$(FLOW_RUN) $(1) flow/common/report_place.tcl report_place FLOW_ODB=3_place.odb
-	cp $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/report_place.log $(FLOW_BUILD)/$(1)/place_report.txt
+	$$(call flow_report,$(1),place,report_place,FLOW_ODB=3_place.odb)
 
 cts-$(1): place-$(1)
 	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) cts place \
 	    "do-cts" $$(wildcard flow/$(1)/*) $$(flow_common)
-	$(FLOW_RUN) $(1) flow/common/report_place.tcl report_cts FLOW_ODB=4_cts.odb FLOW_SDC_NAME=4_cts.sdc
-	cp $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/report_cts.log $(FLOW_BUILD)/$(1)/cts_report.txt
+	$$(call flow_report,$(1),cts,report_cts,FLOW_ODB=4_cts.odb FLOW_SDC_NAME=4_cts.sdc)
 
 grt-$(1): cts-$(1)
 	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) grt cts \
 	    "do-5_1_grt" $$(wildcard flow/$(1)/*) $$(flow_common)
-	$(FLOW_RUN) $(1) flow/common/report_place.tcl report_grt FLOW_ODB=5_1_grt.odb FLOW_SDC_NAME=5_1_grt.sdc \
-	    FLOW_PARASITICS=global_routing
-	cp $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/report_grt.log $(FLOW_BUILD)/$(1)/grt_report.txt
+	$$(call flow_report,$(1),grt,report_grt,FLOW_ODB=5_1_grt.odb FLOW_SDC_NAME=5_1_grt.sdc FLOW_PARASITICS=global_routing)
 
 # Detailed routing takes most of the run, so it gets eight threads.
 route-$(1): grt-$(1)
@@ -69,6 +71,15 @@ final-$(1): route-$(1)
 	    "$$(if $$(filter helsingor,$(1)),,USE_FILL=1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
 	    $$(wildcard flow/$(1)/*) $$(flow_common) $(4)
 
+# Last repairs on the routed database, then fill and GDS again, as the eco variant
+eco-$(1): final-$(1)
+	FLOW_VARIANT=eco RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) eco route \
+	    "NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run" \
+	    flow/common/eco.tcl $$(wildcard flow/$(1)/*) $$(flow_common) $$(wildcard constraints/$(1)*.sdc) $(5)
+	FLOW_VARIANT=eco RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) eco_final eco \
+	    "$$(if $$(filter helsingor,$(1)),,USE_FILL=1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
+	    $$(wildcard flow/$(1)/*) $(4)
+
 # a trial tree in a session of its own, one corner at a time
 cts-estimate-$(1): place-$(1)
 	for corner in slow fast; do \
@@ -79,12 +90,15 @@ cts-estimate-$(1): place-$(1)
 
 endef
 
-PARTITION_GDS = $(foreach p,forwarding timekeeping,$(call flow_results,$(p))/6_final.gds)
-FLOW_VIEWS = $(foreach p,forwarding timekeeping,$(foreach c,slow typ fast,$(FLOW_BUILD)/views/$(p)_$(c).lib) $(FLOW_BUILD)/views/$(p).lef)
+# The top is placed and routed on the partitions' abstracts and repaired on
+# their timing views, so the views' Liberty is an input of its last repairs only.
+PARTITION_GDS = $(foreach p,forwarding timekeeping,$(call flow_results,$(p),eco)/6_final.gds)
+VIEWS_LEF     = $(foreach p,forwarding timekeeping,$(FLOW_BUILD)/views/$(p).lef)
+VIEWS_LIB     = $(foreach p,forwarding timekeeping,$(foreach c,slow typ fast,$(FLOW_BUILD)/views/$(p)_$(c).lib))
 
 $(eval $(call flow_level,forwarding))
 $(eval $(call flow_level,timekeeping))
-$(eval $(call flow_level,helsingor,views-forwarding views-timekeeping,$$(FLOW_VIEWS),$$(PARTITION_GDS)))
+$(eval $(call flow_level,helsingor,views-forwarding views-timekeeping,$$(VIEWS_LEF),$$(PARTITION_GDS),$$(VIEWS_LIB)))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -92,22 +106,23 @@ $(eval $(call flow_level,helsingor,views-forwarding views-timekeeping,$$(FLOW_VI
 # One session for each corner: with several corners loaded, the fast view
 # gets the slow clock-to-output and hides hold misses at the top.
 ABSTRACT_SOURCE ?= 6_final
+VIEW_VARIANT     = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),eco,base)
 
 define flow_views
 
 .PHONY: views-$(1)
-views-$(1): $$(if $$(filter 6_final,$(ABSTRACT_SOURCE)),final-$(1),place-$(1))
+views-$(1): $$(if $$(filter 6_final,$(ABSTRACT_SOURCE)),eco-$(1),place-$(1))
 	mkdir -p $(FLOW_BUILD)/views
 	for corner in slow typ fast; do \
-	    $(FLOW_RUN) $(1) flow/common/views.tcl views_$$$$corner \
+	    FLOW_VARIANT=$(VIEW_VARIANT) $(FLOW_RUN) $(1) flow/common/views.tcl views_$$$$corner \
 	        CORNERS=$$$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) || exit 1; \
 	done
 	for corner in slow typ fast; do \
-	    cmp -s $$(call flow_results,$(1))/$(1)_$$$$corner.lib $(FLOW_BUILD)/views/$(1)_$$$$corner.lib || \
-	        cp $$(call flow_results,$(1))/$(1)_$$$$corner.lib $(FLOW_BUILD)/views/; \
+	    cmp -s $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1)_$$$$corner.lib $(FLOW_BUILD)/views/$(1)_$$$$corner.lib || \
+	        cp $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1)_$$$$corner.lib $(FLOW_BUILD)/views/; \
 	done
-	cmp -s $$(call flow_results,$(1))/$(1).lef $(FLOW_BUILD)/views/$(1).lef || \
-	    cp $$(call flow_results,$(1))/$(1).lef $(FLOW_BUILD)/views/
+	cmp -s $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1).lef $(FLOW_BUILD)/views/$(1).lef || \
+	    cp $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1).lef $(FLOW_BUILD)/views/
 
 endef
 

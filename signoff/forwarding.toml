@@ -5,10 +5,14 @@
 include = "signoff/forwarding.limits.toml"
 design = "designs/forwarding.json"
 
+# the layout after the last repairs; variant = "base" reads the flow's own
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/forwarding/results/ihp-sg13g2/forwarding/base/1_2_yosys.v"
-odb   = "build/flow/forwarding/results/ihp-sg13g2/forwarding/base/6_final.odb"
-gds   = "build/flow/forwarding/results/ihp-sg13g2/forwarding/base/6_final.gds"
+odb   = "build/flow/forwarding/results/ihp-sg13g2/forwarding/$variant/6_final.odb"
+gds   = "build/flow/forwarding/results/ihp-sg13g2/forwarding/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Corners: the pad models, because the bench runs the whole chip
@@ -76,3 +80,18 @@ input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops before the power grid and stitches the chains after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode", "reg_write_data[8]", "reg_write_data[9]", "reg_write_data[10]", "reg_write_data[11]", "reg_write_data[12]", "reg_write_data[13]", "reg_write_data[14]", "reg_write_data[15]"]
+reason = "only the top's clock muxes read test_mode, and the partition's registers are at most eight bits wide"

@@ -2,13 +2,17 @@
 # helsingor.toml: sign-off configuration of the chip top level
 # ============================================================================
 
-include = "signoff/helsingor.limits.toml"
+include = ["signoff/helsingor.limits.toml", "signoff/helsingor.coverage.toml"]
 design = "designs/helsingor.json"
+
+# the layout after the last repairs; variant = "base" reads the flow's own
+[vars]
+variant = "eco"
 
 [files]
 synth = "build/flow/helsingor/results/ihp-sg13g2/helsingor/base/1_2_yosys.v"
-odb   = "build/flow/helsingor/results/ihp-sg13g2/helsingor/base/6_final.odb"
-gds   = "build/flow/helsingor/results/ihp-sg13g2/helsingor/base/6_final.gds"
+odb   = "build/flow/helsingor/results/ihp-sg13g2/helsingor/$variant/6_final.odb"
+gds   = "build/flow/helsingor/results/ihp-sg13g2/helsingor/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Corners: the pad ring's views
@@ -62,13 +66,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "forwarding"
 lef  = "build/flow/views/forwarding.lef"
-gds  = "build/flow/forwarding/results/ihp-sg13g2/forwarding/base/6_final.gds"
+gds  = "build/flow/forwarding/results/ihp-sg13g2/forwarding/eco/6_final.gds"
 lib  = { slow = "build/flow/views/forwarding_slow.lib", typical = "build/flow/views/forwarding_typ.lib", fast = "build/flow/views/forwarding_fast.lib" }
 
 [[macro]]
 name = "timekeeping"
 lef  = "build/flow/views/timekeeping.lef"
-gds  = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/6_final.gds"
+gds  = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/eco/6_final.gds"
 lib  = { slow = "build/flow/views/timekeeping_slow.lib", typical = "build/flow/views/timekeeping_typ.lib", fast = "build/flow/views/timekeeping_fast.lib" }
 
 # ----------------------------------------------------------------------------
@@ -103,3 +107,12 @@ driver = "sg13g2_buf_4"
 [[timing.macro_pin]]
 name   = ["u_pad_tx_clk_out/pad", "u_pad_tx_data_0/pad", "u_pad_tx_data_1/pad", "u_pad_tx_data_2/pad", "u_pad_tx_data_3/pad", "u_pad_tx_data_4/pad", "u_pad_tx_data_5/pad", "u_pad_tx_data_6/pad", "u_pad_tx_data_7/pad", "u_pad_tx_data_8/pad", "u_pad_tx_data_9/pad", "u_pad_tx_data_10/pad", "u_pad_tx_data_11/pad", "u_pad_tx_data_12/pad", "u_pad_tx_data_13/pad", "u_pad_tx_data_14/pad", "u_pad_tx_data_15/pad", "u_pad_tx_valid/pad", "u_pad_tx_credit/pad", "u_pad_spi_miso/pad", "u_pad_pps/pad", "u_pad_holdover/pad", "u_pad_irq/pad"]
 reason = "board load beyond the pad's Liberty limit, inside its tables"
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+stage  = "layout"
+reason = "the flow swaps in scan flops before the power grid and stitches the chains after global placement"

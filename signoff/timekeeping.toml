@@ -2,13 +2,17 @@
 # timekeeping.toml: sign-off configuration of the timekeeping partition
 # ============================================================================
 
-include = "signoff/timekeeping.limits.toml"
+include = ["signoff/timekeeping.limits.toml", "signoff/timekeeping.coverage.toml"]
 design = "designs/timekeeping.json"
+
+# the layout after the last repairs; variant = "base" reads the flow's own
+[vars]
+variant = "eco"
 
 [files]
 synth = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/1_2_yosys.v"
-odb   = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/6_final.odb"
-gds   = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/6_final.gds"
+odb   = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/$variant/6_final.odb"
+gds   = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Corners: the pad models, because the bench runs the whole chip
@@ -76,3 +80,18 @@ input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops before the power grid and stitches the chains after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's test interface carries test_mode, which only the top's clock muxes read"

@@ -160,6 +160,16 @@
   // The first frame goes out in the first spi_sclk cycle after rst_n rises.
   static task automatic chip_reset(input real low_ns = 200.0);
     bench_armed = 1'b0;
+
+    // At power-up rst_n and spi_cs_n hold the resets without an edge, which the simulator does
+    // not act on. An empty frame after a short release gives every reset a falling edge.
+    if (!rst_n) begin
+      rst_n = 1'b1;
+      #(25.0);
+      spi_cs_n = 1'b0;
+      #(25.0);
+      spi_cs_n = 1'b1;
+    end
     rst_n = 1'b0;
     reset_bench_state();
     #(low_ns + real'(rand32() % 10000) / 1000.0);

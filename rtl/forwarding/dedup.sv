@@ -402,6 +402,16 @@ module dedup (
   assign window_write     = window_write_nominal | window_write_redundant;
   assign lookup_in_flight = lookup_valid | compare_valid | update_valid | write_valid;
 
+  // The assertions hold from the first reset on, not on power-up contents.
+  // Only assertions read the flag, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       write_back_age <= 3'd0;
@@ -415,10 +425,10 @@ module dedup (
       end
 
       // write-back within six cycles of the header at the input register
-      assert (write_back_age <= WRITE_BACK_LIMIT);
+      assert (!checks_armed || (write_back_age <= WRITE_BACK_LIMIT));
 
       // no header while a lookup is in flight, so no bypass is needed
-      assert (!(header && lookup_in_flight));
+      assert (!checks_armed || !(header && lookup_in_flight));
     end
   end
 

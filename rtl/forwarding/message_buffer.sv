@@ -124,6 +124,16 @@ module message_buffer (
     end
   end
 
+  // The assertions hold from the first reset on, not on power-up contents.
+  // Only assertions read the flag, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       assembly_waiting <= 1'b0;
@@ -135,7 +145,7 @@ module message_buffer (
       end
 
       // a new message never overwrites one still waiting for the output buffer
-      assert (!(header && assembly_waiting && !transfer));
+      assert (!checks_armed || !(header && assembly_waiting && !transfer));
     end
   end
 
