@@ -409,6 +409,8 @@ module dedup (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       checks_armed <= 1'b1;
+    end else begin
+      checks_armed <= checks_armed;
     end
   end
 
