@@ -369,7 +369,6 @@ module rx_fifo_control (
   // ==========================================================================
   logic        tag_clock;
   logic [15:0] tag_low;
-  logic        sample_clock;
   logic        sample_load;
   logic [31:0] residence;
   logic [63:0] time_sample;
@@ -396,18 +395,14 @@ module rx_fifo_control (
 
   assign sample_load = word_valid && (word_index == 3'd1);
 
-  clock_gate u_sample_gate (
-    .clock       (clock),
-    .enable      (sample_load),
-    .test_enable (scan_en),
-    .gated_clock (sample_clock)
-  );
-
-  always_ff @(posedge sample_clock or negedge reset_n) begin
+  // The sample registers take an enable on the free clock. Behind a clock gate they were
+  // clocked 0.8 ns after cycle_count, and the hold repair of the subtraction's low bits then
+  // delayed its whole carry chain.
+  always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       residence   <= '0;
       time_sample <= '0;
-    end else begin
+    end else if (sample_load) begin
       residence   <= cycle_count - {ram_read_data_q[31:16], tag_low};
       time_sample <= time_now;
     end
