@@ -93,7 +93,7 @@ endef
 # The top is placed and routed on the partitions' abstracts and repaired on
 # their timing views, so the views' Liberty is an input of its last repairs only.
 PARTITION_GDS = $(foreach p,forwarding timekeeping,$(call flow_results,$(p),eco)/6_final.gds)
-VIEWS_LEF     = $(foreach p,forwarding timekeeping,$(FLOW_BUILD)/views/$(p).lef)
+VIEWS_LEF     = $(foreach p,forwarding timekeeping,$(FLOW_BUILD)/views/$(p).lef $(FLOW_BUILD)/views/$(p)_slow_latency.txt)
 VIEWS_LIB     = $(foreach p,forwarding timekeeping,$(foreach c,slow typ fast,$(FLOW_BUILD)/views/$(p)_$(c).lib))
 
 $(eval $(call flow_level,forwarding))
@@ -123,6 +123,8 @@ views-$(1): $$(if $$(filter 6_final,$(ABSTRACT_SOURCE)),eco-$(1),place-$(1))
 	done
 	cmp -s $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1).lef $(FLOW_BUILD)/views/$(1).lef || \
 	    cp $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1).lef $(FLOW_BUILD)/views/
+	cmp -s $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1)_slow_latency.txt $(FLOW_BUILD)/views/$(1)_slow_latency.txt || \
+	    cp $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1)_slow_latency.txt $(FLOW_BUILD)/views/
 
 endef
 

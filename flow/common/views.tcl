@@ -30,3 +30,9 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
+
+# Mean insertion delay of the registers, which the top's tree takes off the
+# partition's clock pin
+set channel [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${corner}_latency.txt w]
+puts $channel [format %.4f [mean_clock_arrival clk_core]]
+close $channel

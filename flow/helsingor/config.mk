@@ -7,6 +7,7 @@ export DESIGN_NICKNAME   = helsingor
 export SRAMS             = RM_IHPSG13_2P_256x32_c2_bm_bist
 PARTITIONS               = forwarding timekeeping
 VIEWS                    = $(FLOW_ROOT)/$(or $(FLOW_BUILD),build/flow)/views
+export PARTITION_VIEWS   = $(VIEWS)
 IO_VIEWS                 = $(PLATFORM_DIR)/lib/sg13g2_io
 
 # ----------------------------------------------------------------------------
