@@ -18,7 +18,7 @@ LOG_DIR = "build/ci"
 # ----------------------------------------------------------------------------
 
 def signoff_function(level):
-    checks = "lock,design,bench,mutants"
+    checks = "lock,design,bench,coverage,mutants"
     return f"signoff run signoff/{level}.toml --only {checks} --out {LOG_DIR}/signoff_{level}"
 
 

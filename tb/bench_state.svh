@@ -384,3 +384,12 @@
   int     servo_kp = 0;
   int     servo_ki = 0;
   bit     servo_in_holdover = 1'b1;
+
+  // ==========================================================================
+  // Memory test runs
+  // ==========================================================================
+
+  // The sweep's first start sees rx_clk return 65 ns before its last SPI edge. A start is
+  // accepted from a lead of about 30 ns.
+  localparam real START_LEAD_FIRST = 65.0;
+  localparam int  START_TRIES      = 16;

@@ -1115,6 +1115,47 @@
     pps_calibrate(1.0e9, 20000.0, 1);
   endtask
 
+  // A TIME message from the grandmaster's link with no destination set is taken as an offset
+  // sample and leaves no copy. The servo is off, so the sample moves nothing but OFFSET and
+  // holdover.
+  static task automatic time_without_destinations();
+    int      count;
+    int      x;
+    real     expected;
+    real     t0;
+    commit_t c;
+
+    reg_write(REG_TIME_DESTINATIONS, 16'h0000);
+    reg_write(REG_TK_IRQ_STATUS, 16'h001F);
+    gm_base_t = $realtime;
+    gm_base_ns = chip_ns_at($realtime) + 900.0;
+    count = time_commits.size();
+    void'(push_gm_time(1, 0));
+    for (int n = 0; n < 3; n++)
+      void'(push_fresh(8'h9A));
+    wait_drain("TIME message without destinations");
+    if (time_commits.size() <= count) begin
+      error("TIME message without destinations not committed");
+      return;
+    end
+    c = time_commits[time_commits.size() - 1];
+    expected = real'(message_payload(c.beats)) - chip_ns(c.rel_arrival);
+    read_offset(x);
+    if (real'(x) - expected > 25.0 + calibration_spread || expected - real'(x) > 25.0 + calibration_spread)
+      error($sformatf("TIME message without destinations: OFFSET %0d ns, expected %0.1f ns", x, expected));
+    if (holdover !== 1'b0)
+      error("holdover high after a sample with the servo off");
+    reg_check(REG_TK_IRQ_STATUS, 16'h0004, "holdover_exit on a sample with the servo off", 16'h0004);
+
+    // back into holdover, as the next steps start from it
+    t0 = $realtime;
+    while (holdover !== 1'b1 && $realtime - t0 < 40.0 * 128.0 * core_period)
+      #(500.0);
+    if (holdover !== 1'b1)
+      error("no holdover after HOLDOVER_TIMEOUT following a sample with the servo off");
+    reg_write(REG_TIME_DESTINATIONS, 16'h0100);
+  endtask
+
   static task automatic test_time();
     int          servo_offsets [0:5] = '{-2600, -1200, -3400, 2200, -700, 300};
     int          x;
@@ -1200,6 +1241,7 @@
     while ($realtime - t_last < 24.0 * 128.0 * core_period + 8000.0)
       #(1000.0);
     check_gm(1, 32'h0000_1111, "better candidate timed out");
+    time_without_destinations();
     reg_write(REG_TK_IRQ_STATUS, 16'h001F);
     holdover_on_average();
 
@@ -1331,6 +1373,19 @@
     // the end of the pulse carries into bit 32
     pps_after_load(64'd281_475_000_000_000, 1, "second across 2^48");
     pps_after_load(64'd2_279_206_000_000_000, 1, "pulse end across 2^32");
+
+    // a second that passes while the next one is recomputed after a load gives no pulse
+    reg_write(REG_TK_IRQ_STATUS, 16'h0010);
+    begin
+      int rises;
+      rises = pps_rises;
+      time_load(64'd7_000_000_000 - 64'd300);
+      #(4000.0);
+      if (pps_rises != rises)
+        error("pps for a second that passed while the next second was recomputed");
+      reg_check(REG_TK_IRQ_STATUS, 16'h0000, "pps interrupt for a second passed in the recomputation",
+                16'h0010);
+    end
     time_load(64'd3_000_000_000 - 64'd5000);
     pps_calibrate(3.0e9, 20000.0, 1);
 
@@ -1436,6 +1491,134 @@
   // ==========================================================================
   // mbist: memory test at reset, from SPI, with faults
   // ==========================================================================
+
+  // Each port reset completes without its link clock, and a release shows only once that clock
+  // runs again. A hold or a memory test start in that interval finds both ports still in reset.
+  static task automatic ports_without_link_clocks();
+    logic [15:0] cycles;
+
+    reg_write(REG_IRQ_STATUS, 16'h0007);
+    reg_write(REG_CONTROL, 16'h0000);
+    poll_status(0, 1'b0, "ingress port release");
+    poll_status(1, 1'b0, "egress port release");
+    rx_clock_on = 1'b0;
+    tx_clock_on = 1'b0;
+    #(200.0);
+    reg_write(REG_CONTROL, 16'h0003);
+    poll_status(0, 1'b1, "ingress port reset without rx_clk");
+    poll_status(1, 1'b1, "egress port reset without tx_clk");
+
+    // released, then held again before the link clocks return
+    reg_write(REG_CONTROL, 16'h0000);
+    #(2000.0);
+    reg_check(REG_STATUS, 16'h0003, "port releases without link clocks", 16'h0003);
+    reg_write(REG_CONTROL, 16'h0003);
+    #(500.0);
+    reg_check(REG_STATUS, 16'h0003, "ports held again without link clocks", 16'h0003);
+    rx_clock_on = 1'b1;
+    tx_clock_on = 1'b1;
+    #(2000.0);
+    reg_check(REG_STATUS, 16'h0003, "ports held again as the link clocks return", 16'h0003);
+
+    // released again, then a memory test that the status still allows; the port stays in
+    // reset until the test ends, even once its clock returns
+    rx_clock_on = 1'b0;
+    tx_clock_on = 1'b0;
+    #(200.0);
+    reg_write(REG_CONTROL, 16'h0000);
+    #(500.0);
+    reg_write(REG_CONTROL, 16'h0010);
+    reg_check(REG_MBIST_STATUS, 16'h0200, "test started by the status of released ports", 16'h077F);
+    rx_clock_on = 1'b1;
+    tx_clock_on = 1'b1;
+    #(2000.0);
+    reg_check(REG_MBIST_STATUS, 16'h0200, "test running as the link clocks return", 16'h077F);
+    reg_check(REG_STATUS, 16'h0003, "released ports during the test", 16'h0003);
+    wait_mbist_done("memory test with released ports and no link clocks", 7'h00, cycles);
+    reg_check(REG_IRQ_STATUS, 16'h0001, "mbist_done alone", 16'h0007);
+    reg_write(REG_IRQ_STATUS, 16'h0007);
+    poll_status(0, 1'b0, "ingress port release after the test");
+    poll_status(1, 1'b0, "egress port release after the test");
+
+    // the start that releases both ports, with the link clocks running
+    reg_write(REG_CONTROL, 16'h0003);
+    poll_status(0, 1'b1, "ingress port reset");
+    poll_status(1, 1'b1, "egress port reset");
+    reg_write(REG_CONTROL, 16'h0010);
+    reg_check(REG_MBIST_STATUS, 16'h0200, "test started by the write that releases the ports", 16'h077F);
+    reg_check(REG_STATUS, 16'h0003, "ports released by the start during the test", 16'h0003);
+    wait_mbist_done("memory test started by the write that releases the ports", 7'h00, cycles);
+    reg_check(REG_IRQ_STATUS, 16'h0001, "mbist_done alone", 16'h0007);
+    reg_write(REG_IRQ_STATUS, 16'h0007);
+    poll_status(0, 1'b0, "ingress port release after the test");
+    poll_status(1, 1'b0, "egress port release after the test");
+    reg_write(REG_CONTROL, 16'h0003);
+    poll_status(0, 1'b1, "ingress port reset");
+    poll_status(1, 1'b1, "egress port reset");
+  endtask
+
+  // A start that meets the ingress port leaving reset is judged by the status in that cycle:
+  // refused with the port running, or accepted and the port held again until the test ends.
+  // The return of rx_clk comes later at each try, in steps shorter than a clk_core cycle, until
+  // a start is accepted.
+  static task automatic start_as_port_leaves_reset();
+    logic [15:0] status;
+    logic [15:0] cycles;
+    logic [15:0] cycles_before;
+    bit          accepted;
+    real         lead;
+    int          tries;
+
+    reg_read(REG_MBIST_CYCLES, cycles_before);
+    accepted = 1'b0;
+    tries = 0;
+    while (!accepted && tries < START_TRIES) begin
+      lead = START_LEAD_FIRST - 5.0 * real'(tries);
+      rx_clock_on = 1'b0;
+      #(100.0);
+      reg_write(REG_CONTROL, 16'h0003);
+      poll_status(0, 1'b1, "ingress port reset without rx_clk");
+      reg_write(REG_CONTROL, 16'h0002);
+      reg_write(REG_IRQ_STATUS, 16'h0007);
+      #(100.0);
+
+      // the start's last edge comes 1,260 ns after its request
+      fork
+        begin
+          #(1260.0 - lead);
+          rx_clock_on = 1'b1;
+        end
+      join_none
+      reg_write(REG_CONTROL, 16'h0012);
+      reg_read(REG_MBIST_STATUS, status);
+      if (status[10]) begin
+        if (status[9] || status[8] != 1'b1 || status[6:0] != 7'h00)
+          error($sformatf("refused start: MBIST_STATUS %04h, expected refused and done only", status));
+        reg_check(REG_IRQ_STATUS, 16'h0004, "mbist_refused alone", 16'h0007);
+        reg_check(REG_MBIST_CYCLES, cycles_before, "MBIST_CYCLES after a refused start");
+        poll_status(0, 1'b0, "ingress port running after a refused start");
+      end else begin
+        accepted = 1'b1;
+        if (tries == 0)
+          error("bench: the first start in the sweep is accepted, so it misses the port's release");
+        note($sformatf("start accepted with rx_clk back %0.1f ns before its last edge", lead));
+        if (!status[9])
+          error($sformatf("start neither refused nor running: MBIST_STATUS %04h", status));
+        reg_check(REG_STATUS, 16'h0003, "ports during a test started as the ingress port leaves reset",
+                  16'h0003);
+        wait_mbist_done("memory test started as the ingress port leaves reset", 7'h00, cycles);
+        reg_check(REG_IRQ_STATUS, 16'h0001, "mbist_done alone", 16'h0007);
+        poll_status(0, 1'b0, "ingress port release after the test");
+        reg_check(REG_STATUS, 16'h0002, "egress port held after the test", 16'h0002);
+      end
+      tries++;
+    end
+    if (!accepted)
+      error($sformatf("no start accepted in %0d tries as the ingress port leaves reset", tries));
+    reg_write(REG_IRQ_STATUS, 16'h0007);
+    reg_write(REG_CONTROL, 16'h0003);
+    poll_status(0, 1'b1, "ingress port reset");
+  endtask
 
   static task automatic test_mbist();
     logic [15:0] cycles;
@@ -1549,6 +1732,8 @@
     reg_write(REG_MBIST_INJECT, 16'h0000);
     reg_write(REG_CONTROL, 16'h0013);
     wait_mbist_done("memory test after the faults", 7'h00, cycles);
+    ports_without_link_clocks();
+    start_as_port_leaves_reset();
 
     // back in service: windows empty, old sequences forwarded again
     reg_write(REG_CONTROL, 16'h0000);
