@@ -120,7 +120,9 @@ foreach net [$block getNets] {
 }
 source $::env(FASTROUTE_TCL)
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+# A few gcells of overflow near the repaired pins are left to the detailed router.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 50 \
+    -allow_congestion -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
