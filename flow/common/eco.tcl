@@ -102,9 +102,44 @@ utl::info FLW 940 "Clock buffers cloned for fanout or slew: $cloned"
 global_connect
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Scan chains are stitched after the flow buffers its ports, so a chain end can
+# meet a flop directly. Such a port gets a buffer of its own beside it.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![flow::is_buffer [[$iterm getInst] getMaster]]} { set direct 1 }
+    }
+    if {!$direct} continue
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+    set port_net [odb::dbNet_create $block port_net_$name]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+}
+utl::info FLW 943 "Ports given a buffer: $buffered"
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and timing
 # ----------------------------------------------------------------------------
-repair_design -slew_margin 10 -cap_margin 10
+# The margins cover the change of parasitics when every wire is routed again.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
