@@ -72,6 +72,15 @@ if {$::sdc_mode eq "flow"} {
     # that one corner alone does not have. The mode files time it one corner
     # at a time, and the flow leaves it alone.
     set_false_path -to [get_clocks tx_clk_out]
+
+    # The flops' scan inputs matter only while shifting, where the shift clock
+    # times them. In operation the mode files hold scan_en low, which
+    # deselects them. Timed here at 133 MHz, they made the hold repair for the
+    # shift clock cost setup that no mode has. They exist once scan is in.
+    set scan_data_pins [get_pins -quiet */SCD]
+    if {[llength $scan_data_pins]} {
+        set_false_path -from [get_clocks {clk_core rx_clk tx_clk spi_sclk}] -to $scan_data_pins
+    }
 }
 
 # ----------------------------------------------------------------------------
