@@ -173,6 +173,10 @@ if {![design_is_routed]} { error "ECO: unrouted nets remain" }
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
+# The database goes out first: extraction drops the router's minimum-area
+# patches from the wires in memory.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 # The flow's extraction, for the record only: sign-off extracts again.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -183,5 +187,3 @@ puts "ECO end"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
