@@ -32,7 +32,8 @@ if {$corner eq "slow"} {
 }
 
 # Mean insertion delay of the registers, which the top's tree takes off the
-# partition's clock pin
+# partition's clock pin. It is rounded to 50 ps, so that repairs inside the
+# partition leave the top's tree as it is.
 set channel [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${corner}_latency.txt w]
-puts $channel [format %.4f [mean_clock_arrival clk_core]]
+puts $channel [format %.2f [expr {round([mean_clock_arrival clk_core] / 0.05) * 0.05}]]
 close $channel
