@@ -25,7 +25,7 @@ flow_common = $(addprefix flow/common/,config.mk lib.tcl make_tracks.tcl fastrou
 # A stage's slack report, written again only when the stage has run since
 flow_report = [ $(FLOW_BUILD)/$(1)/$(2)_report.txt -nt $(FLOW_BUILD)/$(1)/$(2).hash ] || { \
 	$(FLOW_RUN) $(1) flow/common/report_place.tcl $(3) $(4) && \
-	cp $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/$(3).log $(FLOW_BUILD)/$(1)/$(2)_report.txt; }
+	cp $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/$${FLOW_VARIANT:-base}/$(3).log $(FLOW_BUILD)/$(1)/$(2)_report.txt; }
 
 # ----------------------------------------------------------------------------
 # Synthesis, floorplan and placement
@@ -92,7 +92,7 @@ endef
 
 # The top is placed and routed on the partitions' abstracts and repaired on
 # their timing views, so the views' Liberty is an input of its last repairs only.
-PARTITION_GDS = $(foreach p,forwarding timekeeping,$(call flow_results,$(p),eco)/6_final.gds)
+PARTITION_GDS = $(foreach p,forwarding timekeeping,$(call flow_results,$(p),$(FINAL_VARIANT_$(p)))/6_final.gds)
 VIEWS_LEF     = $(foreach p,forwarding timekeeping,$(FLOW_BUILD)/views/$(p).lef $(FLOW_BUILD)/views/$(p)_slow_latency.txt)
 VIEWS_LIB     = $(foreach p,forwarding timekeeping,$(foreach c,slow typ fast,$(FLOW_BUILD)/views/$(p)_$(c).lib))
 
@@ -106,25 +106,30 @@ $(eval $(call flow_level,helsingor,views-forwarding views-timekeeping,$$(VIEWS_L
 # One session for each corner: with several corners loaded, the fast view
 # gets the slow clock-to-output and hides hold misses at the top.
 ABSTRACT_SOURCE ?= 6_final
-VIEW_VARIANT     = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),eco,base)
+# The layout each level hands on: forwarding's ECO reroute left shorts on
+# Metal5 (run eco-1), so its flow layout stands.
+FINAL_VARIANT_forwarding  = base
+FINAL_VARIANT_timekeeping = eco
+final_variant = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(FINAL_VARIANT_$(1)),base)
+final_target  = $(if $(filter eco,$(call final_variant,$(1))),eco-$(1),$(if $(filter 6_final,$(ABSTRACT_SOURCE)),final-$(1),place-$(1)))
 
 define flow_views
 
 .PHONY: views-$(1)
-views-$(1): $$(if $$(filter 6_final,$(ABSTRACT_SOURCE)),eco-$(1),place-$(1))
+views-$(1): $$(call final_target,$(1))
 	mkdir -p $(FLOW_BUILD)/views
 	for corner in slow typ fast; do \
-	    FLOW_VARIANT=$(VIEW_VARIANT) $(FLOW_RUN) $(1) flow/common/views.tcl views_$$$$corner \
+	    FLOW_VARIANT=$$(call final_variant,$(1)) $(FLOW_RUN) $(1) flow/common/views.tcl views_$$$$corner \
 	        CORNERS=$$$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) || exit 1; \
 	done
 	for corner in slow typ fast; do \
-	    cmp -s $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1)_$$$$corner.lib $(FLOW_BUILD)/views/$(1)_$$$$corner.lib || \
-	        cp $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1)_$$$$corner.lib $(FLOW_BUILD)/views/; \
+	    cmp -s $$(call flow_results,$(1),$$(call final_variant,$(1)))/$(1)_$$$$corner.lib $(FLOW_BUILD)/views/$(1)_$$$$corner.lib || \
+	        cp $$(call flow_results,$(1),$$(call final_variant,$(1)))/$(1)_$$$$corner.lib $(FLOW_BUILD)/views/; \
 	done
-	cmp -s $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1).lef $(FLOW_BUILD)/views/$(1).lef || \
-	    cp $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1).lef $(FLOW_BUILD)/views/
-	cmp -s $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1)_slow_latency.txt $(FLOW_BUILD)/views/$(1)_slow_latency.txt || \
-	    cp $$(call flow_results,$(1),$(VIEW_VARIANT))/$(1)_slow_latency.txt $(FLOW_BUILD)/views/
+	cmp -s $$(call flow_results,$(1),$$(call final_variant,$(1)))/$(1).lef $(FLOW_BUILD)/views/$(1).lef || \
+	    cp $$(call flow_results,$(1),$$(call final_variant,$(1)))/$(1).lef $(FLOW_BUILD)/views/
+	cmp -s $$(call flow_results,$(1),$$(call final_variant,$(1)))/$(1)_slow_latency.txt $(FLOW_BUILD)/views/$(1)_slow_latency.txt || \
+	    cp $$(call flow_results,$(1),$$(call final_variant,$(1)))/$(1)_slow_latency.txt $(FLOW_BUILD)/views/
 
 endef
 

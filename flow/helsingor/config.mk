@@ -20,7 +20,8 @@ export LOAD_ADDITIONAL_FILES = 0
 export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
                            $(foreach p,$(PARTITIONS),$(VIEWS)/$(p).lef)
 export ADDITIONAL_GDS    = $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
-                           $(foreach p,$(PARTITIONS),$(FLOW_ROOT)/$(or $(FLOW_BUILD),build/flow)/$(p)/results/ihp-sg13g2/$(p)/eco/6_final.gds)
+                           $(FLOW_ROOT)/$(or $(FLOW_BUILD),build/flow)/forwarding/results/ihp-sg13g2/forwarding/base/6_final.gds \
+                           $(FLOW_ROOT)/$(or $(FLOW_BUILD),build/flow)/timekeeping/results/ihp-sg13g2/timekeeping/eco/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
