@@ -116,17 +116,21 @@ foreach bterm [$block getBTerms] {
         if {![flow::is_buffer [[$iterm getInst] getMaster]]} { set direct 1 }
     }
     if {!$direct} continue
+    # The port keeps its net, whose name other tools expect to be the port's;
+    # the logic moves to a new net behind the buffer.
     set name [string map {[ _ ] _} [$bterm getName]]
     set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
-    set port_net [odb::dbNet_create $block port_net_$name]
-    $bterm disconnect
-    $bterm connect $port_net
-    if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm X] connect $net
-    } else {
+    set inner_net [odb::dbNet_create $block port_inner_$name]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    foreach iterm [$net getITerms] {
+        if {$input == [$iterm isInputSignal]} { $iterm disconnect; $iterm connect $inner_net }
+    }
+    if {$input} {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $port_net
+        [$buffer findITerm X] connect $inner_net
+    } else {
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm X] connect $net
     }
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
@@ -138,8 +142,9 @@ utl::info FLW 943 "Ports given a buffer: $buffered"
 # ----------------------------------------------------------------------------
 # Slew, capacitance and timing
 # ----------------------------------------------------------------------------
-# The margins cover the change of parasitics when every wire is routed again.
-repair_design -slew_margin 20 -cap_margin 20
+# The margins cover the change of parasitics when every wire is routed again
+# (an SRAM output at 69 fF against 64 after a 20% margin).
+repair_design -slew_margin 20 -cap_margin 40
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
