@@ -969,3 +969,74 @@ shows what it prevents.
 
 The model writes back in cycle 5. The RTL forms the word in cycle 5 and writes it in cycle 6, which
 still leaves the next read 4 cycles later, so no bypass is needed.
+
+15 Implementation
+=================
+
+15.1 Flow Stages
+----------------
+
+Each level is built by the OpenROAD flow scripts in the stages below. A stage runs again only when
+the content of one of its inputs has changed, and each stage starts from the database of the one
+before it.
+
+.. table:: Flow stages of a level
+
+   ===========  ======================  ==========================================================
+   Stage        Target                  Adds
+   ===========  ======================  ==========================================================
+   synthesis    ``synth-LEVEL``         netlist, partitions as black boxes at the top
+   floorplan    ``floorplan-LEVEL``     outline, macros, pads, scan flops, power grid
+   placement    ``place-LEVEL``         placement, scan chains stitched by location
+   clock tree   ``cts-LEVEL``           trees, hold and setup repair on the built tree
+   global route ``grt-LEVEL``           global routes, repair on their parasitics, antenna diodes
+   route        ``route-LEVEL``         detailed routes, filler cells
+   final        ``final-LEVEL``         metal fill (partitions), final netlist and GDS
+   repairs      ``eco-LEVEL``           repairs on the sign-off command's parasitics (15.4)
+   ===========  ======================  ==========================================================
+
+Detailed routing and the repairs run on eight threads, every other stage on four. Each partition's
+timing view is written from the layout it hands on, one corner per session, with the mean clock
+insertion of its registers at the slow corner. ``make signoff`` builds every level in order from a
+clean checkout, then runs the sign-off command on each level and the checks of section 15.6.
+
+15.2 Scan
+---------
+
+Scan flops replace the plain flops after the floorplan, and the chains are stitched after global
+placement by location: the flops of a level are cut into eight horizontal stripes of equal count, each
+walked as one chain segment. The top's segment of chain k starts at the ``rx_data[k]`` pad and ends on
+``u_forwarding/scan_in[k]``, forwarding's segment continues into timekeeping's, and timekeeping's
+``scan_out[k]`` reaches the ``tx_data[k]`` pad through the top's scan output mux. No segment ends on a
+synchronizer's first stage. The flops inside the glitch-free memory clock muxes stay out of the
+chains. Every clock gate takes ``scan_en`` on its test enable.
+
+15.3 Clock Trees
+----------------
+
+Trees are built with clusters of at most 8 sinks, 60 um across, and buffers at most 100 um apart,
+within the library's fanout limit of 8. The SRAM clock pins are sinks of the same trees as the
+registers. At the top, each partition's clock pin is driven through a buffer of its own from the
+highest tree net that arrives no earlier than the pin's balanced arrival less the partition's own
+insertion delay, so that the partitions' registers are clocked closer to the top's. After routing, a
+clock buffer with more than eight loads, or with a sink slower than 0.17 ns at the slow corner, is
+cloned on the same input and takes half of the loads.
+
+15.4 Repairs After Routing
+--------------------------
+
+The flow repairs slew, capacitance and timing on estimated wires, so a routed level can still miss a
+limit. The repair stage reads the sign-off command's parasitics of the routed layout, so that its
+slack starts where sign-off's does, and then puts a buffer at each port that meets logic directly,
+clones clock buffers, repairs slew and capacitance with margins of 20% and 40%, repairs setup with a
+margin of 0.10 ns and hold with 0.05 ns, and routes every signal wire again. The layout a level hands
+on is named in ``flow/flow.mk``. Timekeeping hands on the repaired layout; forwarding hands on its
+flow layout, because the reroute of its repaired database did not converge (run eco-1).
+
+15.5 Chip Finishing
+-------------------
+
+The partitions' abstracts carry no antenna areas, so before the top's global route an antenna diode
+is placed beside each partition input and beside each top gate that a partition drives. The seal ring
+and the density fill are added to the top's GDS by a KLayout script after the flow, and the
+partitions' GDS are merged into it.

@@ -91,55 +91,39 @@ module link_rx (
   //
   // The CRC is linear, so the window's CRC is the initial value's term plus one term for each
   // beat, each a shallow XOR tree. A chain of six beat updates was the deepest path of rx_clk.
+  // The terms are written as functions, so that synthesis sees one network and not a chain of
+  // kept modules.
   logic        history_clock;
   logic [15:0] history [6];
   logic [15:0] window_crc;
   logic [15:0] window_crc_next;
-  logic [15:0] initial_term [7];
-  logic [15:0] beat_term [6];
 
-  assign initial_term[0] = 16'hFFFF;
-
-  for (genvar k = 0; k < 6; k++) begin : g_initial
-    crc16_beat u_advance (
-      .crc_in  (initial_term[k]),
-      .beat    (16'h0000),
-      .crc_out (initial_term[k + 1])
-    );
-  end
-
-  for (genvar k = 0; k < 6; k++) begin : g_window
-    logic [15:0] window_beat;
-    logic [15:0] term [6 - k];
-
-    if (k == 5) begin : g_latest
-      assign window_beat = beat;
-    end else begin : g_stored
-      assign window_beat = history[4 - k];
+  function automatic logic [15:0] crc_step(input logic [15:0] crc_in, input logic [15:0] word);
+    logic [15:0] crc;
+    crc = crc_in;
+    for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+      crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ word[bit_index]) ? 16'h1021 : 16'h0000);
     end
-
-    crc16_beat u_inject (
-      .crc_in  (16'h0000),
-      .beat    (window_beat),
-      .crc_out (term[0])
-    );
-
-    // later beats of the window shift this one's term onward
-    for (genvar later = 0; later < 5 - k; later++) begin : g_advance
-      crc16_beat u_advance (
-        .crc_in  (term[later]),
-        .beat    (16'h0000),
-        .crc_out (term[later + 1])
-      );
-    end
-
-    assign beat_term[k] = term[5 - k];
-  end
+    return crc;
+  endfunction
 
   always_comb begin
-    window_crc_next = initial_term[6];
+    logic [15:0] term;
+    logic [15:0] window_beat;
+
+    term = 16'hFFFF;
     for (int k = 0; k < 6; k++) begin
-      window_crc_next ^= beat_term[k];
+      term = crc_step(term, 16'h0000);
+    end
+    window_crc_next = term;
+
+    for (int k = 0; k < 6; k++) begin
+      window_beat = (k == 5) ? beat : history[4 - k];
+      term = crc_step(16'h0000, window_beat);
+      for (int later = 0; later < 5 - k; later++) begin
+        term = crc_step(term, 16'h0000);
+      end
+      window_crc_next ^= term;
     end
   end
 
