@@ -77,9 +77,7 @@ OWN_CHECKS := check-scan check-scan-bad-input check-xcheck check-xcheck-bad-inpu
 .PHONY: signoff layouts signoff-levels own-checks
 
 layouts:
-	$(MAKE) final-forwarding final-timekeeping
 	$(MAKE) views-forwarding views-timekeeping
-	$(MAKE) final-helsingor
 	$(MAKE) chip-gds
 
 signoff-%:

@@ -1040,3 +1040,33 @@ The partitions' abstracts carry no antenna areas, so before the top's global rou
 is placed beside each partition input and beside each top gate that a partition drives. The seal ring
 and the density fill are added to the top's GDS by a KLayout script after the flow, and the
 partitions' GDS are merged into it.
+
+15.6 Checks of the Project
+--------------------------
+
+The sign-off command judges the function, timing, layout and power of each level. The targets it
+does not measure are held by the project's own scripts below, each a make target with a bad input
+that it must reject.
+
+.. table:: Own checks
+
+   ======================  ====================================================================
+   Target                  Judges
+   ======================  ====================================================================
+   ``check-scan``          each chain traced through all three netlists and shifted in Icarus
+                           with the kit's models: traced and simulated lengths equal, lengths
+                           within 10%, no chain ending on a synchronizer's first stage
+   ``check-xcheck``        four-state simulation of the chip from reset, on the RTL and on the
+                           gate-level netlist: no control output unknown for 500 cycles
+   ``check-flat-timing``   every mode at both corners in OpenSTA on the linked netlists of all
+                           levels, with each level's parasitics: no negative slack, no
+                           unconstrained endpoint
+   ``check-skew``          clock insertion delay from the pad to the registers and SRAM pins of
+                           each level, and the skew between levels
+   ``check-utilization``   cells and macros of all levels against the top's core
+   ``check-em``            DC current of each grid segment, via and supply pad against the
+                           technology LEF's limits
+   ``check-ir-sum``        the top's drop plus the worst partition's, at most 3% per rail
+   ``check-pins``          each pad's side and slot against the interface specification, and
+                           the committed bonding table and pin list against the layout
+   ======================  ====================================================================

@@ -22,6 +22,11 @@ flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(or $(2),base)
 flow_common = $(addprefix flow/common/,config.mk lib.tcl make_tracks.tcl fastroute.tcl \
     post_floorplan.tcl pdn_partition.tcl post_global_place.tcl post_cts.tcl) flow/stage.sh
 
+# Partitions fill Metal1 to Metal5 in the flow; the chip's finishing step fills
+# the rest over the whole die.
+PARTITION_FILL = $(abspath $(FLOW_BUILD))/partition_fill.json
+flow_fill = $(if $(filter helsingor,$(1)),,USE_FILL=1 FILL_CONFIG=$(PARTITION_FILL))
+
 # A stage's slack report, written again only when the stage has run since
 flow_report = [ $(FLOW_BUILD)/$(1)/$(2)_report.txt -nt $(FLOW_BUILD)/$(1)/$(2).hash ] || { \
 	$(FLOW_RUN) $(1) flow/common/report_place.tcl $(3) $(4) && \
@@ -67,18 +72,20 @@ route-$(1): grt-$(1)
 	    $$(wildcard flow/$(1)/*) $$(flow_common)
 
 final-$(1): route-$(1)
+	python3 flow/common/partition_fill.py $(PARTITION_FILL)
 	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) final route \
-	    "$$(if $$(filter helsingor,$(1)),,USE_FILL=1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
-	    $$(wildcard flow/$(1)/*) $$(flow_common) $(4)
+	    "$$(call flow_fill,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
+	    $$(wildcard flow/$(1)/*) $$(flow_common) flow/common/partition_fill.py $(4)
 
 # Last repairs on the routed database, then fill and GDS again, as the eco variant
 eco-$(1): final-$(1)
 	FLOW_VARIANT=eco RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) eco route \
 	    "NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run" \
 	    flow/common/eco.tcl $$(wildcard flow/$(1)/*) $$(flow_common) $$(wildcard constraints/$(1)*.sdc) $(5)
+	python3 flow/common/partition_fill.py $(PARTITION_FILL)
 	FLOW_VARIANT=eco RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) eco_final eco \
-	    "$$(if $$(filter helsingor,$(1)),,USE_FILL=1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
-	    $$(wildcard flow/$(1)/*) $(4)
+	    "$$(call flow_fill,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
+	    $$(wildcard flow/$(1)/*) flow/common/partition_fill.py $(4)
 
 # a trial tree in a session of its own, one corner at a time
 cts-estimate-$(1): place-$(1)
@@ -110,6 +117,7 @@ ABSTRACT_SOURCE ?= 6_final
 # Metal5 (run eco-1), so its flow layout stands.
 FINAL_VARIANT_forwarding  = base
 FINAL_VARIANT_timekeeping = eco
+FINAL_VARIANT_helsingor   = base
 final_variant = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(FINAL_VARIANT_$(1)),base)
 final_target  = $(if $(filter eco,$(call final_variant,$(1))),eco-$(1),$(if $(filter 6_final,$(ABSTRACT_SOURCE)),final-$(1),place-$(1)))
 

@@ -5,14 +5,14 @@
 include = ["signoff/helsingor.limits.toml", "signoff/helsingor.coverage.toml"]
 design = "designs/helsingor.json"
 
-# the layout after the last repairs; variant = "base" reads the flow's own
+# the flow's own layout; variant = "eco" reads the one after the last repairs
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/helsingor/results/ihp-sg13g2/helsingor/base/1_2_yosys.v"
 odb   = "build/flow/helsingor/results/ihp-sg13g2/helsingor/$variant/6_final.odb"
-gds   = "build/flow/helsingor/results/ihp-sg13g2/helsingor/$variant/6_final.gds"
+gds   = "build/flow/helsingor/results/ihp-sg13g2/helsingor/$variant/helsingor_chip.gds"
 
 # ----------------------------------------------------------------------------
 # Corners: the pad ring's views

@@ -43,3 +43,16 @@ utl::info FLW 930 "Antenna diodes at partition edges: $::added"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Hold buffers on the partitions' pins can land far from any free row of the
+# top's sparse core, where the default legalizer search stops (DPL-0036). The
+# stage's later legalizations retry with a wider search.
+if {[info commands ::flow_legalize] eq ""} {
+    rename ::detailed_placement ::flow_legalize
+    proc ::detailed_placement {args} {
+        if {[catch {::flow_legalize {*}$args} message]} {
+            utl::warn FLW 931 "detailed placement failed ($message), retried with a wider search"
+            ::flow_legalize -max_displacement {3000 800}
+        }
+    }
+}
