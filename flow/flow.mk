@@ -115,9 +115,9 @@ $(eval $(call flow_level,helsingor,views-forwarding views-timekeeping,$$(VIEWS_L
 ABSTRACT_SOURCE ?= 6_final
 # The layout each level hands on: forwarding's ECO reroute left shorts on
 # Metal5 (run eco-1), so its flow layout stands.
-FINAL_VARIANT_forwarding  = base
-FINAL_VARIANT_timekeeping = eco
-FINAL_VARIANT_helsingor   = base
+export FINAL_VARIANT_forwarding  = base
+export FINAL_VARIANT_timekeeping = eco
+export FINAL_VARIANT_helsingor   = base
 final_variant = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(FINAL_VARIANT_$(1)),base)
 final_target  = $(if $(filter eco,$(call final_variant,$(1))),eco-$(1),$(if $(filter 6_final,$(ABSTRACT_SOURCE)),final-$(1),place-$(1)))
 

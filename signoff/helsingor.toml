@@ -4,13 +4,14 @@
 
 include = ["signoff/helsingor.limits.toml", "signoff/helsingor.coverage.toml"]
 design = "designs/helsingor.json"
+patience = 3                       # the whole chip's decks and flat extraction take longer
 
 # the flow's own layout; variant = "eco" reads the one after the last repairs
 [vars]
 variant = "base"
 
 [files]
-synth = "build/flow/helsingor/results/ihp-sg13g2/helsingor/base/1_2_yosys.v"
+synth = "build/flow/helsingor/results/ihp-sg13g2/helsingor/$variant/1_2_yosys.v"
 odb   = "build/flow/helsingor/results/ihp-sg13g2/helsingor/$variant/6_final.odb"
 gds   = "build/flow/helsingor/results/ihp-sg13g2/helsingor/$variant/helsingor_chip.gds"
 

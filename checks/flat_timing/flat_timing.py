@@ -50,7 +50,7 @@ class CheckError(Exception):
 # ----------------------------------------------------------------------------
 
 def results(level, name):
-    return f"build/flow/{level}/results/ihp-sg13g2/{level}/base/{name}"
+    return f"build/flow/{level}/results/ihp-sg13g2/{level}/{os.environ.get('FINAL_VARIANT_' + level, 'base')}/{name}"
 
 
 def liberty(corner):

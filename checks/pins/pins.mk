@@ -5,7 +5,7 @@
 CHECK_STAGE  ?= 6_final
 CHECKS_BUILD ?= build/checks
 PINS_WORK     = $(CHECKS_BUILD)/pins
-PINS_TOP_ODB  = $(or $(FLOW_BUILD),build/flow)/helsingor/results/ihp-sg13g2/helsingor/base/$(CHECK_STAGE).odb
+PINS_TOP_ODB  = $(or $(FLOW_BUILD),build/flow)/helsingor/results/ihp-sg13g2/helsingor/$(FINAL_VARIANT_helsingor)/$(CHECK_STAGE).odb
 
 .PHONY: bonding-table check-pins check-pins-bad-input
 

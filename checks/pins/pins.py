@@ -411,7 +411,7 @@ def compare_tables(tables, report):
 # Main
 # ----------------------------------------------------------------------------
 def results(flow, level, stage):
-    return os.path.join(flow, level, "results", "ihp-sg13g2", level, "base", f"{stage}.odb")
+    return os.path.join(flow, level, "results", "ihp-sg13g2", level, os.environ.get(f"FINAL_VARIANT_{level}", "base"), f"{stage}.odb")
 
 
 def main():

@@ -31,7 +31,7 @@ class CannotRun(Exception):
 
 
 def results(flow, level, stage):
-    return os.path.join(flow, level, "results", "ihp-sg13g2", level, "base", f"{stage}.odb")
+    return os.path.join(flow, level, "results", "ihp-sg13g2", level, os.environ.get(f"FINAL_VARIANT_{level}", "base"), f"{stage}.odb")
 
 
 def digest(path):

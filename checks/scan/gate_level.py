@@ -10,7 +10,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 LEVELS = ("forwarding", "timekeeping", "helsingor")
 SHARED = os.path.join(ROOT, os.environ.get("CHECKS_BUILD") or "build/checks")
 FLOW_RESULTS = os.path.join(os.environ.get("FLOW_BUILD") or "build/flow",
-                            "{level}", "results", "ihp-sg13g2", "{level}", "base")
+                            "{level}", "results", "ihp-sg13g2", "{level}", "{variant}")
 
 
 class CheckError(Exception):
@@ -53,7 +53,7 @@ def run(command, log_path, timeout, env=None):
 def level_netlist(level, stage):
     """The level's netlist at a stage: the flow's 6_final.v, or one written
     from the stage's database without physical-only cells."""
-    results = os.path.join(ROOT, FLOW_RESULTS.format(level=level))
+    results = os.path.join(ROOT, FLOW_RESULTS.format(level=level, variant=os.environ.get(f"FINAL_VARIANT_{level}", "base")))
     if stage == "6_final":
         path = os.path.join(results, "6_final.v")
         if not os.path.exists(path):

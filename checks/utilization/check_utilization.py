@@ -149,7 +149,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        databases = {level: os.path.join(args.flow, level, "results", "ihp-sg13g2", level, "base", f"{args.stage}.odb")
+        databases = {level: os.path.join(args.flow, level, "results", "ihp-sg13g2", level, os.environ.get(f"FINAL_VARIANT_{level}", "base"), f"{args.stage}.odb")
                      for level in [TOP] + PARTITIONS}
         for entry in args.odb:
             level, _, path = entry.partition("=")

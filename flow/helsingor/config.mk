@@ -74,3 +74,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/helsingor/pre_grt.tcl
 # (signal 11 in sta::Power::findActivity), so it is left to sign-off.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+
+# Repairs: SRAM pins and long top nets came out over their load and slew limits
+# once routed, so the flow repairs with margin.
+export CAP_MARGIN        = 40
+export SLEW_MARGIN       = 30
