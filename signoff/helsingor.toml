@@ -2,7 +2,7 @@
 # helsingor.toml: sign-off configuration of the chip top level
 # ============================================================================
 
-include = ["signoff/helsingor.limits.toml", "signoff/helsingor.coverage.toml"]
+include = ["signoff/helsingor.limits.toml", "signoff/helsingor.coverage.toml", "signoff/helsingor.crossings.toml"]
 design = "designs/helsingor.json"
 patience = 3                       # the whole chip's decks and flat extraction take longer
 

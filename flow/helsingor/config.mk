@@ -79,3 +79,8 @@ export GND_NETS_VOLTAGES =
 # once routed, so the flow repairs with margin.
 export CAP_MARGIN        = 40
 export SLEW_MARGIN       = 30
+
+# Repair buffers at the pads and the partitions' pins can stand far from a free
+# row of the top's sparse core (DPL-0036 in placement), so the legalizer
+# searches wide.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 800}
