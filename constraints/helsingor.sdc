@@ -111,15 +111,6 @@ set_load 10.0 $board_outputs
 set_load 5.0  [get_ports {tx_data[*] tx_valid tx_credit tx_clk_out spi_miso}]
 set_max_fanout 8 [current_design]
 
-# The flow repairs to tighter slew and load than the libraries allow: on the
-# routed top the synchronized core reset reached its registers through a chain
-# of weak buffers 0.64 ns late for recovery, and long nets from the register
-# bank loaded their flops with up to 400 fF.
-if {$::sdc_mode eq "flow"} {
-    set_max_transition 0.75 [current_design]
-    set_max_capacitance 0.2 [current_design]
-}
-
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -75,12 +75,3 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/helsingor/pre_grt.tcl
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 
-# Repairs: SRAM pins and long top nets came out over their load and slew limits
-# once routed, so the flow repairs with margin.
-export CAP_MARGIN        = 40
-export SLEW_MARGIN       = 30
-
-# Repair buffers at the pads and the partitions' pins can stand far from a free
-# row of the top's sparse core (DPL-0036 in placement), so the legalizer
-# searches wide.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 800}

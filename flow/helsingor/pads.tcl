@@ -71,27 +71,3 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) $bonded \
 
 remove_io_rows
 
-# ----------------------------------------------------------------------------
-# Ports on the pads' Metal5 pins
-# ----------------------------------------------------------------------------
-# The bond pads give each port a pin on TopMetal2, which counts as a signal
-# above Metal5. The port's pin moves onto the pad's own Metal5 pin shape at the
-# pad's outer edge, where the pad cell joins its bond pad.
-set metal5 [[ord::get_db_tech] findLayer Metal5]
-set moved 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set pad_pin ""
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "pad"} { set pad_pin $iterm }
-    }
-    if {$pad_pin eq ""} { error "pads: port [$bterm getName] reaches no pad" }
-    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
-    set box [$pad_pin getBBox]
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    $bpin setPlacementStatus FIRM
-    incr moved
-}
-utl::info FLW 950 "Ports moved onto the pads' Metal5 pins: $moved"
