@@ -711,6 +711,32 @@ flat utilization of section 9.1 is judged at RTL freeze. The strips are reserved
 only, and the link units do not yet keep to them (the open items of the sign-off configuration list the
 figures).
 
+9.4 At RTL Freeze
+-----------------
+
+The outline at RTL freeze follows from the cell area of the first signed-off layouts (runs route-1,
+eco-1 and top-2): every standard cell of the three levels after clock trees and repairs, fill,
+decap and tap cells left out, and the seven macros at their outlines. The derivation is listed
+below; the ring per side is that of section 9.1.
+
+.. table:: Outline at RTL freeze
+
+   ==================================================  ==================
+   Quantity                                            Value
+   ==================================================  ==================
+   standard cells, all levels                          976,447 um2
+   macros                                              614,744 um2
+   total                                               1,591,191 um2
+   core at 53% utilization                             3,002,247 um2
+   core width, square root of area / 1.5               1,414.7 um
+   core height                                         2,122.1 um
+   die, with a ring of 370 um per side                 2,154.7 x 2,862.1 um
+   die area                                            6.17 mm2
+   ==================================================  ==================
+
+The core laid out now is 1,409.8 x 2,116.8 um, so the flat utilization is 53.3%
+(``check-utilization``); the frozen outline is 4.9 um wider and 5.3 um taller.
+
 10 Power Grid
 =============
 

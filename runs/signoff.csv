@@ -1,0 +1,44 @@
+name,figure,value
+forwarding,bench_dedup_cycles_per_msg,8
+forwarding,bench_mbist_cycles,5143
+forwarding,cell_area_um2,154376
+forwarding,core_area_um2,757693
+forwarding,die_area_um2,784692
+forwarding,excepted_endpoints,0
+forwarding,exceptions,1
+forwarding,hold_slack_ns,-0.036342
+forwarding,period_ns,7.518
+forwarding,power_mw,10.4251
+forwarding,setup_slack_ns,-0.064365
+forwarding,synth_cells,4420
+forwarding,timed_endpoints,10656
+forwarding,wire_length_um,718724
+helsingor,bench_dedup_cycles_per_msg,8
+helsingor,bench_mbist_cycles,5143
+helsingor,cell_area_um2,254197
+helsingor,core_area_um2,2.98418e+06
+helsingor,die_area_um2,6.14378e+06
+helsingor,excepted_endpoints,10812
+helsingor,exceptions,20
+helsingor,hold_slack_ns,-2.73707
+helsingor,max_delays_ns,57.518
+helsingor,period_ns,7.518
+helsingor,power_mw,68.0894
+helsingor,setup_slack_ns,-0.792271
+helsingor,synth_cells,9330
+helsingor,timed_endpoints,15171
+helsingor,wire_length_um,1.10048e+06
+timekeeping,bench_dedup_cycles_per_msg,8
+timekeeping,bench_mbist_cycles,5143
+timekeeping,cell_area_um2,567873
+timekeeping,core_area_um2,857703
+timekeeping,die_area_um2,887024
+timekeeping,excepted_endpoints,0
+timekeeping,exceptions,1
+timekeeping,hold_slack_ns,0.023007
+timekeeping,period_ns,7.518
+timekeeping,power_mw,17.3223
+timekeeping,setup_slack_ns,0.05426
+timekeeping,synth_cells,23972
+timekeeping,timed_endpoints,42465
+timekeeping,wire_length_um,1.50439e+06
