@@ -160,7 +160,11 @@ if {$shift} {
 if {!$shift && $::sdc_mode ne "flow"} {
     # scan_en is held low by case analysis in this mode, so every scan flop
     # takes D and its scan input carries nothing. The shift mode times them.
-    set_false_path -to [get_pins */SCD]
+    # The synthesized netlist has no scan flops yet.
+    set scan_data_pins [get_pins -quiet */SCD]
+    if {[llength $scan_data_pins]} {
+        set_false_path -to $scan_data_pins
+    }
 }
 
 # ----------------------------------------------------------------------------
