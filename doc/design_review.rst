@@ -59,7 +59,9 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
        shares its functional clock net, and the mux switches only while the port is idle.
      - ``mbist`` timing at both corners, open until the run lands. Bench run mbist with link clocks
        running and stopped
-     - bench run mbist passes (commit e42cd83); mbist timing not run yet
+     - open: ``mbist`` timing ran at both corners in run top-2 and misses on the same paths as
+       ``func`` (setup -0.792 ns, recovery -0.636 ns), with hold -0.060 ns on an ingress input (slow)
+       and -0.016 ns at the RX FIFO's data input (fast); bench run mbist passes
    * - R5
      - With egress credits withheld for 1 ms, a TIME message leaves the RX FIFO 100,000 ``rx_clk``
        cycles after arrival. A 16-bit count sees 34,464 cycles and the correction is 655 us short.
@@ -102,7 +104,8 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - ``tx_credit`` is an output launched on ``tx_clk`` and timed with ``tx_data`` against
        ``tx_clk_out``. ``rx_credit`` is an input captured on ``rx_clk`` under the west budget.
      - ``func`` timing of ``tx_credit`` at both corners, open until the run lands. Bench run resets
-     - open: func timing after the clock tree not run
+     - open: ``func`` timing ran at both corners in run top-2, whose worst failing paths lie
+       elsewhere, but the slack of the egress ports alone was not extracted
    * - R10
      - A forwarding region of 880 x 720 um with four 784 x 119 um macros leaves 245 um of height for
        logic. That is 81% utilization overall and more than the placeable area with 40 um halos, while
@@ -111,7 +114,8 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - Strips of about 100 um, and regions sized from their own contents at about 60% (1,060 x 810,
        1,060 x 620 and 1,060 x 460 um), computed by the floorplan scripts.
      - placement and global route of each level without overflow, open until the run lands
-     - placed in run place-2 at 63% to 69%; global route not run
+     - closed: all three levels routed in runs route-1 and top-2, global route without overflow and
+       detailed route without violation; 69.6%, 72.0% and 71.0% of each level's core after routing
    * - R11
      - Smaller errors. The dedup write-back falls in cycle 5 or 6, not 4. The unit sizes summed to
        31,000 cells. The east budget left out the 0.3 ns setup uncertainty, and the west input pad's

@@ -9,7 +9,8 @@ Runs
 Every run that decided something has a record beside this table: place-1 and place-2 for the
 placement of all levels, place-3 for the same after the shift clock became
 virtual before the tree, cts-1 for a trial clock tree of the top, strip-1 for a failed attempt to hold the link units
-in their edge strips, and bench-1 for the testbench, the mutants and one whole CI run at commit
+in their edge strips, route-1 for the first routed partitions, eco-1 for the repairs on them,
+top-1 for a trial top, top-2 for the routed chip and the sign-off runs of every level, and bench-1 for the testbench, the mutants and one whole CI run at commit
 e42cd83 (5 minutes 3 seconds, 11 steps passed). Setup figures are at the slow corner
 with 5% derates and the specification's uncertainties; before the clock tree they use ideal clocks, and
 hold is then not yet repaired. Overflow and DRC stay empty until global and detailed routing run.
@@ -29,7 +30,17 @@ hold is then not yet repaired. Overflow and DRC stay empty until global and deta
    place-3   e6e35ba   timekeeping  placement    +0.098     0          -0.120                     543,865
    place-3   e6e35ba   helsingor    placement    +0.175     0          -0.235                     2,066,924
    cts-1     e6e35ba   helsingor    trial tree   +0.161     0          -0.533                     2,067,070
+   route-1   c7abb3a   forwarding   sign-off                           -0.046    0         0
+   route-1   c7abb3a   timekeeping  sign-off     -0.023                -0.011    0
+   top-1     d61ccd5   helsingor    route        -2.372                -0.185    0         0
+   eco-1     0c7db5c   timekeeping  sign-off     +0.054     0          +0.023    0         0      567,873
+   eco-1     ba094c4   forwarding   ECO route                                              176
+   top-2     30e8215   forwarding   sign-off     -0.064     -0.126     -0.036    0         0      154,376
+   top-2     800e21e   helsingor    sign-off     -0.792     -1.982     -2.737    0         68     254,197
    ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
 
-The helsingor row gives its worst clock other than ``tx_clk_out``, which run place-2 explains. The
-area is the placed standard-cell and macro area that OpenROAD reports for the level.
+The helsingor row gives its worst clock other than ``tx_clk_out``, which run place-2 explains. Up to
+cts-1 the area is the placed standard-cell and macro area that OpenROAD reports for the level; from
+eco-1 it is the sign-off command's standard-cell area. Sign-off rows give the command's worst slack
+over modes and corners with its own parasitics; DRC counts the markers of the chip's decks, or the
+router's markers for an ECO route. The sign-off runs' figures are in signoff.csv.

@@ -8,58 +8,81 @@ probes, selects a grandmaster, disciplines a 96-bit local time and drives a PPS 
 three levels: the top `helsingor` with the pad ring, and the partitions `forwarding` and `timekeeping`,
 with seven SRAMs, at 133 MHz.
 
-![Top level after placement (run place-2)](runs/pictures/helsingor_3_place.png)
+![Chip after routing (run top-2)](runs/pictures/helsingor_6_final.png)
 
-The picture shows the top level after placement in run place-2: the partitions in green (forwarding
-north, timekeeping south), the two FIFO memories in blue, top-level cells in red and the pad ring in grey.
+The picture shows the routed chip of run top-2: the partitions in green (forwarding north,
+timekeeping south), the two FIFO memories in blue, top-level cells in red and the pad ring in grey.
 
-**Status: trial netlist.** All levels are synthesized and placed; nothing is routed or signed off yet.
+**Status: first full pass, RTL frozen.** Every level is routed to GDS, the chip carries its seal ring
+and fill, and the sign-off command has run on every level in `func`, `mbist` and `shift` at every
+corner (run top-2). `timekeeping` signs off; `forwarding` and `helsingor` do not yet, and every miss
+stands with its figure in signoff/pending.
+
+**RTL freeze.** The RTL is frozen at the commit that carries this line. The outline at freeze, from
+the cell area of run top-2 at 53% utilization and a core 1.5 times as tall as wide, is derived in the
+specification, section 9.4:
+
+| Item | Width (um) | Height (um) | Area |
+|---|---|---|---|
+| Core | 1,414.7 | 2,122.1 | 3.00 mm2 |
+| Die | 2,154.7 | 2,862.1 | 6.17 mm2 |
 
 ## Targets and results
 
-Each figure names the run that gave it; runs/ holds the records and the commit of each. Setup figures
-are at the slow corner (1.08 V, 125 C) with 5% derates and the specification's uncertainties, after
-placement with ideal clocks.
+Each figure names the run that gave it; runs/ holds the records and the commit of each, and
+runs/signoff.csv the sign-off command's recorded figures. Timing is the sign-off command's, on its
+own parasitics, at the slow corner (1.08 V, 125 C) for setup and at every corner for hold, with 5%
+derates and the specification's uncertainties.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| clk_core, forwarding | 7.518 ns (133 MHz) | +1.145 ns setup slack | place-3 | e6e35ba |
-| clk_core, timekeeping | 7.518 ns | +0.098 ns | place-3 | e6e35ba |
-| clk_core, helsingor | 7.518 ns | +0.973 ns | place-3 | e6e35ba |
-| rx_clk, tx_clk, spi_sclk | 10, 10, 40 ns | +0.175, +2.199, +0.445 ns | place-3 | e6e35ba |
-| Egress bundle against tx_clk_out | 6.5 ns output delay | +0.173 ns setup (slow), +1.138 ns hold (fast) on a trial tree; -1.846 ns with ideal clocks (place-3) | cts-1 | e6e35ba |
-| Logic cells, all levels | about 32,000 | 33,098 (+3.4%) at CANDIDATES = 4, the smallest accepted | place-2 | e319882 |
-| Dedup rate | at most 8 core cycles per message | 8.000 | bench-1 | e42cd83 |
-| Memory test, all seven memories | at most 20,000 cycles | 5,143 | bench-1 | e42cd83 |
-| Mutants caught (bar 26 of 30) | forwarding, timekeeping, helsingor | 28, 27, 26 of 30 | bench-1 | e42cd83 |
-| Hold, both corners | no violation | not judged before the clock tree | | |
-| Core utilization at RTL freeze, 1.5 aspect | 53% | not reached (no RTL freeze yet) | | |
-| Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | not run | | |
-| Signals on Metal1 to Metal5, DC EM limits | met | not routed | | |
-| DRC, LVS, seal ring, fill | clean | not run | | |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| clk_core, timekeeping | 7.518 ns (133 MHz) | +0.054 ns setup, +0.023 ns hold, SIGNOFF PASS | top-2 |
+| clk_core, forwarding | 7.518 ns | -0.064 ns setup, -0.036 ns hold | top-2 |
+| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | -0.792 ns setup (rx_fifo_control), -0.636 ns recovery (core reset tree), -0.132 ns hold in operation, -2.737 ns hold on the scan inputs in shift | top-2 |
+| Logic cells, all levels | about 32,000 | 33,388 (+4.3%) at CANDIDATES = 4, the smallest accepted | top-2 |
+| Core utilization at RTL freeze, 1.5 aspect | 53% | 53.3% flat on the routed layouts; outline above | top-2 |
+| Dedup rate | at most 8 core cycles per message | 8.000 | top-2 |
+| Memory test, all seven memories | at most 20,000 cycles | 5,143 | top-2 |
+| Coverage, lines and branches | 90% on each level | 100% on each level | top-2 |
+| Mutants caught (bar 26 of 30, 14 of 20) | each level | forwarding 28 and 19, timekeeping 27 and 16, helsingor 26 and 17 | bench-1, again in top-2 |
+| Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | each level passes its share in sign-off | top-2 |
+| Signals on Metal1 to Metal5 | met | partitions met; 50 top ports have their pins on the bond pads' TopMetal2 | top-2 |
+| DRC, LVS | clean | LVS clean on every level; DRC clean on both partitions, 68 fill shapes off grid on the chip | top-2 |
+| Seal ring and fill | present | seal ring 36.4 um inside the die; every density within its range | top-2 |
+| Scan | 8 chains within 10% | 983 or 985 flops per chain, traced and shifted (`check-scan`) | top-2 |
 
-Misses and open items, each with its figure, are listed in signoff/pending.
+Misses and open items, each with its figure, are listed in signoff/pending. Checks written by the
+project are listed in the specification, section 15.6; `check-em` and `check-ir-sum` did not run on
+the final layouts.
 
 ## Test command
 
     make ci
 
 `.ci/run` installs what the checks need and calls it. It runs, side by side where they are independent:
-`signoff run --only lock,design,bench,mutants` on each level, the flow through placement of
+`signoff run --only lock,design,bench,coverage,mutants` on each level, the flow through placement of
 `forwarding` with its checks (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), placement and timing views of `timekeeping`, synthesis of the top,
 `signoff run --early` on every level, the
 floorplan check on the placed partition, the floorplan and CI checks on bad inputs that they must
-reject (tests/cases/), and the reference model's self-test. The last line reads `N passed, N failed`.
+reject (tests/cases/), the project's checks that need no layout (the four-state reset simulation of the
+RTL and the bad inputs of the current-density, IR-sum, utilization and reset checks), and the reference
+model's self-test. The last line reads `N passed, N failed`; a whole run took about 6 minutes.
 
-Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make views-LEVEL`, `make cts-estimate-LEVEL`
+    make signoff
+
+builds every level from a clean checkout to GDS (partitions, their views, the top, the finished chip),
+runs the sign-off command on each level, partitions first, and then the project's own checks.
+
+Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make final-LEVEL`, `make eco-LEVEL`, `make views-LEVEL`,
+`make chip-gds`, `make signoff-LEVEL`, `make check-NAME`, `make cts-estimate-LEVEL`
 (a trial clock tree, one corner at a time), `make picture-LEVEL`, `make model` (Murphi models, outside
 CI).
 
 ## Required tools
 
 - `signoff` (the installed sign-off command; only its SIGNOFF PASS counts as signed off)
-- OpenROAD flow scripts with OpenROAD and Yosys, Verilator, KLayout, the IHP SG13G2 kit
+- OpenROAD flow scripts with OpenROAD and Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit
 - rumur (Debian package) for `make model`
 - Python 3 (standard library only)
 
@@ -76,4 +99,5 @@ CI).
 | model/ | Murphi models and the Python reference model |
 | doc/ | specification, interface specification, integration notes, review table |
 | runs/ | run table, run records and layout pictures |
+| checks/ | the project's own sign-off checks, each with a make fragment |
 | tests/cases/ | test inputs written by the project |
