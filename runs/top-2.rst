@@ -43,8 +43,9 @@ The project's own checks ran on the same layouts: ``check-scan`` (983 or 985 flo
 ``check-xcheck`` on the RTL and on the gate-level netlist, ``check-pins`` and ``check-utilization``
 (53.3% flat) pass, and ``check-skew`` passes with the partitions' registers 0.41 and 0.31 ns after
 the top's at the slow corner. ``check-flat-timing`` fails with the same paths as the top's sign-off
-run (setup -0.574 ns, hold -2.671 ns with the flow's nominal extraction). ``check-em`` and
-``check-ir-sum`` were not run on these layouts.
+run (setup -0.574 ns, hold -2.671 ns with the flow's nominal extraction). ``check-ir-sum`` passes
+with 0.615% on VDD and 0.468% on VSS, top and forwarding added. ``check-em`` could not run: the
+currents it reads put 42.7 mA of the top's 56.7 mA VDD current through the pads.
 
 A second top run with repair limits of 0.75 ns and 0.2 pF, 30% and 40% repair margins and the
 ports moved onto the pads' Metal5 pins stopped in global route (GRT-0232, congestion) and was not

@@ -45,15 +45,15 @@ derates and the specification's uncertainties.
 | Memory test, all seven memories | at most 20,000 cycles | 5,143 | top-2 |
 | Coverage, lines and branches | 90% on each level | 100% on each level | top-2 |
 | Mutants caught (bar 26 of 30, 14 of 20) | each level | forwarding 28 and 19, timekeeping 27 and 16, helsingor 26 and 17 | bench-1, again in top-2 |
-| Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | each level passes its share in sign-off | top-2 |
+| Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | 0.615% VDD and 0.468% VSS, top and worst partition added | top-2 |
 | Signals on Metal1 to Metal5 | met | partitions met; 50 top ports have their pins on the bond pads' TopMetal2 | top-2 |
 | DRC, LVS | clean | LVS clean on every level; DRC clean on both partitions, 68 fill shapes off grid on the chip | top-2 |
 | Seal ring and fill | present | seal ring 36.4 um inside the die; every density within its range | top-2 |
 | Scan | 8 chains within 10% | 983 or 985 flops per chain, traced and shifted (`check-scan`) | top-2 |
 
 Misses and open items, each with its figure, are listed in signoff/pending. Checks written by the
-project are listed in the specification, section 15.6; `check-em` and `check-ir-sum` did not run on
-the final layouts.
+project are listed in the specification, section 15.6. On the routed layouts `check-ir-sum` passes
+(VDD 0.421% top + 0.193% forwarding, VSS 0.316% + 0.152%), and `check-em` cannot run (signoff/pending).
 
 ## Test command
 
