@@ -5,6 +5,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/reset_synchronizer.sv",
+    "rtl/common/reset_stage.sv",
     "rtl/common/sram_1p_256x32.sv",
     "rtl/common/sram_1p_256x64.sv",
     "rtl/common/sram_2p_256x32.sv",

@@ -393,3 +393,14 @@
   // accepted from a lead of about 30 ns.
   localparam real START_LEAD_FIRST = 65.0;
   localparam int  START_TRIES      = 16;
+
+  // A stuck read data bit is planted only by the fault bench (helsingor_fault_tb.sv), which
+  // forces the memory asked for and writes back where it put the fault.
+  int    fault_request = -1;
+  int    fault_planted = -1;
+  string fault_pin     = "";
+  int    fault_bit     = 0;
+  bit    fault_value   = 1'b0;
+
+  string memory_names [0:6] = '{"RX FIFO", "TX FIFO", "window nominal", "window redundant",
+                                "log low", "log high", "delay samples"};

@@ -1767,3 +1767,154 @@
     wait_drain("after test mode");
     check_ingress_full("after test mode");
   endtask
+
+  // ==========================================================================
+  // mbist_faults: a stuck read data bit in each memory in turn
+  // ==========================================================================
+
+  static function automatic string fail_text(input logic [6:0] fail);
+    string text;
+    text = "";
+    for (int b = 6; b >= 0; b--)
+      text = {text, fail[b] ? "1" : "0"};
+    return text;
+  endfunction
+
+  static task automatic plant_fault(input int memory);
+    fault_request = memory;
+    #(1.0);
+    if (fault_planted != memory) begin
+      if (memory < 0)
+        error("the planted fault was not released");
+      else
+        error($sformatf("no fault planted in memory %0d, +test=mbist_faults needs helsingor_fault_tb",
+                        memory));
+      finish_run();
+    end
+  endtask
+
+  // MBIST_STATUS is read back to back from the start, so the time of the read that sees done
+  // bounds the test's length from above without the chip's own count.
+  static task automatic memory_test_result(input string where, input real started,
+                                           input logic [6:0] expected_fail, output logic [6:0] fail,
+                                           output int cycles, output int bound);
+    logic [15:0] status;
+    logic [15:0] count;
+
+    do
+      reg_read(REG_MBIST_STATUS, status);
+    while (!status[8] && $realtime - started < 25000.0 * core_period);
+    bound = int'($ceil(($realtime - started) / core_period));
+    fail = status[6:0];
+    reg_read(REG_MBIST_CYCLES, count);
+    cycles = int'(count);
+
+    if (!status[8])
+      error($sformatf("%s: memory test not done after %0d cycles", where, bound));
+    if (status[9] || status[10])
+      error($sformatf("%s: MBIST_STATUS %04h, busy or refused with done", where, status));
+    if (fail != expected_fail)
+      error($sformatf("%s: fail bits %s, expected %s", where, fail_text(fail),
+                      fail_text(expected_fail)));
+    if (cycles == 0 || cycles > 20000)
+      error($sformatf("%s: MBIST_CYCLES %0d, limit 20000", where, cycles));
+    if (cycles > bound)
+      error($sformatf("%s: MBIST_CYCLES %0d, more than the %0d cycles since the start", where, cycles,
+                      bound));
+    if (bound > 20000)
+      error($sformatf("%s: done seen %0d cycles after the start, limit 20000", where, bound));
+    reg_check(REG_IRQ_STATUS, expected_fail != 7'h00 ? 16'h0003 : 16'h0001,
+              $sformatf("%s: mbist_done and mbist_fail", where), 16'h0007);
+    reg_write(REG_IRQ_STATUS, 16'h0007);
+  endtask
+
+  static task automatic spi_memory_test(input string where, input logic [6:0] expected_fail,
+                                        output logic [6:0] fail, output int cycles, output int bound);
+    real started;
+
+    reg_write(REG_CONTROL, 16'h0003);
+    poll_status(0, 1'b1, $sformatf("%s: ingress port reset", where));
+    poll_status(1, 1'b1, $sformatf("%s: egress port reset", where));
+    started = $realtime;
+    reg_write(REG_CONTROL, 16'h0013);
+    reg_check(REG_MBIST_STATUS, 16'h0200, $sformatf("%s: started", where), 16'h0700);
+    memory_test_result(where, started, expected_fail, fail, cycles, bound);
+  endtask
+
+  static task automatic reset_memory_test(input string where, input logic [6:0] expected_fail,
+                                          output logic [6:0] fail, output int cycles, output int bound);
+    real started;
+
+    started = $realtime;
+    chip_reset();
+    reg_check(REG_MBIST_STATUS, 16'h0200, $sformatf("%s: started", where), 16'h0700);
+    memory_test_result(where, started, expected_fail, fail, cycles, bound);
+    if (cycles != 5143)
+      error($sformatf("%s: MBIST_CYCLES %0d, the test after rst_n takes 5143", where, cycles));
+    wait_ingress_credits(36, 20000.0, $sformatf("%s: after the memory test", where));
+    ingress_pause = 1'b0;
+  endtask
+
+  // Each memory's SPI run follows a run that reported another memory, so fail bits left over
+  // from the previous test cannot pass for a detection.
+  static task automatic test_mbist_faults();
+    string      fault_text [0:6];
+    logic [6:0] spi_fail [0:6];
+    int         spi_cycles [0:6];
+    int         spi_bound [0:6];
+    logic [6:0] reset_fail [0:6];
+    int         reset_cycles [0:6];
+    int         reset_bound [0:6];
+    bit         memory_ok [0:6];
+    logic [6:0] fail;
+    int         cycles;
+    int         bound;
+    int         errors_before;
+    int         misses;
+
+    watchdog_ns = 1500000.0;
+    clocks_configured = 1'b1;
+    chip_reset();
+    wait_startup();
+    reg_write(REG_IRQ_STATUS, 16'h000F);
+
+    // one memory at a time
+    for (int k = 0; k < 7; k++) begin
+      string where;
+      errors_before = error_count;
+      plant_fault(k);
+      fault_text[k] = $sformatf("%s[%0d] stuck at %0d", fault_pin, fault_bit, fault_value);
+      where = $sformatf("memory %0d (%s), %s", k, memory_names[k], fault_text[k]);
+      note($sformatf("fault planted: %s", where));
+      spi_memory_test({where, ", from SPI"}, 7'(1 << k), spi_fail[k], spi_cycles[k], spi_bound[k]);
+      reset_memory_test({where, ", from rst_n"}, 7'(1 << k), reset_fail[k], reset_cycles[k],
+                        reset_bound[k]);
+      memory_ok[k] = error_count == errors_before;
+    end
+
+    // fault released, all pass
+    plant_fault(-1);
+    spi_memory_test("after the faults, from SPI", 7'h00, fail, cycles, bound);
+    reset_memory_test("after the faults, from rst_n", 7'h00, fail, cycles, bound);
+
+    // per-memory table
+    misses = 0;
+    $display("");
+    $display("Memory test with one stuck read data bit per memory (limit 20000 cycles)");
+    $display("bound: clk_core cycles from the start to the MBIST_STATUS read that saw done");
+    $display("%-3s %-17s %-22s %-26s %-26s %s", "", "", "", "from rst_n", "from SPI", "");
+    $display("%-3s %-17s %-22s %-8s %7s %7s   %-8s %7s %7s   %s", "mem", "name", "fault", "fail 6:0",
+             "cycles", "bound", "fail 6:0", "cycles", "bound", "verdict");
+    for (int k = 0; k < 7; k++) begin
+      if (!memory_ok[k])
+        misses++;
+      // The numbers are formatted apart from the names because the simulator carries the
+      // left-justify flag of a %-s over to a later %d.
+      $display("%-3d %-17s %-22s %s", k, memory_names[k], fault_text[k],
+               $sformatf("%s  %7d %7d   %s  %7d %7d   %s", fail_text(reset_fail[k]), reset_cycles[k],
+                         reset_bound[k], fail_text(spi_fail[k]), spi_cycles[k], spi_bound[k],
+                         memory_ok[k] ? "pass" : "FAIL"));
+    end
+    $display("mbist_faults: %0d passed, %0d failed", 7 - misses, misses);
+    $display("");
+  endtask

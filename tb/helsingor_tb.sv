@@ -90,14 +90,15 @@ module helsingor_tb;
     bench::note($sformatf("run %s, clk_core %0.3f ns, seed %0d", test_name, core_period, seed));
 
     case (test_name)
-      "workload": bench::test_workload();
-      "resets":   bench::test_resets();
-      "framing":  bench::test_framing();
-      "backlog":  bench::test_backlog();
-      "phase":    bench::test_phase();
-      "dedup":    bench::test_dedup();
-      "time":     bench::test_time();
-      "mbist":    bench::test_mbist();
+      "workload":     bench::test_workload();
+      "resets":       bench::test_resets();
+      "framing":      bench::test_framing();
+      "backlog":      bench::test_backlog();
+      "phase":        bench::test_phase();
+      "dedup":        bench::test_dedup();
+      "time":         bench::test_time();
+      "mbist":        bench::test_mbist();
+      "mbist_faults": bench::test_mbist_faults();
       default: begin
         bench::error($sformatf("unknown test %s", test_name));
         bench::finish_run();

@@ -190,6 +190,68 @@ module helsingor (
     .spi_frame_reset_n (spi_frame_reset_n)
   );
 
+  // ==========================================================================
+  // Core reset, one register stage per unit
+  // ==========================================================================
+  // One synchronizer output cannot reach every core flop within the recovery
+  // time, so each unit has a stage of its own, placed with its flops.
+  logic rx_fifo_reset_n;
+  logic tx_fifo_reset_n;
+  logic spi_core_reset_n;
+  logic registers_reset_n;
+  logic mbist_reset_n;
+  logic forwarding_reset_n;
+  logic timekeeping_reset_n;
+
+  reset_stage u_rx_fifo_reset (
+    .clock       (core_clock),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (pin_test_mode),
+    .reset_out_n (rx_fifo_reset_n)
+  );
+
+  reset_stage u_tx_fifo_reset (
+    .clock       (core_clock),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (pin_test_mode),
+    .reset_out_n (tx_fifo_reset_n)
+  );
+
+  reset_stage u_spi_core_reset (
+    .clock       (core_clock),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (pin_test_mode),
+    .reset_out_n (spi_core_reset_n)
+  );
+
+  reset_stage u_registers_reset (
+    .clock       (core_clock),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (pin_test_mode),
+    .reset_out_n (registers_reset_n)
+  );
+
+  reset_stage u_mbist_reset (
+    .clock       (core_clock),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (pin_test_mode),
+    .reset_out_n (mbist_reset_n)
+  );
+
+  reset_stage u_forwarding_reset (
+    .clock       (core_clock),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (pin_test_mode),
+    .reset_out_n (forwarding_reset_n)
+  );
+
+  reset_stage u_timekeeping_reset (
+    .clock       (core_clock),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (pin_test_mode),
+    .reset_out_n (timekeeping_reset_n)
+  );
+
   // link sides of the two-port macros, from clk_core during the memory test
   logic memory_clock_select;
   logic rx_memory_clock;
@@ -364,7 +426,7 @@ module helsingor (
     .WIDTH (32)
   ) u_rx_fifo_collar_a (
     .clock                 (core_clock),
-    .reset_n               (core_reset_n),
+    .reset_n               (rx_fifo_reset_n),
     .bist_enable           (bist_enable),
     .bist_write            (bist_write_a),
     .bist_read             (bist_read_a),
@@ -386,7 +448,7 @@ module helsingor (
     .WIDTH (32)
   ) u_rx_fifo_collar_b (
     .clock                 (core_clock),
-    .reset_n               (core_reset_n),
+    .reset_n               (rx_fifo_reset_n),
     .bist_enable           (bist_enable),
     .bist_write            (bist_write_b),
     .bist_read             (bist_read_b),
@@ -406,7 +468,7 @@ module helsingor (
 
   rx_fifo_control u_rx_fifo_control (
     .clock              (core_clock),
-    .reset_n            (core_reset_n),
+    .reset_n            (rx_fifo_reset_n),
     .scan_en            (pin_scan_en),
     .hold_request       (rx_hold_request),
     .hold               (rx_hold),
@@ -485,7 +547,7 @@ module helsingor (
 
   tx_fifo_control u_tx_fifo_control (
     .clock              (core_clock),
-    .reset_n            (core_reset_n),
+    .reset_n            (tx_fifo_reset_n),
     .scan_en            (pin_scan_en),
     .hold_request       (tx_hold_request),
     .hold               (tx_hold),
@@ -537,7 +599,7 @@ module helsingor (
     .WIDTH (32)
   ) u_tx_fifo_collar_a (
     .clock                 (core_clock),
-    .reset_n               (core_reset_n),
+    .reset_n               (tx_fifo_reset_n),
     .bist_enable           (bist_enable),
     .bist_write            (bist_write_a),
     .bist_read             (bist_read_a),
@@ -559,7 +621,7 @@ module helsingor (
     .WIDTH (32)
   ) u_tx_fifo_collar_b (
     .clock                 (core_clock),
-    .reset_n               (core_reset_n),
+    .reset_n               (tx_fifo_reset_n),
     .bist_enable           (bist_enable),
     .bist_write            (bist_write_b),
     .bist_read             (bist_read_b),
@@ -633,7 +695,7 @@ module helsingor (
     .spi_miso           (pin_spi_miso),
     .scan_en            (pin_scan_en),
     .clock              (core_clock),
-    .reset_n            (core_reset_n),
+    .reset_n            (spi_core_reset_n),
     .request_valid      (request_valid),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -644,7 +706,7 @@ module helsingor (
 
   register_bank u_register_bank (
     .clock                 (core_clock),
-    .reset_n               (core_reset_n),
+    .reset_n               (registers_reset_n),
     .scan_en               (pin_scan_en),
     .request_valid         (request_valid),
     .request_write         (request_write),
@@ -697,7 +759,7 @@ module helsingor (
 
   mbist_controller u_mbist_controller (
     .clock            (core_clock),
-    .reset_n          (core_reset_n),
+    .reset_n          (mbist_reset_n),
     .start_request    (mbist_start),
     .rx_in_reset      (rx_in_reset),
     .tx_in_reset      (tx_in_reset),
@@ -731,16 +793,17 @@ module helsingor (
   logic [15:0] stream_middle_beat;
   logic [63:0] stream_middle_arrival;
   logic        stream_middle_stale;
-  logic [7:0]  top_scan_out;
+  logic [7:0]  forwarding_scan_in;
   logic [7:0]  forwarding_scan_out;
   logic [7:0]  timekeeping_scan_out;
 
-  // The top's own scan segment is stitched in the flow; until then the chain passes straight on.
-  assign top_scan_out = pin_rx_data[7:0];
+  // Each chain enters forwarding from rx_data and leaves timekeeping towards
+  // tx_data. The flow stitches the top's own flops after timekeeping.
+  assign forwarding_scan_in = pin_rx_data[7:0];
 
   forwarding u_forwarding (
     .clk_core       (core_clock),
-    .rst_n          (core_reset_n),
+    .rst_n          (forwarding_reset_n),
     .in_valid       (stream_rx_valid),
     .in_ready       (stream_rx_ready),
     .in_first       (stream_rx_first),
@@ -768,7 +831,7 @@ module helsingor (
     .bist_clear     (bist_clear),
     .bist_inject    (mbist_inject[5:2]),
     .bist_fail      (forwarding_bist_fail),
-    .scan_in        (top_scan_out),
+    .scan_in        (forwarding_scan_in),
     .scan_out       (forwarding_scan_out),
     .scan_en        (pin_scan_en),
     .test_mode      (pin_test_mode)
@@ -776,7 +839,7 @@ module helsingor (
 
   timekeeping u_timekeeping (
     .clk_core       (core_clock),
-    .rst_n          (core_reset_n),
+    .rst_n          (timekeeping_reset_n),
     .in_valid       (stream_middle_valid),
     .in_ready       (stream_middle_ready),
     .in_first       (stream_middle_first),
