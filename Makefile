@@ -16,6 +16,7 @@ help:
 	@echo "make place-LEVEL        floorplan and placement of a level"
 	@echo "make final-LEVEL        a level through routing to its GDS"
 	@echo "make signoff            every level to GDS, the sign-off command and the own checks"
+	@echo "make handoff            hand-off views from the layouts and runs of make signoff"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -32,6 +33,7 @@ bench:
 -include flow/flow.mk
 -include model/model.mk
 -include checks/*/*.mk
+-include handoff/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of placed levels
@@ -72,7 +74,8 @@ check-floorplan-bad-input:
 OWN_CHECKS := check-scan check-scan-bad-input check-xcheck check-xcheck-bad-input \
               check-flat-timing check-flat-timing-bad-input check-skew \
               check-utilization check-utilization-bad-input check-em check-em-bad-input \
-              check-ir-sum check-ir-sum-bad-input check-pins check-pins-bad-input
+              check-ir-sum check-ir-sum-bad-input check-pins check-pins-bad-input \
+              check-mbist-faults check-mbist-faults-bad-input
 
 .PHONY: signoff layouts signoff-levels own-checks
 

@@ -49,7 +49,10 @@ if {$::sdc_mode ne "flow"} {
 if {![info exists ::sdc_views]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-set_load 0.010 [all_outputs]
+# The top drives every partition input from a buffer at the pin and gives
+# every partition output a buffer at the pin as its only load, so the driver
+# above and this load stand for the top's short pin nets.
+set_load 0.015 [all_outputs]
 set_max_fanout 8 [current_design]
 
 set_timing_derate -early 0.95 -cell_delay

@@ -9,6 +9,17 @@ source /opt/signoff/sdc.tcl
 if {![info exists ::sdc_mode]} { set ::sdc_mode flow }
 set shift [expr {$::sdc_mode eq "shift"}]
 
+# A pin of every scan flop that a clock captures on
+proc scan_pins_of {clock pin} {
+    set pins {}
+    foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+        set scan_pin [get_pins -quiet [get_full_name $cell]/SCD]
+        if {![llength $scan_pin]} continue
+        lappend pins {*}[get_pins [get_full_name $cell]/$pin]
+    }
+    return $pins
+}
+
 set link_inputs   [get_ports {rx_data[*] rx_valid rx_credit}]
 set link_outputs  [get_ports {tx_data[*] tx_valid tx_credit}]
 set spi_inputs    [get_ports {spi_mosi spi_cs_n}]
@@ -76,10 +87,24 @@ if {$::sdc_mode eq "flow"} {
     # The flops' scan inputs matter only while shifting, where the shift clock
     # times them. In operation the mode files hold scan_en low, which
     # deselects them. Timed here at 133 MHz, they made the hold repair for the
-    # shift clock cost setup that no mode has. They exist once scan is in.
-    set scan_data_pins [get_pins -quiet */SCD]
-    if {[llength $scan_data_pins]} {
-        set_false_path -from [get_clocks {clk_core rx_clk tx_clk spi_sclk}] -to $scan_data_pins
+    # shift clock cost setup that no mode has. Crossings into them keep their
+    # bounds below. They exist once scan is in.
+    foreach clock {clk_core rx_clk tx_clk spi_sclk} {
+        set scan_data_pins [scan_pins_of $clock SCD]
+        if {[llength $scan_data_pins]} {
+            set_false_path -from [get_clocks $clock] -to $scan_data_pins
+        }
+    }
+
+    # Scan data enters on rx_data as in the shift mode, so that hold repair
+    # pads the branch into forwarding's scan inputs. While shifting, every
+    # scan flop takes its scan input, so the shift clock does not time the
+    # functional inputs and the ingress capture keeps its own budget.
+    set_input_delay -clock clk_shift -max 16.0 -add_delay [get_ports {rx_data[*]}]
+    set_input_delay -clock clk_shift -min 0.0  -add_delay [get_ports {rx_data[*]}]
+    set functional_data_pins [scan_pins_of clk_shift D]
+    if {[llength $functional_data_pins]} {
+        set_false_path -from [get_clocks clk_shift] -to $functional_data_pins
     }
 }
 
@@ -104,11 +129,11 @@ if {!$shift} {
 # ----------------------------------------------------------------------------
 # Drive, load and derates
 # ----------------------------------------------------------------------------
-# Board loads: 10 pF on the PPS, holdover and interrupt outputs, 5 pF on the
-# link and SPI outputs and on the forwarded clock.
+# Board loads: 10 pF on the PPS, holdover, interrupt and MISO outputs, 5 pF
+# on the egress link outputs and the forwarded clock.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 $board_outputs
-set_load 5.0  [get_ports {tx_data[*] tx_valid tx_credit tx_clk_out spi_miso}]
+set_load 10.0 [get_ports {pps holdover irq spi_miso}]
+set_load 5.0  [get_ports {tx_data[*] tx_valid tx_credit tx_clk_out}]
 set_max_fanout 8 [current_design]
 
 set_timing_derate -early 0.95 -cell_delay
@@ -144,13 +169,13 @@ if {!$shift} {
 # ----------------------------------------------------------------------------
 if {$shift} {
     # Scan data enters on rx_data[7:0] and leaves on tx_data[7:0], each with
-    # 10 ns of the 40 ns shift period outside the chip. Other ports get the same.
+    # 16 ns of the 40 ns shift period outside the chip. Other ports get the same.
     set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_name $port }] \
         {^(clk_core|rx_clk|tx_clk_in|spi_sclk|rst_n|test_mode|scan_en)$}]
-    set_input_delay  -clock clk_core -max 10.0 [get_ports $inputs]
+    set_input_delay  -clock clk_core -max 16.0 [get_ports $inputs]
     set_input_delay  -clock clk_core -min 0.0  [get_ports $inputs]
     set outputs [lsearch -all -inline -not [lmap port [all_outputs] { get_name $port }] tx_clk_out]
-    set_output_delay -clock clk_core -max 10.0 [get_ports $outputs]
+    set_output_delay -clock clk_core -max 16.0 [get_ports $outputs]
     set_output_delay -clock clk_core -min 0.0  [get_ports $outputs]
 }
 
@@ -160,10 +185,23 @@ if {$shift} {
 if {!$shift && $::sdc_mode ne "flow"} {
     # scan_en is held low by case analysis in this mode, so every scan flop
     # takes D and its scan input carries nothing. The shift mode times them.
-    # The synthesized netlist has no scan flops yet.
-    set scan_data_pins [get_pins -quiet */SCD]
-    if {[llength $scan_data_pins]} {
-        set_false_path -to $scan_data_pins
+    # Only paths within the capturing clock are cut, so that crossings into
+    # scan inputs keep their bounds. The synthesized netlist has no scan flops yet.
+    foreach clock {clk_core rx_clk tx_clk spi_sclk} {
+        set scan_data_pins [scan_pins_of $clock SCD]
+        if {[llength $scan_data_pins]} {
+            set_false_path -from [get_clocks $clock] -to $scan_data_pins
+        }
+    }
+}
+
+if {$shift} {
+    # scan_en is held high by case analysis while shifting, so every scan flop
+    # takes its scan input and its data input carries nothing. The other
+    # modes time them.
+    set functional_data_pins [scan_pins_of clk_core D]
+    if {[llength $functional_data_pins]} {
+        set_false_path -to $functional_data_pins
     }
 }
 

@@ -15,6 +15,9 @@ an 80-pin ceramic flat pack. It sits beside a payload router, takes the router's
 restamped. Configuration is by SPI. Pins and registers are defined in the Interface Specification, and
 timing and loads in the Design Specification.
 
+Where a figure can only come from the layout and the sign-off run of the release, it is marked
+"figure from the release run" and is read from the reports of the hand-off (section 10).
+
 2 Supplies and Pads
 ===================
 
@@ -31,9 +34,26 @@ The chip has two supplies, listed below. Both must be stable before ``rst_n`` is
 
 Every supply pad must be bonded. The pad order is given in the Interface Specification, section 2. The
 two unused slots on the north side have no bond pad. Inputs use the kit's plain input pad and outputs
-its 16 mA output pad. The timing of the outputs holds for 5 pF on every link output, ``tx_clk_out``
-included, and 10 pF on ``spi_miso``, ``pps``, ``holdover`` and ``irq`` (Design Specification,
-section 8.5). ``test_mode`` and ``scan_en`` must be tied low in operation.
+its 16 mA output pad. ``test_mode`` and ``scan_en`` must be tied low in operation.
+
+The supply pads and their currents are listed below. The core current follows from the power that the
+top level's sign-off run reports for its workload.
+
+.. table:: Supply pads and currents
+
+   ==========  ====  ===================  ==================  =======================================
+   Supply      Pads  Pad cell             Per side W/S/E/N    Current
+   ==========  ====  ===================  ==================  =======================================
+   VDD         8     sg13g2_IOPadVdd      1 / 2 / 1 / 4       figure from the release run
+   VSS         8     sg13g2_IOPadVss      1 / 2 / 1 / 4       returns the VDD current
+   IOVDD       6     sg13g2_IOPadIOVdd    2 / 1 / 1 / 2       not computed (section 12)
+   IOVSS       6     sg13g2_IOPadIOVss    1 / 2 / 1 / 2       returns the IOVDD current
+   ==========  ====  ===================  ==================  =======================================
+
+The static IR drop is limited to 3% of VDD on each rail, shared as 2.0% in the top level and 1.0% in
+each partition (Design Specification, section 10). The drop reached on each rail is a
+figure from the release run (``reports/<level>/power_em.json``), and so is the DC current of the most
+loaded supply pad against the technology LEF's limit (``check-em``).
 
 3 Clocks
 ========
@@ -56,9 +76,71 @@ The arrival and departure times convert FIFO residence at exactly 10 ns per link
 frequency error of ``rx_clk`` and ``tx_clk_in`` therefore enters every time correction in proportion
 to the residence (100 ppm over 10 us of residence gives 1 ns). The local time runs on ``clk_core`` and is
 disciplined by the servo, so the accuracy of ``clk_core`` matters only in holdover, provided that the
-nominal increment matches its period (section 5).
+nominal increment matches its period (section 7).
 
-4 Reset and Power-up
+The clocks were signed off with the periods and uncertainties listed below. Every clock was timed with
+a 50% duty cycle, and no margin for the jitter of the board's clocks was set apart from the setup
+uncertainty. Every input, the clock pins included, was timed with a ``sg13g2_buf_4`` driving its pad.
+
+.. table:: Clock timing as signed off
+
+   ==========  ========  ===============  =========  ========  ===================================
+   Pin         Modes     Period           Setup      Hold      Note
+                                          unc.       unc.
+   ==========  ========  ===============  =========  ========  ===================================
+   clk_core    func,     7.518 ns         0.226 ns   0.05 ns
+               mbist
+   clk_core    shift     40.0 ns          1.20 ns    0.05 ns   clocks every domain
+   rx_clk      func,     10.0 ns          0.30 ns    0.05 ns   not used in shift
+               mbist
+   tx_clk_in   func,     10.0 ns          0.30 ns    0.05 ns   not used in shift
+               mbist
+   spi_sclk    func,     40.0 ns          1.20 ns    0.05 ns   not used in shift
+               mbist
+   ==========  ========  ===============  =========  ========  ===================================
+
+``tx_clk_out`` is ``tx_clk_in`` passed through the chip in operation, and ``clk_core`` in shift.
+
+4 Board Loads and Pin Timing
+============================
+
+The outputs were signed off into the board loads listed below.
+
+.. table:: Board loads
+
+   ======================================  =======  ==============================================
+   Pins                                    Load     Note
+   ======================================  =======  ==============================================
+   tx_data[15:0], tx_valid, tx_credit      5 pF
+   tx_clk_out                              5 pF     equal to the data, as the east budget needs
+   spi_miso                                5 pF     the Design Specification, section 8.5, gives
+                                                    10 pF (section 12)
+   pps, holdover, irq                      10 pF
+   ======================================  =======  ==============================================
+
+The delays that the board may take outside the chip are listed below, as the constraints set them
+(Design Specification, section 8, derives them). Times are in ns against the reference at the chip's
+pin.
+
+.. table:: Pin timing
+
+   =======================================  ======  ===========  =====================  =====  ======
+   Pins                                     Kind    Modes        Reference              Min    Max
+   =======================================  ======  ===========  =====================  =====  ======
+   rx_data[15:0], rx_valid, rx_credit       input   func, mbist  rx_clk rising          1.0    6.5
+   tx_data[15:0], tx_valid, tx_credit       output  func, mbist  tx_clk_out rising      1.0    6.5
+   spi_mosi, spi_cs_n                       input   func, mbist  spi_sclk rising        0.0    16.0
+   spi_miso                                 output  func, mbist  spi_sclk rising        0.0    16.0
+   pps, holdover, irq                       output  func, mbist  clk_core rising        0.0    -4.482
+   every data input (scan in)               input   shift        clk_core rising        0.0    10.0
+   every output but tx_clk_out (scan out)   output  shift        clk_core rising        0.0    10.0
+   =======================================  ======  ===========  =====================  =====  ======
+
+The output delay of -4.482 ns makes ``pps``, ``holdover`` and ``irq`` valid 12 ns after the ``clk_core``
+edge at its pin. ``rst_n`` is asynchronous and has no timing against any clock at the board.
+``test_mode`` and ``scan_en`` are static in every mode.
+
+5 Reset and Power-up
 ====================
 
 ``rst_n`` is asynchronous and active low. It must be held low until both supplies and ``clk_core`` are
@@ -77,26 +159,69 @@ stable, and released while ``spi_cs_n`` is high. The power-up sequence is as fol
 5. The router grants egress credits on ``rx_credit``. The chip's egress credit count starts at zero,
    and credits given in the first four ``rx_clk`` cycles after ``rst_n`` rises are lost.
 
-A memory test can also be started by SPI. Both link ports must be held in reset first, or the start is
-refused. The test clears the dedup windows, the log and the link-delay samples. The sequence is as
-follows.
+The timing of ``rst_n`` is listed below.
 
-.. table:: Memory test from SPI
+.. table:: Reset timing
 
-   ====  ======================  ========  =====================================================
-   Step  Register                Value     Action
-   ====  ======================  ========  =====================================================
-   1     CONTROL (0x01)          0x0003    hold both link ports in reset
-   2     STATUS (0x02)                     wait for bits 0 and 1
-   3     CONTROL (0x01)          0x0013    start the test, with both ports still held
-   4     MBIST_STATUS (0x03)               wait for ``done`` (bit 8), read fail bits 6:0
-   5     CONTROL (0x01)          0x0000    release both ports
-   ====  ======================  ========  =====================================================
+   ==================================  ==========================================================
+   Item                                Requirement or behaviour
+   ==================================  ==========================================================
+   assertion                           any time, asynchronous in every domain
+   release                             any time against the clocks, while ``spi_cs_n`` is high
+   low time at power-up                until VDD, IOVDD and ``clk_core`` are stable
+   shortest low pulse                  not specified (section 12)
+   release in the clock domains        ``clk_core``, ``rx_clk`` and ``tx_clk`` each through a
+                                       synchronizer of their own, on their own clock's edges
+   first SPI frame                     from the first ``spi_sclk`` cycle after the release
+   ``rx_credit`` ignored               for four ``rx_clk`` cycles after the release
+   memory test                         takes 5,143 ``clk_core`` cycles from the release
+   36 ingress credits                  after the memory test, with ``tx_clk_in`` running
+   ==================================  ==========================================================
 
-Writing ``MBIST_INJECT`` (0x05) with 0x007F before step 3 makes every memory report a fail, which
-checks the compare path on the board. It must be written back to 0 afterwards.
+5.1 Each Reset Alone
+--------------------
 
-5 Bring-up Programming
+Besides ``rst_n``, the chip has two port resets, set by register bits, and the SPI frame reset. What each
+of them does alone is listed below (Interface Specification, sections 4.4, 5.3 and 12).
+
+.. table:: Outcome of each reset alone
+
+   ===================  ==================  ==========================================  =======================
+   Reset                Applied by          Outcome                                     Left unchanged
+   ===================  ==================  ==========================================  =======================
+   rst_n                pin low             every register and counter at its reset     nothing
+                                            value, the time at zero, framing at beat
+                                            0, both credit counts at zero; after the
+                                            release the memory test and 36 ingress
+                                            credits
+   ingress port reset   CONTROL bit 0 = 1   RX FIFO flushed and its messages            framing, credits owed
+                                            credited; the message being read is cut;    (returned after
+                                            beats still counted for framing and         release), egress port,
+                                            credits, nothing written                    registers, time
+   egress port reset    CONTROL bit 1 = 1   the message on the wire finished while      egress credits held,
+                                            ``tx_clk_in`` runs, then the TX FIFO        ingress port,
+                                            flushed and its messages lost; nothing      registers, time
+                                            sent, the core's stream stalled
+   SPI frame reset      ``spi_cs_n`` high   SPI bit count and shift register cleared;   everything else
+                                            a finished write still takes effect
+   ===================  ==================  ==========================================  =======================
+
+A held port whose link clock shows no edge for 16 ``clk_core`` cycles is reset without that clock. After
+its release, ``STATUS.rx_in_reset`` or ``STATUS.tx_in_reset`` stays 1 until the link clock runs. No
+port reset starts the memory test or changes the credit counts.
+
+6 SPI Access
+============
+
+The SPI slave works in mode 0 with 32-bit frames, most significant bit first: bit 31 is 1 for a write,
+bits 30:24 hold the address and bits 15:0 the data (Interface Specification, section 9). ``spi_cs_n``
+must be high for at least one ``spi_sclk`` period between frames. On a read, the data leaves on
+``spi_miso`` from the sixteenth rising edge, and the master samples bit 15 at the seventeenth edge and
+bit 0 at the thirty-second. A write takes effect after the thirty-second edge. For example, a write of
+0x0003 to ``CONTROL`` (0x01) is the frame 0x8100_0003, and a read of ``MBIST_STATUS`` (0x03) is the
+frame 0x0300_0000.
+
+7 Bring-up Programming
 ======================
 
 Registers are written by 32-bit SPI frames (Interface Specification, section 9). Probes are enabled
@@ -179,7 +304,53 @@ the reset interval. TIME messages are not forwarded while ``TIME_DESTINATIONS`` 
 value. ``TK_CONTROL.servo_enable`` is bit 0 of the same register as ``time_load``, so a time load with
 the servo running is written as 0x0003.
 
-6 Scan
+8 Memory Test
+=============
+
+The memory test runs after every release of ``rst_n`` (section 5). It can also be started by SPI. Both
+link ports must be held in reset first, or the start is refused. The test clears the dedup windows, the
+log and the link-delay samples, and it needs neither ``rx_clk`` nor ``tx_clk_in``. The sequence is as
+follows.
+
+.. table:: Memory test from SPI
+
+   ====  ======================  ========  ============  ==============================================
+   Step  Register                Value     Frame         Action
+   ====  ======================  ========  ============  ==============================================
+   1     CONTROL (0x01)          0x0003    0x8100_0003   hold both link ports in reset
+   2     STATUS (0x02)                     0x0200_0000   wait for bits 0 and 1
+   3     CONTROL (0x01)          0x0013    0x8100_0013   start the test, with both ports still held
+   4     MBIST_STATUS (0x03)               0x0300_0000   wait for ``done`` (bit 8), read fail bits 6:0
+   5     CONTROL (0x01)          0x0000    0x8100_0000   release both ports
+   ====  ======================  ========  ============  ==============================================
+
+Writing ``MBIST_INJECT`` (0x05) with 0x007F (frame 0x8500_007F) before step 3 makes every memory report a
+fail, which checks the compare path on the board. It must be written back to 0 afterwards.
+
+The result is read from ``MBIST_STATUS``, whose bits are listed below. ``MBIST_CYCLES`` (0x04) gives the
+length of the last test. With the matching bits of ``IRQ_ENABLE`` set, ``mbist_done``, ``mbist_fail``
+and ``mbist_refused`` (``IRQ_STATUS`` bits 0 to 2) raise ``irq``, so the board need not poll.
+
+.. table:: MBIST_STATUS bits
+
+   ======  ===========  ==========================================================
+   Bit     Name         Meaning when 1
+   ======  ===========  ==========================================================
+   0       fail         RX FIFO failed
+   1       fail         TX FIFO failed
+   2       fail         dedup window, nominal plane, failed
+   3       fail         dedup window, redundant plane, failed
+   4       fail         log, low half, failed
+   5       fail         log, high half, failed
+   6       fail         link-delay samples failed
+   8       done         the last test has ended
+   9       busy         a test runs
+   10      refused      the last start was refused
+   ======  ===========  ==========================================================
+
+A start clears ``done``, ``refused`` and the fail bits, so a result must be read before the next start.
+
+9 Scan
 ======
 
 The chip has eight scan chains of equal length within 10%. The scan pins are listed below.
@@ -197,36 +368,71 @@ The chip has eight scan chains of equal length within 10%. The scan pins are lis
    tx_data[7:0]        scan out, chain k on ``tx_data[k]``
    ==================  ===================================================
 
-Shift is timed at 25 MHz. Capture is not a signed-off mode, so capture cycles should also run at the
-shift rate. The chain lengths are given in the scan report of the hand-off.
+With ``test_mode`` high, the test clock muxes clock every domain from ``clk_core``, the reset
+synchronizers pass ``rst_n`` straight through, and ``scan_en`` holds every clock gate open. Because
+``rst_n`` then reaches the flops directly, it must be held high while a chain is loaded or unloaded.
+``rx_clk``, ``tx_clk_in`` and ``spi_sclk`` are not used in test mode, and ``tx_clk_out`` follows
+``clk_core``.
 
-7 Hand-off Views
-================
+Shift is timed at 40 ns on ``clk_core`` (25 MHz). The tester applies scan data on ``rx_data[k]`` between
+0 and 10 ns after the rising edge of ``clk_core``, and ``tx_data[k]`` is valid 10 ns before the next rising
+edge, into 5 pF (section 4). A load takes as many cycles as the longest chain. The chain lengths are a
+figure from the release run, given in the scan report of the hand-off (``reports/scan.txt``). Capture is
+not a signed-off mode, so capture cycles should also run at the shift rate.
 
-``make handoff`` builds the views of the chip and its partitions from a clean checkout. They are listed
-below. The paths are provisional until the first hand-off build.
+10 Hand-off Views
+=================
+
+``make handoff`` gathers the views of the chip and its partitions from the final layouts and the sign-off
+runs of one ``make signoff``, without running the flow or the sign-off command again. The final layout
+of each level is the variant named in ``flow/flow.mk``. The target stops at the first missing input and
+names it, and it fails when a sign-off run or an IR summary was made on another layout than the final
+one, or when a partition's timing view was not written from its final layout. The views are listed
+below, under ``build/handoff/``.
 
 .. table:: Hand-off views
 
-   =====================  =====================================================================
-   View                   Path
-   =====================  =====================================================================
-   GDS                    build/handoff/helsingor.gds, with seal ring and fill
-   LEF                    build/handoff/helsingor.lef, forwarding.lef, timekeeping.lef
-   Liberty                build/handoff/<level>_<corner>.lib, for each level and corner
-   netlist                build/handoff/<level>.v, with scan inserted
-   SPEF                   build/handoff/<level>_<corner>.spef
-   SDC                    build/handoff/<level>_<mode>.sdc, for func, mbist and shift
-   bonding table          build/handoff/helsingor_bonding.csv
-   pin list by group      build/handoff/helsingor_pins.csv
-   reports                build/handoff/reports/, timing, IR drop and memory test
-   =====================  =====================================================================
+   =====================  ==================================  ==========================================
+   View                   Path                                Source
+   =====================  ==================================  ==========================================
+   GDS                    gds/helsingor.gds                   the chip, with seal ring and fill
+                          gds/forwarding.gds,                 each partition's final layout
+                          gds/timekeeping.gds
+   LEF                    lef/<level>.lef                     ``write_abstract_lef`` on the final layout
+   Liberty                lib/<partition>_<corner>.lib        the timing views the top was signed off
+                                                              with, one session per corner
+   netlist                verilog/<level>.v                   ``write_verilog`` on the final layout,
+                                                              scan chains included
+   SPEF                   spef/<level>_<corner>.spef          the sign-off run's own extraction
+   SDC                    sdc/<level>_<mode>.sdc              the mode files as signed off, with the
+                                                              files they source put in place
+   bonding table          pins/bonding_table.csv              written from the final top layout
+   pin list by group      pins/pin_list.csv                   written from the final top layout
+   reports                reports/                            sign-off reports, IR summaries, scan and
+                                                              memory test
+   manifest               MANIFEST.json                       size and sha256 of every file
+   =====================  ==================================  ==========================================
 
-The levels are ``helsingor``, ``forwarding`` and ``timekeeping``. The corners are slow_1p08V_125C,
-typ_1p20V_25C and fast_1p32V_m40C.
+The levels are ``helsingor``, ``forwarding`` and ``timekeeping``, the partitions the last two. The
+corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the modes func, mbist and shift.
 
-8 Tools
-=======
+The netlists leave out the physical-only cells (fill, taps, antenna diodes, pad fillers and bond
+pads) and carry no supply pins. The top's SPEF holds the top level's nets only. For a flat analysis,
+each partition's SPEF is read under its instance (``u_forwarding``, ``u_timekeeping``). Every SDC file
+sources ``/opt/signoff/sdc.tcl``, which comes with the sign-off command, and the partitions' port budgets
+are placed at the registers' mean clock arrival by its procedures. The constraints as the sign-off run
+read them, at each mode and corner, are in ``reports/<level>/signoff/timing/``.
+
+The reports hold, for each level, the sign-off run's text reports (``signoff/``, with ``report.json``),
+its console log (``signoff.log``) and the IR and current summary (``power_em.json``), and for the chip
+the scan report (``scan.txt``) and the log of the memory test run of the sign-off testbench
+(``memory_test.log``). ``MANIFEST.json`` also gives the commit the views were built from, whether the
+working tree differed from it, the sha256 of each final layout and the sign-off verdict of each level.
+The two pin tables must equal the committed ``doc/bonding_table.csv`` and ``doc/pin_list.csv``, or the
+target fails.
+
+11 Tools
+========
 
 The build and the sign-off need the tools listed below. The versions are those in use.
 
@@ -246,3 +452,37 @@ The build and the sign-off need the tools listed below. The versions are those i
    Python 3 with docutils                     project scripts and documents
    IHP SG13G2 PDK                             at ``$PDK_ROOT/ihp-sg13g2``
    =========================  ==============  ================================================
+
+12 Items Not Checked
+====================
+
+The items below were not checked by the sign-off or by the project's own checks. Every miss that was
+still open at the release run is listed with its figure in the sign-off reports of the hand-off
+(``reports/<level>/signoff/report.json``).
+
+.. table:: Items not checked
+
+   ==============================  ====================================================================
+   Item                            State
+   ==============================  ====================================================================
+   ``spi_miso`` load               signed off into 5 pF; the Design Specification, section 8.5, gives
+                                   10 pF, which was not timed
+   scan pin budget                 signed off with 10 ns outside the chip on each side of the shift
+                                   period; the Design Specification, section 8.5, gives 16 ns, which
+                                   was not timed
+   output pads into board loads    the kit's output pads state 0.7 to 2.6 pF in Liberty, so the 5 and
+                                   10 pF loads are timed from the tables beyond that limit, within
+                                   their range
+   capture                         not a signed-off mode; capture cycles are untimed
+   test mode                       only shift is timed; other operation in test mode is not specified
+   clock duty cycle                timed at 50% only; the glitch-free memory clock muxes switch on
+                                   falling edges, so their paths depend on the duty cycle
+   clock jitter                    no margin beyond the setup uncertainty of section 3
+   supply order and ramp           not specified between VDD and IOVDD, and not checked
+   IOVDD current                   not computed; no check covers the pad ring's own supply
+   simultaneous switching          not analysed for the 19 egress outputs (16 mA pads) on the east
+                                   side
+   ``rst_n`` low pulse             no shortest low time is specified or checked
+   unused clocks in test mode      the state of ``rx_clk``, ``tx_clk_in`` and ``spi_sclk`` while
+                                   ``test_mode`` is high is not specified
+   ==============================  ====================================================================

@@ -19,7 +19,7 @@ flow_rtl = $(abspath $(shell python3 -c 'import json, sys; print(" ".join(json.l
 flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(or $(2),base)
 
 # Scripts that the floorplan and placement stages run
-flow_common = $(addprefix flow/common/,config.mk lib.tcl make_tracks.tcl fastroute.tcl \
+flow_common = $(addprefix flow/common/,config.mk lib.tcl layer_parasitics.tcl make_tracks.tcl fastroute.tcl \
     post_floorplan.tcl pdn_partition.tcl post_global_place.tcl post_cts.tcl) flow/stage.sh
 
 # Partitions fill Metal1 to Metal5 in the flow; the chip's finishing step fills

@@ -90,3 +90,9 @@ max = 8.0
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# outline at RTL freeze: 53% utilization, core 1.5 times as tall as wide,
+# die 2,154.7 x 2,862.1 um = 6,166,967 um2
+[[goal]]
+figure = "die_area_um2"
+max = 6170000

@@ -81,18 +81,22 @@ lib  = { slow = "build/flow/views/timekeeping_slow.lib", typical = "build/flow/v
 # ----------------------------------------------------------------------------
 
 [[timing.port]]
-name    = ["tx_data*", "tx_valid", "tx_credit", "tx_clk_out", "spi_miso"]
+name    = ["tx_data*", "tx_valid", "tx_credit", "tx_clk_out"]
 load_ff = 5000
+
+[[timing.port]]
+name    = ["spi_miso"]
+load_ff = 10000
 
 [[timing.port]]
 name      = ["rx_data*", "rx_valid", "rx_credit", "spi_mosi", "spi_cs_n", "rst_n"]
 modes     = ["shift"]
-input_ns  = [0.0, 10.0]
+input_ns  = [0.0, 16.0]
 
 [[timing.port]]
 name      = ["tx_data*", "tx_valid", "tx_credit", "spi_miso", "pps", "holdover", "irq"]
 modes     = ["shift"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name    = ["pps", "holdover", "irq"]

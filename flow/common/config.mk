@@ -12,6 +12,7 @@ export PLATFORM         = ihp-sg13g2
 export NUM_CORES        = 4
 export SDC_FILE         = $(FLOW_ROOT)/constraints/$(DESIGN_NAME).sdc
 export FLOW_SDC         = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_parasitics.tcl
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -75,8 +76,16 @@ export SCAN_AVOID_LAST       = *sync_stage1*
 export PLACE_DENSITY          = 0.68
 export PRE_IO_PLACEMENT_TCL  ?= $(FLOW_LEVEL)/pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/post_global_place.tcl
-export SETUP_SLACK_MARGIN     = 0.0
-export HOLD_SLACK_MARGIN      = 0.03
+# The flow's own extraction reads about 0.13 ns more setup slack than
+# sign-off's (run route-1), and a hold margin of 0.03 ns left nothing at
+# sign-off, so repairs aim past zero.
+export SETUP_SLACK_MARGIN     = 0.10
+export HOLD_SLACK_MARGIN      = 0.05
+# Slew and load are repaired with margin after placement and again after
+# global route, so that detailed routing starts clean (SRAM outputs reached
+# 101.6 fF against 64 after routing, run top-2).
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export TNS_END_PERCENT        = 100
 
 # ----------------------------------------------------------------------------

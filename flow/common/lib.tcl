@@ -292,9 +292,10 @@ proc flow::centre {inst} {
 
 # Stitch every scan flop into the chains by location: flops are cut into
 # horizontal stripes of equal count, one per chain, and each stripe is walked
-# left to right and back. Chain k ends on the port or pin that SCAN_SINK names
-# for it (scan_out[k], or a partition's scan_in[k] at the top) and starts from
-# scan_in[k], or from what drove that pin.
+# left to right and back. Chain k ends on the port that SCAN_SINK names for it
+# (scan_out[k]) and starts from scan_in[k]. Where SCAN_SOURCE names a block's
+# output pin instead (timekeeping's scan_out[k] at the top), the chain starts
+# from that pin's net and ends on the pins that net drove.
 #
 # Falling-edge flops go first in their chain, where a rising-edge flop never
 # feeds them, so that each shift moves one place. No chain ends on a
@@ -328,7 +329,21 @@ proc flow::scan_stitch {chains {avoid_last {}}} {
 
         # Chain ends
         set sink_name [format $::env(SCAN_SINK) $k]
-        if {[string first / $sink_name] >= 0} {
+        set moved {}
+        if {[info exists ::env(SCAN_SOURCE)] && $::env(SCAN_SOURCE) ne ""} {
+            # The chain follows a hardened block's scan output, and that
+            # output's loads move to the chain's end.
+            set source_name [format $::env(SCAN_SOURCE) $k]
+            set source [$block findITerm $source_name]
+            if {$source eq "NULL" || [$source getNet] eq "NULL"} { error "scan: no net on $source_name" }
+            set previous [$source getNet]
+            foreach iterm [$previous getITerms] {
+                if {$iterm ne $source && [$iterm isInputSignal]} { lappend moved $iterm }
+            }
+            if {![llength $moved]} { error "scan: $source_name drives nothing" }
+            foreach iterm $moved { $iterm disconnect }
+            set sink ""
+        } elseif {[string first / $sink_name] >= 0} {
             set sink [$block findITerm $sink_name]
             if {$sink eq "NULL"} { error "scan: no pin $sink_name" }
             set previous [$sink getNet]
@@ -351,7 +366,8 @@ proc flow::scan_stitch {chains {avoid_last {}}} {
                 [$inst findITerm Q] connect $previous
             }
         }
-        $sink connect $previous
+        if {$sink ne ""} { $sink connect $previous }
+        foreach iterm $moved { $iterm connect $previous }
         lappend lengths [llength $members]
     }
     utl::info FLW 911 "Scan: $chains chains stitched by location, lengths $lengths"
@@ -391,4 +407,194 @@ proc flow::skip_macro_placer {} {
 
 proc flow::um_box {box} {
     return [list [flow::um [$box xMin]] [flow::um [$box yMin]] [flow::um [$box xMax]] [flow::um [$box yMax]]]
+}
+
+# ----------------------------------------------------------------------------
+# Buffers at pins
+# ----------------------------------------------------------------------------
+# Insert a buffer between a pin and the rest of its net. For an output pin
+# (driver) the buffer takes the pin's net and its loads; for an input pin the
+# pin alone moves behind the buffer. The short net between pin and buffer is
+# kept from later repair, so that the buffer stays the pin's first load or
+# last driver. Returns the buffer.
+proc flow::buffer_pin {iterm master name x y} {
+    set block [flow::block]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set short [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $short
+    if {[$iterm isOutputSignal]} {
+        [$buffer findITerm A] connect $short
+        [$buffer findITerm X] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $short
+    }
+    $short setDoNotTouch 1
+    $buffer setLocation [flow::to_dbu [flow::snap_x [flow::um $x]]] [flow::to_dbu [flow::snap_y [flow::um $y]]]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# The first load of every SRAM output stands at the macro's pin edge, just
+# outside the keep-out, so that the output sees a short net whatever the
+# placer does with the logic behind it.
+proc flow::buffer_sram_outputs {} {
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set count 0
+    foreach inst [[flow::block] getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        set macro [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm isSpecial]} continue
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            # Pins lie on the bottom edge, or the top one for a mirrored macro.
+            if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+                set y [expr {[$macro yMin] - [flow::to_dbu 5.0]}]
+            } else {
+                set y [expr {[$macro yMax] + [flow::to_dbu 1.0]}]
+            }
+            set name "sram_out_[string map {/ _ [ _ ] _} [$inst getName]]_[string map {[ _ ] _} [[$iterm getMTerm] getName]]"
+            flow::buffer_pin $iterm $master $name $x $y
+            incr count
+        }
+    }
+    utl::info FLW 950 "SRAM outputs given a first load at the pin edge: $count"
+}
+
+# Scan chains are stitched after the flow buffers its ports, so a chain end can
+# meet a flop directly. Such a port gets a buffer of its own beside it. The
+# port keeps its net, whose name other tools expect to be the port's; the logic
+# moves to a new net behind the buffer.
+proc flow::buffer_direct_ports {} {
+    set block [flow::block]
+    set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+    set buffered 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set direct 0
+        foreach iterm [$net getITerms] {
+            if {![flow::is_buffer [[$iterm getInst] getMaster]]} { set direct 1 }
+        }
+        if {!$direct} continue
+        set name [string map {[ _ ] _} [$bterm getName]]
+        set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+        set inner_net [odb::dbNet_create $block port_inner_$name]
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        foreach iterm [$net getITerms] {
+            if {$input == [$iterm isInputSignal]} { $iterm disconnect; $iterm connect $inner_net }
+        }
+        if {$input} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner_net
+        } else {
+            [$buffer findITerm A] connect $inner_net
+            [$buffer findITerm X] connect $net
+        }
+        set box [$bterm getBBox]
+        set core [[flow::block] getCoreArea]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [flow::to_dbu 5.0])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [flow::to_dbu 5.0])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr buffered
+    }
+    utl::info FLW 943 "Ports given a buffer after stitching: $buffered"
+}
+
+# ----------------------------------------------------------------------------
+# Clock fanout and clock-pin slew
+# ----------------------------------------------------------------------------
+# The tree builder can leave a gated clock's first buffer with sixteen loads,
+# over the library's fanout limit of 8, and a leaf with one far sink. Such a
+# buffer is cloned on the same input, and the clone takes the loads of one
+# half of its span. Needs parasitics for the slews.
+proc flow::worst_load_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [list [$net getName]]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+proc flow::split_clock_fanout {{clock_slew 0.17} {max_fanout 8}} {
+    set block [flow::block]
+    set cloned 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {$driver eq "" || [llength $loads] < 2} continue
+        if {[llength $loads] <= $max_fanout && [flow::worst_load_slew $net] <= $clock_slew} continue
+        set source [$driver getInst]
+        if {![flow::is_buffer [$source getMaster]]} {
+            utl::warn FLW 941 "[$net getName]: [llength $loads] clock loads behind [[$source getMaster] getName], not cloned"
+            continue
+        }
+        set input_net ""
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+        }
+        set ordered [lsort -command {apply {{a b} {
+            expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+        }}} $loads]
+        set half [lrange $ordered [expr {[llength $ordered] / 2}] end]
+        set clone [odb::dbInst_create $block [$source getMaster] "[$source getName]_clone"]
+        set clone_net [odb::dbNet_create $block "[$net getName]_clone"]
+        $clone_net setSigType CLOCK
+        foreach iterm [$clone getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $input_net } elseif {[$iterm isOutputSignal]} { $iterm connect $clone_net }
+        }
+        set x 0
+        set y 0
+        foreach iterm $half {
+            $iterm disconnect
+            $iterm connect $clone_net
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        $clone setLocation [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]
+        $clone setPlacementStatus PLACED
+        incr cloned
+    }
+    utl::info FLW 940 "Clock buffers cloned for fanout or slew: $cloned"
+    global_connect
+    return $cloned
+}
+
+# A point outside a block, beyond its nearest edge to one of its pins
+proc flow::outside_point {inst iterm distance} {
+    set outline [$inst getBBox]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set reach [flow::to_dbu $distance]
+    set edges [list \
+        [expr {$x - [$outline xMin]}] west [expr {[$outline xMax] - $x}] east \
+        [expr {$y - [$outline yMin]}] south [expr {[$outline yMax] - $y}] north]
+    switch [lindex [lsort -stride 2 -integer -index 0 $edges] 1] {
+        west  { set x [expr {[$outline xMin] - $reach}] }
+        east  { set x [expr {[$outline xMax] + $reach}] }
+        south { set y [expr {[$outline yMin] - $reach}] }
+        north { set y [expr {[$outline yMax] + $reach}] }
+    }
+    return [list $x $y]
+}
+
+# The nearest point of the core to a point, in database units
+proc flow::into_core {x y} {
+    set core [[flow::block] getCoreArea]
+    set margin [flow::to_dbu 5.0]
+    set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    return [list $x $y]
 }

@@ -20,8 +20,7 @@ export LOAD_ADDITIONAL_FILES = 0
 export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
                            $(foreach p,$(PARTITIONS),$(VIEWS)/$(p).lef)
 export ADDITIONAL_GDS    = $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
-                           $(FLOW_ROOT)/$(or $(FLOW_BUILD),build/flow)/forwarding/results/ihp-sg13g2/forwarding/base/6_final.gds \
-                           $(FLOW_ROOT)/$(or $(FLOW_BUILD),build/flow)/timekeeping/results/ihp-sg13g2/timekeeping/eco/6_final.gds
+                           $(foreach p,$(PARTITIONS),$(FLOW_ROOT)/$(or $(FLOW_BUILD),build/flow)/$(p)/results/ihp-sg13g2/$(p)/$(FINAL_VARIANT_$(p))/6_final.gds)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -45,8 +44,9 @@ export STRIP_WEST        = *u_link_rx*
 export STRIP_EAST        = *u_link_tx*
 export PRE_IO_PLACEMENT_TCL =
 
-# The top's own flops join each chain ahead of forwarding's segment.
-export SCAN_SINK         = u_forwarding/scan_in[%d]
+# The top's own flops join each chain after timekeeping's segment, so that
+# the hardened blocks' scan pins are wired as in the RTL.
+export SCAN_SOURCE       = u_timekeeping/scan_out[%d]
 export SCAN_ENABLE       = u_pad_scan_en/p2c
 # Flops inside the glitch-free memory clock muxes steer clocks, so they stay out of the chains.
 export SCAN_EXCLUDE      = u_rx_memory_clock_mux/* u_tx_memory_clock_mux/*
@@ -75,3 +75,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/helsingor/pre_grt.tcl
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 
+
+# Global placement: scan stitching, then a buffer at every partition pin
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/helsingor/post_global_place.tcl

@@ -105,6 +105,7 @@ TRANS_CLEARANCE = {"TopMetal1": rule("TM1Fil_d"), "TopMetal2": rule("TM2Fil_d")}
 # Fill stays this far inside the seal ring's inner edge.
 RING_CLEARANCE = 5.0
 TILE = 200.0
+MANUFACTURING_GRID = 0.005
 THREADS = int(option("threads", "4"))
 
 # ----------------------------------------------------------------------------
@@ -119,6 +120,9 @@ dbu = layout.dbu
 
 def to_dbu(value):
     return int(round(value / dbu))
+
+
+grid_step = to_dbu(MANUFACTURING_GRID)
 
 
 tops = layout.top_cells()
@@ -172,6 +176,9 @@ if die.empty():
     die = top.bbox()
 if not top.bbox().inside(die):
     fail(f"shapes lie outside the die {die.to_dtype(dbu)}")
+if any(value % grid_step for value in (die.left, die.bottom, die.right, die.top)):
+    fail(f"the die {die.to_dtype(dbu)} is off the {MANUFACTURING_GRID} um grid, "
+         "which the seal ring and fill would inherit from its corner")
 if layer(EDGE_SEAL) is not None and not top.bbox_per_layer(layer(EDGE_SEAL)).empty():
     fail(f"{name} has a seal ring already")
 log(f"die {die.to_dtype(dbu)}, {die.area() * dbu * dbu / 1e6:.3f} mm2")
@@ -323,11 +330,14 @@ def fill_tiles(square, shift, obstacles, extra, drawn, pieces=False):
         process.var("half", to_dbu(PIECE_WIDTH / 2))
         found["pieces"] = PerTile()
         process.output("pieces", found["pieces"])
+        # Pieces that take a slanted edge, such as a corner pad's 45-degree
+        # rails, are dropped, because that edge moved out by the gap has its
+        # vertices off the 5 nm grid.
         script += ("var taken = blocked + kept; taken.merged_semantics = false; "
                    "var open = ((window & _tile) - taken.sized(gap)).sized(-half).sized(half); "
                    "var cutout = (open & cells).sized(-half).sized(half); "
                    "var tight = cutout.space_check(gap - 1).polygons + cutout.width_check(2 * half - 1).polygons; "
-                   "_output(pieces, cutout.not_interacting(tight), false); ")
+                   "_output(pieces, cutout.not_interacting(tight).rectilinear, false); ")
     for at, (pairs, minus) in enumerate(drawn):
         process.input(f"drawn{at}", shapes(pairs))
         process.input(f"minus{at}", shapes(minus))
@@ -339,8 +349,17 @@ def fill_tiles(square, shift, obstacles, extra, drawn, pieces=False):
     return {output: receiver.found for output, receiver in found.items()}
 
 
-def add(boxes, number):
-    top.shapes(layout.layer(number, FILLER)).insert(boxes)
+# Fill off the 5 nm grid or slanted stops the run here rather than at sign-off DRC.
+def add(fill, number):
+    raw = fill.dup()
+    raw.merged_semantics = False
+    off_grid = raw.grid_check(grid_step, grid_step)
+    slanted = raw.non_rectilinear()
+    if off_grid.count() or slanted.count():
+        spread = (off_grid.bbox() + slanted.bbox()).to_dtype(dbu)
+        fail(f"{number}/{FILLER} fill has {off_grid.count()} vertices off the {MANUFACTURING_GRID} um grid "
+             f"and {slanted.count()} slanted shapes, within {spread}")
+    top.shapes(layout.layer(number, FILLER)).insert(fill)
 
 
 def total(found):
@@ -398,6 +417,7 @@ for position, (metal, (side, pitch, clearance)) in enumerate(METAL_FILL.items())
         if wanted <= 0:
             continue
         if full >= wanted:
+            # Sides in steps of 0.01 um keep the shrunk squares on the 5 nm grid.
             fitted = min(side, max(MINIMUM_SIDE.get(metal, 1.0), math.floor(side * math.sqrt(wanted / full) * 100) / 100))
             fill.insert(squares.sized(-to_dbu((side - fitted) / 2)))
             continue

@@ -71,3 +71,30 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) $bonded \
 
 remove_io_rows
 
+
+# ----------------------------------------------------------------------------
+# Ports on the pads' Metal5 pin shapes
+# ----------------------------------------------------------------------------
+# The bond pads give each port a pin on TopMetal2, above the signal layers.
+# Each port's pin moves onto the Metal5 shape of its pad cell's pad pin, the
+# strip along the pad's outer edge where the bond pad abuts it.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set pad_pin ""
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            set pad_pin $iterm
+        }
+    }
+    if {$pad_pin eq ""} { error "pads: port [$bterm getName] reaches no pad cell" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set box [$pad_pin getBBox]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+    incr moved
+}
+utl::info FLW 951 "Ports moved onto the pads' Metal5 pin shapes: $moved"

@@ -10,64 +10,140 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
+# Tree buffers over the fanout limit or with a slow sink
+if {[flow::split_clock_fanout 0.15]} { detailed_placement }
+
 # ----------------------------------------------------------------------------
-# Partition clock pins ahead by the partitions' own insertion delay
+# Partition clock trunks
 # ----------------------------------------------------------------------------
-# The tree builder balances a partition's clock pin with the top's registers,
-# so the partition's registers would run its own insertion delay late. Each pin
-# is driven instead from the highest tree net that still arrives no earlier
-# than the pin's arrival less that delay, through a buffer of its own.
-proc advance_partition_clock {partition latency} {
-    set block [ord::get_db_block]
-    set inst  [$block findInst $partition]
-    set iterm [$inst findITerm clk_core]
-    set target [expr {[get_property [get_pins $partition/clk_core] arrival_max_rise] - $latency}]
-
-    set net [$iterm getNet]
-    set chosen ""
-    while 1 {
-        set driver ""
-        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
-        if {$driver eq "" || ![flow::is_buffer [[$driver getInst] getMaster]]} break
-        set input ""
-        foreach candidate [[$driver getInst] getITerms] { if {[$candidate isInputSignal]} { set input $candidate } }
-        set input_pin [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
-        if {[get_property $input_pin arrival_max_rise] < $target} break
-        set net [$input getNet]
-        set loads 0
-        foreach candidate [$net getITerms] { if {[$candidate isInputSignal]} { incr loads } }
-        if {$loads < 8} { set chosen $net }
-    }
-    if {$chosen eq ""} {
-        utl::warn FLW 921 "$partition: no tree net within its insertion delay of [format %.3f $latency] ns"
-        return
-    }
-
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${partition}_clock_advance]
-    set pin_net [odb::dbNet_create $block ${partition}_clock_advanced]
-    $pin_net setSigType CLOCK
-    [$buffer findITerm A] connect $chosen
-    [$buffer findITerm X] connect $pin_net
-    $iterm disconnect
-    $iterm connect $pin_net
-    set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 922 "$partition: clock pin driven from [$chosen getName], [format %.3f $latency] ns ahead"
-}
-
+# The partitions' registers sit behind their own insertion delay, which the
+# tree builder does not see. Each partition's clock pin gets a trunk of its own
+# from the pad, and whichever side arrives early, the top's tree or a trunk, is
+# delayed until the partition's registers and the top's meet on average.
+set block [flow::block]
+set root [flow::net_of [$block findInst u_pad_clk_core] p2c]
+set trunk_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set trunk_step [flow::to_dbu 400.0]
+set latency {}
 foreach partition {forwarding timekeeping} {
     set channel [open [file join $::env(PARTITION_VIEWS) ${partition}_slow_latency.txt]]
-    set latency [string trim [read $channel]]
+    dict set latency u_$partition [string trim [read $channel]]
     close $channel
-    advance_partition_clock u_$partition $latency
 }
+
+proc add_stage {master name input x y} {
+    set block [flow::block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    $inst setLocation [flow::to_dbu [flow::snap_x [flow::um $x]]] [flow::to_dbu [flow::snap_y [flow::um $y]]]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+# A chain of buffers every 400 um from the pad to each pin
+lassign [flow::centre [$block findInst u_pad_clk_core]] root_x root_y
+set trunks {}
+foreach name [dict keys $latency] {
+    set iterm [[$block findInst $name] findITerm clk_core]
+    lassign [flow::outside_point [$block findInst $name] $iterm [expr {$::env(BLOCK_HALO) + 2.0}]] pin_x pin_y
+    set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+    set stages [expr {max(1, int(ceil(double($length) / $trunk_step)))}]
+    set net $root
+    for {set index 1} {$index <= $stages} {incr index} {
+        set fraction [expr {double($index) / $stages}]
+        set x [expr {$root_x + $fraction * ($pin_x - $root_x)}]
+        set y [expr {$root_y + $fraction * ($pin_y - $root_y)}]
+        lassign [flow::into_core $x $y] x y
+        set net [add_stage $trunk_buffer ${name}_clock_trunk_$index $net $x $y]
+    }
+    $iterm disconnect
+    $iterm connect $net
+    dict set trunks $name $net
+    utl::info FLW 923 "$name: clock trunk of $stages buffers from the pad"
+}
+
+# The top's own tree moves behind one net, so that it can be delayed as a whole
+set first_trunk_inputs {}
+foreach name [dict keys $latency] { lappend first_trunk_inputs ${name}_clock_trunk_1 }
+set top_net [odb::dbNet_create $block clk_core_top_tree]
+$top_net setSigType CLOCK
+foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $first_trunk_inputs} continue
+    $iterm disconnect
+    $iterm connect $top_net
+}
+set top_driver [add_stage $trunk_buffer clk_core_top_root $root {*}[flow::into_core $root_x $root_y]]
+foreach iterm [$top_net getITerms] {
+    $iterm disconnect
+    $iterm connect $top_driver
+}
+odb::dbNet_destroy $top_net
 global_connect
 detailed_placement
+
+# Mean arrival of the top's own registers on clk_core
+proc top_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -quiet -of_objects [all_registers -cells -clock [get_clocks clk_core]] -filter "is_clock_pin==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc partition_arrival {name latency} {
+    return [expr {[get_property [get_pins $name/clk_core] arrival_max_rise] + $latency}]
+}
+
+# Delay cells one at a time on whichever side is early
+set delays 0
+for {set round 0} {$round < 40} {incr round} {
+    estimate_parasitics -placement
+    set top [top_arrival]
+    set late_name ""
+    set gap 0.0
+    foreach name [dict keys $latency] {
+        set difference [expr {$top - [partition_arrival $name [dict get $latency $name]]}]
+        if {abs($difference) > abs($gap)} { set gap $difference; set late_name $name }
+    }
+    utl::info FLW 924 [format "Clock balance round %d: top registers at %.3f ns, largest gap %.3f ns (%s)" \
+        $round $top $gap $late_name]
+    if {abs($gap) < 0.06} break
+    if {$gap > 0} {
+        # The partition is early: its trunk's last net gets a delay cell ahead of the pin
+        set iterm [[$block findInst $late_name] findITerm clk_core]
+        set net [$iterm getNet]
+        lassign [flow::outside_point [$block findInst $late_name] $iterm [expr {$::env(BLOCK_HALO) + 2.0}]] x y
+        $iterm disconnect
+        set net [add_stage $delay_cell ${late_name}_clock_delay_$round $net $x $y]
+        $iterm connect $net
+    } else {
+        # The top is early: its root gets a delay cell
+        set root_inst [$block findInst clk_core_top_root]
+        set input [$root_inst findITerm A]
+        set net [$input getNet]
+        $input disconnect
+        lassign [$root_inst getLocation] x y
+        set net [add_stage $delay_cell clk_core_top_delay_$round $net $x $y]
+        $input connect $net
+    }
+    incr delays
+    detailed_placement
+}
+utl::info FLW 925 "Clock balance: $delays delay cells"
+global_connect
 estimate_parasitics -placement
-foreach partition {forwarding timekeeping} {
-    puts [format "u_%s/clk_core arrival %.3f ns" $partition \
-        [get_property [get_pins u_$partition/clk_core] arrival_max_rise]]
+foreach name [dict keys $latency] {
+    puts [format "%s/clk_core arrival %.3f ns, registers at %.3f ns; top registers at %.3f ns" $name \
+        [get_property [get_pins $name/clk_core] arrival_max_rise] \
+        [partition_arrival $name [dict get $latency $name]] [top_arrival]]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,30 @@
+# ============================================================================
+# post_global_place.tcl: top scan stitching and partition pin buffers
+# ============================================================================
+
+source $::env(FLOW_COMMON)/post_global_place.tcl
+
+# ----------------------------------------------------------------------------
+# Partition pin buffers
+# ----------------------------------------------------------------------------
+# The partitions are timed with a buffer's drive on every input and a short
+# net on every output. A buffer at each pin, just outside the block's halo,
+# keeps that promise, and the top's long nets get drivers that repair sees.
+set block [flow::block]
+set master [[ord::get_db] findMaster sg13g2_buf_4]
+set count 0
+foreach name {u_forwarding u_timekeeping} {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[[$iterm getMTerm] getName] eq "clk_core"} continue
+        lassign [flow::outside_point $inst $iterm [expr {$::env(BLOCK_HALO) + 2.0}]] x y
+        set pin_name [string map {[ _ ] _} [[$iterm getMTerm] getName]]
+        flow::buffer_pin $iterm $master ${name}_pin_$pin_name $x $y
+        incr count
+    }
+}
+utl::info FLW 952 "Partition pins given a buffer at the pin: $count"
+global_connect
+estimate_parasitics -placement
