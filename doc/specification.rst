@@ -1096,3 +1096,14 @@ that it must reject.
    ``check-pins``          each pad's side and slot against the interface specification, and
                            the committed bonding table and pin list against the layout
    ======================  ====================================================================
+
+``check-em`` solves the grid of each level in OpenROAD. Every instance draws the power of the sign-off
+run's workload, or a vectorless estimate at the typical corner where no sign-off run has judged the
+layout. In the top, each partition draws the power of its own level. The pads' own power is left out,
+because Liberty does not split it between VDD and IOVDD and their drivers are supplied from IOVDD. The top
+is fed only at its core supply pads, and a partition only where the top's TopMetal2 straps cross its
+TopMetal1 pins in the top's routed layout. The current entering at the feed points must equal the
+current that the loads draw within 1%, or the check cannot run. Each supply pad carries the share that
+the grid's resistances give it. Because the I/O library states no current rating, a pad is held to the
+DC limit of its narrowest supply pin on TopMetal2 at 16 mA/um, which is 65 um or 1,040 mA for a VDD
+pad and 70 um or 1,120 mA for a VSS pad.

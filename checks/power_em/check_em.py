@@ -2,10 +2,10 @@
 # ============================================================================
 # check_em.py: DC current density of supply grids and pads
 # ============================================================================
-"""Hold every supply segment, via and core supply pad to the DC limits of the technology LEF.
+"""Hold every supply segment, via and supply pad to the DC limits of the technology LEF.
 
-Each level's currents and shapes come from power_grid.py (summary.json). Metal is
-judged in mA per um of width across the current, and cut layers in mA per cut.
+Each level's currents, shapes and feed points come from power_grid.py (summary.json).
+Metal is judged in mA per um of width across the current, and cut layers in mA per cut.
 """
 
 import argparse
@@ -23,8 +23,9 @@ CELL_LAYER = "Metal1"
 BUCKET = 50000
 VIA_REACH = 1500
 SHOWN = 3
-SUPPLY_PADS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
 PAD_TERMS = {"VDD": "vdd", "VSS": "vss"}
+FEED_REACH = 10.0
+FEED_TOLERANCE = 0.01
 
 
 class CannotRun(Exception):
@@ -68,6 +69,7 @@ class Shapes:
         layered = lambda: collections.defaultdict(lambda: collections.defaultdict(list))
         self.metal, self.vias = collections.defaultdict(layered), collections.defaultdict(layered)
         self.pads, self.pad_pins, self.units = [], collections.defaultdict(list), None
+        self.feeds, self.feed_layers = collections.defaultdict(list), {}
         with open(path) as stream:
             lines = stream.read().splitlines()
         if not lines or lines[-1] != "end":
@@ -92,6 +94,11 @@ class Shapes:
                                       "box": tuple(map(int, words[5:9]))})
                 elif words[0] == "padmaster":
                     pass
+                elif words[0] == "feedlayer":
+                    self.feed_layers[words[1]] = words[2]
+                elif words[0] == "feed":
+                    x, y, size = map(int, words[4:7])
+                    self.feeds[words[1]].append({"kind": words[2], "name": words[3], "x": x, "y": y, "size": size})
                 elif words[0] == "padpin":
                     self.pad_pins[(words[1], words[2])].append((words[3], tuple(map(int, words[4:8]))))
                 else:
@@ -128,10 +135,6 @@ def cross_width(first, second, boxes):
 
 def distance(point, box):
     return max(box[0] - point[0], 0, point[0] - box[2]) + max(box[1] - point[1], 0, point[1] - box[3])
-
-
-def inside(point, box):
-    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
 
 # ----------------------------------------------------------------------------
@@ -253,46 +256,84 @@ def documented_rating(master):
     return found
 
 
-def judge_pads(level, net, segments, shapes, limits, volts, power_w, failures, lines):
-    master = SUPPLY_PADS[net]
-    pads = [pad for pad in shapes.pads if pad["master"] == master]
-    if not pads:
-        return
-    covers = [pad for pad in shapes.pads if pad["type"] == "COVER"]
-    rated = documented_rating(master)
-    if rated:
-        raise CannotRun(f"the I/O library states a current for {master} in {', '.join(rated)}, which this check does not read")
-    top, width, capacity = pad_capacity(shapes, master, PAD_TERMS[net], limits)
-    total = 0.0
-    worst = (0.0, None)
-    for pad in pads:
-        box = pad["box"]
-        near = [cover["box"] for cover in covers
-                if min(box[2], cover["box"][2]) - max(box[0], cover["box"][0]) > 0
-                and min(box[3], cover["box"][3]) - max(box[1], cover["box"][1]) >= 0]
-        near += [cover["box"] for cover in covers
-                 if min(box[3], cover["box"][3]) - max(box[1], cover["box"][1]) > 0
-                 and min(box[2], cover["box"][2]) - max(box[0], cover["box"][0]) >= 0]
-        near = list(set(near))
-        if len(near) != 1:
-            raise CannotRun(f"{level}: pad {pad['name']} has {len(near)} bond pads beside it")
-        bond = near[0]
-        milliamps = 1e3 * sum(amperes for first, second, amperes in segments
-                              if inside(first[1:], bond) != inside(second[1:], bond))
-        total += milliamps
-        if milliamps >= worst[0]:
-            worst = (milliamps, pad["name"])
-        if milliamps > capacity:
-            failures.append((milliamps / capacity, (level, net, "pad"),
-                             f"{level} {net} pad {pad['name']}: {milliamps:.3g} mA above {capacity:.4g} mA"))
-    expected = 1e3 * power_w / volts
-    lines.append(f"  {net} pads: {len(pads)} x {master}, {total:.1f} mA in all ({expected:.1f} mA from "
-                 f"{power_w * 1e3:.1f} mW at {volts:g} V), most {worst[0]:.2f} mA at {worst[1]}")
-    lines.append(f"    limit {capacity:.0f} mA: the pin is {width:g} um of {top} across the current at "
-                 f"{limits[top][1]:g} mA/um; the I/O library states no current rating")
-    # The pads must carry the whole chip current, so a gap means the pads were not found as sources.
-    if abs(total - expected) > 0.05 * expected:
-        raise CannotRun(f"{level}: the {net} pads carry {total:.1f} mA of {expected:.1f} mA")
+def feed_nodes(level, net, feeds, nodes, layer, units):
+    """The solver's nodes under each feed point.
+
+    A bond pad's current is all that leaves its square on any layer, because the
+    solver joins the pad's layers without a resistor. Elsewhere the solver feeds
+    the nodes of the top layer in the square, or the nearest one if there is none.
+    """
+    top = [node for node in nodes if node[0] == layer]
+    owner = {}
+    for index, feed in enumerate(feeds):
+        half = feed["size"] / 2 + 1
+        square = [node for node in (nodes if feed["kind"] == "pad" else top)
+                  if abs(node[1] - feed["x"]) <= half and abs(node[2] - feed["y"]) <= half]
+        if not square and feed["kind"] == "pad":
+            raise CannotRun(f"{level}: no {net} node lies on the bond pad of {feed['name']}")
+        if not square:
+            nearest = min(top, key=lambda node: (node[1] - feed["x"]) ** 2 + (node[2] - feed["y"]) ** 2)
+            reach = ((nearest[1] - feed["x"]) ** 2 + (nearest[2] - feed["y"]) ** 2) ** 0.5 / units
+            if reach > FEED_REACH:
+                raise CannotRun(f"{level}: the {net} feed at ({feed['x'] / units:.2f}, {feed['y'] / units:.2f}) "
+                                f"is {reach:.1f} um from the grid")
+            square = [nearest]
+        for node in square:
+            owner.setdefault(node, index)
+    return owner
+
+
+def judge_feeds(level, net, segments, shapes, limits, summary, failures, lines):
+    """Current into the grid at each feed point, which must add up to what the loads draw."""
+    feeds, layer = shapes.feeds.get(net), shapes.feed_layers.get(net)
+    if not feeds or not layer:
+        raise CannotRun(f"{level}: the shapes give no feed point for {net}")
+    nodes = {end for first, second, _ in segments for end in (first, second)}
+    if not any(node[0] == layer for node in nodes):
+        raise CannotRun(f"{level}: no {net} segment on {layer}, the layer that the feed points are on")
+    owner = feed_nodes(level, net, feeds, nodes, layer, shapes.units)
+    fed = [0.0] * len(feeds)
+    for first, second, amperes in segments:
+        ends = [owner.get(first), owner.get(second)]
+        if (ends[0] is None) != (ends[1] is None):
+            fed[ends[0] if ends[0] is not None else ends[1]] += 1e3 * amperes
+    total = sum(fed)
+    drawn = 1e3 * summary["loads"][net]["total_w"] / summary["volts"]
+    kinds = {feed["kind"] for feed in feeds}
+    most = max(range(len(feeds)), key=lambda index: fed[index])
+    where = feeds[most]["name"] if feeds[most]["kind"] == "pad" else \
+        f"({feeds[most]['x'] / shapes.units:.2f}, {feeds[most]['y'] / shapes.units:.2f})"
+    lines.append(f"  {net}: {total:.2f} mA of {drawn:.2f} mA drawn enters at {len(feeds)} feed points "
+                 f"({', '.join(sorted(kinds))}), most {fed[most]:.3f} mA at {where}")
+    # Current that enters elsewhere or is lost would make every figure below wrong.
+    if abs(total - drawn) > FEED_TOLERANCE * drawn:
+        raise CannotRun(f"{level}: the {net} feed points carry {total:.2f} mA of the {drawn:.2f} mA "
+                        f"that the loads draw")
+    if kinds == {"pad"}:
+        judge_pads(level, net, feeds, fed, shapes, limits, failures, lines)
+    elif "pad" in kinds:
+        raise CannotRun(f"{level}: {net} is fed at pads and elsewhere")
+
+
+def judge_pads(level, net, feeds, fed, shapes, limits, failures, lines):
+    masters = {pad["name"]: pad["master"] for pad in shapes.pads}
+    for master in sorted({masters.get(feed["name"]) for feed in feeds}, key=str):
+        if master is None:
+            raise CannotRun(f"{level}: a {net} feed lies on a pad that the shapes do not list")
+        rated = documented_rating(master)
+        if rated:
+            raise CannotRun(f"the I/O library states a current for {master} in {', '.join(rated)}, "
+                            f"which this check does not read")
+        top, width, capacity = pad_capacity(shapes, master, PAD_TERMS[net], limits)
+        mine = [(fed[index], feed["name"]) for index, feed in enumerate(feeds) if masters[feed["name"]] == master]
+        lines.append(f"    {len(mine)} x {master}: {min(mine)[0]:.2f} to {max(mine)[0]:.2f} mA each as the grid "
+                     f"shares it, {sum(current for current, _ in mine) / len(mine):.2f} mA if even; limit "
+                     f"{capacity:.0f} mA ({width:g} um of {top} at {limits[top][1]:g} mA/um, "
+                     f"no rating in the I/O library)")
+        for milliamps, name in mine:
+            if milliamps > capacity:
+                failures.append((milliamps / capacity, (level, net, "pad"),
+                                 f"{level} {net} pad {name}: {milliamps:.4g} mA above {capacity:.4g} mA"))
 
 
 # ----------------------------------------------------------------------------
@@ -304,31 +345,38 @@ def main():
     parser.add_argument("--lef", default=TECH_LEF)
     args = parser.parse_args()
 
-    failures, lines = [], []
+    failures, lines, stopped = [], [], []
     worst, counts = {}, collections.Counter()
     try:
         limits = read_limits(args.lef)
-        for path in args.summaries:
+    except CannotRun as error:
+        print(f"FAIL the check could not run: {error}")
+        return 1
+
+    # One level that cannot run does not keep the others from being judged.
+    for path in args.summaries:
+        try:
             if not os.path.isfile(path):
                 raise CannotRun(f"summary {path} does not exist")
             with open(path) as stream:
                 summary = json.load(stream)
-            base = os.path.dirname(path)
+            level, base = summary["level"], os.path.dirname(path)
+            lines.append(f"{level} at {summary['stage']}: {summary['power_w'] * 1e3:.2f} mW, "
+                         f"{summary['power_source']}, fed at {summary['feeds']}")
+            if summary.get("pads_left_out_w"):
+                lines.append(f"  pads' own {summary['pads_left_out_w'] * 1e3:.2f} mW left out, drawn from IOVDD")
             shapes = Shapes(os.path.join(base, summary["shapes"]))
             for net, currents in sorted(summary["currents"].items()):
-                segments = judge_net(summary["level"], net, os.path.join(base, currents), shapes, limits,
-                                     worst, counts, failures)
-                judge_pads(summary["level"], net, segments, shapes, limits, summary["volts"], summary["power_w"],
-                           failures, lines)
-            print(f"{summary['level']} at {summary['stage']}: {summary['power_w'] * 1e3:.2f} mW, {summary['power_source']}")
-    except (CannotRun, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
-        print(f"FAIL the check could not run: {error}")
-        return 1
+                segments = judge_net(level, net, os.path.join(base, currents), shapes, limits, worst, counts, failures)
+                judge_feeds(level, net, segments, shapes, limits, summary, failures, lines)
+            if summary.get("feed_origin") == "assumed":
+                stopped.append(f"{level}: fed at assumed points, because the top's layout is missing")
+        except (CannotRun, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
+            stopped.append(str(error))
 
-    print()
-    print(f"{'level':<13} {'net':<4} {'layer':<10} {'worst':>9} {'limit':>7} {'unit':<7} {'use':>6}  where")
+    print(f"{'level':<15} {'net':<4} {'layer':<10} {'worst':>9} {'limit':>7} {'unit':<7} {'use':>6}  where")
     for (level, net, layer), (density, limit, unit, milliamps, where, spot, group) in sorted(worst.items()):
-        print(f"{level:<13} {net:<4} {layer:<10} {density:>9.4f} {limit:>7g} {unit:<7} {density / limit:>6.1%}  "
+        print(f"{level:<15} {net:<4} {layer:<10} {density:>9.4f} {limit:>7g} {unit:<7} {density / limit:>6.1%}  "
               f"{milliamps:.3g} mA on {where} at {spot} ({group})")
     print()
     for line in lines:
@@ -349,8 +397,10 @@ def main():
             print(f"FAIL {text}")
         if len(found) > SHOWN:
             print(f"FAIL {' '.join(key)}: {len(found) - SHOWN} more above the limit")
-    if failures:
-        print(f"check_em: {len(failures)} failures")
+    for text in stopped:
+        print(f"FAIL the check could not run: {text}")
+    if failures or stopped:
+        print(f"check_em: {len(failures)} failures" + (f", {len(stopped)} not judged" if stopped else ""))
         return 1
     print("check_em: passed")
     return 0

@@ -5,6 +5,7 @@
 CHECK_STAGE   ?= 6_final
 CHECKS_BUILD  ?= build/checks
 CHECK_THREADS ?= 4
+SIGNOFF_RUNS  ?= build/signoff
 POWER_EM_WORK  = $(CHECKS_BUILD)/power_em
 POWER_EM_CASES = tests/cases/power_em
 
@@ -18,12 +19,12 @@ power_em_summaries = $(foreach level,helsingor forwarding timekeeping,$(POWER_EM
 # ----------------------------------------------------------------------------
 power-grid-forwarding power-grid-timekeeping:
 	python3 checks/power_em/power_grid.py $(subst power-grid-,,$@) --stage $(CHECK_STAGE) \
-	    --flow $(or $(FLOW_BUILD),build/flow) --out $(POWER_EM_WORK) --threads $(CHECK_THREADS)
+	    --flow $(or $(FLOW_BUILD),build/flow) --signoff $(SIGNOFF_RUNS) --out $(POWER_EM_WORK) --threads $(CHECK_THREADS)
 
 # The top draws each partition's own power through its pins.
 power-grid-helsingor: power-grid-forwarding power-grid-timekeeping
 	python3 checks/power_em/power_grid.py helsingor --stage $(CHECK_STAGE) \
-	    --flow $(or $(FLOW_BUILD),build/flow) --out $(POWER_EM_WORK) --threads $(CHECK_THREADS)
+	    --flow $(or $(FLOW_BUILD),build/flow) --signoff $(SIGNOFF_RUNS) --out $(POWER_EM_WORK) --threads $(CHECK_THREADS)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -34,7 +35,9 @@ check-em: power-grid-helsingor
 check-ir-sum: power-grid-helsingor
 	python3 checks/power_em/check_ir_sum.py --stage $(CHECK_STAGE) $(power_em_summaries)
 
-# Two hand-written segments exceed their limits, one metal and one via.
+# Two hand-written segments exceed their limits, one metal and one via. In the
+# second case one VDD pad carries more than its rating, and in the third the
+# loads draw more than the same feed points carry.
 check-em-bad-input:
 	@set +e; \
 	out=$$(python3 checks/power_em/check_em.py $(POWER_EM_CASES)/em_over_limit/summary.json 2>&1); status=$$?; \
@@ -42,6 +45,17 @@ check-em-bad-input:
 	if [ $$status -eq 0 ]; then echo "check-em-bad-input: the currents above the limit were accepted"; exit 1; fi; \
 	echo "$$out" | grep -q '^check_em: 2 failures$$' || \
 	    { echo "check-em-bad-input: rejected, but not for the two planted segments"; exit 1; }; \
+	out=$$(python3 checks/power_em/check_em.py $(POWER_EM_CASES)/pad_over_rating/summary.json 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -eq 0 ]; then echo "check-em-bad-input: the pad above its rating was accepted"; exit 1; fi; \
+	echo "$$out" | grep -q '^FAIL pad_over_rating VDD pad u_pad_vdd_a: 1200 mA above 1040 mA$$' && \
+	    echo "$$out" | grep -q '^check_em: 1 failures$$' || \
+	    { echo "check-em-bad-input: rejected, but not for the planted pad"; exit 1; }; \
+	out=$$(python3 checks/power_em/check_em.py $(POWER_EM_CASES)/feed_short/summary.json 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -eq 0 ]; then echo "check-em-bad-input: the missing feed current was accepted"; exit 1; fi; \
+	echo "$$out" | grep -q '^FAIL the check could not run: feed_short: the VDD feed points carry 1500.00 mA of the 1666.67 mA' || \
+	    { echo "check-em-bad-input: rejected, but not for the missing feed current"; exit 1; }; \
 	echo "check-em-bad-input: rejected as expected"
 
 # The hand-written VDD drops add up to 3.1%, and the VSS drops to 2.4%.

@@ -2,12 +2,12 @@
 # ============================================================================
 # power_grid.py: supply currents and static drop of one level
 # ============================================================================
-"""Gather the supply currents and the static drop of a level's database.
+"""Solve the supply grid of a level's database and gather its currents and drop.
 
-A full sign-off run of the same database gives both: its ir/NET.current.csv and
-its drop/NET items. Otherwise OpenROAD solves the grid here, with the power of
-the sign-off run's workload where it exists, or else a vectorless estimate at
-the corner and mode that the sign-off power check uses.
+Every instance draws the power of the sign-off run's workload where that run judged
+this database, or else a vectorless estimate at the corner and mode of the sign-off
+power check. The grid is fed only at the level's own feed points: its supply pads,
+or where the top's straps cross a partition's supply pins.
 """
 
 import argparse
@@ -23,7 +23,11 @@ import tomllib
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 NETS = ["VDD", "VSS"]
 PARTITIONS = {"u_forwarding": "forwarding", "u_timekeeping": "timekeeping"}
+SUPPLY_PADS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
+TOP_GRID = os.path.join(ROOT, "flow", "helsingor", "pdn.tcl")
 TIMEOUT = 1800
+# The solver prints the total power of a net to three digits.
+TOTAL_TOLERANCE = 0.01
 
 
 class CannotRun(Exception):
@@ -141,13 +145,14 @@ def signoff_drops(report, path):
 # ----------------------------------------------------------------------------
 # OpenROAD
 # ----------------------------------------------------------------------------
-def run_openroad(level, work, env, threads):
-    log = os.path.join(work, "power_grid.log")
-    for net in NETS:
-        for kind in ("current", "voltage"):
-            stale = os.path.join(work, f"{net}.{kind}.csv")
-            if os.path.exists(stale):
-                os.remove(stale)
+def run_openroad(level, work, env, threads, task):
+    log = os.path.join(work, f"{task}.log")
+    stale = [os.path.join(work, f"{net}.{kind}.csv") for net in NETS for kind in ("current", "voltage", "feeds")]
+    stale += [os.path.join(work, name) for name in ("loads.txt", "shapes.txt", "estimate.tsv")]
+    for path in stale if task == "estimate" else stale[:-1]:
+        if os.path.exists(path):
+            os.remove(path)
+    env = dict(env, GRID_TASK=task)
     try:
         with open(log, "w") as stream:
             result = subprocess.run(["openroad", "-threads", str(threads), "-exit", "-no_init",
@@ -160,12 +165,53 @@ def run_openroad(level, work, env, threads):
         raise CannotRun(f"{level}: OpenROAD took more than {TIMEOUT} s (see {log})")
     with open(log) as stream:
         text = stream.read()
-    if result.returncode != 0 or "GRID done" not in text:
-        raise CannotRun(f"{level}: OpenROAD stopped (exit {result.returncode}, see {log})")
+    if result.returncode != 0 or ("GRID estimated" if task == "estimate" else "GRID done") not in text:
+        error = re.search(r"^(?:\[ERROR [^\]]*\]|Error:).*$", text, re.M)
+        raise CannotRun(f"{level}: OpenROAD stopped (exit {result.returncode}"
+                        + (f", {error.group(0)}" if error else "") + f", see {log})")
     # The solver invents its own sources when none of the given ones lies on its nodes.
     if re.search(r"PSM-007[123]\]", text):
-        raise CannotRun(f"{level}: the solver found no node under the supply pins (see {log})")
+        raise CannotRun(f"{level}: the solver found no node under the feed points (see {log})")
     return text
+
+
+def read_loads(level, path):
+    """Power on each net by kind of instance, and the pads' power that is left out."""
+    loads = {net: {"cells_w": 0.0, "macros_w": 0.0, "blocks_w": 0.0} for net in NETS}
+    left_out, unfed, counts = 0.0, [], None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[0] == "load" and words[1] in loads:
+                loads[words[1]][f"{words[2]}_w"] = float(words[3])
+            elif words[0] == "leftout":
+                left_out = float(words[2])
+            elif words[0] == "unfed":
+                unfed.append((words[2], words[1]))
+            elif words[0] == "given":
+                counts = (int(words[1]), int(words[3]))
+            else:
+                raise CannotRun(f"{path}: unreadable line {line.strip()!r}")
+    if counts is None:
+        raise CannotRun(f"{path} is cut short")
+    if unfed:
+        names = sorted({name for name, _ in unfed})
+        raise CannotRun(f"{level}: {len(names)} instances draw power but lack a pin on "
+                        f"{' or '.join(sorted({net for _, net in unfed}))}, such as {', '.join(names[:3])}")
+    for net in NETS:
+        loads[net]["total_w"] = sum(loads[net].values())
+    return loads, left_out, counts
+
+
+def top_straps(layer):
+    """Width, pitch and offset of the top's core straps on a layer, from its grid script."""
+    with open(TOP_GRID) as stream:
+        text = stream.read()
+    match = re.search(rf"add_pdn_stripe\s+-grid\s+core\s+-layer\s+{layer}\s+-width\s+([\d.]+)\s+"
+                      rf"-pitch\s+([\d.]+)\s+-offset\s+([\d.]+)", text)
+    if not match:
+        raise CannotRun(f"{TOP_GRID} gives no core straps on {layer}")
+    return f"{layer} {match.group(1)} {match.group(2)} {match.group(3)}"
 
 
 def worst_drop(path, net, volts, skipped):
@@ -206,20 +252,12 @@ def gather(args):
     libs = libraries(args.level, corner, macros)
     volts = nominal_voltage(libs[0])
     report = signoff_run(args.signoff, args.level, odb, sha)
-    signoff_ir = os.path.join(args.signoff, args.level, "ir")
     instances = os.path.join(args.signoff, args.level, "power", "instances.tsv")
-    if report and all(os.path.isfile(os.path.join(signoff_ir, f"{net}.current.csv")) for net in NETS):
-        power = "none"
-        currents = {net: os.path.abspath(os.path.join(signoff_ir, f"{net}.current.csv")) for net in NETS}
-        source = "currents of the sign-off run"
-    elif report and os.path.isfile(instances):
-        power = "workload"
-        currents = {net: os.path.join(work, f"{net}.current.csv") for net in NETS}
-        source = "power of the sign-off run's workload"
+    if report and os.path.isfile(instances):
+        power, source = "workload", "power of the sign-off run's workload"
     else:
-        power = "estimate"
-        currents = {net: os.path.join(work, f"{net}.current.csv") for net in NETS}
-        source = f"vectorless estimate, mode {mode['name']}, corner {corner}"
+        power, source = "estimate", f"vectorless estimate, mode {mode['name']}, corner {corner}"
+        instances = os.path.join(work, "estimate.tsv")
 
     # A partition counts in the top with the power of its own run.
     blocks = []
@@ -241,10 +279,28 @@ def gather(args):
                 raise CannotRun(f"helsingor: the power of {partition} was gathered at {partition_summary.get('stage')}")
             blocks += [instance, str(partition_summary["power_w"])]
 
-    env = {"GRID_ODB": odb, "GRID_OUT": os.path.abspath(work), "GRID_NETS": " ".join(NETS), "GRID_VOLTS": str(volts),
-           "GRID_POWER": power, "GRID_LIBS": " ".join(libs), "GRID_SDC": " ".join(mode["sdc"]),
-           "GRID_INSTANCES": instances, "GRID_BLOCKS": " ".join(blocks)}
-    text = run_openroad(args.level, work, env, args.threads)
+    # A partition is fed through the top's vias onto its pins.
+    top_odb, instance, straps = "", "", ""
+    if args.level in PARTITIONS.values():
+        instance = next(name for name, level in PARTITIONS.items() if level == args.level)
+        top_odb = os.path.abspath(results(args.flow, "helsingor", args.stage))
+        if os.path.isfile(top_odb):
+            origin, feeds = "top", f"the top's vias onto its pins in {os.path.relpath(top_odb, ROOT)}"
+        else:
+            top_odb, straps, origin = "", top_straps("TopMetal2"), "assumed"
+            feeds = f"assumed crossings of the top's straps ({straps} um), the top's layout is missing"
+    else:
+        origin, feeds = "pads", "supply pads " + ", ".join(SUPPLY_PADS.values())
+
+    env = {"GRID_ODB": odb, "GRID_OUT": work, "GRID_NETS": " ".join(NETS), "GRID_VOLTS": str(volts),
+           "GRID_LIBS": " ".join(libs), "GRID_SDC": " ".join(mode["sdc"]),
+           "GRID_INSTANCES": instances, "GRID_BLOCKS": " ".join(blocks),
+           "GRID_PADS": " ".join(f"{net} {master}" for net, master in SUPPLY_PADS.items()),
+           "GRID_TOP": top_odb, "GRID_INSTANCE": instance, "GRID_STRAPS": straps}
+    if power == "estimate":
+        run_openroad(args.level, work, env, args.threads, "estimate")
+    text = run_openroad(args.level, work, env, args.threads, "solve")
+    currents = {net: os.path.join(work, f"{net}.current.csv") for net in NETS}
     for net, path in currents.items():
         if not os.path.isfile(path):
             raise CannotRun(f"{args.level}: no currents for {net} in {path}")
@@ -252,36 +308,40 @@ def gather(args):
     # ------------------------------------------------------------------------
     # Power and drop
     # ------------------------------------------------------------------------
+    loads, left_out, (given, found) = read_loads(args.level, os.path.join(work, "loads.txt"))
+    if found != given:
+        raise CannotRun(f"{args.level}: {given - found} instances with power are not in the database")
+    totals = dict(re.findall(r"^Net\s*:\s*(\S+)\s*\nCorner\s*:.*\nTotal power\s*:\s*([\d.eE+-]+) W", text, re.M))
+    for net in NETS:
+        if net not in totals:
+            raise CannotRun(f"{args.level}: the solver's report gives no total power for {net}")
+        if abs(float(totals[net]) - loads[net]["total_w"]) > TOTAL_TOLERANCE * loads[net]["total_w"]:
+            raise CannotRun(f"{args.level}: the solver drew {float(totals[net]) * 1e3:.3g} mW on {net}, "
+                            f"not the {loads[net]['total_w'] * 1e3:.4g} mW given")
+
     skipped = set()
     with open(os.path.join(work, "shapes.txt")) as stream:
         for line in stream:
             if line.startswith("pad "):
                 skipped.add(line.split()[1].replace("\\", ""))
-    drops, power_w = {}, None
-    if power != "none":
-        totals = re.findall(r"^Net\s*:\s*(\S+)\s*\nCorner\s*:.*\nTotal power\s*:\s*([\d.eE+-]+) W", text, re.M)
-        if sorted(net for net, _ in totals) != sorted(NETS):
-            raise CannotRun(f"{args.level}: the solver's report gives no total power for each net")
-        power_w = max(float(value) for _, value in totals)
-        for net in NETS:
-            drops[net] = worst_drop(os.path.join(work, f"{net}.voltage.csv"), net, volts, skipped)
-            drops[net]["source"] = "OpenROAD analyze_power_grid, " + source
-    figure = figure_of(report, "power", "power_mw")
-    if figure:
-        power_w = figure / 1e3
+    drops = {}
+    for net in NETS:
+        drops[net] = worst_drop(os.path.join(work, f"{net}.voltage.csv"), net, volts, skipped)
+        drops[net]["source"] = "OpenROAD analyze_power_grid, " + source
     signed = signoff_drops(report, os.path.join(args.signoff, args.level, "report.json")) if report else None
     if signed:
         for net in NETS:
             drops[net] = dict(signed[net], source="sign-off run")
-    if not drops or power_w is None:
-        raise CannotRun(f"{args.level}: the sign-off run has currents but no drop or power figures")
 
+    figure = figure_of(report, "power", "power_mw")
     summary = {"level": args.level, "stage": args.stage, "odb": odb, "sha256": sha, "volts": volts,
-               "power_w": power_w, "power_source": source, "currents": currents,
+               "power_w": loads["VDD"]["total_w"], "power_source": source, "loads": loads,
+               "pads_left_out_w": left_out, "signoff_power_w": figure / 1e3 if figure else None,
+               "feeds": feeds, "feed_origin": origin, "currents": currents,
                "shapes": os.path.join(work, "shapes.txt"), "drops": drops}
     with open(summary_path, "w") as stream:
         json.dump(summary, stream, indent=1)
-    print(f"{args.level}: {power_w * 1e3:.2f} mW ({source}); "
+    print(f"{args.level}: {summary['power_w'] * 1e3:.2f} mW ({source}), fed at {feeds}; "
           + ", ".join(f"{net} drop {drops[net]['volts'] * 1e3:.2f} mV = {drops[net]['pct']:.3f}%" for net in NETS))
 
 

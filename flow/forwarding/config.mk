@@ -10,3 +10,6 @@ export SRAMS           = RM_IHPSG13_1P_256x64_c2_bm_bist
 export PIN_LAYERS_V    = Metal2 Metal4
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
+
+# Global route capacity of the dedup channel
+export FASTROUTE_TCL   = $(FLOW_LEVEL)/fastroute.tcl
