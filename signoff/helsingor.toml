@@ -67,13 +67,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "forwarding"
 lef  = "build/flow/views/forwarding.lef"
-gds  = "build/flow/forwarding/results/ihp-sg13g2/forwarding/base/6_final.gds"
+gds  = "build/flow/forwarding/results/ihp-sg13g2/forwarding/eco/6_final.gds"
 lib  = { slow = "build/flow/views/forwarding_slow.lib", typical = "build/flow/views/forwarding_typ.lib", fast = "build/flow/views/forwarding_fast.lib" }
 
 [[macro]]
 name = "timekeeping"
 lef  = "build/flow/views/timekeeping.lef"
-gds  = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/eco/6_final.gds"
+gds  = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/6_final.gds"
 lib  = { slow = "build/flow/views/timekeeping_slow.lib", typical = "build/flow/views/timekeeping_typ.lib", fast = "build/flow/views/timekeeping_fast.lib" }
 
 # ----------------------------------------------------------------------------

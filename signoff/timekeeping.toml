@@ -5,9 +5,9 @@
 include = ["signoff/timekeeping.limits.toml", "signoff/timekeeping.coverage.toml"]
 design = "designs/timekeeping.json"
 
-# the layout after the last repairs; variant = "base" reads the flow's own
+# the flow's own layout; variant = "eco" reads the one after the last repairs
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/1_2_yosys.v"

@@ -511,7 +511,8 @@ proc flow::buffer_direct_ports {} {
 # The tree builder can leave a gated clock's first buffer with sixteen loads,
 # over the library's fanout limit of 8, and a leaf with one far sink. Such a
 # buffer is cloned on the same input, and the clone takes the loads of one
-# half of its span. Needs parasitics for the slews.
+# half of its span. A clock gate with a slow sink gets a buffer after it. Needs
+# parasitics for the slews.
 proc flow::worst_load_slew {net} {
     set worst 0.0
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet [list [$net getName]]]] {
@@ -536,7 +537,28 @@ proc flow::split_clock_fanout {{clock_slew 0.17} {max_fanout 8}} {
         if {[llength $loads] <= $max_fanout && [flow::worst_load_slew $net] <= $clock_slew} continue
         set source [$driver getInst]
         if {![flow::is_buffer [$source getMaster]]} {
-            utl::warn FLW 941 "[$net getName]: [llength $loads] clock loads behind [[$source getMaster] getName], not cloned"
+            # A clock gate drives its loads through a buffer of its own at their centre.
+            if {![string match *lgcp* [[$source getMaster] getName]]} {
+                utl::warn FLW 941 "[$net getName]: [llength $loads] clock loads behind [[$source getMaster] getName], not split"
+                continue
+            }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "[$source getName]_clock_buffer"]
+            set gate_net [odb::dbNet_create $block "[$net getName]_gate"]
+            $gate_net setSigType CLOCK
+            $driver disconnect
+            $driver connect $gate_net
+            [$buffer findITerm A] connect $gate_net
+            [$buffer findITerm X] connect $net
+            set x 0
+            set y 0
+            foreach iterm $loads {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                incr x $load_x
+                incr y $load_y
+            }
+            $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+            $buffer setPlacementStatus PLACED
+            incr cloned
             continue
         }
         set input_net ""
@@ -566,7 +588,7 @@ proc flow::split_clock_fanout {{clock_slew 0.17} {max_fanout 8}} {
         $clone setPlacementStatus PLACED
         incr cloned
     }
-    utl::info FLW 940 "Clock buffers cloned for fanout or slew: $cloned"
+    utl::info FLW 940 "Clock nets split for fanout or slew: $cloned"
     global_connect
     return $cloned
 }
@@ -588,6 +610,11 @@ proc flow::outside_point {inst iterm distance} {
         north { set y [expr {[$outline yMax] + $reach}] }
     }
     return [list $x $y]
+}
+
+proc flow::in_core {x y} {
+    set core [[flow::block] getCoreArea]
+    return [expr {$x >= [$core xMin] && $x <= [$core xMax] && $y >= [$core yMin] && $y <= [$core yMax]}]
 }
 
 # The nearest point of the core to a point, in database units

@@ -13,3 +13,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
 
 # Global route capacity of the dedup channel
 export FASTROUTE_TCL   = $(FLOW_LEVEL)/fastroute.tcl
+
+# The incremental global route after repair stopped on a few gcells of
+# overflow between the dedup window macros (GRT-0232, 28 minutes), so this
+# level is repaired after placement and the tree, and last on the routed
+# database with sign-off's parasitics (make eco-forwarding).
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -38,6 +38,8 @@ export DONT_BUFFER_PORTS  = 1
 export FOOTPRINT_TCL     = $(FLOW_ROOT)/flow/helsingor/pads.tcl
 export PDN_TCL           = $(FLOW_ROOT)/flow/helsingor/pdn.tcl
 export CORE_ASPECT_RATIO = 1.5
+# Core outline frozen at RTL freeze (specification, section 9.4)
+export CORE_SIZE         = 1414.7 2122.1
 export CORE_RING_SPACE   = 50
 export BLOCK_HALO        = 20
 export STRIP_WEST        = *u_link_rx*

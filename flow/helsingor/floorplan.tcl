@@ -26,6 +26,16 @@ set height [expr {max($height, 2 * $ring + $slots_long * $pitch - 2 * $margin)}]
 set width  [expr {max($width, $height / $aspect, 2 * $ring + $slots_short * $pitch - 2 * $margin)}]
 set height [expr {max($height, $width * $aspect)}]
 
+# The outline frozen at RTL freeze, on the placement grid
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) frozen_width frozen_height
+    if {$width > $frozen_width || $height > $frozen_height} {
+        error [format "floorplan: the cells need a core of %.1f x %.1f um, over the frozen %s" $width $height $::env(CORE_SIZE)]
+    }
+    set width  [flow::snap_x $frozen_width]
+    set height [flow::snap_y $frozen_height]
+}
+
 set width    [flow::up_x $width]
 set height   [flow::up_y $height]
 set margin_x [flow::up_x $margin]

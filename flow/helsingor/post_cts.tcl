@@ -13,6 +13,9 @@ report_worst_slack -max -digits 3
 # Tree buffers over the fanout limit or with a slow sink
 if {[flow::split_clock_fanout 0.15]} { detailed_placement }
 
+# The built tree, kept for a rerun of what follows
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
 # ----------------------------------------------------------------------------
 # Partition clock trunks
 # ----------------------------------------------------------------------------
@@ -23,13 +26,21 @@ if {[flow::split_clock_fanout 0.15]} { detailed_placement }
 set block [flow::block]
 set root [flow::net_of [$block findInst u_pad_clk_core] p2c]
 set trunk_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
 set trunk_step [flow::to_dbu 400.0]
 set latency {}
 foreach partition {forwarding timekeeping} {
     set channel [open [file join $::env(PARTITION_VIEWS) ${partition}_slow_latency.txt]]
     dict set latency u_$partition [string trim [read $channel]]
     close $channel
+}
+
+# A new cell can land in a partition's keep-out, where the default search
+# finds no row.
+proc legalize {} {
+    if {[catch {detailed_placement} message]} {
+        utl::warn FLW 926 "detailed placement failed ($message), retried with a wider search"
+        detailed_placement -max_displacement {3000 800}
+    }
 }
 
 proc add_stage {master name input x y} {
@@ -49,7 +60,7 @@ lassign [flow::centre [$block findInst u_pad_clk_core]] root_x root_y
 set trunks {}
 foreach name [dict keys $latency] {
     set iterm [[$block findInst $name] findITerm clk_core]
-    lassign [flow::outside_point [$block findInst $name] $iterm [expr {$::env(BLOCK_HALO) + 2.0}]] pin_x pin_y
+    lassign [flow::into_core {*}[flow::outside_point [$block findInst $name] $iterm [expr {$::env(BLOCK_HALO) + 2.0}]]] pin_x pin_y
     set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
     set stages [expr {max(1, int(ceil(double($length) / $trunk_step)))}]
     set net $root
@@ -62,7 +73,7 @@ foreach name [dict keys $latency] {
     }
     $iterm disconnect
     $iterm connect $net
-    dict set trunks $name $net
+    dict set trunks $name ${name}_clock_trunk_$stages
     utl::info FLW 923 "$name: clock trunk of $stages buffers from the pad"
 }
 
@@ -76,20 +87,26 @@ foreach iterm [$root getITerms] {
     $iterm disconnect
     $iterm connect $top_net
 }
-set top_driver [add_stage $trunk_buffer clk_core_top_root $root {*}[flow::into_core $root_x $root_y]]
+# The top's root buffer stands beside the tree's own first buffer.
+set tree_load [lindex [$top_net getITerms] 0]
+foreach iterm [$top_net getITerms] {
+    if {[string match clkbuf_0_* [[$iterm getInst] getName]]} { set tree_load $iterm }
+}
+set top_driver [add_stage $trunk_buffer clk_core_top_root $root {*}[[$tree_load getInst] getLocation]]
 foreach iterm [$top_net getITerms] {
     $iterm disconnect
     $iterm connect $top_driver
 }
 odb::dbNet_destroy $top_net
 global_connect
-detailed_placement
+legalize
 
 # Mean arrival of the top's own registers on clk_core
 proc top_arrival {} {
     set total 0.0
     set count 0
-    foreach pin [get_pins -quiet -of_objects [all_registers -cells -clock [get_clocks clk_core]] -filter "is_clock_pin==1"] {
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+        if {[string match u_forwarding/* [get_full_name $pin]] || [string match u_timekeeping/* [get_full_name $pin]]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF"} continue
         set total [expr {$total + $arrival}]
@@ -102,40 +119,40 @@ proc partition_arrival {name latency} {
     return [expr {[get_property [get_pins $name/clk_core] arrival_max_rise] + $latency}]
 }
 
-# Delay cells one at a time on whichever side is early
-set delays 0
-for {set round 0} {$round < 40} {incr round} {
+# Delay cells, on the top's root until no partition's registers are later
+# than the top's, then on each partition's trunk until it is within half a
+# delay cell of them
+proc delay_ahead_of {inst_name cell_name} {
+    set inst [[flow::block] findInst $inst_name]
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$inst getLocation] x y
+    $input connect [add_stage [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] $cell_name $net $x $y]
+    legalize
     estimate_parasitics -placement
+}
+
+set delays 0
+estimate_parasitics -placement
+for {set round 0} {$round < 20} {incr round} {
     set top [top_arrival]
-    set late_name ""
-    set gap 0.0
-    foreach name [dict keys $latency] {
-        set difference [expr {$top - [partition_arrival $name [dict get $latency $name]]}]
-        if {abs($difference) > abs($gap)} { set gap $difference; set late_name $name }
-    }
-    utl::info FLW 924 [format "Clock balance round %d: top registers at %.3f ns, largest gap %.3f ns (%s)" \
-        $round $top $gap $late_name]
-    if {abs($gap) < 0.06} break
-    if {$gap > 0} {
-        # The partition is early: its trunk's last net gets a delay cell ahead of the pin
-        set iterm [[$block findInst $late_name] findITerm clk_core]
-        set net [$iterm getNet]
-        lassign [flow::outside_point [$block findInst $late_name] $iterm [expr {$::env(BLOCK_HALO) + 2.0}]] x y
-        $iterm disconnect
-        set net [add_stage $delay_cell ${late_name}_clock_delay_$round $net $x $y]
-        $iterm connect $net
-    } else {
-        # The top is early: its root gets a delay cell
-        set root_inst [$block findInst clk_core_top_root]
-        set input [$root_inst findITerm A]
-        set net [$input getNet]
-        $input disconnect
-        lassign [$root_inst getLocation] x y
-        set net [add_stage $delay_cell clk_core_top_delay_$round $net $x $y]
-        $input connect $net
-    }
+    set latest [tcl::mathfunc::max {*}[lmap name [dict keys $latency] { partition_arrival $name [dict get $latency $name] }]]
+    utl::info FLW 924 [format "Clock balance: top registers at %.3f ns, latest partition registers at %.3f ns" $top $latest]
+    if {$latest - $top < 0.10} break
+    delay_ahead_of clk_core_top_root clk_core_top_delay_$round
     incr delays
-    detailed_placement
+}
+foreach name [dict keys $latency] {
+    set previous_gap 1e9
+    for {set round 0} {$round < 20} {incr round} {
+        set gap [expr {[top_arrival] - [partition_arrival $name [dict get $latency $name]]}]
+        utl::info FLW 924 [format "Clock balance: %s registers %.3f ns ahead of the top's" $name $gap]
+        if {$gap < 0.10 || $gap >= $previous_gap} break
+        set previous_gap $gap
+        delay_ahead_of [dict get $trunks $name] ${name}_clock_delay_$round
+        incr delays
+    }
 }
 utl::info FLW 925 "Clock balance: $delays delay cells"
 global_connect

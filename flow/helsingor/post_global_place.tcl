@@ -13,6 +13,7 @@ source $::env(FLOW_COMMON)/post_global_place.tcl
 set block [flow::block]
 set master [[ord::get_db] findMaster sg13g2_buf_4]
 set count 0
+set facing_pads 0
 foreach name {u_forwarding u_timekeeping} {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
@@ -20,11 +21,17 @@ foreach name {u_forwarding u_timekeeping} {
         if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
         if {[[$iterm getMTerm] getName] eq "clk_core"} continue
         lassign [flow::outside_point $inst $iterm [expr {$::env(BLOCK_HALO) + 2.0}]] x y
+        # A pin on an edge that lies against the core's edge faces the pad
+        # ring directly, and there is no row beside it.
+        if {![flow::in_core $x $y]} {
+            incr facing_pads
+            continue
+        }
         set pin_name [string map {[ _ ] _} [[$iterm getMTerm] getName]]
         flow::buffer_pin $iterm $master ${name}_pin_$pin_name $x $y
         incr count
     }
 }
-utl::info FLW 952 "Partition pins given a buffer at the pin: $count"
+utl::info FLW 952 "Partition pins given a buffer at the pin: $count, facing the pad ring: $facing_pads"
 global_connect
 estimate_parasitics -placement

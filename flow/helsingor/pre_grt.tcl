@@ -14,7 +14,11 @@ set ::added 0
 proc add_diode {net x y} {
     set name "partition_antenna_$::added"
     set inst [odb::dbInst_create $::block $::diode $name]
+    # A pin buffer's short net is kept from repair, not from its diode.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr ::added
