@@ -34,6 +34,7 @@ bench:
 -include model/model.mk
 -include checks/*/*.mk
 -include handoff/handoff.mk
+-include scripts/reports.mk
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of placed levels

@@ -523,6 +523,17 @@ proc flow::worst_load_slew {net} {
     return $worst
 }
 
+# A name suffix that neither the instance nor the net has taken yet, for a
+# second round of splitting
+proc flow::free_suffix {inst_name net_name stem} {
+    set block [flow::block]
+    set suffix $stem
+    for {set index 1} {[$block findInst ${inst_name}_$suffix] ne "NULL" || [$block findNet ${net_name}_$suffix] ne "NULL"} {incr index} {
+        set suffix ${stem}_$index
+    }
+    return $suffix
+}
+
 proc flow::split_clock_fanout {{clock_slew 0.17} {max_fanout 8}} {
     set block [flow::block]
     set cloned 0
@@ -542,8 +553,9 @@ proc flow::split_clock_fanout {{clock_slew 0.17} {max_fanout 8}} {
                 utl::warn FLW 941 "[$net getName]: [llength $loads] clock loads behind [[$source getMaster] getName], not split"
                 continue
             }
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "[$source getName]_clock_buffer"]
-            set gate_net [odb::dbNet_create $block "[$net getName]_gate"]
+            set suffix [flow::free_suffix [$source getName] [$net getName] clock_buffer]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "[$source getName]_$suffix"]
+            set gate_net [odb::dbNet_create $block "[$net getName]_$suffix"]
             $gate_net setSigType CLOCK
             $driver disconnect
             $driver connect $gate_net
@@ -569,8 +581,9 @@ proc flow::split_clock_fanout {{clock_slew 0.17} {max_fanout 8}} {
             expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
         }}} $loads]
         set half [lrange $ordered [expr {[llength $ordered] / 2}] end]
-        set clone [odb::dbInst_create $block [$source getMaster] "[$source getName]_clone"]
-        set clone_net [odb::dbNet_create $block "[$net getName]_clone"]
+        set suffix [flow::free_suffix [$source getName] [$net getName] clone]
+        set clone [odb::dbInst_create $block [$source getMaster] "[$source getName]_$suffix"]
+        set clone_net [odb::dbNet_create $block "[$net getName]_$suffix"]
         $clone_net setSigType CLOCK
         foreach iterm [$clone getITerms] {
             if {[$iterm isInputSignal]} { $iterm connect $input_net } elseif {[$iterm isOutputSignal]} { $iterm connect $clone_net }

@@ -80,3 +80,6 @@ export GND_NETS_VOLTAGES =
 
 # Global placement: scan stitching, then a buffer at every partition pin
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/helsingor/post_global_place.tcl
+
+# Global route capacity around forwarding's pins
+export FASTROUTE_TCL = $(FLOW_ROOT)/flow/helsingor/fastroute.tcl
