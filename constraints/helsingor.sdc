@@ -230,6 +230,12 @@ if {!$shift} {
     # Hold is not checked on a synchronized crossing
     set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk_core]
 
+    # rx_data also feeds forwarding's scan inputs, which forwarding deselects
+    # while scan_en is low, so in operation the bits only have to settle
+    # within one ingress window, not within a core period.
+    set_max_delay -ignore_clock_latency -from [get_ports {rx_data[*]}] \
+        -to [get_pins -quiet {u_forwarding/scan_in[*]}] 10.0
+
     # RX read pointer, credit count and port reset toward the ingress side
     set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_clk] 7.518
     # Hold is not checked on a synchronized crossing

@@ -621,7 +621,7 @@ Every link output, ``tx_clk_out`` included, has the same load, as the east budge
      - ``clk_core``
      - 0.0
      - half period
-     - 10 fF
+     - 15 fF
 
 ``test_mode`` and ``scan_en`` are static in every mode. Each partition budget is half the period on each
 side of the boundary, 3.759 ns at 133 MHz and 20 ns in ``shift``, because every partition port is
@@ -764,7 +764,11 @@ LEF by the project's own script.
 =================
 
 ``rst_n`` is asynchronous and is synchronized separately into ``clk_core``, ``rx_clk`` and ``tx_clk``
-(asynchronous assertion, synchronous release). The partitions receive it already synchronized. In the
+(asynchronous assertion, synchronous release). The core synchronizer's output passes one more register
+stage for each unit of the top and for each partition (rx_fifo, tx_fifo, spi, registers, mbist,
+forwarding, timekeeping), so that every unit leaves reset in the same cycle, one cycle after the
+synchronizer, from a stage placed among its own flops. A single output missed recovery by 0.636 ns on
+its way to 1,850 flops (run top-2). The partitions receive it already synchronized. In the
 SPI domain ``rst_n`` clears everything, while ``spi_cs_n`` high clears only the bit counter and the shift
 register. A finished write therefore keeps its word and request toggle until ``clk_core`` acknowledges
 it.
@@ -1031,33 +1035,48 @@ clean checkout, then runs the sign-off command on each level and the checks of s
 
 Scan flops replace the plain flops after the floorplan, and the chains are stitched after global
 placement by location: the flops of a level are cut into eight horizontal stripes of equal count, each
-walked as one chain segment. The top's segment of chain k starts at the ``rx_data[k]`` pad and ends on
-``u_forwarding/scan_in[k]``, forwarding's segment continues into timekeeping's, and timekeeping's
-``scan_out[k]`` reaches the ``tx_data[k]`` pad through the top's scan output mux. No segment ends on a
-synchronizer's first stage. The flops inside the glitch-free memory clock muxes stay out of the
-chains. Every clock gate takes ``scan_en`` on its test enable.
+walked as one chain segment. Chain k enters forwarding's ``scan_in[k]`` from the ``rx_data[k]`` pad,
+as the RTL wires it, continues from forwarding's segment into timekeeping's, and leaves timekeeping's
+``scan_out[k]`` into the top's own segment, which ends on the top's scan output mux in front of the
+``tx_data[k]`` pad. Every hardened pin is therefore wired in the netlist as in the RTL while
+``scan_en`` is low. No segment ends on a synchronizer's first stage. The flops inside the glitch-free
+memory clock muxes stay out of the chains. Every clock gate takes ``scan_en`` on its test enable.
 
 15.3 Clock Trees
 ----------------
 
 Trees are built with clusters of at most 8 sinks, 60 um across, and buffers at most 100 um apart,
 within the library's fanout limit of 8. The SRAM clock pins are sinks of the same trees as the
-registers. At the top, each partition's clock pin is driven through a buffer of its own from the
-highest tree net that arrives no earlier than the pin's balanced arrival less the partition's own
-insertion delay, so that the partitions' registers are clocked closer to the top's. After routing, a
-clock buffer with more than eight loads, or with a sink slower than 0.17 ns at the slow corner, is
-cloned on the same input and takes half of the loads.
+registers. After the tree, a clock buffer with more than eight loads, or with a sink slower than
+0.15 ns at the slow corner, is cloned on the same input and takes half of the loads, and a clock
+gate with such a sink gets a buffer of its own behind it.
 
-15.4 Repairs After Routing
---------------------------
+At the top, each partition's clock pin has a trunk of its own from the ``clk_core`` pad, with a
+``sg13g2_buf_16`` every 400 um, and the top's own tree moves behind a root buffer. The partitions'
+registers then run their views' insertion delay after the pin. Delay cells go ahead of the top's root
+until no partition's registers are later than the top's, and then ahead of each trunk's last buffer
+until the partition is within half a delay cell of the top, all at the slow corner with the flow's
+parasitics.
 
-The flow repairs slew, capacitance and timing on estimated wires, so a routed level can still miss a
-limit. The repair stage reads the sign-off command's parasitics of the routed layout, so that its
-slack starts where sign-off's does, and then puts a buffer at each port that meets logic directly,
-clones clock buffers, repairs slew and capacitance with margins of 20% and 40%, repairs setup with a
-margin of 0.10 ns and hold with 0.05 ns, and routes every signal wire again. The layout a level hands
-on is named in ``flow/flow.mk``. Timekeeping hands on the repaired layout; forwarding hands on its
-flow layout, because the reroute of its repaired database did not converge (run eco-1).
+15.4 Repairs and Wire Parasitics
+--------------------------------
+
+The flow's repairs estimate wires with capacitances fitted to the sign-off command's extraction of a
+routed forwarding partition over 8,387 nets: 0.132, 0.173, 0.170 and 0.201 fF/um on Metal2 to Metal5
+at the typical corner, scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off scales
+them. The platform's own figures put Metal5 at 0.086 fF/um and left nets at 368 fF against a limit of
+300 after routing. Slew and capacitance are repaired with a margin of 20% after placement and again
+after global route, setup with a margin of 0.10 ns and hold with 0.05 ns. Every SRAM output has a
+buffer at the macro's pin edge as its only load, and at the top every partition output has a buffer
+just outside the partition's keep-out, so that the partitions' load budget of 15 fF holds and the
+top's repairs see the long nets behind it.
+
+The incremental global route after repair stopped on a few gcells of overflow in this OpenROAD
+(GRT-0232 after up to 28 minutes, run close-1). Forwarding keeps most of the Metal3 capacity between its
+dedup macros, and at the top each incremental round is replaced by a whole global route. A repair
+stage on the routed database (``make eco-LEVEL``) reads the sign-off command's parasitics and routes
+only the nets it touched, but its incremental global route stalled in the same way on forwarding, so
+no level hands on a repaired database. The layout each level hands on is named in ``flow/flow.mk``.
 
 15.5 Chip Finishing
 -------------------

@@ -83,3 +83,5 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/helsingor/post_global_place.tcl
 
 # Global route capacity around forwarding's pins
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/helsingor/fastroute.tcl
+# One gcell of overflow left after 30 iterations is the detailed router's.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
