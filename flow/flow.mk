@@ -113,10 +113,10 @@ $(eval $(call flow_level,helsingor,views-forwarding views-timekeeping,$$(VIEWS_L
 # One session for each corner: with several corners loaded, the fast view
 # gets the slow clock-to-output and hides hold misses at the top.
 ABSTRACT_SOURCE ?= 6_final
-# The layout each level hands on: forwarding's last repairs are made on its
-# routed database with sign-off's parasitics, and timekeeping's flow layout
-# passes sign-off as it stands.
-export FINAL_VARIANT_forwarding  = eco
+# The layout each level hands on. The repair stage on forwarding's routed
+# database stalled in its incremental global route (run close-1), so both
+# levels hand on their flow layouts.
+export FINAL_VARIANT_forwarding  = base
 export FINAL_VARIANT_timekeeping = base
 export FINAL_VARIANT_helsingor   = base
 final_variant = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(FINAL_VARIANT_$(1)),base)

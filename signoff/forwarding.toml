@@ -5,9 +5,9 @@
 include = "signoff/forwarding.limits.toml"
 design = "designs/forwarding.json"
 
-# the layout after the last repairs; variant = "base" reads the flow's own
+# the flow's own layout; variant = "eco" reads the one after the last repairs
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/forwarding/results/ihp-sg13g2/forwarding/base/1_2_yosys.v"
