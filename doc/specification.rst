@@ -734,8 +734,11 @@ below; the ring per side is that of section 9.1.
    die area                                            6.17 mm2
    ==================================================  ==================
 
-The core laid out now is 1,409.8 x 2,116.8 um, so the flat utilization is 53.3%
-(``check-utilization``); the frozen outline is 4.9 um wider and 5.3 um taller.
+Run top-2 laid out a core of 1,409.8 x 2,116.8 um, for a flat utilization of 53.3%
+(``check-utilization``). From run close-1 on, the floorplan takes the frozen outline (``CORE_SIZE`` in
+the top's flow settings) rounded down to the placement grid: a core of 1,414.56 x 2,120.58 um and a die
+of 2,154.72 x 2,861.46 um, 6,165,627 um2 against the goal of at most 6,170,000 um2. The floorplan stops
+if the cells would need more.
 
 10 Power Grid
 =============

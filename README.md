@@ -13,10 +13,12 @@ with seven SRAMs, at 133 MHz.
 The picture shows the routed chip of run top-2: the partitions in green (forwarding north,
 timekeeping south), the two FIFO memories in blue, top-level cells in red and the pad ring in grey.
 
-**Status: first full pass, RTL frozen.** Every level is routed to GDS, the chip carries its seal ring
-and fill, and the sign-off command has run on every level in `func`, `mbist` and `shift` at every
-corner (run top-2). `timekeeping` signs off; `forwarding` and `helsingor` do not yet, and every miss
-stands with its figure in signoff/pending.
+**Status: closure in progress, not signed off.** Run close-1 rebuilt every level from synthesis on
+repairs fitted to the sign-off command's wire capacitance. `timekeeping` passes every check of the
+sign-off command; `forwarding` is open on slack and electrical (signoff/pending); the top was rebuilt
+through clock tree and global route at the frozen outline, and its routed layout and sign-off run are
+not part of this commit. The chip is not signed off; every open item stands with its figure in
+signoff/pending.
 
 **RTL freeze.** The RTL is frozen at the commit that carries this line. The outline at freeze, from
 the cell area of run top-2 at 53% utilization and a core 1.5 times as tall as wide, is derived in the
@@ -36,13 +38,13 @@ derates and the specification's uncertainties.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, timekeeping | 7.518 ns (133 MHz) | +0.054 ns setup, +0.023 ns hold, SIGNOFF PASS | top-2 |
-| clk_core, forwarding | 7.518 ns | -0.064 ns setup, -0.036 ns hold | top-2 |
-| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | -0.792 ns setup (rx_fifo_control), -0.636 ns recovery (core reset tree), -0.132 ns hold in operation, -2.737 ns hold on the scan inputs in shift | top-2 |
-| Logic cells, all levels | about 32,000 | 33,388 (+4.3%) at CANDIDATES = 4, the smallest accepted | top-2 |
+| clk_core, timekeeping | 7.518 ns (133 MHz) | +0.275 ns setup, +0.022 ns hold, every check passes | close-1 |
+| clk_core, forwarding | 7.518 ns | -0.402 ns setup (dedup compare loop), -0.127 ns hold, 40 SRAM pins over their slew limit | close-1 |
+| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | -0.792 ns setup (rx_fifo_control), -0.636 ns recovery (core reset tree), -0.132 ns hold in operation, -2.737 ns hold on the scan inputs in shift; not yet signed off at the changes of run close-1 | top-2 |
+| Logic cells, all levels | about 32,000 | 33,402 (+4.4%) at CANDIDATES = 4, the smallest accepted | close-1 |
 | Core utilization at RTL freeze, 1.5 aspect | 53% | 53.3% flat on the routed layouts; outline above | top-2 |
 | Dedup rate | at most 8 core cycles per message | 8.000 | top-2 |
-| Memory test, all seven memories | at most 20,000 cycles | 5,143 | top-2 |
+| Memory test, all seven memories | at most 20,000 cycles | 5,143; a stuck bit planted in each macro in turn fails exactly that macro, started at reset and from SPI (`check-mbist-faults`) | top-2, close-1 |
 | Coverage, lines and branches | 90% on each level | 100% on each level | top-2 |
 | Mutants caught (bar 26 of 30, 14 of 20) | each level | forwarding 28 and 19, timekeeping 27 and 16, helsingor 26 and 17 | bench-1, again in top-2 |
 | Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | 0.615% VDD and 0.468% VSS, top and worst partition added | top-2 |
@@ -52,8 +54,13 @@ derates and the specification's uncertainties.
 | Scan | 8 chains within 10% | 983 or 985 flops per chain, traced and shifted (`check-scan`) | top-2 |
 
 Misses and open items, each with its figure, are listed in signoff/pending. Checks written by the
-project are listed in the specification, section 15.6. On the routed layouts `check-ir-sum` passes
-(VDD 0.421% top + 0.193% forwarding, VSS 0.316% + 0.152%), and `check-em` cannot run (signoff/pending).
+project are listed in the specification, section 15.6. On the routed layouts of run top-2
+`check-ir-sum` passes (VDD 0.421% top + 0.193% forwarding, VSS 0.316% + 0.152%). `check-em` now sets
+every instance's power itself and balances the feed currents; on the partitions' layouts, fed at
+assumed points until the top is routed, the worst Metal1 segment carries 25.2% (forwarding) and 28.1%
+(timekeeping) of its DC limit, and the top has not been judged (signoff/pending).
+
+The layout picture is from run top-2; the top has not been routed since.
 
 ## Test command
 
@@ -67,14 +74,14 @@ unconnected supplies), placement and timing views of `timekeeping`, synthesis of
 floorplan check on the placed partition, the floorplan and CI checks on bad inputs that they must
 reject (tests/cases/), the project's checks that need no layout (the four-state reset simulation of the
 RTL and the bad inputs of the current-density, IR-sum, utilization and reset checks), and the reference
-model's self-test. The last line reads `N passed, N failed`; a whole run took about 6 minutes.
+model's self-test. The last line reads `N passed, N failed`; a whole run took about 6 minutes (13 passed, 0 failed at commit ad528a0, on a loaded machine about 25 minutes).
 
     make signoff
 
 builds every level from a clean checkout to GDS (partitions, their views, the top, the finished chip),
 runs the sign-off command on each level, partitions first, and then the project's own checks.
 
-Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make final-LEVEL`, `make eco-LEVEL`, `make views-LEVEL`,
+Other targets: `make handoff` (hand-off views from the layouts and runs of `make signoff`), `make report-exceptions`, `make report-bundles`, `make synth-LEVEL`, `make place-LEVEL`, `make final-LEVEL`, `make eco-LEVEL`, `make views-LEVEL`,
 `make chip-gds`, `make signoff-LEVEL`, `make check-NAME`, `make cts-estimate-LEVEL`
 (a trial clock tree, one corner at a time), `make picture-LEVEL`, `make model` (Murphi models, outside
 CI).
