@@ -30,15 +30,15 @@ helsingor,timed_endpoints,15171
 helsingor,wire_length_um,1.10048e+06
 timekeeping,bench_dedup_cycles_per_msg,8
 timekeeping,bench_mbist_cycles,5143
-timekeeping,cell_area_um2,567873
+timekeeping,cell_area_um2,569404
 timekeeping,core_area_um2,857703
 timekeeping,die_area_um2,887024
 timekeeping,excepted_endpoints,0
 timekeeping,exceptions,1
-timekeeping,hold_slack_ns,0.023007
+timekeeping,hold_slack_ns,0.022026
 timekeeping,period_ns,7.518
-timekeeping,power_mw,17.3223
-timekeeping,setup_slack_ns,0.05426
+timekeeping,power_mw,17.4286
+timekeeping,setup_slack_ns,0.275494
 timekeeping,synth_cells,23972
 timekeeping,timed_endpoints,42465
-timekeeping,wire_length_um,1.50439e+06
+timekeeping,wire_length_um,1.50837e+06
