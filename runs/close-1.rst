@@ -108,7 +108,10 @@ the tree stage did not have (clk_core +0.12 ns setup and +0.051 ns hold there):
 A trial global route of the same tree read +1.493 ns on the write pointer path, with a NOR3 driving
 111 fF at 2.15 ns of slew, so the setup figure follows the global route's wire lengths in the west
 strip. The hold miss is on the scan input of the top's first flop after timekeeping's scan output.
-Neither was diagnosed further in this run.
+Neither was diagnosed further in this run. The repair of setup and hold at global route took
+1,915 s, and the whole global route that follows it, in place of the incremental one, was still
+iterating on congestion after 27 minutes when the run was stopped, so the top has no detailed route
+from this run.
 
 Sign-off
 ========
