@@ -22,6 +22,10 @@ flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(or $(2),base)
 flow_common = $(addprefix flow/common/,config.mk lib.tcl layer_parasitics.tcl make_tracks.tcl fastroute.tcl \
     post_floorplan.tcl pdn_partition.tcl post_global_place.tcl post_cts.tcl) flow/stage.sh
 
+# Scripts that only some levels source
+flow_inputs_forwarding = flow/common/whole_route.tcl
+flow_inputs_helsingor  = flow/common/whole_route.tcl
+
 # Partitions fill Metal1 to Metal5 in the flow; the chip's finishing step fills
 # the rest over the whole die.
 PARTITION_FILL = $(abspath $(FLOW_BUILD))/partition_fill.json
@@ -48,7 +52,7 @@ synth-$(1):
 
 floorplan-$(1): synth-$(1) $(2)
 	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) floorplan synth \
-	    "do-1_synth do-floorplan" $$(wildcard flow/$(1)/*) $$(flow_common) $(3)
+	    "do-1_synth do-floorplan" $$(wildcard flow/$(1)/*) $$(flow_common) $$(flow_inputs_$(1)) $(3)
 
 place-$(1): floorplan-$(1)
 	RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) place floorplan \

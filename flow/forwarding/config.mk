@@ -15,7 +15,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
 export FASTROUTE_TCL   = $(FLOW_LEVEL)/fastroute.tcl
 
 # The incremental global route after repair stopped on a few gcells of
-# overflow between the dedup window macros (GRT-0232, 28 minutes), so this
-# level is repaired after placement and the tree, and last on the routed
-# database with sign-off's parasitics (make eco-forwarding).
-export SKIP_INCREMENTAL_REPAIR = 1
+# overflow between the dedup window macros (GRT-0232, run close-1), so each
+# incremental round is a whole global route here.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/whole_route.tcl
+
+# The antenna repair's own incremental global route stopped on the same
+# overflow after the repairs (GRT-0232, run close-2), so antennas are repaired
+# after detailed routing, where the router takes the overflow.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -61,19 +61,5 @@ if {[info commands ::flow_legalize] eq ""} {
     }
 }
 
-# The incremental global route after repair ran for half an hour on a few
-# gcells of overflow before stopping (GRT-0232, runs close-1). Each
-# incremental round is replaced by a whole global route, which converges
-# in a few minutes here, and the detailed router takes any overflow left.
-if {[info commands ::flow_global_route] eq ""} {
-    rename ::global_route ::flow_global_route
-    proc ::global_route {args} {
-        if {"-start_incremental" in $args} return
-        if {"-end_incremental" in $args} {
-            set args [lsearch -all -inline -not -exact $args -end_incremental]
-            lappend args -allow_congestion -congestion_iterations 30
-            utl::info FLW 932 "incremental global route replaced by a whole one"
-        }
-        ::flow_global_route {*}$args
-    }
-}
+# Each incremental round of global route becomes a whole route.
+source $::env(FLOW_COMMON)/whole_route.tcl
