@@ -209,10 +209,41 @@ module dedup (
   logic [10:0] own_distance;
   logic [10:0] other_distance;
 
-  assign own_word       = compare_plane ? read_redundant : read_nominal;
-  assign other_word     = compare_plane ? read_nominal : read_redundant;
-  assign own_distance   = compare_sequence - own_word[HEAD_MSB:HEAD_LSB];
-  assign other_distance = compare_sequence - other_word[HEAD_MSB:HEAD_LSB];
+  assign own_word   = compare_plane ? read_redundant : read_nominal;
+  assign other_word = compare_plane ? read_nominal : read_redundant;
+
+  // Both planes' distances and classes are formed side by side, and the
+  // plane bit selects only the finished results. With the plane selecting the
+  // words ahead of the subtractors, its fanout to both 64-bit word muxes led
+  // forwarding's worst path (-0.402 ns, compare_plane into update_own_recent,
+  // sign-off run close-1).
+  logic [10:0] nominal_distance;
+  logic [10:0] redundant_distance;
+
+  assign nominal_distance   = compare_sequence - read_nominal[HEAD_MSB:HEAD_LSB];
+  assign redundant_distance = compare_sequence - read_redundant[HEAD_MSB:HEAD_LSB];
+
+  // classes of one plane's distance: zero, recent, stale, near, far
+  function automatic logic [4:0] distance_classes(input logic [10:0] distance);
+    logic zero;
+    logic recent;
+    zero   = (distance == 11'd0);
+    recent = (distance >= RECENT_LIMIT);
+    return {zero,
+            recent,
+            distance[10] & !recent,
+            !distance[10] & !zero & (distance <= NEAR_LIMIT),
+            !distance[10] & (distance > NEAR_LIMIT)};
+  endfunction
+
+  logic [4:0] nominal_classes;
+  logic [4:0] redundant_classes;
+
+  assign nominal_classes   = distance_classes(nominal_distance);
+  assign redundant_classes = distance_classes(redundant_distance);
+
+  assign own_distance   = compare_plane ? redundant_distance : nominal_distance;
+  assign other_distance = compare_plane ? nominal_distance : redundant_distance;
 
   // classes of the arriving plane
   logic own_zero;
@@ -221,20 +252,17 @@ module dedup (
   logic own_near;
   logic own_far;
 
-  assign own_zero   = (own_distance == 11'd0);
-  assign own_recent = (own_distance >= RECENT_LIMIT);
-  assign own_stale  = own_distance[10] & !own_recent;
-  assign own_near   = !own_distance[10] & !own_zero & (own_distance <= NEAR_LIMIT);
-  assign own_far    = !own_distance[10] & (own_distance > NEAR_LIMIT);
+  assign {own_zero, own_recent, own_stale, own_near, own_far} =
+      compare_plane ? redundant_classes : nominal_classes;
 
   // classes of the other plane
   logic other_zero;
   logic other_recent;
   logic other_far;
 
-  assign other_zero   = (other_distance == 11'd0);
-  assign other_recent = (other_distance >= RECENT_LIMIT);
-  assign other_far    = !other_distance[10] & (other_distance > NEAR_LIMIT);
+  assign other_zero   = compare_plane ? nominal_classes[4] : redundant_classes[4];
+  assign other_recent = compare_plane ? nominal_classes[3] : redundant_classes[3];
+  assign other_far    = compare_plane ? nominal_classes[0] : redundant_classes[0];
 
   // update stage registers
   logic                 update_valid;
