@@ -106,6 +106,13 @@ if {$::sdc_mode eq "flow"} {
     if {[llength $functional_data_pins]} {
         set_false_path -from [get_clocks clk_shift] -to $functional_data_pins
     }
+
+    # scan_en and test_mode are static in every mode, where the mode files hold
+    # them by case analysis, and a tester changes scan_en only between shift
+    # and capture, away from the clock edge. The flow times their setup and
+    # leaves out their hold, which against the ideal input edge asked for
+    # 3.4 ns of delay cells on scan_en ahead of every scan flop (run close-2).
+    set_false_path -hold -from $test_inputs
 }
 
 # ----------------------------------------------------------------------------

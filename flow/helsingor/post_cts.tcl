@@ -101,6 +101,79 @@ odb::dbNet_destroy $top_net
 global_connect
 legalize
 
+# ----------------------------------------------------------------------------
+# Shift clocks
+# ----------------------------------------------------------------------------
+# While shifting, the link and SPI domains run from clk_core through the test
+# clock muxes. Fed from a leaf of the top's tree, behind its delay cells, the
+# link domains' registers were clocked up to 2.4 ns after the core's (run
+# close-1), and every chain crossing between the domains needed hold buffers.
+# Each mux's clk_core input now takes a tap of its own from the pad, placed
+# beside the mux and delayed, once the top is balanced, until the domain's
+# registers meet the top's on average.
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return [concat $loads [$net getBTerms]]
+}
+
+# Tree buffers left without a load go, up to the first shared net.
+proc prune_unloaded {net} {
+    while {$net ne "NULL" && ![llength [loads_of $net]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
+        set input [[$driver findITerm A] getNet]
+        utl::info FLW 927 "shift clock: [$driver getName] left without a load, removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+proc delay_before {iterm cell_name} {
+    set net [$iterm getNet]
+    $iterm disconnect
+    lassign [[$iterm getInst] getLocation] x y
+    $iterm connect [add_stage [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] $cell_name $net $x $y]
+    legalize
+    estimate_parasitics -placement
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+set shift_muxes {
+    u_clock_reset/u_rx_test_mux/u_cell  rx_clk
+    u_clock_reset/u_tx_test_mux/u_cell  tx_clk
+    u_clock_reset/u_spi_test_mux/u_cell spi_sclk
+}
+foreach {mux domain} $shift_muxes {
+    set inst [$block findInst $mux]
+    if {$inst eq "NULL"} { error "shift clock: no $mux" }
+    set core_input [$inst findITerm A1]
+    set old_net [$core_input getNet]
+    lassign [$inst getLocation] mux_x mux_y
+    set tap [add_stage $trunk_buffer [lindex [split $mux /] 1]_shift_tap $root $mux_x $mux_y]
+    $core_input disconnect
+    $core_input connect $tap
+    prune_unloaded $old_net
+}
+legalize
+
 # Mean arrival of the top's own registers on clk_core
 proc top_arrival {} {
     set total 0.0
@@ -151,6 +224,32 @@ foreach name [dict keys $latency] {
         if {$gap < 0.10 || $gap >= $previous_gap} break
         set previous_gap $gap
         delay_ahead_of [dict get $trunks $name] ${name}_clock_delay_$round
+        incr delays
+    }
+}
+# ----------------------------------------------------------------------------
+# Shift clock balance
+# ----------------------------------------------------------------------------
+# The insertion delay from a mux to its domain's registers is read with the
+# mux held on its link input: the test pin is data, and its arrival through
+# the mux would otherwise count as the registers' clock arrival.
+foreach {mux domain} $shift_muxes {
+    set core_input [[$block findInst $mux] findITerm A1]
+    set tap_name [lindex [split $mux /] 1]_shift_tap
+    set_case_analysis 0 [get_ports test_mode]
+    set registers [all_registers -clock_pins -clock [get_clocks $domain]]
+    set insertion [expr {[mean_arrival $registers] - [get_property [get_pins $mux/A0] arrival_max_rise]}]
+    unset_case_analysis [get_ports test_mode]
+
+    set previous_gap 1e9
+    for {set round 0} {$round < 20} {incr round} {
+        set shift_arrival [expr {[get_property [get_pins $mux/A1] arrival_max_rise] + $insertion}]
+        set gap [expr {[top_arrival] - $shift_arrival}]
+        utl::info FLW 928 [format "Shift clock: %s registers %.3f ns ahead of the top's (insertion %.3f ns)" \
+            $domain $gap $insertion]
+        if {$gap < 0.10 || $gap >= $previous_gap} break
+        set previous_gap $gap
+        delay_before $core_input ${tap_name}_delay_$round
         incr delays
     }
 }
