@@ -105,13 +105,21 @@ signoff: layouts
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Layout pictures of placed levels
+# Layout pictures
 # ----------------------------------------------------------------------------
 
 PICTURE_STAGE ?= 3_place
+
+.PHONY: picture-chip
 
 picture-%:
 	mkdir -p build/picture
 	LAYOUT_ODB=build/flow/$*/results/ihp-sg13g2/$*/base/$(PICTURE_STAGE).odb \
 	LAYOUT_BOXES=build/picture/$*.boxes openroad -exit -no_init scripts/layout_dump.tcl > build/picture/$*.log
 	python3 scripts/layout_picture.py build/picture/$*.boxes build/picture/$*_$(PICTURE_STAGE).png 600
+
+# The finished chip from its GDS, with every metal, the pads and the seal ring
+picture-chip:
+	mkdir -p build/picture
+	klayout -b -r scripts/gds_picture.py -rd input=$(CHIP_RESULTS)/helsingor_chip.gds \
+	    -rd output=build/picture/helsingor_chip.png -rd width=600

@@ -78,14 +78,16 @@ proc touched_nets {before} {
     return $touched
 }
 
+# The incremental global route after the repairs ran for over 20 minutes on
+# forwarding (run close-1), so it becomes a whole route, and the detailed
+# router keeps every wire that was not destroyed.
+source $::env(FLOW_COMMON)/whole_route.tcl
+
 set before [connection_snapshot]
 global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# Clock fanout and clock-pin slew
-# ----------------------------------------------------------------------------
-set clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.15}]
-flow::split_clock_fanout $clock_slew
+# The clock tree is left as it is: the top is balanced against the latency
+# that the partition's views give.
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance and timing
@@ -95,7 +97,21 @@ flow::split_clock_fanout $clock_slew
 repair_design -slew_margin 20 -cap_margin 40
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Only new and resized cells move: with every cell free, the legalizer moved
+# forwarding's cells by 4.6 um on average around 100 hold buffers, and 2,808
+# nets lost their wires (run close-2).
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before inst $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $before inst $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
