@@ -117,10 +117,9 @@ $(eval $(call flow_level,helsingor,views-forwarding views-timekeeping,$$(VIEWS_L
 # One session for each corner: with several corners loaded, the fast view
 # gets the slow clock-to-output and hides hold misses at the top.
 ABSTRACT_SOURCE ?= 6_final
-# The layout each level hands on. The repair stage on forwarding's routed
-# database stalled in its incremental global route (run close-1), so both
-# levels hand on their flow layouts.
-export FINAL_VARIANT_forwarding  = base
+# The layout each level hands on: forwarding's after the last repairs on its
+# routed database, timekeeping's and the top's from the flow.
+export FINAL_VARIANT_forwarding  = eco
 export FINAL_VARIANT_timekeeping = base
 export FINAL_VARIANT_helsingor   = base
 final_variant = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(FINAL_VARIANT_$(1)),base)

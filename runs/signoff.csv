@@ -1,18 +1,18 @@
 name,figure,value
 forwarding,bench_dedup_cycles_per_msg,8
 forwarding,bench_mbist_cycles,5143
-forwarding,cell_area_um2,158172
+forwarding,cell_area_um2,161770
 forwarding,core_area_um2,757693
 forwarding,die_area_um2,784692
 forwarding,excepted_endpoints,0
 forwarding,exceptions,1
-forwarding,hold_slack_ns,-0.127125
+forwarding,hold_slack_ns,0.051508
 forwarding,period_ns,7.518
-forwarding,power_mw,10.8293
-forwarding,setup_slack_ns,-0.401729
-forwarding,synth_cells,4420
+forwarding,power_mw,10.6426
+forwarding,setup_slack_ns,0.308778
+forwarding,synth_cells,4453
 forwarding,timed_endpoints,10656
-forwarding,wire_length_um,760633
+forwarding,wire_length_um,814724
 helsingor,bench_dedup_cycles_per_msg,8
 helsingor,bench_mbist_cycles,5143
 helsingor,cell_area_um2,254197

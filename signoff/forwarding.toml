@@ -7,7 +7,7 @@ design = "designs/forwarding.json"
 
 # the flow's own layout; variant = "eco" reads the one after the last repairs
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/forwarding/results/ihp-sg13g2/forwarding/base/1_2_yosys.v"

@@ -67,7 +67,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "forwarding"
 lef  = "build/flow/views/forwarding.lef"
-gds  = "build/flow/forwarding/results/ihp-sg13g2/forwarding/base/6_final.gds"
+gds  = "build/flow/forwarding/results/ihp-sg13g2/forwarding/eco/6_final.gds"
 lib  = { slow = "build/flow/views/forwarding_slow.lib", typical = "build/flow/views/forwarding_typ.lib", fast = "build/flow/views/forwarding_fast.lib" }
 
 [[macro]]

@@ -94,7 +94,30 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # The margins cover the change of parasitics when the touched nets are routed
 # again (an SRAM output at 69 fF against 64 after a 20% margin, run eco-1).
+# A new net has no parasitics until it is routed, and a buf_1 put in on one
+# drove an SRAM data pin at 0.779 ns against 0.595 at sign-off (run close-2),
+# so the ECO's buffers are at least buf_2.
+set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -slew_margin 20 -cap_margin 40
+
+# SRAM inputs that repair leaves over 0.50 ns at the slow corner (the macros'
+# Liberty allows 0.595 ns) get a buffer at the pin. Repair left a window
+# macro's A_WEN at 0.615 ns, driven by an a21oi_1 70 um away (run close-2).
+set pin_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= 0.50} continue
+        lassign [flow::outside_point $inst $iterm 2.0] x y
+        flow::buffer_pin $iterm $pin_buffer eco_pin_buffer_$pin_buffers $x $y
+        incr pin_buffers
+    }
+}
+utl::info FLW 945 "ECO: $pin_buffers SRAM inputs given a buffer at the pin"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
