@@ -319,11 +319,14 @@ def check_ring(ring, facts, signals, order, report):
             if supply not in placed:
                 report(f"the {side} side has no {supply} pad")
     bonded = {pad["pin"]: side for side in SIDES for pad in ring[side] if pad is not None}
+    # A signal port lies on its pad cell's pin, which joins the bond pad by abutment.
+    def inside(box, outer):
+        return (box and outer[0] - 0.01 <= box[0] and box[2] <= outer[2] + 0.01
+                and outer[1] - 0.01 <= box[1] and box[3] <= outer[3] + 0.01)
     for pad in [pad for side in SIDES for pad in ring[side] if pad is not None and pad.get("bond")]:
-        box, bond = (facts["ports"].get(pad["pin"]) or {}).get("box"), pad["bond"]["box"]
-        if pad["pin"] in signals and not (box and bond[0] - 0.01 <= box[0] and box[2] <= bond[2] + 0.01
-                                          and bond[1] - 0.01 <= box[1] and box[3] <= bond[3] + 0.01):
-            report(f"port {pad['pin']} does not lie on the bond pad of {pad['name']}")
+        box = (facts["ports"].get(pad["pin"]) or {}).get("box")
+        if pad["pin"] in signals and not inside(box, pad["box"]):
+            report(f"port {pad['pin']} does not lie on its pad cell {pad['name']}")
     for name, signal in sorted(signals.items()):
         port = facts["ports"].get(name)
         if port is None:

@@ -138,6 +138,25 @@ def trace_segment(level, start, is_sink, sink_name):
         return members, f"forks {after}: one net feeds the scan inputs of {listed}{also}"
 
 
+def trace_tail(level, start):
+    """Follow SCD->Q from a start net to the first net with no scan input; returns the flops, that net and an error."""
+    members = []
+    net = start
+    while True:
+        inputs = [instance for instance, pin in level.reach(net) if pin == "SCD" and instance in level.scan_flops]
+        if not inputs:
+            return members, net, None
+        if len(inputs) > 1:
+            after = f"after {members[-1]}" if members else "at its start"
+            return members, net, f"forks {after}: one net feeds the scan inputs of {', '.join(inputs[:3])}"
+        if inputs[0] in members:
+            return members, net, f"loops back to {inputs[0]}"
+        members.append(inputs[0])
+        net = level.connectivity.net(inputs[0], "Q")
+        if net is None:
+            return members, net, f"ends on {inputs[0]}, whose Q is not connected"
+
+
 def reaches_through_logic(level, start, target, depth=8):
     frontier = {start}
     seen = set()
@@ -213,10 +232,24 @@ def trace_chains(levels):
                     polarity = 0
                 record["flops"].append((level.name, flop, polarity ^ offset))
 
-        if not reaches_through_logic(top, top.net("u_timekeeping", f"scan_out[{chain}]"),
-                                     (f"u_pad_tx_data_{chain}", "c2p")):
-            failures.append(f"chain {chain}: u_timekeeping/scan_out[{chain}] does not reach "
-                            f"pad tx_data[{chain}]")
+        # The top's own segment follows timekeeping and leaves through the tx_data scan mux.
+        members, last_net, error = trace_tail(top, top.net("u_timekeeping", f"scan_out[{chain}]"))
+        used["helsingor"].update(members)
+        record["counts"].append(len(members))
+        if error:
+            failures.append(f"chain {chain}: helsingor tail segment {error}")
+            record["broken"] = True
+        for flop in members:
+            polarity = top.clock_polarity(top.connectivity.net(flop, "CLK"))
+            if polarity is None:
+                failures.append(f"chain {chain}: clock of helsingor/{flop} not traced to a clock root")
+                polarity = 0
+            record["flops"].append(("helsingor", flop, polarity))
+        if members:
+            record["ends"].append(("helsingor", members[-1]))
+        if last_net is None or not reaches_through_logic(top, last_net, (f"u_pad_tx_data_{chain}", "c2p")):
+            end = f"helsingor/{members[-1]}" if members else f"u_timekeeping/scan_out[{chain}]"
+            failures.append(f"chain {chain}: the chain end after {end} does not reach pad tx_data[{chain}]")
             record["broken"] = True
         record["length"] = len(record["flops"])
         chains.append(record)
@@ -341,7 +374,7 @@ def main():
             counts = record["counts"]
             falling = sum(flag for _, _, flag in record["flops"])
             last = record["flops"][-1][1] if record["flops"] else "-"
-            say(f"{chain:>5} {counts[0] + counts[2]:>5} {counts[1]:>5} {counts[3]:>5} {record['length']:>7} "
+            say(f"{chain:>5} {counts[0] + counts[2] + counts[4]:>5} {counts[1]:>5} {counts[3]:>5} {record['length']:>7} "
                 f"{falling:>7} {delay_expected:>8} {delay if delay is not None else '-':>9}  {last}")
         say("")
         say(f"{total_flops} scan flops, {cycles} shift cycles, {time.time() - started:.0f} s")
