@@ -9,10 +9,23 @@ source /opt/signoff/sdc.tcl
 if {![info exists ::sdc_mode]} { set ::sdc_mode flow }
 set shift [expr {$::sdc_mode eq "shift"}]
 
-# A pin of every scan flop that a clock captures on
+# A pin of every scan flop that one clock alone captures on. clk_core also
+# reaches link and SPI registers through the test and memory clock muxes, so
+# a register that two clocks reach is left out, and crossings into its scan
+# input keep their bound.
 proc scan_pins_of {clock pin} {
+    set shared {}
+    if {$clock ne "clk_shift"} {
+        set owners {}
+        foreach other {clk_core rx_clk tx_clk spi_sclk} {
+            if {![llength [get_clocks -quiet $other]]} continue
+            foreach cell [all_registers -cells -clock [get_clocks $other]] { dict incr owners [get_full_name $cell] }
+        }
+        dict for {name count} $owners { if {$count > 1} { lappend shared $name } }
+    }
     set pins {}
     foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+        if {[get_full_name $cell] in $shared} continue
         set scan_pin [get_pins -quiet [get_full_name $cell]/SCD]
         if {![llength $scan_pin]} continue
         lappend pins {*}[get_pins [get_full_name $cell]/$pin]
@@ -96,12 +109,8 @@ if {$::sdc_mode eq "flow"} {
         }
     }
 
-    # Scan data enters on rx_data as in the shift mode, so that hold repair
-    # pads the branch into forwarding's scan inputs. While shifting, every
-    # scan flop takes its scan input, so the shift clock does not time the
-    # functional inputs and the ingress capture keeps its own budget.
-    set_input_delay -clock clk_shift -max 16.0 -add_delay [get_ports {rx_data[*]}]
-    set_input_delay -clock clk_shift -min 0.0  -add_delay [get_ports {rx_data[*]}]
+    # While shifting, every scan flop takes its scan input, so the shift clock
+    # does not time the functional inputs.
     set functional_data_pins [scan_pins_of clk_shift D]
     if {[llength $functional_data_pins]} {
         set_false_path -from [get_clocks clk_shift] -to $functional_data_pins
@@ -186,6 +195,16 @@ if {$shift} {
     set_output_delay -clock clk_core -min 0.0  [get_ports $outputs]
 }
 
+if {$::sdc_mode eq "flow"} {
+    # Scan data enters on rx_data as in the shift mode, so that hold repair
+    # pads the branch into forwarding's scan inputs while the ingress capture
+    # keeps its own budget. Set ahead of the ingress delays, which replace
+    # every earlier delay on the port, it was lost, and the branch reached
+    # sign-off unpadded (-2.359 ns, run close-2).
+    set_input_delay -clock clk_shift -max 16.0 -add_delay [get_ports {rx_data[*]}]
+    set_input_delay -clock clk_shift -min 0.0  -add_delay [get_ports {rx_data[*]}]
+}
+
 # ----------------------------------------------------------------------------
 # Scan inputs outside shift
 # ----------------------------------------------------------------------------
@@ -239,9 +258,11 @@ if {!$shift} {
 
     # rx_data also feeds forwarding's scan inputs, which forwarding deselects
     # while scan_en is low, so in operation the bits only have to settle
-    # within one ingress window, not within a core period.
+    # within two ingress periods. The shift mode's hold on the same pins asks
+    # for over 2.4 ns of delay after the pad, more than one window leaves
+    # after the 6.5 ns input delay (run close-2).
     set_max_delay -ignore_clock_latency -from [get_ports {rx_data[*]}] \
-        -to [get_pins -quiet {u_forwarding/scan_in[*]}] 10.0
+        -to [get_pins -quiet {u_forwarding/scan_in[*]}] 20.0
 
     # RX read pointer, credit count and port reset toward the ingress side
     set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_clk] 7.518

@@ -121,7 +121,7 @@ ABSTRACT_SOURCE ?= 6_final
 # routed database, timekeeping's and the top's from the flow.
 export FINAL_VARIANT_forwarding  = eco
 export FINAL_VARIANT_timekeeping = base
-export FINAL_VARIANT_helsingor   = base
+export FINAL_VARIANT_helsingor   = eco
 final_variant = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(FINAL_VARIANT_$(1)),base)
 final_target  = $(if $(filter eco,$(call final_variant,$(1))),eco-$(1),$(if $(filter 6_final,$(ABSTRACT_SOURCE)),final-$(1),place-$(1)))
 

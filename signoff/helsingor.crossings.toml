@@ -68,15 +68,14 @@ to     = ["u_tx_fifo_collar_b.fail"]
 reason = "collar compare, strobed only while the glitch-free mux clocks the macro port from clk_core"
 
 # ----------------------------------------------------------------------------
-# Scan segment ends
+# Scan data into forwarding
 # ----------------------------------------------------------------------------
 
 [[crossing]]
 scheme = "other"
-from   = ["u_link_rx.history", "u_link_rx.window_crc", "u_link_tx.crc", "u_link_tx.tx_data",
-          "u_link_tx.ram_read_data_q", "u_spi_slave.shift"]
+from   = ["rx_data"]
 to     = ["u_forwarding.scan_in"]
-reason = "end of the top's scan segment, shifted into forwarding only with scan_en high on clk_core"
+reason = "scan data from the ingress pins into forwarding's chains, selected only with scan_en high, which every mode but shift holds low"
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -8,7 +8,7 @@ patience = 3                       # the whole chip's decks and flat extraction 
 
 # the flow's own layout; variant = "eco" reads the one after the last repairs
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/helsingor/results/ihp-sg13g2/helsingor/$variant/1_2_yosys.v"

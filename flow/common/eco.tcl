@@ -121,6 +121,29 @@ utl::info FLW 945 "ECO: $pin_buffers SRAM inputs given a buffer at the pin"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# Repair does not buffer a net driven by a pad (RSZ-0075), so a hardened
+# block's input that a pad drives straight gets delay cells at its pin until
+# its hold is met: rx_data into forwarding's scan inputs missed by 2.359 ns
+# in shift (run close-2).
+set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set pin_delays 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        for {set round 0} {$round < 8} {incr round} {
+            set slack [get_property $pin slack_min]
+            if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin} break
+            lassign [flow::outside_point $inst $iterm 2.0] x y
+            [$iterm getNet] setDoNotTouch 0
+            flow::buffer_pin $iterm $delay_cell eco_pin_delay_$pin_delays $x $y
+            incr pin_delays
+        }
+    }
+}
+utl::info FLW 946 "ECO: $pin_delays delay cells at hardened blocks' inputs"
+
 # Only new and resized cells move: with every cell free, the legalizer moved
 # forwarding's cells by 4.6 um on average around 100 hold buffers, and 2,808
 # nets lost their wires (run close-2).
