@@ -11,7 +11,8 @@ placement of all levels, place-3 for the same after the shift clock became
 virtual before the tree, cts-1 for a trial clock tree of the top, strip-1 for a failed attempt to hold the link units
 in their edge strips, route-1 for the first routed partitions, eco-1 for the repairs on them,
 top-1 for a trial top, top-2 for the routed chip and the sign-off runs of every level, close-1 for the
-closure runs of the partitions and the top's trial, and bench-1 for the testbench, the mutants and one whole CI run at commit
+closure runs of the partitions and the top's trial, close-2 for forwarding's sign-off and the top's new
+floorplan, and bench-1 for the testbench, the mutants and one whole CI run at commit
 e42cd83 (5 minutes 3 seconds, 11 steps passed). Setup figures are at the slow corner
 with 5% derates and the specification's uncertainties; before the clock tree they use ideal clocks, and
 hold is then not yet repaired. Overflow and DRC stay empty until global and detailed routing run.
@@ -40,6 +41,10 @@ hold is then not yet repaired. Overflow and DRC stay empty until global and deta
    top-2     800e21e   helsingor    sign-off     -0.792     -1.982     -2.737    0         68     254,197
    close-1   ad528a0   timekeeping  sign-off     +0.275     0          +0.022    0         0      569,400
    close-1   ad528a0   forwarding   sign-off     -0.402     -1.283     -0.127    0         0      158,170
+   close-2   ea5ba07   forwarding   global rt.   +0.350     0          -0.042    0
+   close-2   79bb561   forwarding   sign-off     +0.309     0          +0.052    0         0      161,770
+   close-2   c3e74e8   helsingor    global rt.   +0.038     0          -0.022    0
+   close-2   79bb561   helsingor    sign-off     +0.060                -2.359    0         0      254,390
    ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
 
 The helsingor row gives its worst clock other than ``tx_clk_out``, which run place-2 explains. Up to

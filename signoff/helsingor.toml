@@ -11,7 +11,7 @@ patience = 3                       # the whole chip's decks and flat extraction 
 variant = "eco"
 
 [files]
-synth = "build/flow/helsingor/results/ihp-sg13g2/helsingor/$variant/1_2_yosys.v"
+synth = "build/flow/helsingor/results/ihp-sg13g2/helsingor/base/1_2_yosys.v"
 odb   = "build/flow/helsingor/results/ihp-sg13g2/helsingor/$variant/6_final.odb"
 gds   = "build/flow/helsingor/results/ihp-sg13g2/helsingor/$variant/helsingor_chip.gds"
 

@@ -8,17 +8,16 @@ probes, selects a grandmaster, disciplines a 96-bit local time and drives a PPS 
 three levels: the top `helsingor` with the pad ring, and the partitions `forwarding` and `timekeeping`,
 with seven SRAMs, at 133 MHz.
 
-![Chip after routing (run top-2)](runs/pictures/helsingor_6_final.png)
+![Chip layout (run close-2)](runs/pictures/helsingor_chip.png)
 
-The picture shows the routed chip of run top-2: the partitions in green (forwarding north,
-timekeeping south), the two FIFO memories in blue, top-level cells in red and the pad ring in grey.
+The picture is rendered from the finished chip GDS of run close-2 (`make picture-chip`): the pad ring
+with its bond pads and seal ring, forwarding north and timekeeping south, the two FIFO memories
+stacked near the east end of the band between them, and the top's cells and grid.
 
-**Status: closure in progress, not signed off.** Run close-1 rebuilt every level from synthesis on
-repairs fitted to the sign-off command's wire capacitance. `timekeeping` passes every check of the
-sign-off command; `forwarding` is open on slack and electrical (signoff/pending); the top was rebuilt
-through clock tree and global route at the frozen outline, and its routed layout and sign-off run are
-not part of this commit. The chip is not signed off; every open item stands with its figure in
-signoff/pending.
+**Status: closure in progress, not signed off.** Run close-2 (runs/close-2.rst) signs off
+`forwarding` (SIGNOFF PASS after an ECO on its routed database) and keeps `timekeeping`'s layout of
+run close-1. The top was rebuilt with the FIFO memories moved and judged by the sign-off command;
+Its sign-off run of run close-2 passes every slack item in every mode and corner and leaves the clk_core pad's output slew open (1.222 ns against 1.2); its LVS item on timekeeping errored because timekeeping's own run was being redone at the same time, so the top needs one more whole run. The chip is not signed off; every open item stands with its figure in signoff/pending.
 
 **RTL freeze.** The RTL is frozen at the commit that carries this line. The outline at freeze, from
 the cell area of run top-2 at 53% utilization and a core 1.5 times as tall as wide, is derived in the
@@ -38,29 +37,29 @@ derates and the specification's uncertainties.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, timekeeping | 7.518 ns (133 MHz) | +0.275 ns setup, +0.022 ns hold, every check passes | close-1 |
-| clk_core, forwarding | 7.518 ns | -0.402 ns setup (dedup compare loop), -0.127 ns hold, 40 SRAM pins over their slew limit | close-1 |
-| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | -0.792 ns setup (rx_fifo_control), -0.636 ns recovery (core reset tree), -0.132 ns hold in operation, -2.737 ns hold on the scan inputs in shift; not yet signed off at the changes of run close-1 | top-2 |
-| Logic cells, all levels | about 32,000 | 33,402 (+4.4%) at CANDIDATES = 4, the smallest accepted | close-1 |
-| Core utilization at RTL freeze, 1.5 aspect | 53% | 53.3% flat on the routed layouts; outline above | top-2 |
+| clk_core, timekeeping | 7.518 ns (133 MHz) | +0.275 ns setup, +0.022 ns hold, every check passes (SIGNOFF PASS, run again at commit 891d26f) | close-1, close-2 |
+| clk_core, forwarding | 7.518 ns | +0.309 ns setup, +0.052 ns hold, every check passes (SIGNOFF PASS) | close-2 |
+| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | +0.060 ns setup and every hold, recovery and removal item met in func, mbist and shift at every corner; the clk_core pad output at 1.222 ns against 1.2 | close-2 |
+| Logic cells, all levels | about 32,000 | 33,412 (+4.4%) at CANDIDATES = 4, the smallest accepted | close-2 |
+| Core utilization at RTL freeze, 1.5 aspect | 53% | 53.3% flat on the routed layouts (`check-utilization`); outline above | close-2 |
 | Dedup rate | at most 8 core cycles per message | 8.000 | top-2 |
 | Memory test, all seven memories | at most 20,000 cycles | 5,143; a stuck bit planted in each macro in turn fails exactly that macro, started at reset and from SPI (`check-mbist-faults`) | top-2, close-1 |
 | Coverage, lines and branches | 90% on each level | 100% on each level | top-2 |
-| Mutants caught (bar 26 of 30, 14 of 20) | each level | forwarding 28 and 19, timekeeping 27 and 16, helsingor 26 and 17 | bench-1, again in top-2 |
+| Mutants caught (bar 26 of 30, 14 of 20) | each level | forwarding 28 and 19, timekeeping 27 and 16, helsingor 26 and 17 | bench-1, top-2; forwarding again in close-2 |
 | Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | 0.615% VDD and 0.468% VSS, top and worst partition added | top-2 |
-| Signals on Metal1 to Metal5 | met | partitions met; 50 top ports have their pins on the bond pads' TopMetal2 | top-2 |
-| DRC, LVS | clean | LVS clean on every level; DRC clean on both partitions, 68 fill shapes off grid on the chip | top-2 |
+| Signals on Metal1 to Metal5 | met | met on every level; the top's ports sit on their pad cells' Metal5 pins (routing check passes) | close-2 |
+| DRC, LVS | clean | clean on every level, the finished chip included | close-2 |
 | Seal ring and fill | present | seal ring 36.4 um inside the die; every density within its range | top-2 |
-| Scan | 8 chains within 10% | 983 or 985 flops per chain, traced and shifted (`check-scan`) | top-2 |
+| Scan | 8 chains within 10% | 983 to 986 flops per chain, traced and shifted (`check-scan`) | close-2 |
 
 Misses and open items, each with its figure, are listed in signoff/pending. Checks written by the
-project are listed in the specification, section 15.6. On the routed layouts of run top-2
-`check-ir-sum` passes (VDD 0.421% top + 0.193% forwarding, VSS 0.316% + 0.152%). `check-em` now sets
-every instance's power itself and balances the feed currents; on the partitions' layouts, fed at
-assumed points until the top is routed, the worst Metal1 segment carries 25.2% (forwarding) and 28.1%
-(timekeeping) of its DC limit, and the top has not been judged (signoff/pending).
-
-The layout picture is from run top-2; the top has not been routed since.
+project are listed in the specification, section 15.6. On the first top layout of run close-2,
+`check-scan`, `check-pins`, `check-xcheck`, `check-skew` and `check-utilization` pass, and
+`check-flat-timing` fails on the paths from `rx_data` into forwarding's scan flops (runs/close-2.rst).
+`check-ir-sum` last passed on the layouts of run top-2 (VDD 0.421% top + 0.193% forwarding, VSS 0.316%
++ 0.152%). `check-em` sets every instance's power itself and balances the feed currents; on the
+partitions' layouts, fed at assumed points, the worst Metal1 segment carries 25.2% (forwarding) and
+28.1% (timekeeping) of its DC limit (run close-1), and the chip has not been judged (signoff/pending).
 
 ## Test command
 
