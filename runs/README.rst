@@ -45,6 +45,7 @@ hold is then not yet repaired. Overflow and DRC stay empty until global and deta
    close-2   79bb561   forwarding   sign-off     +0.309     0          +0.052    0         0      161,770
    close-2   c3e74e8   helsingor    global rt.   +0.038     0          -0.022    0
    close-2   79bb561   helsingor    sign-off     +0.060                -2.359    0         0      254,390
+   close-2   891d26f   helsingor    sign-off     +0.066                +0.048    0
    ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
 
 The helsingor row gives its worst clock other than ``tx_clk_out``, which run place-2 explains. Up to

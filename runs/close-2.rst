@@ -105,8 +105,10 @@ Sign-off
 ========
 
 The ECO on the top's routed database put 37 hold buffers and 10 delay cells at forwarding's scan
-inputs and routed 122 nets again. The sign-off run of that layout (commit 891d26f, ``--record``)
-passes every slack item in every mode and corner; the pending row of the old misses had to go.
+inputs and routed 122 nets again. The sign-off run of that layout (commit 891d26f) passes every slack
+item in every mode and corner; the pending row of the old misses had to go. Its DRC had not finished
+when this record was written, so the top's figures in runs/signoff.csv are still those of the first
+run on the same floorplan (setup +0.060 ns, hold -2.359 ns).
 
 .. table:: Sign-off verdicts of run close-2
 
@@ -119,8 +121,8 @@ passes every slack item in every mode and corner; the pending row of the old mis
                               read timekeeping's folder while its own run was being redone
    ===========  ============  ======================================================================
 
-The top's worst setup slack is +0.060 ns (slow corner) with 13,567 timed endpoints, and its DRC
-of the finished chip took 1,758 s in the first run of this record. Its verdict in this record is
+The top's worst setup slack is +0.066 ns (func, slow) and its worst hold slack +0.048 ns (fast);
+the DRC of the finished chip took 1,758 s in the first run of this record. Its verdict in this record is
 therefore not a sign-off verdict: the run read timekeeping's sign-off folder while timekeeping was
 being signed off again, after the dedup change had made its earlier run stale, and its pending rows
 for the old slack misses were still in place.

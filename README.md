@@ -39,7 +39,7 @@ derates and the specification's uncertainties.
 |---|---|---|---|
 | clk_core, timekeeping | 7.518 ns (133 MHz) | +0.275 ns setup, +0.022 ns hold, every check passes (SIGNOFF PASS, run again at commit 891d26f) | close-1, close-2 |
 | clk_core, forwarding | 7.518 ns | +0.309 ns setup, +0.052 ns hold, every check passes (SIGNOFF PASS) | close-2 |
-| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | +0.060 ns setup and every hold, recovery and removal item met in func, mbist and shift at every corner; the clk_core pad output at 1.222 ns against 1.2 | close-2 |
+| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | +0.066 ns setup, +0.048 ns hold; every slack item met in func, mbist and shift at every corner; the clk_core pad output at 1.222 ns against 1.2 | close-2 |
 | Logic cells, all levels | about 32,000 | 33,412 (+4.4%) at CANDIDATES = 4, the smallest accepted | close-2 |
 | Core utilization at RTL freeze, 1.5 aspect | 53% | 53.3% flat on the routed layouts (`check-utilization`); outline above | close-2 |
 | Dedup rate | at most 8 core cycles per message | 8.000 | top-2 |
