@@ -261,8 +261,14 @@ if {!$shift} {
     # within two ingress periods. The shift mode's hold on the same pins asks
     # for over 2.4 ns of delay after the pad, more than one window leaves
     # after the 6.5 ns input delay (run close-2).
-    set_max_delay -ignore_clock_latency -from [get_ports {rx_data[*]}] \
-        -to [get_pins -quiet {u_forwarding/scan_in[*]}] 20.0
+    # On the hardened block the pins are endpoints; in a flat netlist they are
+    # hierarchical pins, which a path passes through to the scan flops.
+    set scan_in_pins [get_pins -quiet {u_forwarding/scan_in[*]}]
+    if {[llength $scan_in_pins] && [get_property [lindex $scan_in_pins 0] is_hierarchical]} {
+        set_max_delay -ignore_clock_latency -from [get_ports {rx_data[*]}] -through $scan_in_pins 20.0
+    } else {
+        set_max_delay -ignore_clock_latency -from [get_ports {rx_data[*]}] -to $scan_in_pins 20.0
+    }
 
     # RX read pointer, credit count and port reset toward the ingress side
     set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_clk] 7.518

@@ -108,9 +108,11 @@ legalize
 # clock muxes. Fed from a leaf of the top's tree, behind its delay cells, the
 # link domains' registers were clocked up to 2.4 ns after the core's (run
 # close-1), and every chain crossing between the domains needed hold buffers.
-# Each mux's clk_core input now takes a tap of its own from the pad, placed
-# beside the mux and delayed, once the top is balanced, until the domain's
-# registers meet the top's on average.
+# Each mux's clk_core input now takes a tap of its own, placed beside the mux
+# and delayed, once the top is balanced, until the domain's registers meet the
+# top's on average. The three taps hang on one buffer at the pad: on the pad's
+# own net, their wires brought its output to 1.222 ns against the pad's 1.2 ns
+# at the slow corner (run close-2).
 proc loads_of {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -161,13 +163,14 @@ set shift_muxes {
     u_clock_reset/u_tx_test_mux/u_cell  tx_clk
     u_clock_reset/u_spi_test_mux/u_cell spi_sclk
 }
+set shift_root [add_stage $trunk_buffer clk_core_shift_root $root {*}[flow::into_core $root_x $root_y]]
 foreach {mux domain} $shift_muxes {
     set inst [$block findInst $mux]
     if {$inst eq "NULL"} { error "shift clock: no $mux" }
     set core_input [$inst findITerm A1]
     set old_net [$core_input getNet]
     lassign [$inst getLocation] mux_x mux_y
-    set tap [add_stage $trunk_buffer [lindex [split $mux /] 1]_shift_tap $root $mux_x $mux_y]
+    set tap [add_stage $trunk_buffer [lindex [split $mux /] 1]_shift_tap $shift_root $mux_x $mux_y]
     $core_input disconnect
     $core_input connect $tap
     prune_unloaded $old_net
