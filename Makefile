@@ -68,17 +68,24 @@ check-floorplan-bad-input:
 # Sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 # Every level to GDS, the partitions' views from their final layouts, the chip
-# finished with seal ring and fill, then the sign-off command on each level
-# (partitions first) and the project's own checks. A failing level does not
-# stop the others, and the target fails at the end.
+# finished with seal ring and fill, then the sign-off command on each level and
+# the project's own checks. Each partition's sign-off starts once its layout is
+# done, and the checks that read only layouts start with the finished chip. The
+# top's sign-off waits for both partitions' runs, whose folders its LVS reads.
+# A failing level or check does not stop the others, and the target fails at
+# the end. Run it with -j4 to take the branches side by side.
 
-OWN_CHECKS := check-scan check-scan-bad-input check-xcheck check-xcheck-bad-input \
-              check-flat-timing check-flat-timing-bad-input check-skew \
-              check-utilization check-utilization-bad-input check-em check-em-bad-input \
-              check-ir-sum check-ir-sum-bad-input check-pins check-pins-bad-input \
-              check-mbist-faults check-mbist-faults-bad-input
+OWN_CHECKS_LAYOUT := check-scan check-scan-bad-input check-xcheck check-xcheck-bad-input \
+                     check-flat-timing check-flat-timing-bad-input check-skew \
+                     check-utilization check-utilization-bad-input check-pins check-pins-bad-input \
+                     check-mbist-faults check-mbist-faults-bad-input
+OWN_CHECKS_RUNS   := check-em check-em-bad-input check-ir-sum check-ir-sum-bad-input
+OWN_CHECKS        := $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_RUNS)
+SIGNOFF_STATUS    := build/signoff_logs/status
 
-.PHONY: signoff layouts signoff-levels own-checks
+.PHONY: signoff layouts signoff-levels own-checks signoff-start
+.PHONY: signoff-run signoff-branch-forwarding signoff-branch-timekeeping signoff-branch-helsingor
+.PHONY: own-checks-layout own-checks-runs
 
 layouts:
 	$(MAKE) views-forwarding views-timekeeping
@@ -97,11 +104,38 @@ signoff-levels:
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
-signoff: layouts
+# Branches of make signoff, each noting a failure in the status folder
+signoff-start:
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+
+signoff-branch-forwarding: views-forwarding | signoff-start
+	$(MAKE) signoff-forwarding || touch $(SIGNOFF_STATUS)/forwarding.failed
+
+signoff-branch-timekeeping: views-timekeeping | signoff-start
+	$(MAKE) signoff-timekeeping || touch $(SIGNOFF_STATUS)/timekeeping.failed
+
+signoff-branch-helsingor: chip-gds signoff-branch-forwarding signoff-branch-timekeeping | signoff-start
+	$(MAKE) signoff-helsingor || touch $(SIGNOFF_STATUS)/helsingor.failed
+
+own-checks-layout: chip-gds | signoff-start
+	$(MAKE) -k $(OWN_CHECKS_LAYOUT) || touch $(SIGNOFF_STATUS)/own-checks-layout.failed
+
+own-checks-runs: signoff-branch-helsingor | signoff-start
+	$(MAKE) -k $(OWN_CHECKS_RUNS) || touch $(SIGNOFF_STATUS)/own-checks-runs.failed
+
+signoff-run: signoff-branch-helsingor own-checks-layout own-checks-runs
+
+signoff:
 	status=0; \
-	$(MAKE) signoff-levels || status=1; \
-	$(MAKE) own-checks || status=1; \
-	for level in $(LEVELS); do grep -h '^SIGNOFF ' build/signoff_logs/$$level.log | tail -1 | sed "s/^/$$level: /"; done; \
+	$(MAKE) signoff-run || status=1; \
+	for level in $(LEVELS); do \
+	    grep -h '^SIGNOFF ' build/signoff_logs/$$level.log 2>/dev/null | tail -1 | sed "s/^/$$level: /" || \
+	        echo "$$level: no sign-off verdict"; \
+	done; \
+	for failed in $(SIGNOFF_STATUS)/*.failed; do \
+	    [ -e "$$failed" ] || continue; echo "failed: $$(basename $$failed .failed)"; status=1; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -21,12 +21,11 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # ----------------------------------------------------------------------------
 # The partitions' registers sit behind their own insertion delay, which the
 # tree builder does not see. Each partition's clock pin gets a trunk of its own
-# from the pad, and whichever side arrives early, the top's tree or a trunk, is
+# from the root buffer, and whichever side arrives early, the top's tree or a trunk, is
 # delayed until the partition's registers and the top's meet on average.
 set block [flow::block]
 set root [flow::net_of [$block findInst u_pad_clk_core] p2c]
 set trunk_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-set trunk_step [flow::to_dbu 400.0]
 set latency {}
 foreach partition {forwarding timekeeping} {
     set channel [open [file join $::env(PARTITION_VIEWS) ${partition}_slow_latency.txt]]
@@ -55,35 +54,66 @@ proc add_stage {master name input x y} {
     return $net
 }
 
-# A chain of buffers every 400 um from the pad to each pin
-lassign [flow::centre [$block findInst u_pad_clk_core]] root_x root_y
+# A buffer chain with a stage every 400 um, from a net to a point
+proc add_chain {input from_x from_y to_x to_y stem last_name} {
+    set step [flow::to_dbu 400.0]
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set stages [expr {max(1, int(ceil(double($length) / $step)))}]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set net $input
+    for {set index 1} {$index <= $stages} {incr index} {
+        set fraction [expr {double($index) / $stages}]
+        lassign [flow::into_core [expr {$from_x + $fraction * ($to_x - $from_x)}] \
+            [expr {$from_y + $fraction * ($to_y - $from_y)}]] x y
+        set name [expr {$index == $stages ? $last_name : "${stem}_$index"}]
+        set net [add_stage $master $name $net $x $y]
+    }
+    return $net
+}
+
+# The root buffer
+# The pad stands below timekeeping, so the nearest free row is far from it.
+# Every branch starts from one buffer there, and the pad drives that one
+# wire: with the trunks, the top's tree and the shift taps on its own net,
+# the pad's output reached 1.222 ns against its 1.2 ns at the slow corner
+# (run close-2).
+set pad_pin [[$block findInst u_pad_clk_core] findITerm p2c]
+set pad_box [$pad_pin getBBox]
+lassign [flow::into_core [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}] [$pad_box yMax]] root_x root_y
+set pad_loads {}
+foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal]} { lappend pad_loads $iterm }
+}
+set root [add_stage $trunk_buffer clk_core_root $root $root_x $root_y]
+foreach iterm $pad_loads {
+    $iterm disconnect
+    $iterm connect $root
+}
+legalize
+lassign [[$block findInst clk_core_root] getLocation] root_x root_y
+utl::info FLW 929 [format "clk_core root buffer at (%.1f, %.1f) um" [flow::um $root_x] [flow::um $root_y]]
+
+# A trunk from the root to each partition's pin
 set trunks {}
 foreach name [dict keys $latency] {
     set iterm [[$block findInst $name] findITerm clk_core]
     lassign [flow::into_core {*}[flow::outside_point [$block findInst $name] $iterm [expr {$::env(BLOCK_HALO) + 2.0}]]] pin_x pin_y
-    set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
-    set stages [expr {max(1, int(ceil(double($length) / $trunk_step)))}]
-    set net $root
-    for {set index 1} {$index <= $stages} {incr index} {
-        set fraction [expr {double($index) / $stages}]
-        set x [expr {$root_x + $fraction * ($pin_x - $root_x)}]
-        set y [expr {$root_y + $fraction * ($pin_y - $root_y)}]
-        lassign [flow::into_core $x $y] x y
-        set net [add_stage $trunk_buffer ${name}_clock_trunk_$index $net $x $y]
-    }
+    set net [add_chain $root $root_x $root_y $pin_x $pin_y ${name}_clock_trunk ${name}_clock_trunk_end]
     $iterm disconnect
     $iterm connect $net
-    dict set trunks $name ${name}_clock_trunk_$stages
-    utl::info FLW 923 "$name: clock trunk of $stages buffers from the pad"
+    dict set trunks $name ${name}_clock_trunk_end
+    utl::info FLW 923 "$name: clock trunk from the root"
 }
 
 # The top's own tree moves behind one net, so that it can be delayed as a whole
-set first_trunk_inputs {}
-foreach name [dict keys $latency] { lappend first_trunk_inputs ${name}_clock_trunk_1 }
+set trunk_inputs {}
+foreach iterm [$root getITerms] {
+    if {[string match *_clock_trunk* [[$iterm getInst] getName]]} { lappend trunk_inputs [[$iterm getInst] getName] }
+}
 set top_net [odb::dbNet_create $block clk_core_top_tree]
 $top_net setSigType CLOCK
 foreach iterm [$root getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $first_trunk_inputs} continue
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $trunk_inputs} continue
     $iterm disconnect
     $iterm connect $top_net
 }
@@ -92,7 +122,8 @@ set tree_load [lindex [$top_net getITerms] 0]
 foreach iterm [$top_net getITerms] {
     if {[string match clkbuf_0_* [[$iterm getInst] getName]]} { set tree_load $iterm }
 }
-set top_driver [add_stage $trunk_buffer clk_core_top_root $root {*}[[$tree_load getInst] getLocation]]
+lassign [[$tree_load getInst] getLocation] tree_x tree_y
+set top_driver [add_chain $root $root_x $root_y $tree_x $tree_y clk_core_top_trunk clk_core_top_root]
 foreach iterm [$top_net getITerms] {
     $iterm disconnect
     $iterm connect $top_driver
@@ -108,11 +139,9 @@ legalize
 # clock muxes. Fed from a leaf of the top's tree, behind its delay cells, the
 # link domains' registers were clocked up to 2.4 ns after the core's (run
 # close-1), and every chain crossing between the domains needed hold buffers.
-# Each mux's clk_core input now takes a tap of its own, placed beside the mux
-# and delayed, once the top is balanced, until the domain's registers meet the
-# top's on average. The three taps hang on one buffer at the pad: on the pad's
-# own net, their wires brought its output to 1.222 ns against the pad's 1.2 ns
-# at the slow corner (run close-2).
+# Each mux's clk_core input now takes a chain of its own from the root, ending
+# beside the mux, and delayed, once the top is balanced, until the domain's
+# registers meet the top's on average.
 proc loads_of {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -163,14 +192,14 @@ set shift_muxes {
     u_clock_reset/u_tx_test_mux/u_cell  tx_clk
     u_clock_reset/u_spi_test_mux/u_cell spi_sclk
 }
-set shift_root [add_stage $trunk_buffer clk_core_shift_root $root {*}[flow::into_core $root_x $root_y]]
 foreach {mux domain} $shift_muxes {
     set inst [$block findInst $mux]
     if {$inst eq "NULL"} { error "shift clock: no $mux" }
     set core_input [$inst findITerm A1]
     set old_net [$core_input getNet]
     lassign [$inst getLocation] mux_x mux_y
-    set tap [add_stage $trunk_buffer [lindex [split $mux /] 1]_shift_tap $shift_root $mux_x $mux_y]
+    set stem [lindex [split $mux /] 1]
+    set tap [add_chain $root $root_x $root_y $mux_x $mux_y ${stem}_shift_trunk ${stem}_shift_tap]
     $core_input disconnect
     $core_input connect $tap
     prune_unloaded $old_net
