@@ -168,22 +168,28 @@ def judge_net(level, net, currents, shapes, limits, worst, counts, failures):
             layer = first[0]
             ends = [Shapes.under(metal, layer, first[1:]), Shapes.under(metal, layer, second[1:])]
             common = [(box, owner) for box, owner in ends[0] if (box, owner) in ends[1]]
+            pin = None
             if (not ends[0] or not ends[1]) and layer == CELL_LAYER:
-                # one end on the pin of a standard cell, whose own metal is not judged
-                counts[(level, net, "cell")] += 1
-                counts[(level, net, "cell mA")] = max(counts[(level, net, "cell mA")], milliamps)
-                continue
-            if not ends[0] or not ends[1]:
+                # The solver models a standard cell's own pin metal, which is the library's
+                # and not judged. A stub from a rail into that pin is held to the rail's width.
+                if not ends[0] and not ends[1]:
+                    counts[(level, net, "cell")] += 1
+                    counts[(level, net, "cell mA")] = max(counts[(level, net, "cell mA")], milliamps)
+                    continue
+                ends, pin = [ends[0] or ends[1]], "cell pin"
+            if not ends[0] or not ends[-1]:
                 raise CannotRun(f"{level}: {net} has a segment on {layer} at {second[1:]} off every shape")
-            kinds = {owner[0] for _, owner in ends[0] + ends[1]}
+            kinds = {owner[0] for end in ends for _, owner in end}
             if "macro" in kinds and ("grid" not in kinds or not common or
                                      all(owner[0] == "macro" for _, owner in common)):
-                counts[(level, net, "macro")] += 1
-                continue
+                # Inside a macro's or a partition's pin, held to the pin's own width.
+                pin = "macro pin"
+                ends = [[(box, owner) for box, owner in end if owner[0] == "macro"] or end for end in ends]
+                common = [(box, owner) for box, owner in ends[0] if (box, owner) in ends[1]]
             # Across two abutting shapes the narrower one counts.
             width = min(cross_width(first, second, [box for box, owner in end if owner[0] != "macro"] or
                                     [box for box, _ in end]) for end in ([common] if common else ends))
-            group = "grid" if "grid" in kinds else "pad"
+            group = pin or ("grid" if "grid" in kinds else "pad")
             if layer not in limits:
                 raise CannotRun(f"{level}: {net} carries current on {layer}, which has no DCCURRENTDENSITY")
             density, unit = milliamps / (width / units), "mA/um"
@@ -316,6 +322,7 @@ def judge_feeds(level, net, segments, shapes, limits, summary, failures, lines):
 
 
 def judge_pads(level, net, feeds, fed, shapes, limits, failures, lines):
+    """Each pad at its share as the grid divides the rail, or at the even share if that is more."""
     masters = {pad["name"]: pad["master"] for pad in shapes.pads}
     for master in sorted({masters.get(feed["name"]) for feed in feeds}, key=str):
         if master is None:
@@ -326,14 +333,15 @@ def judge_pads(level, net, feeds, fed, shapes, limits, failures, lines):
                             f"which this check does not read")
         top, width, capacity = pad_capacity(shapes, master, PAD_TERMS[net], limits)
         mine = [(fed[index], feed["name"]) for index, feed in enumerate(feeds) if masters[feed["name"]] == master]
-        lines.append(f"    {len(mine)} x {master}: {min(mine)[0]:.2f} to {max(mine)[0]:.2f} mA each as the grid "
-                     f"shares it, {sum(current for current, _ in mine) / len(mine):.2f} mA if even; limit "
-                     f"{capacity:.0f} mA ({width:g} um of {top} at {limits[top][1]:g} mA/um, "
-                     f"no rating in the I/O library)")
-        for milliamps, name in mine:
-            if milliamps > capacity:
-                failures.append((milliamps / capacity, (level, net, "pad"),
-                                 f"{level} {net} pad {name}: {milliamps:.4g} mA above {capacity:.4g} mA"))
+        even = sum(fed) / len(feeds)
+        lines.append(f"    {len(mine)} x {master}, limit {capacity:.0f} mA ({width:g} um of {top} at "
+                     f"{limits[top][1]:g} mA/um, no rating in the I/O library), even share {even:.2f} mA:")
+        for milliamps, name in sorted(mine, key=lambda pair: pair[1]):
+            judged = max(milliamps, even)
+            lines.append(f"      {name:<20} {milliamps:>8.3f} mA {judged / capacity:>7.2%} of the limit")
+            if judged > capacity:
+                failures.append((judged / capacity, (level, net, "pad"),
+                                 f"{level} {net} pad {name}: {judged:.4g} mA above {capacity:.4g} mA"))
 
 
 # ----------------------------------------------------------------------------
@@ -381,11 +389,14 @@ def main():
     print()
     for line in lines:
         print(line)
-    words = {"cell": "end on standard-cell pins", "macro": "lie in macro pins"}
+    words = {"cell": "lie in standard-cell pins",
+             "cell pin": "run from a rail into a standard-cell pin, judged at the rail's width",
+             "macro pin": "lie in macro or partition pins, judged at the pin's width"}
     for (level, net, group), count in sorted(counts.items()):
         if group in words:
-            print(f"  {level} {net}: {count} segments {words[group]}, not judged"
-                  + (f", at most {counts[(level, net, group + ' mA')]:.3g} mA" if group != "macro" else ""))
+            judged = group != "cell"
+            print(f"  {level} {net}: {count} segments {words[group]}" + ("" if judged else
+                  f", not judged, at most {counts[(level, net, group + ' mA')]:.3g} mA"))
     print()
 
     # the worst few of each layer, and a count

@@ -3,8 +3,8 @@
 # check_ir_sum.py: static drop of the top and a partition together
 # ============================================================================
 """A partition's cells see the top's drop and their own in series, so the top's
-drop plus the worst partition's must stay within the chip's limit on each rail.
-Each level's own share is judged by sign-off and only listed here.
+drop plus the worst partition's must stay within the chip's limit on each rail,
+and each level's drop within its own share of that limit.
 """
 
 import argparse
@@ -103,6 +103,11 @@ def main():
     failures = 0
     print()
     for net in NETS:
+        for level in [TOP] + sorted(partitions):
+            figure = levels[level][0][net]
+            if figure > shares[level]:
+                print(f"FAIL {net}: {level} drops {figure:.3f}% of the supply, above its share of {shares[level]:g}%")
+                failures += 1
         worst = max(partitions, key=lambda level: levels[level][0][net])
         both = levels[TOP][0][net] + levels[worst][0][net]
         verdict = "within" if both <= total else "above"

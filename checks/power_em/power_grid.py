@@ -7,12 +7,14 @@
 Every instance draws the power of the sign-off run's workload where that run judged
 this database, or else a vectorless estimate at the corner and mode of the sign-off
 power check. The grid is fed only at the level's own feed points: its supply pads,
-or where the top's straps cross a partition's supply pins.
+or where the top's straps cross a partition's supply pins. Layers have the
+resistances of the technology LEF, as in the sign-off IR check.
 """
 
 import argparse
 import csv
 import hashlib
+import itertools
 import json
 import os
 import re
@@ -25,6 +27,7 @@ NETS = ["VDD", "VSS"]
 PARTITIONS = {"u_forwarding": "forwarding", "u_timekeeping": "timekeeping"}
 SUPPLY_PADS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
 TOP_GRID = os.path.join(ROOT, "flow", "helsingor", "pdn.tcl")
+TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
 TIMEOUT = 1800
 # The solver prints the total power of a net to three digits.
 TOTAL_TOLERANCE = 0.01
@@ -35,7 +38,15 @@ class CannotRun(Exception):
 
 
 def results(flow, level, stage):
-    return os.path.join(flow, level, "results", "ihp-sg13g2", level, os.environ.get(f"FINAL_VARIANT_{level}", "base"), f"{stage}.odb")
+    # The flow's make files export the variant of each level's final layout.
+    variant = os.environ.get(f"FINAL_VARIANT_{level}")
+    if not variant:
+        raise CannotRun(f"FINAL_VARIANT_{level} is not set, so the {level} layout is not known")
+    return os.path.join(flow, level, "results", "ihp-sg13g2", level, variant, f"{stage}.odb")
+
+
+def shown(path):
+    return os.path.relpath(path, ROOT) if path.startswith(ROOT + os.sep) else path
 
 
 def digest(path):
@@ -79,19 +90,49 @@ def read_configuration(level):
     return mode, corner, merged["macro"]
 
 
-def libraries(level, corner, macros):
+def libraries(level, corner, macros, flow):
     platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lib")
     sram = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib")
     libs = [os.path.join(platform, f"sg13g2_stdcell_{corner}.lib")]
     for macro in macros:
         if "lib" in macro:
-            libs.append(os.path.join(ROOT, macro["lib"]["typical"]))
+            libs.append(flow_path(macro["lib"]["typical"], flow))
         elif macro["name"].startswith("RM_IHPSG13_"):
             libs.append(os.path.join(sram, f"{macro['name']}_{corner}.lib"))
     missing = [lib for lib in libs if not os.path.isfile(lib)]
     if missing:
         raise CannotRun(f"{level}: missing Liberty {', '.join(missing)}")
     return libs
+
+
+def flow_path(path, flow):
+    """A path of the sign-off configuration, with the flow's build folder taken from --flow."""
+    prefix = os.path.join("build", "flow") + os.sep
+    return os.path.join(flow, path[len(prefix):]) if path.startswith(prefix) else os.path.join(ROOT, path)
+
+
+def kit_resistances(path):
+    """Sheet resistance of each routing layer and resistance per cut of each cut layer.
+
+    The database holds the flow's set_layer_rc values, which are made for signal
+    extraction, so the grid is solved with the technology LEF's own.
+    """
+    if not os.path.isfile(path):
+        raise CannotRun(f"technology LEF {path} does not exist")
+    with open(path) as stream:
+        text = re.sub(r"#[^\n]*", "", stream.read())
+    ohms = {}
+    for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        name, body = match.groups()
+        kind = re.search(r"\bTYPE\s+(\w+)\s*;", body)
+        value = re.search(r"\bRESISTANCE\s+(?:RPERSQ\s+)?([\d.eE+-]+)\s*;", body)
+        if kind and kind.group(1) in ("ROUTING", "CUT"):
+            if not value:
+                raise CannotRun(f"{path}: layer {name} states no resistance")
+            ohms[name] = float(value.group(1))
+    if not ohms:
+        raise CannotRun(f"{path} gives no layer resistances")
+    return ohms
 
 
 def nominal_voltage(lib):
@@ -103,7 +144,11 @@ def nominal_voltage(lib):
 
 
 def signoff_run(signoff, level, odb, sha):
-    """The sign-off report of a level, if it judged this very database."""
+    """The sign-off report of a level, if it judged this very database.
+
+    The run lists its inputs by their path in the checkout that it ran in, so the
+    database is recognized by its digest alone.
+    """
     path = os.path.join(signoff, level, "report.json")
     if not os.path.isfile(path):
         return None
@@ -112,9 +157,34 @@ def signoff_run(signoff, level, odb, sha):
             report = json.load(stream)
     except (OSError, json.JSONDecodeError) as error:
         raise CannotRun(f"cannot read {path}: {error}")
-    if report.get("early") or report.get("inputs", {}).get(os.path.relpath(odb, ROOT)) != sha:
+    inputs = report.get("inputs", {})
+    if report.get("early") or not any(name.endswith(".odb") and value == sha for name, value in inputs.items()):
         return None
     return report
+
+
+def unfinished_run(signoff, level, odb):
+    """A sign-off run still under way whose power check has finished on this database.
+
+    Such a run has no report yet. Its export of the layout must equal the flow's DEF
+    beside the database, apart from the escaped hierarchy separators that the export
+    removes.
+    """
+    run = os.path.join(signoff, level)
+    if os.path.isfile(os.path.join(run, "report.json")):
+        return False
+    log = os.path.join(run, "power", "power.log")
+    exported, flow_def = os.path.join(run, "layout", "final.def"), os.path.splitext(odb)[0] + ".def"
+    if not all(os.path.isfile(path) for path in (log, exported, flow_def)):
+        return False
+    with open(log) as stream:
+        if "SCRIPT FINISHED" not in stream.read():
+            return False
+    with open(exported) as first, open(flow_def) as second:
+        for line, other in itertools.zip_longest(first, second):
+            if line is None or other is None or line != other.replace("\\/", "/"):
+                return False
+    return True
 
 
 def figure_of(report, check, name):
@@ -249,12 +319,14 @@ def gather(args):
         os.remove(summary_path)
 
     mode, corner, macros = read_configuration(args.level)
-    libs = libraries(args.level, corner, macros)
+    libs = libraries(args.level, corner, macros, args.flow)
     volts = nominal_voltage(libs[0])
     report = signoff_run(args.signoff, args.level, odb, sha)
     instances = os.path.join(args.signoff, args.level, "power", "instances.tsv")
     if report and os.path.isfile(instances):
         power, source = "workload", "power of the sign-off run's workload"
+    elif os.path.isfile(instances) and unfinished_run(args.signoff, args.level, odb):
+        power, source = "workload", "power of the sign-off run's workload, run without a report yet"
     else:
         power, source = "estimate", f"vectorless estimate, mode {mode['name']}, corner {corner}"
         instances = os.path.join(work, "estimate.tsv")
@@ -285,7 +357,7 @@ def gather(args):
         instance = next(name for name, level in PARTITIONS.items() if level == args.level)
         top_odb = os.path.abspath(results(args.flow, "helsingor", args.stage))
         if os.path.isfile(top_odb):
-            origin, feeds = "top", f"the top's vias onto its pins in {os.path.relpath(top_odb, ROOT)}"
+            origin, feeds = "top", f"the top's vias onto its pins in {shown(top_odb)}"
         else:
             top_odb, straps, origin = "", top_straps("TopMetal2"), "assumed"
             feeds = f"assumed crossings of the top's straps ({straps} um), the top's layout is missing"
@@ -296,7 +368,8 @@ def gather(args):
            "GRID_LIBS": " ".join(libs), "GRID_SDC": " ".join(mode["sdc"]),
            "GRID_INSTANCES": instances, "GRID_BLOCKS": " ".join(blocks),
            "GRID_PADS": " ".join(f"{net} {master}" for net, master in SUPPLY_PADS.items()),
-           "GRID_TOP": top_odb, "GRID_INSTANCE": instance, "GRID_STRAPS": straps}
+           "GRID_TOP": top_odb, "GRID_INSTANCE": instance, "GRID_STRAPS": straps,
+           "GRID_OHMS": " ".join(f"{layer} {value}" for layer, value in kit_resistances(TECH_LEF).items())}
     if power == "estimate":
         run_openroad(args.level, work, env, args.threads, "estimate")
     text = run_openroad(args.level, work, env, args.threads, "solve")
@@ -328,10 +401,16 @@ def gather(args):
     for net in NETS:
         drops[net] = worst_drop(os.path.join(work, f"{net}.voltage.csv"), net, volts, skipped)
         drops[net]["source"] = "OpenROAD analyze_power_grid, " + source
+    # Sign-off feeds a partition over all of its pins, and its top may lack a
+    # partition whose run was under way, so the larger drop of the two counts.
     signed = signoff_drops(report, os.path.join(args.signoff, args.level, "report.json")) if report else None
-    if signed:
-        for net in NETS:
-            drops[net] = dict(signed[net], source="sign-off run")
+    for net in NETS:
+        drops[net]["own_pct"] = drops[net]["pct"]
+        if signed:
+            drops[net]["signoff_pct"] = signed[net]["pct"]
+            if signed[net]["pct"] > drops[net]["pct"]:
+                drops[net] = dict(signed[net], source="sign-off run", own_pct=drops[net]["pct"],
+                                  signoff_pct=signed[net]["pct"])
 
     figure = figure_of(report, "power", "power_mw")
     summary = {"level": args.level, "stage": args.stage, "odb": odb, "sha256": sha, "volts": volts,

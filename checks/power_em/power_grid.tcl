@@ -249,6 +249,12 @@ foreach net_name $nets {
 # ----------------------------------------------------------------------------
 # Static analysis per net
 # ----------------------------------------------------------------------------
+set tech [ord::get_db_tech]
+foreach {layer_name ohms} $::env(GRID_OHMS) {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} { error "power_grid: the database has no layer $layer_name" }
+    $layer setResistance $ohms
+}
 foreach net_name $nets {
     set volts [expr {[[$block findNet $net_name] getSigType] eq "GROUND" ? 0.0 : $::env(GRID_VOLTS)}]
     set_pdnsim_net_voltage -net $net_name -voltage $volts
