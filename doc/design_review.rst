@@ -126,6 +126,14 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
        dedup and workload
      - assertion holds in every bench run (commit e42cd83)
 
+The memory test's timing at both corners, which row R4 calls for, is given below.
+
+.. include:: tables/review_r4.rst
+
+The timing of ``tx_credit`` at both corners, which row R9 calls for, is given below.
+
+.. include:: tables/review_r9.rst
+
 2 Interface Review
 ==================
 

@@ -181,6 +181,14 @@ fast_1p32V_m40C. Setup is closed at the slow corner and hold at the slow and fas
 In ``shift`` every chain runs on one clock, so no lock-up latches are needed. Capture is not a signed-off
 mode.
 
+The worst setup and hold paths of every level at sign-off are given below.
+
+.. include:: tables/timing.rst
+
+The timing exceptions of every level are given below with their reasons and the endpoints they reach.
+
+.. include:: tables/exceptions.rst
+
 3 Message Path
 ==============
 
@@ -626,6 +634,10 @@ Every link output, ``tx_clk_out`` included, has the same load, as the east budge
 ``test_mode`` and ``scan_en`` are static in every mode. Each partition budget is half the period on each
 side of the boundary, 3.759 ns at 133 MHz and 20 ns in ``shift``, because every partition port is
 registered inside the partition.
+
+The slack of each port bundle of the chip at sign-off is given below.
+
+.. include:: tables/bundles.rst
 
 9 Floorplan
 ===========

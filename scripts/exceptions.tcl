@@ -3,14 +3,17 @@
 # ============================================================================
 # openroad -no_init -exit scripts/exceptions.tcl with REPORT_RUN, REPORT_STA
 # and REPORT_OUT set. REPORT_HOLD leaves out one exception call by its
-# number, or with "paths" every path exception, whose endpoints are listed.
+# number, or with "paths" every false path, multicycle path and clock group,
+# and then lists the endpoints of each path exception.
 
 source [file join [file dirname [info script]] timing_session.tcl]
 
 namespace eval ::exceptions {
     variable count 0
     variable queries {}
-    variable path_commands {set_false_path set_multicycle_path set_max_delay set_min_delay}
+    variable path_commands {set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups}
+    # Delay limits cut no path and time some that had no clock, so they stay.
+    variable cutting {set_false_path set_multicycle_path set_clock_groups}
     variable hold  [expr {[info exists ::env(REPORT_HOLD)] ? $::env(REPORT_HOLD) : 0}]
     variable out   [open $::env(REPORT_OUT).part w]
     variable own   [lmap file [list [info script] [file join [file dirname [info script]] timing_session.tcl]] {
@@ -123,6 +126,7 @@ proc ::exceptions::called {command real arguments} {
     variable grammar
     variable queries
     variable path_commands
+    variable cutting
     incr count
     lassign [site $command] file line
     set place [string map [list [dict get $::session::settings root]/ {}] $file]:$line
@@ -160,10 +164,10 @@ proc ::exceptions::called {command real arguments} {
         if {$role eq "value"} { set value $word } else { lappend named objects $word }
     }
 
-    set held [expr {$count == $hold || ($hold eq "paths" && $command in $path_commands)}]
+    set held [expr {$count == $hold || ($hold eq "paths" && $command in $cutting)}]
     emit exception $count $command $file $line $held $value {*}$words
     if {$hold eq "paths" && $command in $path_commands} {
-        lappend queries [list $count [sides $command $words] $named]
+        lappend queries [list $count $command $named]
     }
     foreach {option list} $named {
         if {[catch { objects $command $option $list } found]} { error "$place: $found" }
@@ -174,26 +178,28 @@ proc ::exceptions::called {command real arguments} {
     if {!$held} { $real {*}$arguments }
 }
 
-# Checks an exception applies to: setup (max), hold (min) or both
-proc ::exceptions::sides {command words} {
-    switch -- $command {
-        set_max_delay { return max }
-        set_min_delay { return min }
+# Endpoints with a setup or hold path through an exception's points, each
+# found once. A clock group reaches the paths from each group to another.
+proc ::exceptions::matched {number command named} {
+    set filters {}
+    if {$command eq "set_clock_groups"} {
+        set groups [lmap {option list} $named { set list }]
+        if {[llength $groups] == 1} {
+            lappend groups [lmap clock [all_clocks] { if {$clock in [get_clocks [lindex $groups 0]]} continue; set clock }]
+        }
+        foreach one $groups {
+            foreach other $groups {
+                if {$one ne $other} { lappend filters [list -from $one -to $other] }
+            }
+        }
+    } else {
+        set points {}
+        foreach {option list} $named { lappend points $option $list }
+        lappend filters $points
     }
-    set setup [expr {"-setup" in $words}]
-    set hold  [expr {"-hold" in $words}]
-    if {$setup && !$hold} { return max }
-    if {$hold && !$setup} { return min }
-    return {max min}
-}
-
-# Endpoints with a path through an exception's points, each found once
-proc ::exceptions::matched {number sides named} {
-    set points {}
-    foreach {option list} $named { lappend points $option $list }
     set found {}
-    foreach side $sides {
-        foreach end [find_timing_paths -path_delay $side -group_path_count 1000000000 -endpoint_path_count 1 {*}$points] {
+    foreach points $filters {
+        foreach end [find_timing_paths -path_delay min_max -group_path_count 1000000000 -endpoint_path_count 1 {*}$points] {
             dict set found [::session::name [$end pin]] 1
         }
     }

@@ -2,22 +2,24 @@
 # ============================================================================
 # report_exceptions.py: timing exceptions per level and mode, with endpoints
 # ============================================================================
-# Endpoint count. The endpoints of a mode are OpenSTA's endpoint set with
-# the mode's constraints as written, timed at the run's slow corner on its
-# layout and parasitics. A path exception (false path, multicycle path, max
-# or min delay) counts the endpoints that have a path through its -from,
-# -through and -to points at the check it applies to (setup, hold or both).
-# These are found in a second session with every path exception left out,
-# so that no exception hides the paths of another. Any other exception (case
-# analysis, disabled arcs, clock sense, clock groups) counts the endpoints
-# whose worst setup or hold path differs when that one call is left out: the
-# path appears or vanishes, or its check, slack (by 0.01 ps or more),
-# startpoint, launch clock or capture clock changes. Endpoints that exist
-# only without such a call, as where case analysis disables a check, are
-# listed apart. A call made in a loop counts once per pass, and the
-# endpoints under any exception are the union of all.
+# Endpoint count. The timed endpoints of a mode are those with a setup or
+# hold path at the run's slow corner, on its layout and parasitics. A path
+# exception (false path, multicycle path, max or min delay, clock group)
+# counts the endpoints with a setup or hold path through its -from, -through
+# and -to points. These are found in a second session without the false
+# paths, multicycle paths and clock groups, so that none hides the paths of
+# another, but with the delay limits, which cut no path and time some that
+# had no clock. The sign-off run's own audit counts them the same way, and
+# the two counts must agree. Any other exception (case analysis, disabled
+# arcs, clock sense) counts the endpoints whose worst setup or hold path
+# differs when that one call is left out: the path appears or vanishes, or
+# its check, slack (by 0.01 ps or more), startpoint, launch clock or capture
+# clock changes. Endpoints that exist only without such a call, as where
+# case analysis disables a check, are listed apart. A call made in a loop
+# counts once per pass.
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -30,18 +32,18 @@ from run_folder import (ReportError, check_reproduced, run_all, session, slow_co
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "exceptions.tcl")
 LEVELS = ["forwarding", "timekeeping", "helsingor"]
-PATH_COMMANDS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay")
+PATH_COMMANDS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_clock_groups")
 COMMANDS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_clock_groups",
             "set_case_analysis", "set_logic_zero", "set_logic_one", "set_logic_dc", "set_disable_timing",
             "set_sense", "set_clock_sense")
-DEFINITION = ("The endpoints of a mode are OpenSTA's endpoint set with the mode's constraints as written "
-              "(register data, enable and reset pins and macro pins with an active check, and output ports), timed "
-              "at the slow corner on the run's layout and parasitics. A path exception (false path, multicycle path, "
-              "max or min delay) counts the endpoints that have a path through its -from, -through and -to points "
-              "at the check it applies to, found with every path exception left out so that none hides the paths "
-              "of another. Any other exception counts the endpoints whose worst setup or hold path differs when "
-              "that one call is left out: the path appears or vanishes, or its check, slack (by 0.01 ps or more), "
-              "startpoint, launch clock or capture clock changes. A call made in a loop counts once per pass.")
+DEFINITION = ("The timed endpoints of a mode are those with a setup or hold path at the slow corner, on the run's "
+              "layout and parasitics. A path exception (false path, multicycle path, max or min delay, clock group) "
+              "counts the endpoints with a setup or hold path through its -from, -through and -to points, found "
+              "without the false paths, multicycle paths and clock groups, so that none hides the paths of another, "
+              "but with the delay limits, as the sign-off run's own audit counts them. Any other exception (case "
+              "analysis, disabled arcs, clock sense) counts the endpoints whose worst setup or hold path differs "
+              "when that one call is left out: the path appears or vanishes, or its check, slack (by 0.01 ps or "
+              "more), startpoint, launch clock or capture clock changes. A call made in a loop counts once per pass.")
 PLURAL = {"clock": "clocks", "port": "ports", "pin": "pins", "instance": "instances", "net": "nets",
           "library_cell": "library cells", "library_pin": "library pins"}
 WITHOUT_IT = ("'Without it' counts the endpoints that exist only when such a call is left out, as where case "
@@ -110,6 +112,7 @@ def changed(base, other):
 # ----------------------------------------------------------------------------
 # The comment block right above the call. Lines that open a block or set a
 # variable for the call may stand between them, as in a loop over clocks.
+# A call in an else branch takes the comment above its if.
 
 def reason(lines, number, command):
     if number > len(lines) or not re.search(rf"\b{command}\b", lines[number - 1]):
@@ -119,6 +122,17 @@ def reason(lines, number, command):
         text = lines[index].strip()
         if text.startswith("#"):
             break
+        if text.startswith("}") and text.endswith("{"):
+            depth = 1
+            while depth and index > 0:
+                index -= 1
+                above = lines[index].strip()
+                if not above.startswith("#"):
+                    depth -= above.count("{") - above.count("}")
+            if depth:
+                return ""
+            index -= 1
+            continue
         if not text or text.startswith("}") or any(re.match(rf"{name}\b", text) for name in COMMANDS):
             return ""
         if not (text.endswith("{") or re.match(r"set\s+\S+\s", text)):
@@ -132,6 +146,60 @@ def reason(lines, number, command):
         comment.insert(0, text)
         index -= 1
     return " ".join(comment).strip()
+
+
+# ----------------------------------------------------------------------------
+# The sign-off run's own figures
+# ----------------------------------------------------------------------------
+# sta.tsv of a view lists the exception calls it read, with their sites
+# innermost first, and the slack of every timed endpoint. audit.tsv, written
+# at the slow corner, gives the endpoints each path exception covers.
+
+def signoff_rows(path):
+    try:
+        with open(path) as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle]
+    except OSError as error:
+        raise ReportError(f"cannot read the run's {path}: {error.strerror}")
+    if not rows or rows[-1][0] != "end":
+        raise ReportError(f"the run's {path} is incomplete")
+    return rows
+
+
+def signoff_view(folder, root):
+    found = {"calls": [], "timed": set(), "covers": []}
+    for fields in signoff_rows(os.path.join(folder, "sta.tsv")):
+        if fields[0] == "call" and fields[1] in COMMANDS:
+            found["calls"].append((fields[1], os.path.relpath(fields[2].split("|")[0], root)))
+        elif fields[0] == "slack":
+            found["timed"].add(fields[5])
+    for fields in signoff_rows(os.path.join(folder, "audit.tsv")):
+        if fields[0] == "covers":
+            found["covers"].append((fields[1], os.path.relpath(fields[2].split("|")[0], root), int(fields[3])))
+    return found
+
+
+def compare_signoff(where, own, signoff):
+    """The session's calls, timed endpoints and path exception counts against the run's."""
+    if own["calls"] != signoff["calls"]:
+        at = next(index for index, pair in enumerate(zip(own["calls"] + [None], signoff["calls"] + [None]))
+                  if pair[0] != pair[1])
+        here = own["calls"][at] if at < len(own["calls"]) else None
+        there = signoff["calls"][at] if at < len(signoff["calls"]) else None
+        shown = (f"{here[0]} at {here[1]} is not in the run" if not there else
+                 f"the run's {there[0]} at {there[1]} is not here" if not here else
+                 f"{here[0]} at {here[1]} here, {there[0]} at {there[1]} in the run")
+        raise ReportError(f"{where}: the constraints are not those the run read: {shown}. "
+                          f"A run of an earlier commit needs its constraints, given with --root")
+    if own["timed"] != signoff["timed"]:
+        raise ReportError(f"{where}: {len(own['timed'])} endpoints timed here, {len(signoff['timed'])} in the run's "
+                          f"sta.tsv ({len(own['timed'] ^ signoff['timed'])} differ)")
+    if [entry[:2] for entry in own["covers"]] != [entry[:2] for entry in signoff["covers"]]:
+        raise ReportError(f"{where}: the path exceptions differ from those of the run's audit.tsv")
+    for (command, site, count), (_, _, expected) in zip(own["covers"], signoff["covers"]):
+        if count != expected:
+            raise ReportError(f"{where}: {command} at {site} covers {count} endpoints here, {expected} in the "
+                              f"run's audit.tsv")
 
 
 # ----------------------------------------------------------------------------
@@ -191,25 +259,49 @@ def names_counted(call):
     return ", ".join(parts)
 
 
+# The level's figures in report.json, where the run finished: timed
+# endpoints summed over modes and exception calls counted once per line.
+# Its excepted endpoints are shown beside the report's but not held to them.
+def level_totals(level, found, run, replaced):
+    timed = sum(view["timed"] for view in found)
+    sites = len({(call["file"], call["line"]) for view in found for call in view["exceptions"]})
+    summed = sum(call["endpoints"] for view in found for call in view["exceptions"] if call["kind"] == "path")
+    union = sum(view["under_path"] for view in found)
+    totals = {"level": level, "timed": timed, "exceptions": sites, "path_endpoints_summed": summed,
+              "path_endpoints": union, "signoff": None}
+    line = (f"{level}: {timed} timed endpoints, {sites} exception lines, {union} endpoints under a path exception "
+            f"({summed} counted once per exception)")
+    path = os.path.join(run, "report.json")
+    if not os.path.exists(path):
+        return totals, line + "; the run has no report.json to compare"
+    try:
+        with open(path) as handle:
+            figures = json.load(handle)["figures"]
+        signoff = {name: figures[name] for name in ("timed_endpoints", "exceptions", "excepted_endpoints")}
+    except (OSError, ValueError, KeyError) as error:
+        raise ReportError(f"cannot read the figures of {path}: {error}")
+    if not replaced and (signoff["timed_endpoints"], signoff["exceptions"]) != (timed, sites):
+        raise ReportError(f"{level}: {timed} timed endpoints and {sites} exception lines here, "
+                          f"{signoff['timed_endpoints']} and {signoff['exceptions']} in {path}")
+    totals["signoff"] = signoff
+    return totals, line + (f"; report.json agrees, with {signoff['excepted_endpoints']} excepted endpoints "
+                           f"by its own count")
+
+
 # ----------------------------------------------------------------------------
-# Tables
+# Copied runs
 # ----------------------------------------------------------------------------
 
-def rst_cell(text):
-    text = str(text)
-    if text.startswith("``"):
-        return text
-    for special in ("\\", "*", "`", "|", "_ "):
-        text = text.replace(special, "\\" + special)
-    return text
-
-
-def rst_table(headers, rows, title):
-    out = [f".. list-table:: {title}", "   :header-rows: 1", "   :widths: auto", ""]
-    for row in [headers] + rows:
-        out.append(f"   * - {rst_cell(row[0])}")
-        out += [f"     - {rst_cell(cell)}" for cell in row[1:]]
-    return "\n".join(out)
+def moved_environment(pairs, root):
+    for pair in pairs:
+        if pair.count("=") != 1:
+            raise ReportError(f"--moved {pair}: not of the form OLD=NEW")
+        if not os.path.isdir(pair.split("=")[1]):
+            raise ReportError(f"--moved {pair}: no folder {pair.split('=')[1]}")
+    if root and not os.path.isdir(os.path.join(root, "constraints")):
+        raise ReportError(f"--root {root} holds no constraints folder")
+    moved = [f"{os.path.abspath(old)}={os.path.abspath(new)}" for old, new in (pair.split("=") for pair in pairs)]
+    return {"REPORT_MOVED": " ".join(moved), "REPORT_ROOT": os.path.abspath(root) if root else ""}
 
 
 # ----------------------------------------------------------------------------
@@ -222,6 +314,9 @@ def main():
     parser.add_argument("--levels", nargs="+", default=LEVELS)
     parser.add_argument("--out", default="build/reports")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--moved", action="append", default=[], metavar="OLD=NEW",
+                        help="folder the run read libraries from, and where a copied run has them")
+    parser.add_argument("--root", default="", help="checkout of the run's commit, for its constraints")
     parser.add_argument("--sdc", action="append", default=[], metavar="LEVEL/MODE=FILE",
                         help="replace a mode's constraint files (bad-input cases only)")
     arguments = parser.parse_args()
@@ -233,10 +328,11 @@ def main():
                 raise ReportError(f"'{option}' is not of the form NAME=FILE")
         runs = dict(item.split("=", 1) for item in arguments.run)
         replaced = dict(item.split("=", 1) for item in arguments.sdc)
-        for table in ("exceptions.txt", "exceptions.rst"):
+        for table in ("exceptions.txt", "exceptions.json"):
             if os.path.exists(os.path.join(arguments.out, table)):
                 os.remove(os.path.join(arguments.out, table))
         work = os.path.join(arguments.out, "exceptions")
+        moved = moved_environment(arguments.moved, arguments.root)
         plans = []
         for level in arguments.levels:
             run = runs.get(level, f"build/signoff/{level}")
@@ -255,7 +351,7 @@ def main():
             result = os.path.join(folder, "result.tsv")
             environment = {"REPORT_RUN": os.path.abspath(plan["run"]), "REPORT_STA": os.path.abspath(plan["sta"]),
                            "REPORT_OUT": os.path.abspath(result), "REPORT_HOLD": str(hold),
-                           "REPORT_SDC": os.path.abspath(plan["sdc"]) if plan["sdc"] else ""}
+                           "REPORT_SDC": os.path.abspath(plan["sdc"]) if plan["sdc"] else "", **moved}
             def work_item():
                 if os.path.exists(result):
                     os.remove(result)
@@ -263,7 +359,7 @@ def main():
                 return read_result(result), seconds
             return work_item
 
-        # As written first, then without the path exceptions and without each other call
+        # As written first, then without the cutting path exceptions and without each other call
         written = run_all([((plan["level"], plan["mode"]), timed(plan, 0)) for plan in plans], arguments.jobs)
         for plan in plans:
             base, _ = written[(plan["level"], plan["mode"])]
@@ -282,54 +378,62 @@ def main():
                     tasks.append(((plan["level"], plan["mode"], number), timed(plan, number)))
         left_out = run_all(tasks, arguments.jobs)
 
-        # Tables
+        # Counts, checked against the run's own where it has them
         sections = []
-        rst_rows = []
+        views_found = []
         timings = []
         for plan in plans:
             key = (plan["level"], plan["mode"])
+            where = f"{plan['level']} {plan['mode']}"
             base, seconds = written[key]
-            root = plan["settings"]["root"]
+            root = os.path.abspath(arguments.root) if arguments.root else plan["settings"]["root"]
             rows = []
-            under_any = set()
+            entries = []
+            own = {"calls": [], "covers": [], "timed": set(base["paths"]["max"]) | set(base["paths"]["min"])}
+            under_path = set()
+            under_other = set()
             sessions = [label for label in left_out if label[:2] == key]
             total_seconds = seconds + sum(left_out[label][1] for label in sessions)
             for number, call in base["calls"].items():
                 path = call["command"] in PATH_COMMANDS
                 other, _ = left_out[key + ("paths" if path else number,)]
                 mirror = other["calls"].get(number)
-                if not mirror or not mirror["held"] or (mirror["file"], mirror["line"]) != (call["file"], call["line"]):
-                    raise ReportError(f"{plan['level']} {plan['mode']}: exception {number} was not the same call "
-                                      f"when left out")
+                if not mirror or (mirror["file"], mirror["line"]) != (call["file"], call["line"]) or \
+                        (not path and not mirror["held"]):
+                    raise ReportError(f"{where}: exception {number} was not the same call when left out")
+                place = f"{os.path.relpath(call['file'], root)}:{call['line']}"
+                own["calls"].append((call["command"], place))
                 if path:
-                    endpoints = other["matches"].get(number, set()) & base["endpoints"]
+                    endpoints = other["matches"].get(number, set())
+                    own["covers"].append((call["command"], place, len(endpoints)))
+                    under_path |= endpoints
                     added = "-"
                 else:
                     endpoints = changed(base, other)
+                    under_other |= endpoints
                     added = len(other["endpoints"] - base["endpoints"])
-                under_any |= endpoints
                 try:
                     with open(call["file"]) as handle:
                         lines = handle.read().splitlines()
                     written_reason = reason(lines, call["line"], call["command"]) or "(no comment above)"
                 except (OSError, ReportError) as error:
                     raise ReportError(f"{call['file']}:{call['line']}: {error}")
-                place = f"{os.path.relpath(call['file'], root)}:{call['line']}"
                 rows.append([number, place, short_form(call), names_counted(call), len(endpoints), added,
                              written_reason])
-                rst_rows.append([plan["level"], plan["mode"], f"``{short_form(call)}``", written_reason,
-                                 len(endpoints)])
-            if not rows:
-                rst_rows.append([plan["level"], plan["mode"], "(none)", "", "-"])
-            timed_endpoints = len(set(base["paths"]["max"]) | set(base["paths"]["min"]))
-            timings.append(f"{plan['level']} {plan['mode']}: {1 + len(sessions)} sessions, "
-                           f"{total_seconds:.0f} s of session time")
-            sdc = " ".join(os.path.relpath(file, root) for file in plan["settings"]["sdc"])
+                entries.append({"number": number, "file": os.path.relpath(call["file"], root), "line": call["line"],
+                                "command": call["command"], "constraint": short_form(call),
+                                "names": names_counted(call), "kind": "path" if path else "other",
+                                "endpoints": len(endpoints), "without_it": None if path else added,
+                                "reason": written_reason})
+            compare_signoff(where, own, signoff_view(os.path.dirname(plan["sta"]), plan["settings"]["root"]))
+            timings.append(f"{where}: {1 + len(sessions)} sessions, {total_seconds:.0f} s of session time")
+            sdc = " ".join(os.path.relpath(file, plan["settings"]["root"]) for file in plan["settings"]["sdc"])
             header = [f"Timing exceptions of {plan['level']} in mode {plan['mode']}",
                       f"Run {os.path.abspath(plan['run'])}, corner {plan['corner']}",
-                      f"Constraints {sdc}" + (f", replaced by {plan['sdc']}" if plan["sdc"] else ""),
-                      f"Endpoints: {len(base['endpoints'])} in the mode, {timed_endpoints} timed, "
-                      f"{len(under_any)} under an exception ({len(rows)} exception "
+                      f"Constraints {sdc}" + (f" from {root}" if arguments.root else "") +
+                      (f", replaced by {plan['sdc']}" if plan["sdc"] else ""),
+                      f"Endpoints: {len(own['timed'])} timed, {len(under_path)} under a path exception, "
+                      f"{len(under_other)} changed by another exception ({len(rows)} exception "
                       f"call{'' if len(rows) == 1 else 's'})", ""]
             if rows:
                 table = text_table(["#", "file:line", "constraint", "names", "endpoints", "without it", "reason"],
@@ -337,27 +441,37 @@ def main():
             else:
                 table = "The constraints of the mode hold no timing exception."
             sections.append(("\n".join(header), table))
+            views_found.append({"level": plan["level"], "mode": plan["mode"], "corner": plan["corner"],
+                                "run": os.path.abspath(plan["run"]), "timed": len(own["timed"]),
+                                "under_path": len(under_path), "under_other": len(under_other),
+                                "exceptions": entries})
+
+        levels = []
+        for level in arguments.levels:
+            found = [view for view in views_found if view["level"] == level]
+            levels.append(level_totals(level, found, runs.get(level, f"build/signoff/{level}"),
+                                       any(plan["sdc"] for plan in plans if plan["level"] == level)))
+        sections.append(("Totals per level, summed over modes", "\n".join(line for _, line in levels)))
 
         definition = "\n".join(textwrap.wrap(f"Endpoint count. {DEFINITION} {WITHOUT_IT}", 100))
         os.makedirs(work, exist_ok=True)
-        for plan, (header, table) in zip(plans, sections):
+        for plan, (header, table) in zip(plans, sections[:len(plans)]):
             with open(os.path.join(work, f"{plan['level']}_{plan['mode']}.txt"), "w") as handle:
                 handle.write(f"{header}\n{definition}\n\n{table}\n")
         combined = definition + "\n\n\n" + "\n\n\n".join(f"{header}\n{table}" for header, table in sections) + "\n"
+        with open(os.path.join(arguments.out, "exceptions.json"), "w") as handle:
+            json.dump({"definition": DEFINITION, "views": views_found, "levels": [totals for totals, _ in levels]},
+                      handle, indent=1)
         with open(os.path.join(arguments.out, "exceptions.txt"), "w") as handle:
             handle.write(combined)
-        folders = sorted({os.path.abspath(plan["run"]) for plan in plans})
-        rst = ["\n".join(textwrap.wrap(f"Runs {', '.join(folders)}. Endpoint count. {DEFINITION}", 100)), "",
-               rst_table(["Level", "Mode", "Constraint", "Reason", "Endpoints"], rst_rows, "Timing exceptions"), ""]
-        with open(os.path.join(arguments.out, "exceptions.rst"), "w") as handle:
-            handle.write("\n".join(rst))
     except ReportError as error:
         print(f"report-exceptions: cannot run: {error}")
         return 1
 
     print(combined)
     print("\n".join(timings))
-    print(f"report-exceptions: {arguments.out}/exceptions.txt and exceptions.rst written in {time.time() - started:.0f} s")
+    print(f"report-exceptions: {arguments.out}/exceptions.txt and exceptions.json written in "
+          f"{time.time() - started:.0f} s")
     return 0
 
 

@@ -17,7 +17,10 @@ namespace eval ::session {
 # ----------------------------------------------------------------------------
 # The values are read in a safe interpreter, which has list but cannot touch
 # files. Paths into the folder where sign-off wrote the run are moved to the
-# folder given, so that a copied run folder times its own layout.
+# folder given, so that a copied run folder times its own layout. A copied
+# run also needs the libraries it read from outside its folder, which
+# REPORT_MOVED gives as OLD=NEW folder pairs, and the constraints of its own
+# commit, which REPORT_ROOT gives as a checkout.
 proc ::session::settings {} {
     variable run
     variable script
@@ -43,17 +46,33 @@ proc ::session::settings {} {
         }
     }
     set origin [file dirname [file dirname [file dirname [dict get $settings here]]]]
-    foreach name {odb spef} {
-        dict set settings $name [moved $origin [dict get $settings $name]]
+    set pairs [list $origin $run]
+    if {[info exists ::env(REPORT_MOVED)]} {
+        foreach pair $::env(REPORT_MOVED) {
+            if {![regexp {^([^=]+)=([^=]+)$} $pair -> old new]} { error "REPORT_MOVED: '$pair' is not OLD=NEW" }
+            # OLD is matched as the run wrote it, without following links.
+            lappend pairs [string trimright $old /] [file normalize $new]
+        }
     }
-    dict set settings libs [lmap library [dict get $settings libs] { moved $origin $library }]
+    foreach name {odb spef} {
+        dict set settings $name [moved $pairs [dict get $settings $name]]
+    }
+    dict set settings libs [lmap library [dict get $settings libs] { moved $pairs $library }]
+
+    if {[info exists ::env(REPORT_ROOT)] && $::env(REPORT_ROOT) ne ""} {
+        set root [file normalize $::env(REPORT_ROOT)]
+        set pairs [list [dict get $settings root] $root]
+        dict set settings sdc [lmap file [dict get $settings sdc] { moved $pairs $file }]
+        dict set settings root $root
+    }
     return $settings
 }
 
-proc ::session::moved {origin path} {
-    variable run
-    if {[string first $origin/ $path] == 0} {
-        return $run/[string range $path [string length $origin/] end]
+proc ::session::moved {pairs path} {
+    foreach {old new} $pairs {
+        if {[string first $old/ $path] == 0} {
+            return $new/[string range $path [string length $old/] end]
+        }
     }
     return $path
 }
@@ -72,8 +91,18 @@ proc ::session::parasitics {} {
 
 proc ::session::load {} {
     variable settings [settings]
+    variable run
+    variable script
     foreach file [concat [dict get $settings libs] [list [dict get $settings odb] [dict get $settings spef]]] {
         if {$file ne "" && ![file readable $file]} { error "cannot read $file" }
+    }
+
+    # A library outside the run folder, such as a partition's timing view,
+    # may have been written again since the run.
+    foreach library [dict get $settings libs] {
+        if {[string first $run/ $library] != 0 && [file mtime $library] > [file mtime $script]} {
+            error "$library is newer than the run; give the run's copy with REPORT_MOVED"
+        }
     }
 
     suppress_message STA 1212
