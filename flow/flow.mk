@@ -6,8 +6,10 @@
 
 FLOW_BUILD  ?= build/flow
 DESIGNS_DIR ?= designs
-FLOW_STAGE  := flow/stage.sh
-FLOW_RUN    := flow/run.sh
+# ORFS runs a stage's steps in order, so a -j given here must not reach it.
+FLOW_SERIAL  = MAKEFLAGS='$(filter-out -j% --jobserver%,$(MAKEFLAGS))'
+FLOW_STAGE   = $(FLOW_SERIAL) flow/stage.sh
+FLOW_RUN     = $(FLOW_SERIAL) flow/run.sh
 
 ROUTE_CORES ?= 8
 
