@@ -13,6 +13,10 @@ FLOW_RUN     = $(FLOW_SERIAL) flow/run.sh
 
 ROUTE_CORES ?= 8
 
+# The top's ECO repairs setup below 0.30 ns: from +0.155 ns at its start, its
+# own hold buffers and routes left -0.027 ns at sign-off (run close-3).
+eco_settings_helsingor = ECO_SETUP_MARGIN=0.30
+
 export FLOW_BUILD
 
 # RTL file list of a level, from its design file
@@ -86,7 +90,7 @@ final-$(1): route-$(1)
 # Last repairs on the routed database, then fill and GDS again, as the eco variant
 eco-$(1): final-$(1)
 	FLOW_VARIANT=eco RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) eco route \
-	    "NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run" \
+	    "NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco $(eco_settings_$(1)) run" \
 	    flow/common/eco.tcl $$(wildcard flow/$(1)/*) $$(flow_common) $$(wildcard constraints/$(1)*.sdc) $(5)
 	python3 flow/common/partition_fill.py $(PARTITION_FILL)
 	FLOW_VARIANT=eco RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) eco_final eco \

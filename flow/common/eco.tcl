@@ -176,6 +176,125 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     detailed_route {*}$route_args
 }
 
+# ----------------------------------------------------------------------------
+# Antenna diodes against the fanout limit
+# ----------------------------------------------------------------------------
+# Sign-off counts each antenna diode as a load against the kit's fanout limit
+# of 8. A net that its diodes take over the limit is split: a copy of its
+# driver beside it takes the half of the loads farther along their spread,
+# with the diodes nearest to them. A leaf of the rx_clk tree drove three
+# registers and eight diodes (run close-3).
+proc diode_crowded_nets {limit} {
+    set crowded {}
+    foreach net [[flow::block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr diodes }
+        }
+        if {$loads > $limit && $diodes} { lappend crowded $net }
+    }
+    return $crowded
+}
+
+proc split_crowded_net {net} {
+    set block [flow::block]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    set name [$net getName]
+    if {$driver eq "" || [llength [$net getBTerms]] ||
+        ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+        utl::warn FLW 948 "ECO: $name is over the fanout limit with its diodes, and its driver cannot be copied"
+        return {}
+    }
+    set inst [$driver getInst]
+    set loads {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend diodes $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set order [lsort -integer -indices [expr {$axis ? $ys : $xs}]]
+    set moved [lmap index [lrange $order [expr {[llength $loads] / 2}] end] { lindex $loads $index }]
+
+    $net setDoNotTouch 0
+    set copy [odb::dbInst_create $block [$inst getMaster] eco_split_$::eco_splits]
+    set copy_net [odb::dbNet_create $block eco_split_${::eco_splits}_net]
+    incr ::eco_splits
+    $copy_net setSigType [$net getSigType]
+    set touched [list $net $copy_net]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        lappend touched [$iterm getNet]
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    $copy setLocation {*}[$inst getLocation]
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+
+    foreach diode $diodes {
+        lassign [[$diode getInst] getLocation] x y
+        set nearest ""
+        set best 1e18
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$distance < $best} { set best $distance; set nearest $iterm }
+        }
+        if {$nearest in $moved} { lappend moved $diode }
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    utl::info FLW 947 "ECO: $name split, [llength $moved] of [expr {[llength $loads] + [llength $diodes]}] loads moved to a copy of [$inst getName]"
+    return $touched
+}
+
+set ::eco_splits 0
+for {set round 0} {$round < 2} {incr round} {
+    set crowded [diode_crowded_nets 8]
+    if {![llength $crowded]} break
+    set touched {}
+    foreach net $crowded { lappend touched {*}[split_crowded_net $net] }
+    if {![llength $touched]} break
+
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_split_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+
+    global_route -start_incremental
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_split.rpt
+    detailed_route {*}$route_args
+    for {set repair 0} {$repair < 3 && [check_antennas]} {incr repair} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
