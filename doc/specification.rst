@@ -720,8 +720,9 @@ place-3 (commit e6e35ba) the outline is as listed below.
 The die is 150 um wider and 228 um taller than the estimate, because timekeeping came out 1,210 um wide
 and the core keeps its 1.5 aspect ratio. Each utilization is of the level's own placeable area; the
 flat utilization of section 9.1 is judged at RTL freeze. The strips are reserved by the regions' sizes
-only, and the link units do not yet keep to them (the open items of the sign-off configuration list the
-figures).
+only. The link units are not fenced into them: link_rx is placed in the west part of the middle band and
+link_tx in its east channel. Both link bundles meet their budgets at every corner with more than the
+flow's repair margins (section 8.5), so this placement is the design.
 
 9.4 At RTL Freeze
 -----------------
@@ -1126,7 +1127,8 @@ that it must reject.
    ``check-utilization``   cells and macros of all levels against the top's core
    ``check-em``            DC current of each grid segment, via and supply pad against the
                            technology LEF's limits
-   ``check-ir-sum``        the top's drop plus the worst partition's, at most 3% per rail
+   ``check-ir-sum``        the top's drop plus the worst partition's, at most 3% per rail, and
+                           each level within its own share of section 10
    ``check-pins``          each pad's side and slot against the interface specification, and
                            the committed bonding table and pin list against the layout
    ======================  ====================================================================
@@ -1137,7 +1139,11 @@ layout. In the top, each partition draws the power of its own level. The pads' o
 because Liberty does not split it between VDD and IOVDD and their drivers are supplied from IOVDD. The top
 is fed only at its core supply pads, and a partition only where the top's TopMetal2 straps cross its
 TopMetal1 pins in the top's routed layout. The current entering at the feed points must equal the
-current that the loads draw within 1%, or the check cannot run. Each supply pad carries the share that
-the grid's resistances give it. Because the I/O library states no current rating, a pad is held to the
+current that the loads draw within 1%, or the check cannot run. The grid is solved with the technology
+LEF's sheet and via resistances, not with the flow's signal-extraction values. A stub from a rail into
+a cell pin is judged at the rail's width, and a segment inside a macro or partition pin at the pin's
+width. Each supply pad carries the larger of the share that the grid's resistances give it and an
+even share of the rail current. Because the I/O library states no current rating, a pad is held to the
 DC limit of its narrowest supply pin on TopMetal2 at 16 mA/um, which is 65 um or 1,040 mA for a VDD
-pad and 70 um or 1,120 mA for a VSS pad.
+pad and 70 um or 1,120 mA for a VSS pad. A sign-off run is matched to a layout by the digest of its
+database, and each rail's drop is the larger of the check's own solve and the sign-off run's.

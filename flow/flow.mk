@@ -14,8 +14,9 @@ FLOW_RUN     = $(FLOW_SERIAL) flow/run.sh
 ROUTE_CORES ?= 8
 
 # The top's ECO repairs setup below 0.30 ns: from +0.155 ns at its start, its
-# own hold buffers and routes left -0.027 ns at sign-off (run close-3).
-eco_settings_helsingor = ECO_SETUP_MARGIN=0.30
+# own hold buffers and routes left -0.027 ns at sign-off (run close-3). Its
+# partitions' inputs keep 0.15 ns of hold, which flat timing needs (eco.tcl).
+eco_settings_helsingor = ECO_SETUP_MARGIN=0.30 ECO_BLOCK_HOLD_MARGIN=0.15
 
 export FLOW_BUILD
 

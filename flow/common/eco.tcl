@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.10}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0.05}]
+set block_hold_margin [expr {[info exists ::env(ECO_BLOCK_HOLD_MARGIN)] ? $::env(ECO_BLOCK_HOLD_MARGIN) : $hold_margin}]
 
 # ----------------------------------------------------------------------------
 # Parasitics as sign-off extracts them
@@ -124,7 +125,10 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # Repair does not buffer a net driven by a pad (RSZ-0075), so a hardened
 # block's input that a pad drives straight gets delay cells at its pin until
 # its hold is met: rx_data into forwarding's scan inputs missed by 2.359 ns
-# in shift (run close-2).
+# in shift (run close-2). Flat timing read the hold of bist_address_q[3]
+# inside timekeeping at -0.050 ns where sign-off on the block's view passed it
+# with the 0.05 ns margin (run close-3), so block inputs get a margin of
+# their own.
 set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set pin_delays 0
 foreach inst [$block getInsts] {
@@ -134,7 +138,7 @@ foreach inst [$block getInsts] {
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         for {set round 0} {$round < 8} {incr round} {
             set slack [get_property $pin slack_min]
-            if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin} break
+            if {$slack eq "" || $slack eq "INF" || $slack >= $block_hold_margin} break
             lassign [flow::outside_point $inst $iterm 2.0] x y
             [$iterm getNet] setDoNotTouch 0
             flow::buffer_pin $iterm $delay_cell eco_pin_delay_$pin_delays $x $y
@@ -316,4 +320,8 @@ foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
 puts "ECO end"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The report stopped with 'invalid command name "0"' on a fanout entry
+# without a slack (run close-3), after the database was written.
+if {[catch {report_check_types -max_slew -max_capacitance -max_fanout -violators} message]} {
+    utl::warn FLW 949 "ECO: electrical report failed ($message)"
+}

@@ -75,12 +75,15 @@ reject (tests/cases/), the project's checks that need no layout (the four-state 
 RTL and the bad inputs of the current-density, IR-sum, utilization and reset checks), and the reference
 model's self-test. The last line reads `N passed, N failed`; a whole run took about 6 minutes (13 passed, 0 failed at commit ad528a0, on a loaded machine about 25 minutes).
 
-    make signoff
+    make -j4 signoff
 
 builds every level from a clean checkout to GDS (partitions, their views, the top, the finished chip),
-runs the sign-off command on each level, partitions first, and then the project's own checks.
+runs the sign-off command on each level and the project's own checks. Each partition's sign-off starts
+when its layout is done, beside the top's flow; the top's sign-off waits for both, and the checks that
+read only layouts start with the finished chip. `SIGNOFF_FLAGS=--release` passes the release bars to
+every sign-off run. A failing level or check does not stop the others; the target fails at the end.
 
-Other targets: `make handoff` (hand-off views from the layouts and runs of `make signoff`), `make report-exceptions`, `make report-bundles`, `make synth-LEVEL`, `make place-LEVEL`, `make final-LEVEL`, `make eco-LEVEL`, `make views-LEVEL`,
+Other targets: `make handoff` (hand-off views from the layouts and runs of `make signoff`), `make report-exceptions`, `make report-bundles`, `make report-tables RUN=NAME` (the exception, timing and bundle tables of the documents), `make synth-LEVEL`, `make place-LEVEL`, `make final-LEVEL`, `make eco-LEVEL`, `make views-LEVEL`,
 `make chip-gds`, `make signoff-LEVEL`, `make check-NAME`, `make cts-estimate-LEVEL`
 (a trial clock tree, one corner at a time), `make picture-LEVEL`, `make model` (Murphi models, outside
 CI).
