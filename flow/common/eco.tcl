@@ -181,42 +181,39 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
-# Antenna diodes against the fanout limit
+# Fanout limit after the antenna diodes
 # ----------------------------------------------------------------------------
 # Sign-off counts each antenna diode as a load against the kit's fanout limit
-# of 8. A net that its diodes take over the limit is split: a copy of its
-# driver beside it takes the half of the loads farther along their spread,
-# with the diodes nearest to them. A leaf of the rx_clk tree drove three
-# registers and eight diodes (run close-3).
-proc diode_crowded_nets {limit} {
+# of 8. A leaf of the rx_clk tree drove three registers and eight diodes, and
+# memory test address registers nine loads (run close-3). A net over the limit
+# is split: the half of its loads farther along their spread, with the diodes
+# nearest to them, move to a copy of a buffer driver, or to a new buffer where
+# the driver is a register or a gate.
+proc crowded_nets {limit} {
     set crowded {}
     foreach net [[flow::block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
         set loads 0
-        set diodes 0
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            incr loads
-            if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr diodes }
+            if {[$iterm isInputSignal]} { incr loads }
         }
-        if {$loads > $limit && $diodes} { lappend crowded $net }
+        if {$loads > $limit} { lappend crowded $net }
     }
     return $crowded
 }
 
 proc split_crowded_net {net} {
     set block [flow::block]
+    set name [$net getName]
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    set name [$net getName]
-    if {$driver eq "" || [llength [$net getBTerms]] ||
-        ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
-        utl::warn FLW 948 "ECO: $name is over the fanout limit with its diodes, and its driver cannot be copied"
+    set copies [expr {$driver ne "" && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]}]
+    if {$driver eq "" || (!$copies && [$net getSigType] ne "SIGNAL")} {
+        utl::warn FLW 948 "ECO: $name is over the fanout limit, and its driver cannot be copied or buffered"
         return {}
     }
-    set inst [$driver getInst]
     set loads {}
     set diodes {}
     foreach iterm [$net getITerms] {
@@ -235,28 +232,37 @@ proc split_crowded_net {net} {
     set moved [lmap index [lrange $order [expr {[llength $loads] / 2}] end] { lindex $loads $index }]
 
     $net setDoNotTouch 0
-    set copy [odb::dbInst_create $block [$inst getMaster] eco_split_$::eco_splits]
     set copy_net [odb::dbNet_create $block eco_split_${::eco_splits}_net]
-    incr ::eco_splits
     $copy_net setSigType [$net getSigType]
     set touched [list $net $copy_net]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        lappend touched [$iterm getNet]
+    if {$copies} {
+        set inst [$driver getInst]
+        set copy [odb::dbInst_create $block [$inst getMaster] eco_split_$::eco_splits]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            lappend touched [$iterm getNet]
+        }
+        [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+        lassign [$inst getLocation] x y
+    } else {
+        set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_split_$::eco_splits]
+        [$copy findITerm A] connect $net
+        [$copy findITerm X] connect $copy_net
+        set x [expr {round([tcl::mathfunc::double [tcl::mathop::+ 0 {*}[lmap iterm $moved { lindex [[$iterm getInst] getLocation] 0 }]]] / [llength $moved])}]
+        set y [expr {round([tcl::mathfunc::double [tcl::mathop::+ 0 {*}[lmap iterm $moved { lindex [[$iterm getInst] getLocation] 1 }]]] / [llength $moved])}]
     }
-    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-    $copy setLocation {*}[$inst getLocation]
-    $copy setOrient [$inst getOrient]
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+    incr ::eco_splits
 
     foreach diode $diodes {
-        lassign [[$diode getInst] getLocation] x y
+        lassign [[$diode getInst] getLocation] diode_x diode_y
         set nearest ""
         set best 1e18
         foreach iterm $loads {
             lassign [[$iterm getInst] getLocation] load_x load_y
-            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            set distance [expr {abs($load_x - $diode_x) + abs($load_y - $diode_y)}]
             if {$distance < $best} { set best $distance; set nearest $iterm }
         }
         if {$nearest in $moved} { lappend moved $diode }
@@ -265,16 +271,14 @@ proc split_crowded_net {net} {
         $iterm disconnect
         $iterm connect $copy_net
     }
-    utl::info FLW 947 "ECO: $name split, [llength $moved] of [expr {[llength $loads] + [llength $diodes]}] loads moved to a copy of [$inst getName]"
+    utl::info FLW 947 "ECO: $name split, [llength $moved] of [expr {[llength $loads] + [llength $diodes]}] loads moved to [expr {$copies ? "a copy of its driver" : "a new buffer"}]"
     return $touched
 }
 
 set ::eco_splits 0
-for {set round 0} {$round < 2} {incr round} {
-    set crowded [diode_crowded_nets 8]
-    if {![llength $crowded]} break
+for {set round 0} {$round < 3} {incr round} {
     set touched {}
-    foreach net $crowded { lappend touched {*}[split_crowded_net $net] }
+    foreach net [crowded_nets 8] { lappend touched {*}[split_crowded_net $net] }
     if {![llength $touched]} break
 
     set held {}
@@ -298,6 +302,7 @@ for {set round 0} {$round < 2} {incr round} {
         detailed_route {*}$route_args
     }
 }
+foreach net [crowded_nets 8] { utl::warn FLW 949 "ECO: [$net getName] is still over the fanout limit" }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -323,5 +328,5 @@ report_worst_slack -min -digits 3
 # The report stopped with 'invalid command name "0"' on a fanout entry
 # without a slack (run close-3), after the database was written.
 if {[catch {report_check_types -max_slew -max_capacitance -max_fanout -violators} message]} {
-    utl::warn FLW 949 "ECO: electrical report failed ($message)"
+    utl::warn FLW 950 "ECO: electrical report failed ($message)"
 }
