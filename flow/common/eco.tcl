@@ -186,9 +186,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 # Sign-off counts each antenna diode as a load against the kit's fanout limit
 # of 8. A leaf of the rx_clk tree drove three registers and eight diodes, and
 # memory test address registers nine loads (run close-3). A net over the limit
-# is split: the half of its loads farther along their spread, with the diodes
-# nearest to them, move to a copy of a buffer driver, or to a new buffer where
-# the driver is a register or a gate.
+# is split: the half of its loads farther along their spread, diodes counted
+# with the gates, move to a copy of a buffer driver, or to a new buffer where
+# the driver is a register or a gate. Halving the gates alone left a register
+# with its diodes over the limit after three rounds (run close-3).
 proc crowded_nets {limit} {
     set crowded {}
     foreach net [[flow::block] getNets] {
@@ -215,14 +216,8 @@ proc split_crowded_net {net} {
         return {}
     }
     set loads {}
-    set diodes {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-            lappend diodes $iterm
-        } else {
-            lappend loads $iterm
-        }
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
     set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
     set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
@@ -256,22 +251,11 @@ proc split_crowded_net {net} {
     $copy setPlacementStatus PLACED
     incr ::eco_splits
 
-    foreach diode $diodes {
-        lassign [[$diode getInst] getLocation] diode_x diode_y
-        set nearest ""
-        set best 1e18
-        foreach iterm $loads {
-            lassign [[$iterm getInst] getLocation] load_x load_y
-            set distance [expr {abs($load_x - $diode_x) + abs($load_y - $diode_y)}]
-            if {$distance < $best} { set best $distance; set nearest $iterm }
-        }
-        if {$nearest in $moved} { lappend moved $diode }
-    }
     foreach iterm $moved {
         $iterm disconnect
         $iterm connect $copy_net
     }
-    utl::info FLW 947 "ECO: $name split, [llength $moved] of [expr {[llength $loads] + [llength $diodes]}] loads moved to [expr {$copies ? "a copy of its driver" : "a new buffer"}]"
+    utl::info FLW 947 "ECO: $name split, [llength $moved] of [llength $loads] loads moved to [expr {$copies ? "a copy of its driver" : "a new buffer"}]"
     return $touched
 }
 
