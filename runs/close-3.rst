@@ -71,11 +71,15 @@ first layout's run.
    ==============  ====================================================  ==========  =========
    close-2 ECO     the pad drives every branch                           +0.066      +0.048
    close-3 ECO 1   root buffer and 400 um chains                         -0.027      +0.0003
-   close-3 ECO 3   setup margin 0.30, diode splits, block hold margin    release-1.0 run
+   close-3 ECO 5   setup margin 0.30, splits, block hold margin          not judged
    ==============  ====================================================  ==========  =========
 
 The second ECO layout was not judged by the sign-off command. Its stage stopped on an error after
-writing the database, and the third one, with the block inputs' hold margin as well, replaced it.
+writing the database, and later forms replaced it. Splitting by a copy of the driver left the
+memory test address registers over the limit, so a register or gate now gets a new buffer for half
+its loads (commit 8ff1b0a). Halving the gates alone left ``cycle_count[9]`` at 13 loads after three
+rounds, so the loads are halved with the diodes counted (commit 7dd4257). On that fifth form the
+flow's own report leaves ``net3454`` at 9 loads after three rounds.
 
 Flat timing
 ===========
@@ -94,6 +98,13 @@ was not found, and the check keeps the project's extraction.
 What was not done
 =================
 
-- The second ECO layout was not signed off. The third was judged only in the release run.
+- No ECO layout after the first was signed off. The fifth (commit 7dd4257) is built and its
+  sign-off run was started at the end of the run.
+- Forwarding's ECO stage ran again on the new script and wrote the same DEF; its GDS bytes changed,
+  so it was signed off again (SIGNOFF PASS, figures as recorded).
+- A release run from a clean checkout at commit 8ff1b0a with ``SIGNOFF_FLAGS="--release --record"``
+  stopped at forwarding's sign-off: ``SIGNOFF ERROR: CI and releases compare figures with the
+  record; write it in a run of your own``. Its forwarding layout was identical to this run's (same
+  DEF checksum), which shows the flow repeats from a clean checkout. The run was stopped.
 - The north pads of each rail carry almost no current, because the core ring reaches the pad ring by
   straps on the east and west sides only. The DC current check passes with a wide margin.
