@@ -71,7 +71,7 @@ first layout's run.
    ==============  ====================================================  ==========  =========
    close-2 ECO     the pad drives every branch                           +0.066      +0.048
    close-3 ECO 1   root buffer and 400 um chains                         -0.027      +0.0003
-   close-3 ECO 5   setup margin 0.30, splits, block hold margin          not judged
+   close-3 ECO 5   setup margin 0.30, splits, block hold margin          +0.277      +0.019
    ==============  ====================================================  ==========  =========
 
 The second ECO layout was not judged by the sign-off command. Its stage stopped on an error after
@@ -98,8 +98,11 @@ was not found, and the check keeps the project's extraction.
 What was not done
 =================
 
-- No ECO layout after the first was signed off. The fifth (commit 7dd4257) is built and its
-  sign-off run was started at the end of the run.
+- The fifth ECO layout (commit 7dd4257) gives SIGNOFF PASS at the top with every check (DRC 2,070 s,
+  LVS 1,194 s), recorded in runs/signoff.csv. The flow's own report had left net3454 at 9 loads; the
+  sign-off command's electrical check passes 28 of 28 items. No other ECO layout after the first was
+  signed off.
+- The project's own checks and make handoff were not run on the final layouts.
 - Forwarding's ECO stage ran again on the new script and wrote the same DEF; its GDS bytes changed,
   so it was signed off again (SIGNOFF PASS, figures as recorded).
 - A release run from a clean checkout at commit 8ff1b0a with ``SIGNOFF_FLAGS="--release --record"``

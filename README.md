@@ -14,18 +14,16 @@ The picture is rendered from the finished chip GDS of run close-3 (`make picture
 with its bond pads and seal ring, forwarding north and timekeeping south, the two FIFO memories
 stacked near the east end of the band between them, and the top's cells and grid.
 
-**Status: not signed off; release 1.0 has not been made.** Run close-3 (runs/close-3.rst) gives
-the top one root buffer for `clk_core` with 400 um buffer chains to every branch, which brought the
-pad's output from 1.222 ns to 0.248 ns at sign-off, and an ECO stage that repairs setup below 0.30 ns,
-keeps 0.15 ns of hold at the partitions' inputs and splits nets that antenna diodes take over the
-fanout limit. `forwarding` passes sign-off again on its rewritten GDS (SIGNOFF PASS, commit 8ff1b0a
-tree, run close-3), and `timekeeping` keeps its SIGNOFF PASS of run close-2 on an unchanged layout.
-The top's first layout of run close-3 failed setup by 0.027 ns at one endpoint and the fanout limit
-on antenna diodes. Its last layout (commit 7dd4257) leaves one net over the fanout limit in the
-flow's own report and has not been judged by the sign-off command when this line was written. A
-`make -j4 signoff SIGNOFF_FLAGS="--release --record"` from a clean checkout stopped: the sign-off
-command does not record in a release run, so the record must be written by a run of its own first.
-The chip is not signed off; every open item stands with its figure in signoff/pending.
+**Status: every level passes the sign-off command; release 1.0 has not been made.** Run close-3
+(runs/close-3.rst) gives the top one root buffer for `clk_core` with 400 um buffer chains to every
+branch, which brought the pad's output from 1.222 ns to 0.248 ns, and an ECO stage that repairs setup
+below 0.30 ns, keeps 0.15 ns of hold at the partitions' inputs and splits nets that antenna diodes take
+over the fanout limit. On its last layout (commit 7dd4257) the top gives SIGNOFF PASS, recorded in
+runs/signoff.csv, with `forwarding` (SIGNOFF PASS, run close-3) and `timekeeping` (SIGNOFF PASS, run
+close-2, layout unchanged). These are runs on the working build, not the release: a release run cannot
+write the record (SIGNOFF ERROR), and `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout
+with this record, `make handoff` and the project's own checks on these layouts have not been run. Open
+items stand with their figures in signoff/pending.
 
 **RTL freeze.** The RTL is frozen at the commit that carries this line. The outline at freeze, from
 the cell area of run top-2 at 53% utilization and a core 1.5 times as tall as wide, is derived in the
@@ -47,7 +45,7 @@ derates and the specification's uncertainties.
 |---|---|---|---|
 | clk_core, timekeeping | 7.518 ns (133 MHz) | +0.275 ns setup, +0.022 ns hold, every check passes (SIGNOFF PASS, run again at commit 891d26f) | close-1, close-2 |
 | clk_core, forwarding | 7.518 ns | +0.309 ns setup, +0.052 ns hold, every check passes (SIGNOFF PASS) | close-2 |
-| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | first ECO layout: -0.027 ns setup at one endpoint (slow), +0.0003 ns hold (fast); clk_core pad output 0.248 ns against 1.2; last ECO layout not yet judged | close-3 |
+| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | +0.277 ns setup (slow), +0.019 ns hold (shift, fast), every check passes (SIGNOFF PASS); clk_core pad output 0.248 ns against 1.2 | close-3, commit 7dd4257 |
 | Logic cells, all levels | about 32,000 | 33,412 (+4.4%) at CANDIDATES = 4, the smallest accepted | close-2 |
 | Core utilization at RTL freeze, 1.5 aspect | 53% | 53.3% flat on the routed layouts (`check-utilization`); outline above | close-2 |
 | Dedup rate | at most 8 core cycles per message | 8.000 | top-2 |
