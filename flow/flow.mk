@@ -16,7 +16,11 @@ ROUTE_CORES ?= 8
 # The top's ECO repairs setup below 0.30 ns: from +0.155 ns at its start, its
 # own hold buffers and routes left -0.027 ns at sign-off (run close-3). Its
 # partitions' inputs keep 0.15 ns of hold, which flat timing needs (eco.tcl).
-eco_settings_helsingor = ECO_SETUP_MARGIN=0.30 ECO_BLOCK_HOLD_MARGIN=0.15
+# Hold is repaired to 0.10 ns: flat timing, on the project's own extraction,
+# read a top register's hold 0.041 ns below sign-off's +0.019 ns (run close-3).
+# A second round repairs hold again on the sign-off extraction of the routed
+# layout (eco.tcl).
+eco_settings_helsingor = ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.10 ECO_BLOCK_HOLD_MARGIN=0.15 ECO_SECOND_ROUND=1
 
 export FLOW_BUILD
 

@@ -129,23 +129,29 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # inside timekeeping at -0.050 ns where sign-off on the block's view passed it
 # with the 0.05 ns margin (run close-3), so block inputs get a margin of
 # their own.
-set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set pin_delays 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        for {set round 0} {$round < 8} {incr round} {
-            set slack [get_property $pin slack_min]
-            if {$slack eq "" || $slack eq "INF" || $slack >= $block_hold_margin} break
-            lassign [flow::outside_point $inst $iterm 2.0] x y
-            [$iterm getNet] setDoNotTouch 0
-            flow::buffer_pin $iterm $delay_cell eco_pin_delay_$pin_delays $x $y
-            incr pin_delays
+proc block_input_delays {margin} {
+    set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    set added 0
+    foreach inst [[flow::block] getInsts] {
+        if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            for {set round 0} {$round < 8} {incr round} {
+                set slack [get_property $pin slack_min]
+                if {$slack eq "" || $slack eq "INF" || $slack >= $margin} break
+                lassign [flow::outside_point $inst $iterm 2.0] x y
+                [$iterm getNet] setDoNotTouch 0
+                flow::buffer_pin $iterm $delay_cell eco_pin_delay_$::eco_pin_delays $x $y
+                incr ::eco_pin_delays
+                incr added
+            }
         }
     }
+    return $added
 }
+set ::eco_pin_delays 0
+set pin_delays [block_input_delays $block_hold_margin]
 utl::info FLW 946 "ECO: $pin_delays delay cells at hardened blocks' inputs"
 
 # Only new and resized cells move: with every cell free, the legalizer moved
@@ -259,32 +265,92 @@ proc split_crowded_net {net} {
     return $touched
 }
 
-set ::eco_splits 0
-for {set round 0} {$round < 3} {incr round} {
-    set touched {}
-    foreach net [crowded_nets 8] { lappend touched {*}[split_crowded_net $net] }
-    if {![llength $touched]} break
+proc route_touched {touched} {
+    global_route -start_incremental
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round.rpt
+    detailed_route {*}$::route_args
+    for {set repair 0} {$repair < 3 && [check_antennas]} {incr repair} {
+        repair_antennas
+        detailed_route {*}$::route_args
+    }
+}
 
+proc place_new_cells {keep} {
     set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_split_* [$inst getName]]} {
+    foreach inst [[flow::block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [apply $keep $inst]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
     }
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
+}
 
+proc split_crowded_rounds {} {
+    for {set round 0} {$round < 3} {incr round} {
+        set touched {}
+        foreach net [crowded_nets 8] { lappend touched {*}[split_crowded_net $net] }
+        if {![llength $touched]} break
+        place_new_cells {{inst} { expr {![string match eco_split_* [$inst getName]]} }}
+        route_touched $touched
+    }
+}
+
+set ::eco_splits 0
+split_crowded_rounds
+
+# ----------------------------------------------------------------------------
+# Second round on the routed layout's own parasitics
+# ----------------------------------------------------------------------------
+# The repairs above changed nets whose parasitics still come from the base
+# layout: a memory test address register lost three of its eight loads to a
+# repair buffer, kept its old 0.24 pF of wire in this session, and a
+# partition input that read +0.180 ns of hold here met only +0.040 ns at
+# sign-off and -0.014 ns in flat timing (run close-3). The routed layout is
+# extracted by the sign-off command, and hold is repaired again on it, at the
+# partitions' inputs with their own margin. ECO_SECOND_ROUND = 1 turns it on.
+if {[info exists ::env(ECO_SECOND_ROUND)] && $::env(ECO_SECOND_ROUND)} {
+    set round_variant eco_round
+    set round_dir [file join [file dirname $::env(RESULTS_DIR)] $round_variant]
+    file delete -force $round_dir
+    file mkdir $round_dir
+    write_db $round_dir/6_final.odb
+    exec sh -c "cd $::env(FLOW_ROOT) && signoff run signoff/$::env(DESIGN_NAME).toml -D variant=$round_variant \
+        --only parasitics --out $round_dir/signoff_parasitics" >@ stdout 2>@ stderr
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner [file join $round_dir signoff_parasitics parasitics [dict get $corner_names $corner].spef]
+    }
+    puts "ECO second round start"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+
+    set before [connection_snapshot]
     global_route -start_incremental
-    foreach net [lsort -unique $touched] {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    set pin_delays [block_input_delays $block_hold_margin]
+    utl::info FLW 951 "ECO second round: $pin_delays delay cells at hardened blocks' inputs"
+    set ::eco_before $before
+    place_new_cells {{inst} {
+        set name [$inst getName]
+        expr {[dict exists $::eco_before inst $name] &&
+              [dict get $::eco_before inst $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}
+    }}
+    set touched [touched_nets $before]
+    utl::info FLW 952 "ECO second round: [llength $touched] nets routed again"
+    foreach net $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_split.rpt
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round.rpt
     detailed_route {*}$route_args
-    for {set repair 0} {$repair < 3 && [check_antennas]} {incr repair} {
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         repair_antennas
         detailed_route {*}$route_args
     }
+    split_crowded_rounds
 }
 foreach net [crowded_nets 8] { utl::warn FLW 949 "ECO: [$net getName] is still over the fanout limit" }
 
