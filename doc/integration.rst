@@ -113,8 +113,7 @@ The outputs were signed off into the board loads listed below.
    ======================================  =======  ==============================================
    tx_data[15:0], tx_valid, tx_credit      5 pF
    tx_clk_out                              5 pF     equal to the data, as the east budget needs
-   spi_miso                                5 pF     the Design Specification, section 8.5, gives
-                                                    10 pF (section 12)
+   spi_miso                                10 pF
    pps, holdover, irq                      10 pF
    ======================================  =======  ==============================================
 
@@ -132,8 +131,8 @@ pin.
    spi_mosi, spi_cs_n                       input   func, mbist  spi_sclk rising        0.0    16.0
    spi_miso                                 output  func, mbist  spi_sclk rising        0.0    16.0
    pps, holdover, irq                       output  func, mbist  clk_core rising        0.0    -4.482
-   every data input (scan in)               input   shift        clk_core rising        0.0    10.0
-   every output but tx_clk_out (scan out)   output  shift        clk_core rising        0.0    10.0
+   every data input (scan in)               input   shift        clk_core rising        0.0    16.0
+   every output but tx_clk_out (scan out)   output  shift        clk_core rising        0.0    16.0
    =======================================  ======  ===========  =====================  =====  ======
 
 The output delay of -4.482 ns makes ``pps``, ``holdover`` and ``irq`` valid 12 ns after the ``clk_core``
@@ -375,7 +374,7 @@ synchronizers pass ``rst_n`` straight through, and ``scan_en`` holds every clock
 ``clk_core``.
 
 Shift is timed at 40 ns on ``clk_core`` (25 MHz). The tester applies scan data on ``rx_data[k]`` between
-0 and 10 ns after the rising edge of ``clk_core``, and ``tx_data[k]`` is valid 10 ns before the next rising
+0 and 16 ns after the rising edge of ``clk_core``, and ``tx_data[k]`` is valid 16 ns before the next rising
 edge, into 5 pF (section 4). A load takes as many cycles as the longest chain. The chain lengths are a
 figure from the release run, given in the scan report of the hand-off (``reports/scan.txt``). Capture is
 not a signed-off mode, so capture cycles should also run at the shift rate.
@@ -465,11 +464,6 @@ still open at the release run is listed with its figure in the sign-off reports 
    ==============================  ====================================================================
    Item                            State
    ==============================  ====================================================================
-   ``spi_miso`` load               signed off into 5 pF; the Design Specification, section 8.5, gives
-                                   10 pF, which was not timed
-   scan pin budget                 signed off with 10 ns outside the chip on each side of the shift
-                                   period; the Design Specification, section 8.5, gives 16 ns, which
-                                   was not timed
    output pads into board loads    the kit's output pads state 0.7 to 2.6 pF in Liberty, so the 5 and
                                    10 pF loads are timed from the tables beyond that limit, within
                                    their range

@@ -1028,18 +1028,18 @@ before it.
 
 .. table:: Flow stages of a level
 
-   ===========  ======================  ==========================================================
-   Stage        Target                  Adds
-   ===========  ======================  ==========================================================
-   synthesis    ``synth-LEVEL``         netlist, partitions as black boxes at the top
-   floorplan    ``floorplan-LEVEL``     outline, macros, pads, scan flops, power grid
-   placement    ``place-LEVEL``         placement, scan chains stitched by location
-   clock tree   ``cts-LEVEL``           trees, hold and setup repair on the built tree
-   global route ``grt-LEVEL``           global routes, repair on their parasitics, antenna diodes
-   route        ``route-LEVEL``         detailed routes, filler cells
-   final        ``final-LEVEL``         metal fill (partitions), final netlist and GDS
-   repairs      ``eco-LEVEL``           repairs on the sign-off command's parasitics (15.4)
-   ===========  ======================  ==========================================================
+   ============  ======================  ==========================================================
+   Stage         Target                  Adds
+   ============  ======================  ==========================================================
+   synthesis     ``synth-LEVEL``         netlist, partitions as black boxes at the top
+   floorplan     ``floorplan-LEVEL``     outline, macros, pads, scan flops, power grid
+   placement     ``place-LEVEL``         placement, scan chains stitched by location
+   clock tree    ``cts-LEVEL``           trees, hold and setup repair on the built tree
+   global route  ``grt-LEVEL``           global routes, repair on their parasitics, antenna diodes
+   route         ``route-LEVEL``         detailed routes, filler cells
+   final         ``final-LEVEL``         metal fill (partitions), final netlist and GDS
+   repairs       ``eco-LEVEL``           repairs on the sign-off command's parasitics (15.4)
+   ============  ======================  ==========================================================
 
 Detailed routing and the repairs run on eight threads, every other stage on four. Each partition's
 timing view is written from the layout it hands on, one corner per session, with the mean clock
@@ -1089,10 +1089,20 @@ top's repairs see the long nets behind it.
 
 The incremental global route after repair stopped on a few gcells of overflow in this OpenROAD
 (GRT-0232 after up to 28 minutes, run close-1). Forwarding keeps most of the Metal3 capacity between its
-dedup macros, and at the top each incremental round is replaced by a whole global route. A repair
-stage on the routed database (``make eco-LEVEL``) reads the sign-off command's parasitics and routes
-only the nets it touched, but its incremental global route stalled in the same way on forwarding, so
-no level hands on a repaired database. The layout each level hands on is named in ``flow/flow.mk``.
+dedup macros, and at forwarding and the top each incremental round is replaced by a whole global
+route, while the detailed router keeps every wire that was not destroyed.
+
+Forwarding and the top hand on the layout of a repair stage on their routed database (``make
+eco-LEVEL``); timekeeping hands on its flow layout. The layout each level hands on is named in
+``flow/flow.mk``. The stage reads the sign-off command's parasitics of the routed layout, repairs slew
+and capacitance with margins of 20% and 40%, puts a buffer at every SRAM input whose slew exceeds
+0.50 ns, repairs setup and hold, gives every partition input at the top a hold margin of its own with
+delay cells at the pin, and routes only the nets whose pins were added, removed or moved. A net that
+antenna diodes take over the fanout limit of 8 is then split, up to three rounds. At the top, setup is
+repaired below 0.30 ns, hold below 0.10 ns and the partitions' inputs below 0.15 ns, and a second round
+has the sign-off command extract the routed layout and repairs hold and the partitions' input margin
+again on it, because the first round's repairs leave the nets they touch on the old layout's
+parasitics (runs close-3 and close-4).
 
 15.5 Chip Finishing
 -------------------
@@ -1131,6 +1141,9 @@ that it must reject.
                            each level within its own share of section 10
    ``check-pins``          each pad's side and slot against the interface specification, and
                            the committed bonding table and pin list against the layout
+   ``check-mbist-faults``  a stuck bit planted on each memory's data output in turn: exactly
+                           that memory fails and the other six pass, within 20,000 core cycles,
+                           started at reset and from SPI
    ======================  ====================================================================
 
 ``check-em`` solves the grid of each level in OpenROAD. Every instance draws the power of the sign-off

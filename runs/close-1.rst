@@ -44,10 +44,10 @@ Partitions
    A      forwarding   platform RC                       -0.191      -0.067     2 SRAM slews, 368 fF
    A      timekeeping  platform RC                       -0.205      +0.023     none
    B      timekeeping  fitted RC                         +0.275      +0.022     none (every check passes)
-   B      forwarding   fitted RC, Metal3 0.50            GRT-0232 after 28 minutes
+   B      forwarding   fitted RC, Metal3 0.50            GRT-0232               stopped after 28 minutes
    C      forwarding   Metal3 0.35                       GRT-0232
    D      forwarding   Metal3 0.20, no repair after GRT  -0.402      -0.127     40 slews up to 1.172 ns
-   E      forwarding   Metal3 0.20, repair after GRT     GRT-0232 after 4 minutes
+   E      forwarding   Metal3 0.20, repair after GRT     GRT-0232               stopped after 4 minutes
    F      forwarding   Metal3 0.00, Metal2 0.50, repair  -0.553      -0.030     14 slews up to 0.717 ns
    =====  ===========  ================================  ==========  =========  ===========================
 
