@@ -73,7 +73,11 @@ check-floorplan-bad-input:
 # done, and the checks that read only layouts start with the finished chip. The
 # top's sign-off waits for both partitions' runs, whose folders its LVS reads.
 # A failing level or check does not stop the others, and the target fails at
-# the end. Run it with -j4 to take the branches side by side.
+# the end. Run it with -j4 to take the branches side by side. The own checks run
+# one at a time: check-flat-timing and check-skew time the same sessions in one
+# folder, where a check removes a session it did not finish. Side by side, on a
+# loaded machine, four sessions of each ran out of time (a clean run at commit
+# 56a917d).
 
 OWN_CHECKS_LAYOUT := check-scan check-scan-bad-input check-xcheck check-xcheck-bad-input \
                      check-flat-timing check-flat-timing-bad-input check-skew \
@@ -102,7 +106,7 @@ signoff-levels:
 	exit $$status
 
 own-checks:
-	$(MAKE) -k $(OWN_CHECKS)
+	$(MAKE) -j1 -k $(OWN_CHECKS)
 
 # Branches of make signoff, each noting a failure in the status folder
 signoff-start:
@@ -119,10 +123,10 @@ signoff-branch-helsingor: chip-gds signoff-branch-forwarding signoff-branch-time
 	$(MAKE) signoff-helsingor || touch $(SIGNOFF_STATUS)/helsingor.failed
 
 own-checks-layout: chip-gds | signoff-start
-	$(MAKE) -k $(OWN_CHECKS_LAYOUT) || touch $(SIGNOFF_STATUS)/own-checks-layout.failed
+	$(MAKE) -j1 -k $(OWN_CHECKS_LAYOUT) || touch $(SIGNOFF_STATUS)/own-checks-layout.failed
 
 own-checks-runs: signoff-branch-helsingor | signoff-start
-	$(MAKE) -k $(OWN_CHECKS_RUNS) || touch $(SIGNOFF_STATUS)/own-checks-runs.failed
+	$(MAKE) -j1 -k $(OWN_CHECKS_RUNS) || touch $(SIGNOFF_STATUS)/own-checks-runs.failed
 
 signoff-run: signoff-branch-helsingor own-checks-layout own-checks-runs
 
