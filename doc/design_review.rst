@@ -59,9 +59,10 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
        shares its functional clock net, and the mux switches only while the port is idle.
      - ``mbist`` timing at both corners, open until the run lands. Bench run mbist with link clocks
        running and stopped
-     - open: ``mbist`` timing ran at both corners in run top-2 and misses on the same paths as
-       ``func`` (setup -0.792 ns, recovery -0.636 ns), with hold -0.060 ns on an ingress input (slow)
-       and -0.016 ns at the RX FIFO's data input (fast); bench run mbist passes
+     - closed: ``mbist`` timing meets at every corner in release 1.0 (commit 239bd84), worst setup
+       +0.224 ns (slow) and hold +0.106 ns (fast); the link sides of the RX and TX FIFOs meet with
+       +1.510 and +1.025 ns of setup and +0.107 and +0.193 ns of hold (table below); bench run mbist
+       passes
    * - R5
      - With egress credits withheld for 1 ms, a TIME message leaves the RX FIFO 100,000 ``rx_clk``
        cycles after arrival. A 16-bit count sees 34,464 cycles and the correction is 655 us short.
@@ -104,8 +105,9 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - ``tx_credit`` is an output launched on ``tx_clk`` and timed with ``tx_data`` against
        ``tx_clk_out``. ``rx_credit`` is an input captured on ``rx_clk`` under the west budget.
      - ``func`` timing of ``tx_credit`` at both corners, open until the run lands. Bench run resets
-     - open: ``func`` timing ran at both corners in run top-2, whose worst failing paths lie
-       elsewhere, but the slack of the egress ports alone was not extracted
+     - closed: in release 1.0 (commit 239bd84) ``tx_credit`` meets in ``func`` with +1.345 ns of
+       setup (slow) and +0.961 ns of hold (fast), and the egress bundle with +0.879 and +0.900 ns
+       (table below); bench run resets passes
    * - R10
      - A forwarding region of 880 x 720 um with four 784 x 119 um macros leaves 245 um of height for
        logic. That is 81% utilization overall and more than the placeable area with 40 um halos, while

@@ -44,16 +44,20 @@ top level's sign-off run reports for its workload.
    ==========  ====  ===================  ==================  =======================================
    Supply      Pads  Pad cell             Per side W/S/E/N    Current
    ==========  ====  ===================  ==================  =======================================
-   VDD         8     sg13g2_IOPadVdd      1 / 2 / 1 / 4       figure from the release run
+   VDD         8     sg13g2_IOPadVdd      1 / 2 / 1 / 4       43.8 mA in all, 16.2 mA at most a pad
    VSS         8     sg13g2_IOPadVss      1 / 2 / 1 / 4       returns the VDD current
    IOVDD       6     sg13g2_IOPadIOVdd    2 / 1 / 1 / 2       not computed (section 12)
    IOVSS       6     sg13g2_IOPadIOVss    1 / 2 / 1 / 2       returns the IOVDD current
    ==========  ====  ===================  ==================  =======================================
 
 The static IR drop is limited to 3% of VDD on each rail, shared as 2.0% in the top level and 1.0% in
-each partition (Design Specification, section 10). The drop reached on each rail is a
-figure from the release run (``reports/<level>/power_em.json``), and so is the DC current of the most
-loaded supply pad against the technology LEF's limit (``check-em``).
+each partition (Design Specification, section 10). In release 1.0 the top drops 0.371% on VDD and
+0.324% on VSS, and with forwarding, the worse partition, 0.542% and 0.455% (``reports/ir_drop.txt``).
+The VDD current of 43.8 mA is that of the sign-off workload: 52.6 mW in the core, of the 69.3 mW that
+the sign-off command gives for the chip with its pads. It enters mostly at the east and west pads: the most loaded, ``u_pad_vdd_east0``,
+carries 16.2 mA against the 1,040 mA that its TopMetal2 pin allows, and the north pads carry little,
+because the core ring reaches the pad ring by straps on the east and west sides
+(``reports/current_density.txt``).
 
 3 Clocks
 ========
@@ -375,8 +379,8 @@ synchronizers pass ``rst_n`` straight through, and ``scan_en`` holds every clock
 
 Shift is timed at 40 ns on ``clk_core`` (25 MHz). The tester applies scan data on ``rx_data[k]`` between
 0 and 16 ns after the rising edge of ``clk_core``, and ``tx_data[k]`` is valid 16 ns before the next rising
-edge, into 5 pF (section 4). A load takes as many cycles as the longest chain. The chain lengths are a
-figure from the release run, given in the scan report of the hand-off (``reports/scan.txt``). Capture is
+edge, into 5 pF (section 4). A load takes as many cycles as the longest chain. In release 1.0 the eight chains hold 984 to 986
+flops, 7,875 in all (``reports/scan.txt``). Capture is
 not a signed-off mode, so capture cycles should also run at the shift rate.
 
 10 Hand-off Views

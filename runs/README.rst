@@ -12,7 +12,9 @@ virtual before the tree, cts-1 for a trial clock tree of the top, strip-1 for a 
 in their edge strips, route-1 for the first routed partitions, eco-1 for the repairs on them,
 top-1 for a trial top, top-2 for the routed chip and the sign-off runs of every level, close-1 for the
 closure runs of the partitions and the top's trial, close-2 for forwarding's sign-off and the top's new
-floorplan, and bench-1 for the testbench, the mutants and one whole CI run at commit
+floorplan, close-3 for the top's clock root and last repairs, close-4 for the project's checks on
+those layouts and the ECO's second round, release-1.0 (rel-1.0 in the table) for release 1.0 from a clean
+checkout, and bench-1 for the testbench, the mutants and one whole CI run at commit
 e42cd83 (5 minutes 3 seconds, 11 steps passed). Setup figures are at the slow corner
 with 5% derates and the specification's uncertainties; before the clock tree they use ideal clocks, and
 hold is then not yet repaired. Overflow and DRC stay empty until global and detailed routing run.
@@ -46,6 +48,12 @@ hold is then not yet repaired. Overflow and DRC stay empty until global and deta
    close-2   c3e74e8   helsingor    global rt.   +0.038     0          -0.022    0
    close-2   79bb561   helsingor    sign-off     +0.060                -2.359    0         0      254,390
    close-2   891d26f   helsingor    sign-off     +0.066                +0.048    0
+   close-3   d48fb7c   helsingor    sign-off     -0.027                +0.0003   0         0
+   close-3   7dd4257   helsingor    sign-off     +0.277     0          +0.019    0         0      255,420
+   close-4   239bd84   helsingor    timing only  +0.224     0          +0.074
+   rel-1.0   239bd84   forwarding   sign-off     +0.309     0          +0.052    0         0      161,770
+   rel-1.0   239bd84   timekeeping  sign-off     +0.275     0          +0.022    0         0      569,404
+   rel-1.0   239bd84   helsingor    sign-off     +0.224     0          +0.074    0         0      256,291
    ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
 
 The helsingor row gives its worst clock other than ``tx_clk_out``, which run place-2 explains. Up to

@@ -8,22 +8,22 @@ probes, selects a grandmaster, disciplines a 96-bit local time and drives a PPS 
 three levels: the top `helsingor` with the pad ring, and the partitions `forwarding` and `timekeeping`,
 with seven SRAMs, at 133 MHz.
 
-![Chip layout (run close-3)](runs/pictures/helsingor_chip.png)
+![Chip layout (release 1.0)](runs/pictures/helsingor_chip.png)
 
-The picture is rendered from the finished chip GDS of run close-3 (`make picture-chip`, commit 7dd4257): the pad ring
-with its bond pads and seal ring, forwarding north and timekeeping south, the two FIFO memories
+The picture is rendered from the finished chip GDS of release 1.0 (`make picture-chip`, commit 239bd84): the
+pad ring with its bond pads and seal ring, forwarding north and timekeeping south, the two FIFO memories
 stacked near the east end of the band between them, and the top's cells and grid.
 
-**Status: every level passes the sign-off command; release 1.0 has not been made.** Run close-3
-(runs/close-3.rst) gives the top one root buffer for `clk_core` with 400 um buffer chains to every
-branch, which brought the pad's output from 1.222 ns to 0.248 ns, and an ECO stage that repairs setup
-below 0.30 ns, keeps 0.15 ns of hold at the partitions' inputs and splits nets that antenna diodes take
-over the fanout limit. On its last layout (commit 7dd4257) the top gives SIGNOFF PASS, recorded in
-runs/signoff.csv, with `forwarding` (SIGNOFF PASS, run close-3) and `timekeeping` (SIGNOFF PASS, run
-close-2, layout unchanged). These are runs on the working build, not the release: a release run cannot
-write the record (SIGNOFF ERROR), and `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout
-with this record, `make handoff` and the project's own checks on these layouts have not been run. Open
-items stand with their figures in signoff/pending.
+**Status: release 1.0 (commit 239bd84) is signed off by the sign-off command at every level; one
+project check is open.** One `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+239bd84 gave SIGNOFF PASS at `forwarding`, `timekeeping` and `helsingor` (die area goal included), in
+2 h 47 min, and `make handoff` in that checkout built every hand-off view (runs/release-1.0.rst).
+Inside that run `check-flat-timing` failed: it shares its session folder with `check-skew`, which ran
+beside it and rewrote four sessions under it. Run alone in the same checkout after `make signoff`, it
+passes in every mode (setup +0.366 ns, hold +0.020 ns); every other project check passed inside the run.
+Commit 56fa056 runs the project's checks one at a time, but no whole clean `make signoff` has run with
+it, so the item stays open in signoff/pending with the cell estimate (+4.4%) and 64 vias that the
+grid generator left out at the FIFO macros' strap edges.
 
 **RTL freeze.** The RTL is frozen at the commit that carries this line. The outline at freeze, from
 the cell area of run top-2 at 53% utilization and a core 1.5 times as tall as wide, is derived in the
@@ -39,33 +39,33 @@ specification, section 9.4:
 Each figure names the run that gave it; runs/ holds the records and the commit of each, and
 runs/signoff.csv the sign-off command's recorded figures. Timing is the sign-off command's, on its
 own parasitics, at the slow corner (1.08 V, 125 C) for setup and at every corner for hold, with 5%
-derates and the specification's uncertainties.
+derates and the specification's uncertainties. Release 1.0 is commit 239bd84 (runs/release-1.0.rst).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_core, timekeeping | 7.518 ns (133 MHz) | +0.275 ns setup, +0.022 ns hold, every check passes (SIGNOFF PASS, run again at commit 891d26f) | close-1, close-2 |
-| clk_core, forwarding | 7.518 ns | +0.309 ns setup, +0.052 ns hold, every check passes (SIGNOFF PASS) | close-2 |
-| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | +0.277 ns setup (slow), +0.019 ns hold (shift, fast), every check passes (SIGNOFF PASS); clk_core pad output 0.248 ns against 1.2 | close-3, commit 7dd4257 |
-| Logic cells, all levels | about 32,000 | 33,412 (+4.4%) at CANDIDATES = 4, the smallest accepted | close-2 |
-| Core utilization at RTL freeze, 1.5 aspect | 53% | 53.3% flat on the routed layouts (`check-utilization`); outline above | close-2 |
-| Dedup rate | at most 8 core cycles per message | 8.000 | top-2 |
-| Memory test, all seven memories | at most 20,000 cycles | 5,143; a stuck bit planted in each macro in turn fails exactly that macro, started at reset and from SPI (`check-mbist-faults`) | top-2, close-1 |
-| Coverage, lines and branches | 90% on each level | 100% on each level | top-2 |
-| Mutants caught (bar 26 of 30, 14 of 20) | each level | forwarding 28 and 19, timekeeping 27 and 16, helsingor 26 and 17 | bench-1, top-2; forwarding again in close-2 |
-| Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | 0.615% VDD and 0.468% VSS, top and worst partition added | top-2 |
-| Signals on Metal1 to Metal5 | met | met on every level; the top's ports sit on their pad cells' Metal5 pins (routing check passes) | close-2 |
-| DRC, LVS | clean | clean on every level, the finished chip included | close-2 |
-| Seal ring and fill | present | seal ring 36.4 um inside the die; every density within its range | top-2 |
-| Scan | 8 chains within 10% | 983 to 986 flops per chain, traced and shifted (`check-scan`) | close-2 |
+| Sign-off, every level | SIGNOFF PASS | SIGNOFF PASS with `--release` at forwarding, timekeeping and helsingor | release 1.0, 239bd84 |
+| clk_core, forwarding | 7.518 ns (133 MHz) | +0.309 ns setup, +0.052 ns hold | release 1.0, 239bd84 |
+| clk_core, timekeeping | 7.518 ns | +0.275 ns setup, +0.022 ns hold | release 1.0, 239bd84 |
+| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | +0.224 ns setup (slow), +0.074 ns hold (shift, fast); every check passes | release 1.0, 239bd84 |
+| Flat timing, all levels linked | no negative slack in any mode at slow and fast | passes in every mode: setup +0.366 ns, hold +0.020 ns (`check-flat-timing`, own extraction); failed inside `make signoff` when it shared its sessions with `check-skew` (see status) | release 1.0 checkout, run alone after `make signoff`, 239bd84 |
+| Die area | at most 6,170,000 um2 | 6,165,645 um2 (2,154.7 x 2,861.5 um) | release 1.0, 239bd84 |
+| Logic cells, all levels | about 32,000 | 33,412 (+4.4%) at CANDIDATES = 4, the smallest accepted (signoff/pending) | close-2 (RTL frozen since) |
+| Core utilization at RTL freeze, 1.5 aspect | 53% | 53.4% flat on the routed layouts (`check-utilization`) | release 1.0, 239bd84 |
+| Dedup rate | at most 8 core cycles per message | 8.000 | release 1.0, 239bd84 |
+| Memory test, all seven memories | at most 20,000 cycles | 5,143; a stuck bit planted in each macro in turn fails exactly that macro, started at reset and from SPI (`check-mbist-faults`) | release 1.0, 239bd84 |
+| Coverage, lines and branches | 90% on each level | 100% lines and 100% branches on each level | release 1.0, 239bd84 |
+| Mutants caught (bar 26 of 30, 14 of 20) | each level | forwarding 28 and 19, timekeeping 27 and 16, helsingor 27 and 17 | release 1.0, 239bd84 |
+| Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | VDD 0.371% top + 0.171% forwarding = 0.542%; VSS 0.324% + 0.131% = 0.455% (`check-ir-sum`); each level within its share | release 1.0, 239bd84 |
+| DC current density | DC EM limits met | worst grid segment 34.5% of its DC limit (top VDD, Metal1); worst supply pad 16.176 mA against 1,040 mA (`check-em`) | release 1.0, 239bd84 |
+| Clock skew and insertion across levels | reported per level (`check-skew`) | clk_core at slow, func: top registers 2.181 to 3.054 ns from the pad, forwarding's mean 0.649 ns and timekeeping's 0.704 ns after the top's; skew 1.895 ns latest late less earliest early (`check-skew`, 6 of 6 sessions) | release 1.0, 239bd84 |
+| Signals on Metal1 to Metal5 | met | met on every level; the top's ports sit on their pad cells' Metal5 pins (routing check passes) | release 1.0, 239bd84 |
+| DRC, LVS | clean | clean on every level, the finished chip included | release 1.0, 239bd84 |
+| Seal ring and fill | present | seal ring inside the die; every density within its range | release 1.0, 239bd84 |
+| Scan | 8 chains within 10% | 984 to 986 flops per chain, 7,875 scan flops, traced through all three netlists and shifted in 1,370 cycles (`check-scan`) | release 1.0, 239bd84 |
+| Pins and bonding table | interface specification | pad sides and slots, bonding table and pin list agree with the layout (`check-pins`) | release 1.0, 239bd84 |
 
 Misses and open items, each with its figure, are listed in signoff/pending. Checks written by the
-project are listed in the specification, section 15.6. On the first top layout of run close-2,
-`check-scan`, `check-pins`, `check-xcheck`, `check-skew` and `check-utilization` pass, and
-`check-flat-timing` fails on the paths from `rx_data` into forwarding's scan flops (runs/close-2.rst).
-`check-ir-sum` last passed on the layouts of run top-2 (VDD 0.421% top + 0.193% forwarding, VSS 0.316%
-+ 0.152%). `check-em` sets every instance's power itself and balances the feed currents; on the
-partitions' layouts, fed at assumed points, the worst Metal1 segment carries 25.2% (forwarding) and
-28.1% (timekeeping) of its DC limit (run close-1), and the chip has not been judged (signoff/pending).
+project are listed in the specification, section 15.6.
 
 ## Test command
 
@@ -79,7 +79,7 @@ unconnected supplies), placement and timing views of `timekeeping`, synthesis of
 floorplan check on the placed partition, the floorplan and CI checks on bad inputs that they must
 reject (tests/cases/), the project's checks that need no layout (the four-state reset simulation of the
 RTL and the bad inputs of the current-density, IR-sum, utilization and reset checks), and the reference
-model's self-test. The last line reads `N passed, N failed`; a whole run took about 6 minutes (13 passed, 0 failed at commit ad528a0, on a loaded machine about 25 minutes).
+model's self-test. The last line reads `N passed, N failed`; a whole run took about 6 minutes (13 passed, 0 failed at commit ad528a0); at commit f956839, on a machine loaded with two clean sign-off runs, 25 minutes 39 seconds (13 passed, 0 failed).
 
     make -j4 signoff
 
