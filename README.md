@@ -37,7 +37,8 @@ specification, section 9.4:
 ## Targets and results
 
 Each figure names the run that gave it; runs/ holds the records and the commit of each, and
-runs/signoff.csv the sign-off command's recorded figures. Timing is the sign-off command's, on its
+runs/signoff.csv the sign-off command's recorded figures, recorded on the close-3 layouts (each release
+run's record item passes against them within 2%). Timing is the sign-off command's, on its
 own parasitics, at the slow corner (1.08 V, 125 C) for setup and at every corner for hold, with 5%
 derates and the specification's uncertainties. Release 1.0 is commit 239bd84 (runs/release-1.0.rst).
 
@@ -57,7 +58,7 @@ derates and the specification's uncertainties. Release 1.0 is commit 239bd84 (ru
 | Mutants caught (bar 26 of 30, 14 of 20) | each level | forwarding 28 and 19, timekeeping 27 and 16, helsingor 27 and 17 | release 1.0, 239bd84 |
 | Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | VDD 0.371% top + 0.171% forwarding = 0.542%; VSS 0.324% + 0.131% = 0.455% (`check-ir-sum`); each level within its share | release 1.0, 239bd84 |
 | DC current density | DC EM limits met | worst grid segment 34.5% of its DC limit (top VDD, Metal1); worst supply pad 16.176 mA against 1,040 mA (`check-em`) | release 1.0, 239bd84 |
-| Clock skew and insertion across levels | reported per level (`check-skew`) | clk_core at slow, func: top registers 2.181 to 3.054 ns from the pad, forwarding's mean 0.649 ns and timekeeping's 0.704 ns after the top's; skew 1.895 ns latest late less earliest early (`check-skew`, 6 of 6 sessions) | release 1.0, 239bd84 |
+| Clock skew and insertion across levels | reported per level (`check-skew`) | clk_core at slow, func: top registers 2.181 to 3.054 ns from the pad, forwarding's mean 0.649 ns and timekeeping's 0.704 ns after the top's; skew 1.895 ns latest late less earliest early (`check-skew`, 6 of 6 sessions) | release 1.0 checkout, run alone after `make signoff`, 239bd84 (also 6 of 6 inside the run) |
 | Signals on Metal1 to Metal5 | met | met on every level; the top's ports sit on their pad cells' Metal5 pins (routing check passes) | release 1.0, 239bd84 |
 | DRC, LVS | clean | clean on every level, the finished chip included | release 1.0, 239bd84 |
 | Seal ring and fill | present | seal ring inside the die; every density within its range | release 1.0, 239bd84 |
@@ -86,7 +87,7 @@ model's self-test. The last line reads `N passed, N failed`; a whole run took ab
 builds every level from a clean checkout to GDS (partitions, their views, the top, the finished chip),
 runs the sign-off command on each level and the project's own checks. Each partition's sign-off starts
 when its layout is done, beside the top's flow; the top's sign-off waits for both, and the checks that
-read only layouts start with the finished chip. `SIGNOFF_FLAGS=--release` passes the release bars to
+read only layouts start with the finished chip, one at a time (commit 56fa056). `SIGNOFF_FLAGS=--release` passes the release bars to
 every sign-off run. A failing level or check does not stop the others; the target fails at the end.
 
 Other targets: `make handoff` (hand-off views from the layouts and runs of `make signoff`), `make report-exceptions`, `make report-bundles`, `make report-tables RUN=NAME` (the exception, timing and bundle tables of the documents), `make synth-LEVEL`, `make place-LEVEL`, `make final-LEVEL`, `make eco-LEVEL`, `make views-LEVEL`,
