@@ -72,7 +72,7 @@ right on the south and north. The unused slots have no bond pad.
 
 The four clocks are mutually asynchronous. ``tx_clk_out`` is ``tx_clk_in`` passed through the chip, and
 the egress outputs change after its rising edge, so the router samples them on the next rising edge of
-``tx_clk_out``. Output timing is given in the specification's port budgets.
+``tx_clk_out``. Output timing is given in the Design Specification, section 8.
 
 3 Messages
 ==========
@@ -168,8 +168,9 @@ stops sending and the messages have drained, its count is 36 again. A beat lost 
 can move that count by one.
 
 A message whose beat 0 arrives while the RX FIFO has fewer than seven free words is an overrun. It is
-discarded and credited. ``STATUS.credits_ready`` is set once the 36 credits after ``rst_n`` have been
-released, and it stays 1 until the next ``rst_n``.
+discarded and credited. ``STATUS.credits_ready`` is set when the ingress port first runs after ``rst_n``,
+in the cycle in which the 36 credits become owed, and it stays 1 until the next ``rst_n``. The credits
+leave on ``tx_credit`` afterwards, one per ``tx_clk_out`` cycle.
 
 Received messages are credited and counted as listed below.
 
@@ -192,9 +193,9 @@ Received messages are credited and counted as listed below.
 ----------------------
 
 Writing 1 to ``CONTROL.rx_reset`` holds the ingress port in reset. ``STATUS.rx_in_reset`` rises when both
-sides of the RX FIFO have been reset. The message the core is reading at that moment is cut and credited
-as having left the FIFO (section 6.1 gives its outcome), and the messages still in the FIFO are flushed and
-credited. While the port is in reset, beats are counted for framing and credits but nothing is written.
+sides of the RX FIFO have been reset. The message the core is reading at that moment is cut (section 6.1
+gives its outcome), and it is credited together with the messages still in the FIFO when they are
+flushed. While the port is in reset, beats are counted for framing and credits but nothing is written.
 Writing 0 releases the port. ``STATUS.rx_in_reset`` then falls, and the first message whose beat 0
 arrives after that is the first one written. A message whose beat 0 arrives up to four ``clk_core`` cycles
 before the status falls can be written too. The framing state is not changed by a port reset.
@@ -209,8 +210,9 @@ A message leaves as seven beats in seven consecutive ``tx_clk_out`` cycles with 
 messages ``tx_valid`` and ``tx_data`` are 0. The chip generates the CRC. Each message needs one egress
 credit, taken at beat 0. Each ``rx_clk`` edge with ``rx_credit`` high gives one credit. The chip's credit
 count is zero after ``rst_n`` and is changed by nothing but ``rst_n``, credits and sent messages.
-The count has 16 bits, so at most 65,535 credits may be outstanding. ``rx_credit`` is ignored until four
-``rx_clk`` cycles after ``rst_n`` rises, and a credit given earlier is lost.
+The count has 16 bits, so at most 65,535 credits may be outstanding. ``rx_credit`` is counted from the
+third rising edge of ``rx_clk`` after ``rst_n`` rises (the fourth when ``rst_n`` rises just before an
+edge), and a credit given on an earlier edge is lost.
 
 5.2 Residence correction
 ------------------------
@@ -275,7 +277,7 @@ Its next message then reads as an old one, and it and the messages that follow a
 sequence comes back to within 52 below the old head, up to 972 messages when they arrive in order. Only a
 memory test clears the windows sooner.
 
-The duplicate drop takes one message per eight ``clk_core`` cycles (16.7 million messages a second),
+The duplicate drop takes one message per eight ``clk_core`` cycles (16.6 million messages a second),
 above the 14.3 million that the ingress link can deliver. Its verdict is written back within eight
 cycles of the header's read from the RX FIFO. ``DEDUP_MESSAGES`` counts messages and ``DEDUP_CYCLES``
 counts cycles in which a message is in the unit or waiting for it, so their ratio is the cycles spent per
@@ -295,6 +297,9 @@ listed below.
    before beat 1 arrives         unchanged  no                  not counted        not counted
    after beat 1, before beat 5   updated    no                  not counted        counted
    ============================  =========  ==================  =================  ==============
+
+A cut message stays open in the assembly until the next header arrives, so ``DEDUP_CYCLES`` counts every
+cycle until then.
 
 6.2 Log
 -------
@@ -358,9 +363,9 @@ modulo 2^32.
 7.3 Grandmaster selection
 -------------------------
 
-The grandmaster table has ``CANDIDATES`` entries, a design parameter from 4 to 12 whose value the
-Specification gives. An ANNOUNCE whose identity is in the
-table updates that entry's priority, class, accuracy and link and restarts its age. Otherwise it takes the
+The grandmaster table has four entries. Their number is the parameter ``CANDIDATES`` of timekeeping,
+which accepts 4 to 12 (Design Specification, section 12). An ANNOUNCE whose identity is in the table
+updates that entry's priority, class, accuracy and link and restarts its age. Otherwise it takes the
 free entry with the lowest index, or is dropped and counted in ``ANNOUNCE_DROPS`` when none is free. Every
 tick each entry's age rises by one, and an entry older than ``ANNOUNCE_TIMEOUT`` ticks is freed. The
 selected grandmaster is the valid entry with the lowest value of priority, class, accuracy and identity,
@@ -411,8 +416,8 @@ increment follows the nominal increment. Samples still update ``OFFSET`` and end
 sample ends holdover, so a grandmaster selected again does not end it by itself. ``holdover`` is high after ``rst_n``.
 
 Writing ``TIME_SET0`` to ``TIME_SET3`` and then 1 to ``TK_CONTROL.time_load`` sets the nanoseconds to
-that value and the fraction to zero. Reading ``TIME0`` copies the 64-bit nanoseconds to a holding
-register that ``TIME1`` to ``TIME3`` read.
+that value and the fraction to zero. The same write sets ``servo_enable`` from bit 0. Reading ``TIME0``
+copies the 64-bit nanoseconds to a holding register that ``TIME1`` to ``TIME3`` read.
 
 7.6 PPS
 -------
@@ -449,11 +454,14 @@ The SPI slave works in mode 0 (clock idle low, data sampled on the rising edge).
 The slave samples MOSI on every rising edge. On a read it launches read data bit 15 on the sixteenth
 rising edge and one bit on each of the next fifteen edges, so the master samples bit 15 at the
 seventeenth edge and bit 0 at the thirty-second, each one period after its launch. ``spi_miso`` is 0
-otherwise. A write takes effect after the thirty-second edge, and a frame that ends earlier is ignored.
-Between frames ``spi_cs_n`` must be high for at least one ``spi_sclk`` period. Raising ``spi_cs_n``
-clears only the bit count and the shift register, so a finished write still takes effect and ``spi_miso``
-is 0 between frames. A read of a register is taken at least 200 ns before the sixteenth edge. Reading or
-writing an unused address returns 0 and changes nothing.
+otherwise. A read is requested at the eighth edge and taken at least 200 ns before the sixteenth edge. A
+read frame that ends after the eighth edge therefore still reads the register, including the copy that a
+read of ``TIME0``, ``DEDUP_MESSAGES`` or ``LOG_DATA0`` makes. A read whose data has not reached the
+``spi_sclk`` domain by the sixteenth edge gives 0. A write takes effect after the thirty-second edge, and
+a write frame that ends earlier is ignored. Between frames ``spi_cs_n`` must be high for at least one
+``spi_sclk`` period. Raising ``spi_cs_n`` clears only the bit count and the shift register, so a finished
+write still takes effect and ``spi_miso`` is 0 between frames. Reading or writing an unused address
+returns 0 and changes nothing.
 
 10 Registers
 ============
@@ -469,8 +477,8 @@ write only (reads 0). Bits not listed read 0. A counter wraps at 2^16.
    ======  =================  ====  ==========  =========================================================
    0x00    ID                 RO    0x4B31      chip identifier
    0x01    CONTROL            RW    0x0000      0 rx_reset, 1 tx_reset, 4 mbist_start (WO)
-   0x02    STATUS             RO    varies      0 rx_in_reset, 1 tx_in_reset, 2 credits_ready, 3 rx_locked
-   0x03    MBIST_STATUS       RO    0x0000      6:0 fail per memory, 8 done, 9 busy, 10 refused
+   0x02    STATUS             RO    0x000B      0 rx_in_reset, 1 tx_in_reset, 2 credits_ready, 3 rx_locked
+   0x03    MBIST_STATUS       RO    0x0200      6:0 fail per memory, 8 done, 9 busy, 10 refused
    0x04    MBIST_CYCLES       RO    0x0000      cycles of the last memory test
    0x05    MBIST_INJECT       RW    0x0000      6:0 invert the compare of these memories' collars
    0x06    IRQ_STATUS         W1C   0x0000      0 mbist_done, 1 mbist_fail, 2 mbist_refused, 3 rx_discard
@@ -493,18 +501,22 @@ Memory numbers for ``MBIST_STATUS`` and ``MBIST_INJECT``: 0 RX FIFO, 1 TX FIFO, 
    0x21        ACCEPTED          RO    0       messages forwarded
    0x22        DROPPED           RO    0       messages dropped
    0x23        DEDUP_MESSAGES    RO    0       messages taken by the duplicate drop, bits 15:0
-   0x24        DEDUP_MESSAGES_H  RO    0       bits 31:16
-   0x25        DEDUP_CYCLES      RO    0       busy cycles, bits 15:0
-   0x26        DEDUP_CYCLES_H    RO    0       bits 31:16
+   0x24        DEDUP_MESSAGES_H  RO    none    bits 31:16
+   0x25        DEDUP_CYCLES      RO    none    busy cycles, bits 15:0
+   0x26        DEDUP_CYCLES_H    RO    none    bits 31:16
    0x28        LOG_WRITE_INDEX   RO    0       7:0 next entry to write
    0x29        LOG_COUNT         RO    0       entries written
    0x2A        LOG_SELECT        RW    0       7:0 entry to read
-   0x30-0x37   LOG_DATA0-7       RO    0       beats 0 to 5, arrival time bits 15:0 and 31:16
+   0x30-0x37   LOG_DATA0-7       RO    none    beats 0 to 5, arrival time bits 15:0 and 31:16
    ==========  ================  ====  ======  ===========================================================
 
-Writing ``counter_clear`` zeroes ACCEPTED, DROPPED, DEDUP_MESSAGES and DEDUP_CYCLES. Reading
-``DEDUP_MESSAGES`` copies both halves of both 32-bit counters into holding registers, which
-``DEDUP_MESSAGES_H``, ``DEDUP_CYCLES`` and ``DEDUP_CYCLES_H`` then read.
+Reading ``DEDUP_MESSAGES`` returns bits 15:0 of the message count and, in the same cycle, copies its
+bits 31:16 and the whole cycle count into holding registers, which ``DEDUP_MESSAGES_H``,
+``DEDUP_CYCLES`` and ``DEDUP_CYCLES_H`` then read. Writing ``counter_clear`` zeroes ACCEPTED, DROPPED and
+both 32-bit counters. The holding registers keep their values until the next read of
+``DEDUP_MESSAGES``. They have no reset, and neither has the copy of the log entry that ``LOG_DATA1`` to
+``LOG_DATA7`` read (section 6.2), so these registers are undefined until the first read of
+``DEDUP_MESSAGES`` or ``LOG_DATA0``.
 
 .. table:: Timekeeping registers
 
@@ -553,24 +565,27 @@ Writing ``counter_clear`` zeroes ACCEPTED, DROPPED, DEDUP_MESSAGES and DEDUP_CYC
    ======  ==================  ====  ===========  =========================================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` or ``TK_IRQ_STATUS`` is set together with its enable
-bit. It is driven from a register, one ``clk_core`` cycle after those bits. An event that falls in the
-same cycle as a write of 1 to its status bit leaves the bit set.
+bit. It is driven from a register, one ``clk_core`` cycle after the bits of ``IRQ_STATUS`` and two
+cycles after those of ``TK_IRQ_STATUS``. An event that falls in the same cycle as a write of 1 to its
+status bit leaves the bit set.
 
 11 Memory Test
 ==============
 
 A March C- test runs on all seven memories in parallel: up (w0); up (r0, w1); up (r1, w0); down (r0,
 w1); down (r1, w0); up (r0). A two-port memory is tested first through port A and then through port B,
-so the test after ``rst_n`` takes 5,143 ``clk_core`` cycles and any test at most 20,000. Every memory
-holds zeros afterwards, which empties every dedup window, the log (``LOG_WRITE_INDEX`` and ``LOG_COUNT``
-return to 0 two cycles after the test) and the link-delay samples. ``MBIST_STATUS`` gives a fail bit per
-memory, ``done`` when the test has ended and ``busy`` while it runs, and ``MBIST_CYCLES`` its length.
+so the test after ``rst_n`` takes 5,143 ``clk_core`` cycles (run release-1.0) and any test at most
+20,000. Every memory holds zeros afterwards, which empties every dedup window, the log and the link-delay
+samples. ``LOG_WRITE_INDEX`` and ``LOG_COUNT`` are cleared when the march ends, before ``done`` is set.
+``MBIST_STATUS`` gives a fail bit per memory, ``done`` when the test has ended and ``busy`` while it
+runs, and ``MBIST_CYCLES`` its length.
 
 The test runs after every ``rst_n``. A write of 1 to ``CONTROL.mbist_start`` starts it when both
 ``STATUS.rx_in_reset`` and ``STATUS.tx_in_reset`` are 1 and no test runs. Otherwise it is refused:
-``refused`` is set, ``mbist_refused`` is raised and nothing else changes. A start clears ``done``,
-``refused`` and the fail bits. A port reset never starts the test. The test does not need ``rx_clk`` or
-``tx_clk`` to run.
+``refused`` is set, ``mbist_refused`` is raised and the test state is not changed otherwise. A start
+clears ``done``, ``refused`` and the fail bits. The write that sets ``mbist_start`` also sets
+``rx_reset`` and ``tx_reset`` from bits 0 and 1, so a start that keeps both ports held is written as
+0x0013. A port reset never starts the test. The test does not need ``rx_clk`` or ``tx_clk`` to run.
 ``MBIST_INJECT`` inverts the expected data in the chosen memories' collars, so those memories report a
 fail, which tests the compare path. Register reads of ``LOG_DATA0`` during a test and in the two
 ``clk_core`` cycles after it copy zeros.
