@@ -6,44 +6,49 @@
 Release 1.0
 =================
 
-Release 1.0 is commit 239bd84. It was built by one ``make -j4 signoff SIGNOFF_FLAGS=--release`` in a
-clean checkout of that commit, with an empty build folder, followed by ``make handoff`` in the same
-checkout. Every figure below comes from that run unless another run is named.
+Release 1.0 is built by one ``make -j4 signoff SIGNOFF_FLAGS=--release`` in a clean checkout with an
+empty build folder, followed by ``make handoff`` in the same checkout. Three such runs were made, at
+commits 56a917d, 239bd84 and e794ab6. The last two built the same layouts (the top's final DEF has the
+MD5 prefix e4022840 in both, forwarding's 2efd3ce5), so the sign-off figures below hold for both. The
+run at 239bd84 failed one project check inside ``make signoff``; the run at e794ab6 passed every check.
 
-Run
-===
+Runs
+====
 
-.. table:: Release run
+.. table:: Clean runs
 
-   ====================  ===================================================================
-   Item                  Value
-   ====================  ===================================================================
-   commit                239bd84
-   command               ``make -j4 signoff SIGNOFF_FLAGS=--release``, then ``make handoff``
-   started               2026-12-23 17:00:56 UTC
-   ended                 2026-12-23 19:47:29 UTC
-   elapsed               2 h 46 min 33 s (``make signoff``)
-   machine               15 cores, shared with a second clean run for its first 90
-                         minutes and with CI for 25 of them
-   ====================  ===================================================================
+   ==========  ===================  ===================  ==========  ==============  ========  =======
+   Commit      Started (UTC)        Ended (UTC)          Elapsed     Sign-off        Own       Hand-off
+                                                                                     checks    files
+   ==========  ===================  ===================  ==========  ==============  ========  =======
+   e794ab6     2026-12-23 21:17:16  2026-12-23 22:31:38  1 h 14 min  PASS, 3 levels  all pass  2,442
+   239bd84     2026-12-23 17:00:56  2026-12-23 19:47:29  2 h 47 min  PASS, 3 levels  1 failed  2,442
+   56a917d     2026-12-23 15:29:18  2026-12-23 18:31:07  3 h 2 min   PASS, 3 levels  2 failed  2,444
+   ==========  ===================  ===================  ==========  ==============  ========  =======
 
-The flow repeated the working build exactly: the top's final DEF has the checksum e4022840 in both,
-and forwarding's 2efd3ce5.
-
-Verdicts
-========
-
-Each level was judged by the sign-off command with ``--release``, which compares the figures with
-runs/signoff.csv (item record) and leaves nothing open.
+The run at e794ab6 had the machine (15 cores) to itself; the two earlier runs shared it with each
+other and with CI, which accounts for most of the difference in time. Each command ended with:
 
 .. code-block:: text
 
+   e794ab6:
+   forwarding: SIGNOFF PASS forwarding: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   timekeeping: SIGNOFF PASS timekeeping: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   helsingor: SIGNOFF PASS helsingor: 31 passed; not applicable: frozen, rebuilt, faults
+   rc=0
+
+   239bd84:
    forwarding: SIGNOFF PASS forwarding: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
    timekeeping: SIGNOFF PASS timekeeping: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
    helsingor: SIGNOFF PASS helsingor: 31 passed; not applicable: frozen, rebuilt, faults
    failed: own-checks-layout
    make: *** [Makefile:130: signoff] Error 1
-   real    166m33.061s
+
+Verdicts
+========
+
+Each level was judged by the sign-off command with ``--release``, which compares the figures with
+runs/signoff.csv (item record) and leaves nothing open. The figures are the same in both runs.
 
 .. table:: Worst slack per level and mode (ns): setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 
@@ -87,48 +92,50 @@ The die of 6,165,645 um2 meets the goal of at most 6,170,000 um2.
 Project checks
 ==============
 
-Inside the run, every project check passed but one:
+In the run at e794ab6 every project check passed, with its bad inputs rejected. The figures are those
+of the run at 239bd84, where one check failed.
 
-.. table:: Project checks of the release run
+.. table:: Project checks of the clean runs
 
-   ===========================  ==========  =====================================================
-   Check                        Result      Figure
-   ===========================  ==========  =====================================================
-   check-scan                   pass        8 chains of 984 to 986 flops, 7,875 scan flops,
-                                            1,370 shift cycles
-   check-xcheck                 pass        RTL and final netlists
-   check-flat-timing            fail        4 of 6 sessions: ``summary lacks unclocked_sinks``
-   check-skew                   pass        6 of 6 sessions
-   check-utilization            pass        53.4% flat (reported, not judged)
-   check-pins                   pass        sides, slots, bonding table and pin list
-   check-mbist-faults           pass        7 of 7 memories
-   check-em                     pass        worst segment 34.5% (top VDD, Metal1); worst pad
-                                            16.176 mA (u_pad_vdd_east0) against 1,040 mA
-   check-ir-sum                 pass        VDD 0.371% + 0.171% = 0.542%; VSS 0.324% + 0.131%
-                                            = 0.455%
-   ===========================  ==========  =====================================================
+   ===========================  =======  =======  =====================================================
+   Check                        e794ab6  239bd84  Figure
+   ===========================  =======  =======  =====================================================
+   check-scan                   pass     pass     8 chains of 984 to 986 flops, 7,875 scan flops,
+                                                  1,370 shift cycles
+   check-xcheck                 pass     pass     RTL and final netlists
+   check-flat-timing            pass     fail     6 of 6 sessions (at 239bd84, 4 of 6 sessions:
+                                                  ``summary lacks unclocked_sinks``)
+   check-skew                   pass     pass     6 of 6 sessions
+   check-utilization            pass     pass     53.4% flat (reported, not judged)
+   check-pins                   pass     pass     sides, slots, bonding table and pin list
+   check-mbist-faults           pass     pass     7 of 7 memories
+   check-em                     pass     pass     worst segment 34.5% (top VDD, Metal1); worst pad
+                                                  16.176 mA (u_pad_vdd_east0) against 1,040 mA
+   check-ir-sum                 pass     pass     VDD 0.371% + 0.171% = 0.542%; VSS 0.324% + 0.131%
+                                                  = 0.455%
+   ===========================  =======  =======  =====================================================
 
-Every bad input was rejected for its planted fault. ``check-flat-timing`` and ``check-skew`` time the
-same sessions in one folder, and a check removes a session that it did not finish. The sub-make of the
-own checks ran them side by side under the jobserver of ``make -j4``, so ``check-skew`` started the
-``func`` and ``mbist`` sessions again while ``check-flat-timing`` was reading them, and
-``check-flat-timing`` found their summaries half written. The same fault, with time-outs, struck the
-clean run at 56a917d (below). Commit 56fa056 runs the own checks one at a time (``-j1``).
-
-After ``make signoff`` had ended, ``check-flat-timing`` and ``check-skew`` were run alone in the same
-checkout (session folder emptied first, 19:34 to 19:44 UTC). Both pass:
+Flat timing in the run at e794ab6:
 
 .. code-block:: text
 
-   mode   corner            setup_ns   fail   hold_ns   fail
-   func   slow_1p08V_125C      0.366      0     0.141      0
-   func   fast_1p32V_m40C      2.244      0     0.026      0
-   mbist  slow_1p08V_125C      0.366      0     0.141      0
-   mbist  fast_1p32V_m40C      2.244      0     0.026      0
-   shift  slow_1p08V_125C     12.390      0     0.141      0
-   shift  fast_1p32V_m40C     17.582      0     0.020      0
+   mode   corner            setup_ns   fail   hold_ns   fail unconstr unclocked unannot runtime_s
+   func   slow_1p08V_125C      0.366      0     0.141      0        0         0       0       185
+   func   fast_1p32V_m40C      2.244      0     0.026      0        0         0       0       158
+   mbist  slow_1p08V_125C      0.366      0     0.141      0        0         0       0       169
+   mbist  fast_1p32V_m40C      2.244      0     0.026      0        0         0       0       171
+   shift  slow_1p08V_125C     12.390      0     0.141      0        0         0       0        21
+   shift  fast_1p32V_m40C     17.582      0     0.020      0        0         0       0        21
    flat_timing: 6 passed, 0 failed
    skew: 6 passed, 0 failed
+
+At 239bd84 ``check-flat-timing`` failed. It and ``check-skew`` time the same sessions in one folder, and a
+check removes a session that it did not finish. The sub-make of the own checks ran them side by side
+under the jobserver of ``make -j4``, so ``check-skew`` started the ``func`` and ``mbist`` sessions again
+while ``check-flat-timing`` was reading them, and ``check-flat-timing`` found their summaries half
+written. The same fault, with time-outs, struck the clean run at 56a917d (below). Commit 56fa056 runs
+the own checks one at a time (``-j1``), and the run at e794ab6 is the first whole clean run with it.
+Run alone in the 239bd84 checkout after ``make signoff``, both checks had passed with the figures above.
 
 At the slow corner in ``func`` the partitions' registers are clocked later than the top's: the means
 lie 0.649 ns (forwarding) and 0.704 ns (timekeeping) after the top's registers, whose own arrivals
@@ -137,7 +144,8 @@ span 2.181 to 3.054 ns from the pad. Timing meets with this offset, flat and at 
 Hand-off
 ========
 
-``make handoff`` ran in the release checkout after ``make signoff`` (19:48 to 19:53 UTC, 5 min 20 s):
+``make handoff`` ran in each checkout after ``make signoff``: at e794ab6 from 22:40 to 22:43 UTC
+(2 min 59 s), ``handoff: 2442 files, commit e794ab66e225, tree clean``, and at 239bd84 in 5 min 20 s,
 ``handoff: 2442 files, commit 239bd8438030, tree clean``. It holds the chip GDS with seal ring and fill
 and each partition's GDS, LEF of each level, each partition's Liberty at the three corners (each
 written in a session of its own; forwarding's ``clk_core`` to ``bist_fail[0]`` falls 2.052, 1.325,
@@ -158,14 +166,35 @@ doc/pin_list.csv) and the reports. The memory test report:
    memory test: 7 of 7 memories pass
 
 The timing tables of the documents (doc/tables, ``make report-tables RUN=release-1.0``) were written
-from this run's sign-off folders in the same checkout; rows R4 and R9 of the design review cite them.
-The tables were generated after the hand-off, so the checkout differs from the commit only there.
+from the sign-off folders of the run at 239bd84 in its checkout; rows R4 and R9 of the design review
+cite them. The tables were generated after the hand-off, so that checkout differs from its commit only
+there. The run at e794ab6 built the same layouts and gave the same sign-off figures.
+
+Recorded figures
+================
+
+runs/signoff.csv was written again by ``signoff run signoff/LEVEL.toml --record`` on each level in the
+e794ab6 checkout after its hand-off (22:44 to 23:08 UTC, each with its own ``--out``; SIGNOFF PASS on
+each level). The partitions' figures did not change. The top's had been recorded on the close-3
+layout, before the ECO's second round, and now read the release layout:
+
+.. table:: Recorded figures of helsingor
+
+   ======================  ==========  ==========
+   Figure                  close-3     release
+   ======================  ==========  ==========
+   setup slack (ns)        +0.277      +0.224
+   hold slack (ns)         +0.019      +0.074
+   cell area (um2)         255,422     256,291
+   wire length (um)        920,397     926,101
+   power (mW)              69.30       69.33
+   ======================  ==========  ==========
 
 Clean run at commit 56a917d
 ===========================
 
 A first clean run, at commit 56a917d with the close-3 top layout, started at 15:29:18 UTC and ended
-at 18:31:07 UTC (3 h 2 min, beside this run and CI). It gave SIGNOFF PASS with ``--release`` at all
+at 18:31:07 UTC (3 h 2 min, beside the run at 239bd84 and CI). It gave SIGNOFF PASS with ``--release`` at all
 three levels, with the same figures as runs/signoff.csv (setup +0.277 ns and hold +0.019 ns at the
 top). Its flat timing then failed (runs/close-4.rst), which commit 239bd84 mended. Within that
 ``make signoff``, ``check-flat-timing`` and ``check-skew`` ran side by side on the same session

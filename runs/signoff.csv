@@ -15,19 +15,19 @@ forwarding,timed_endpoints,10656
 forwarding,wire_length_um,814724
 helsingor,bench_dedup_cycles_per_msg,8
 helsingor,bench_mbist_cycles,5143
-helsingor,cell_area_um2,255422
+helsingor,cell_area_um2,256291
 helsingor,core_area_um2,2.99969e+06
 helsingor,die_area_um2,6.16565e+06
 helsingor,excepted_endpoints,11011
 helsingor,exceptions,22
-helsingor,hold_slack_ns,0.018646
+helsingor,hold_slack_ns,0.073729
 helsingor,max_delays_ns,77.518
 helsingor,period_ns,7.518
-helsingor,power_mw,69.2989
-helsingor,setup_slack_ns,0.277021
+helsingor,power_mw,69.3304
+helsingor,setup_slack_ns,0.22423
 helsingor,synth_cells,9351
 helsingor,timed_endpoints,15209
-helsingor,wire_length_um,920397
+helsingor,wire_length_um,926101
 timekeeping,bench_dedup_cycles_per_msg,8
 timekeeping,bench_mbist_cycles,5143
 timekeeping,cell_area_um2,569404
