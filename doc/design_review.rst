@@ -59,7 +59,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
        shares its functional clock net, and the mux switches only while the port is idle.
      - ``mbist`` timing at both corners, open until the run lands. Bench run mbist with link clocks
        running and stopped
-     - closed: ``mbist`` timing meets at every corner in the clean run of release 1.0 at commit 239bd84, worst setup
+     - closed: ``mbist`` timing meets at every corner in release 1.0 (commit 8d18f5d), worst setup
        +0.224 ns (slow) and hold +0.106 ns (fast); the link sides of the RX and TX FIFOs meet with
        +1.510 and +1.025 ns of setup and +0.107 and +0.193 ns of hold (table below); bench run mbist
        passes
@@ -105,7 +105,7 @@ each is listed with its fix and the run that covers it. Bench runs are those of 
      - ``tx_credit`` is an output launched on ``tx_clk`` and timed with ``tx_data`` against
        ``tx_clk_out``. ``rx_credit`` is an input captured on ``rx_clk`` under the west budget.
      - ``func`` timing of ``tx_credit`` at both corners, open until the run lands. Bench run resets
-     - closed: in the clean run of release 1.0 at commit 239bd84 ``tx_credit`` meets in ``func`` with +1.345 ns of
+     - closed: in release 1.0 (commit 8d18f5d) ``tx_credit`` meets in ``func`` with +1.345 ns of
        setup (slow) and +0.961 ns of hold (fast), and the egress bundle with +0.879 and +0.900 ns
        (table below); bench run resets passes
    * - R10

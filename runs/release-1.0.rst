@@ -6,11 +6,14 @@
 Release 1.0
 =================
 
-Release 1.0 is built by one ``make -j4 signoff SIGNOFF_FLAGS=--release`` in a clean checkout with an
-empty build folder, followed by ``make handoff`` in the same checkout. Three such runs were made, at
-commits 56a917d, 239bd84 and e794ab6. The last two built the same layouts (the top's final DEF has the
-MD5 prefix e4022840 in both, forwarding's 2efd3ce5), so the sign-off figures below hold for both. The
-run at 239bd84 failed one project check inside ``make signoff``; the run at e794ab6 passed every check.
+Release 1.0 is commit 8d18f5d. It was built by one ``make -j4 signoff SIGNOFF_FLAGS=--release`` in a
+clean checkout of that commit with an empty build folder, followed by ``make handoff`` in the same
+checkout, and every sign-off and project check passed. Four such runs were made, at commits 56a917d,
+239bd84, e794ab6 and 8d18f5d. The commits after 239bd84 change only the Makefile's order of the own
+checks, documents and runs/signoff.csv, and the last three runs built the same layouts (the top's final
+DEF has the MD5 prefix e4022840 in each and forwarding's 2efd3ce5; timekeeping's is 9a46ed40 at e794ab6
+and 8d18f5d and was not taken at 239bd84), so the sign-off figures below hold for all three. The
+sign-off figures of the runs at e794ab6 and 8d18f5d differ only in the RTL simulation's run time. The run at 239bd84 failed one project check inside ``make signoff``.
 
 Runs
 ====
@@ -21,15 +24,23 @@ Runs
    Commit      Started (UTC)        Ended (UTC)          Elapsed     Sign-off        Own       Hand-off
                                                                                      checks    files
    ==========  ===================  ===================  ==========  ==============  ========  =======
+   8d18f5d     2026-12-23 23:09:49  2026-12-24 00:23:09  1 h 13 min  PASS, 3 levels  all pass  2,442
    e794ab6     2026-12-23 21:17:16  2026-12-23 22:31:38  1 h 14 min  PASS, 3 levels  all pass  2,442
    239bd84     2026-12-23 17:00:56  2026-12-23 19:47:29  2 h 47 min  PASS, 3 levels  1 failed  2,442
    56a917d     2026-12-23 15:29:18  2026-12-23 18:31:07  3 h 2 min   PASS, 3 levels  2 failed  2,444
    ==========  ===================  ===================  ==========  ==============  ========  =======
 
-The run at e794ab6 had the machine (15 cores) to itself; the two earlier runs shared it with each
-other and with CI, which accounts for most of the difference in time. Each command ended with:
+The run at e794ab6 had the machine (15 cores) to itself, and the run at 8d18f5d shared it with CI for
+its first six minutes; the two earlier runs shared it with each other and with CI, which accounts for
+most of the difference in time. Each command ended with:
 
 .. code-block:: text
+
+   8d18f5d:
+   forwarding: SIGNOFF PASS forwarding: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   timekeeping: SIGNOFF PASS timekeeping: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   helsingor: SIGNOFF PASS helsingor: 31 passed; not applicable: frozen, rebuilt, faults
+   rc=0
 
    e794ab6:
    forwarding: SIGNOFF PASS forwarding: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
@@ -48,7 +59,9 @@ Verdicts
 ========
 
 Each level was judged by the sign-off command with ``--release``, which compares the figures with
-runs/signoff.csv (item record) and leaves nothing open. The figures are the same in both runs.
+runs/signoff.csv (item record) and leaves nothing open. The figures are the same in the runs at
+239bd84, e794ab6 and 8d18f5d. At 8d18f5d the record item compared them with the figures recorded on
+the same layouts (below) and passed at every level.
 
 .. table:: Worst slack per level and mode (ns): setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 
@@ -92,13 +105,14 @@ The die of 6,165,645 um2 meets the goal of at most 6,170,000 um2.
 Project checks
 ==============
 
-In the run at e794ab6 every project check passed, with its bad inputs rejected. The figures are those
-of the run at 239bd84, where one check failed.
+In the runs at 8d18f5d and e794ab6 every project check passed, with its bad inputs rejected, and gave
+the figures below. The run at 239bd84 gave the same figures, with one check failed.
 
 .. table:: Project checks of the clean runs
 
    ===========================  =======  =======  =====================================================
-   Check                        e794ab6  239bd84  Figure
+   Check                        8d18f5d  239bd84  Figure
+                                e794ab6
    ===========================  =======  =======  =====================================================
    check-scan                   pass     pass     8 chains of 984 to 986 flops, 7,875 scan flops,
                                                   1,370 shift cycles
@@ -115,7 +129,7 @@ of the run at 239bd84, where one check failed.
                                                   = 0.455%
    ===========================  =======  =======  =====================================================
 
-Flat timing in the run at e794ab6:
+Flat timing in the run at 8d18f5d (the run at e794ab6 printed the same slacks):
 
 .. code-block:: text
 
@@ -144,7 +158,8 @@ span 2.181 to 3.054 ns from the pad. Timing meets with this offset, flat and at 
 Hand-off
 ========
 
-``make handoff`` ran in each checkout after ``make signoff``: at e794ab6 from 22:40 to 22:43 UTC
+``make handoff`` ran in each checkout after ``make signoff``: at 8d18f5d from 00:23 to 00:26 UTC
+(2 min 51 s), ``handoff: 2442 files, commit 8d18f5d39fc4, tree clean``, at e794ab6 from 22:40 to 22:43 UTC
 (2 min 59 s), ``handoff: 2442 files, commit e794ab66e225, tree clean``, and at 239bd84 in 5 min 20 s,
 ``handoff: 2442 files, commit 239bd8438030, tree clean``. It holds the chip GDS with seal ring and fill
 and each partition's GDS, LEF of each level, each partition's Liberty at the three corners (each
@@ -165,10 +180,10 @@ doc/pin_list.csv) and the reports. The memory test report:
    6   delay samples     pass       A_DOUT[31] stuck at 1  1000000      5143  pass
    memory test: 7 of 7 memories pass
 
-The timing tables of the documents (doc/tables, ``make report-tables RUN=release-1.0``) were written
-from the sign-off folders of the run at 239bd84 in its checkout; rows R4 and R9 of the design review
-cite them. The tables were generated after the hand-off, so that checkout differs from its commit only
-there. The run at e794ab6 built the same layouts and gave the same sign-off figures.
+The timing tables of the documents (doc/tables, ``make report-tables RUN=release-1.0``) were first
+written from the sign-off folders of the run at 239bd84; written again from those of the run at
+8d18f5d in its checkout after the hand-off, they came out unchanged. Rows R4 and R9 of the design
+review cite them.
 
 Recorded figures
 ================

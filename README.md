@@ -10,14 +10,14 @@ with seven SRAMs, at 133 MHz.
 
 ![Chip layout](runs/pictures/helsingor_chip.png)
 
-The picture is rendered from the finished chip GDS of the clean run at 239bd84 (`make picture-chip`; the run at e794ab6 built the same layout): the
+The picture is rendered from the finished chip GDS of the clean run at 239bd84 (`make picture-chip`), whose layout release 1.0 built again: the
 pad ring with its bond pads and seal ring, forwarding north and timekeeping south, the two FIFO memories
 stacked near the east end of the band between them, and the top's cells and grid.
 
-**Status: signed off, with two open items of the project's own.** One
-`make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit e794ab6 gave SIGNOFF PASS at
+**Status: release 1.0 (commit 8d18f5d) is signed off, with two open items of the project's own.** One
+`make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 8d18f5d gave SIGNOFF PASS at
 `forwarding`, `timekeeping` and `helsingor` (die area goal included) and passed every project check, in
-1 h 14 min, and `make handoff` in that checkout built every hand-off view (runs/release-1.0.rst). Still
+1 h 13 min, and `make handoff` in that checkout built every hand-off view (runs/release-1.0.rst). Still
 open in signoff/pending: the logic is 4.4% above the cell estimate, and the grid generator left out 64
 vias at the FIFO macros' strap edges (both supplies pass the sign-off grid check).
 
@@ -34,32 +34,32 @@ specification, section 9.4:
 
 Each figure names the run that gave it; runs/ holds the records and the commit of each, and
 runs/signoff.csv the sign-off command's recorded figures, recorded with `--record` on the layouts
-that a clean `make signoff` built at commit e794ab6 (runs/release-1.0.rst). Timing is the sign-off command's, on its
+that a clean `make signoff` built at commit e794ab6, which release 1.0 repeated (runs/release-1.0.rst). Timing is the sign-off command's, on its
 own parasitics, at the slow corner (1.08 V, 125 C) for setup and at every corner for hold, with 5%
-derates and the specification's uncertainties. The clean runs are recorded in runs/release-1.0.rst.
+derates and the specification's uncertainties. Release 1.0 is commit 8d18f5d (runs/release-1.0.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, every level | SIGNOFF PASS | SIGNOFF PASS with `--release` at forwarding, timekeeping and helsingor | clean run, e794ab6 |
-| clk_core, forwarding | 7.518 ns (133 MHz) | +0.309 ns setup, +0.052 ns hold | clean run, e794ab6 |
-| clk_core, timekeeping | 7.518 ns | +0.275 ns setup, +0.022 ns hold | clean run, e794ab6 |
-| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | +0.224 ns setup (slow), +0.074 ns hold (shift, fast); every check passes | clean run, e794ab6 |
-| Flat timing, all levels linked | no negative slack in any mode at slow and fast | passes in every mode: setup +0.366 ns, hold +0.020 ns (`check-flat-timing`, own extraction) | clean run, e794ab6 |
-| Die area | at most 6,170,000 um2 | 6,165,645 um2 (2,154.7 x 2,861.5 um) | clean run, e794ab6 |
+| Sign-off, every level | SIGNOFF PASS | SIGNOFF PASS with `--release` at forwarding, timekeeping and helsingor | release 1.0, 8d18f5d |
+| clk_core, forwarding | 7.518 ns (133 MHz) | +0.309 ns setup, +0.052 ns hold | release 1.0, 8d18f5d |
+| clk_core, timekeeping | 7.518 ns | +0.275 ns setup, +0.022 ns hold | release 1.0, 8d18f5d |
+| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | +0.224 ns setup (slow), +0.074 ns hold (shift, fast); every check passes | release 1.0, 8d18f5d |
+| Flat timing, all levels linked | no negative slack in any mode at slow and fast | passes in every mode: setup +0.366 ns, hold +0.020 ns (`check-flat-timing`, own extraction) | release 1.0, 8d18f5d |
+| Die area | at most 6,170,000 um2 | 6,165,645 um2 (2,154.7 x 2,861.5 um) | release 1.0, 8d18f5d |
 | Logic cells, all levels | about 32,000 | 33,412 (+4.4%) at CANDIDATES = 4, the smallest accepted (signoff/pending) | close-2 (RTL frozen since) |
-| Core utilization at RTL freeze, 1.5 aspect | 53% | 53.4% flat on the routed layouts (`check-utilization`) | clean run, e794ab6 |
-| Dedup rate | at most 8 core cycles per message | 8.000 | clean run, e794ab6 |
-| Memory test, all seven memories | at most 20,000 cycles | 5,143; a stuck bit planted in each macro in turn fails exactly that macro, started at reset and from SPI (`check-mbist-faults`) | clean run, e794ab6 |
-| Coverage, lines and branches | 90% on each level | 100% lines and 100% branches on each level | clean run, e794ab6 |
-| Mutants caught (bar 26 of 30, 14 of 20) | each level | forwarding 28 and 19, timekeeping 27 and 16, helsingor 27 and 17 | clean run, e794ab6 |
-| Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | VDD 0.371% top + 0.171% forwarding = 0.542%; VSS 0.324% + 0.131% = 0.455% (`check-ir-sum`); each level within its share | clean run, e794ab6 |
-| DC current density | DC EM limits met | worst grid segment 34.5% of its DC limit (top VDD, Metal1); worst supply pad 16.176 mA against 1,040 mA (`check-em`) | clean run, e794ab6 |
-| Clock skew and insertion across levels | reported per level (`check-skew`) | clk_core at slow, func: top registers 2.181 to 3.054 ns from the pad, forwarding's mean 0.649 ns and timekeeping's 0.704 ns after the top's; skew 1.895 ns latest late less earliest early (`check-skew`, 6 of 6 sessions) | clean run, e794ab6 |
-| Signals on Metal1 to Metal5 | met | met on every level; the top's ports sit on their pad cells' Metal5 pins (routing check passes) | clean run, e794ab6 |
-| DRC, LVS | clean | clean on every level, the finished chip included | clean run, e794ab6 |
-| Seal ring and fill | present | seal ring inside the die; every density within its range | clean run, e794ab6 |
-| Scan | 8 chains within 10% | 984 to 986 flops per chain, 7,875 scan flops, traced through all three netlists and shifted in 1,370 cycles (`check-scan`) | clean run, e794ab6 |
-| Pins and bonding table | interface specification | pad sides and slots, bonding table and pin list agree with the layout (`check-pins`) | clean run, e794ab6 |
+| Core utilization at RTL freeze, 1.5 aspect | 53% | 53.4% flat on the routed layouts (`check-utilization`) | release 1.0, 8d18f5d |
+| Dedup rate | at most 8 core cycles per message | 8.000 | release 1.0, 8d18f5d |
+| Memory test, all seven memories | at most 20,000 cycles | 5,143; a stuck bit planted in each macro in turn fails exactly that macro, started at reset and from SPI (`check-mbist-faults`) | release 1.0, 8d18f5d |
+| Coverage, lines and branches | 90% on each level | 100% lines and 100% branches on each level | release 1.0, 8d18f5d |
+| Mutants caught (bar 26 of 30, 14 of 20) | each level | forwarding 28 and 19, timekeeping 27 and 16, helsingor 27 and 17 | release 1.0, 8d18f5d |
+| Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | VDD 0.371% top + 0.171% forwarding = 0.542%; VSS 0.324% + 0.131% = 0.455% (`check-ir-sum`); each level within its share | release 1.0, 8d18f5d |
+| DC current density | DC EM limits met | worst grid segment 34.5% of its DC limit (top VDD, Metal1); worst supply pad 16.176 mA against 1,040 mA (`check-em`) | release 1.0, 8d18f5d |
+| Clock skew and insertion across levels | reported per level (`check-skew`) | clk_core at slow, func: top registers 2.181 to 3.054 ns from the pad, forwarding's mean 0.649 ns and timekeeping's 0.704 ns after the top's; skew 1.895 ns latest late less earliest early (`check-skew`, 6 of 6 sessions) | release 1.0, 8d18f5d |
+| Signals on Metal1 to Metal5 | met | met on every level; the top's ports sit on their pad cells' Metal5 pins (routing check passes) | release 1.0, 8d18f5d |
+| DRC, LVS | clean | clean on every level, the finished chip included | release 1.0, 8d18f5d |
+| Seal ring and fill | present | seal ring inside the die; every density within its range | release 1.0, 8d18f5d |
+| Scan | 8 chains within 10% | 984 to 986 flops per chain, 7,875 scan flops, traced through all three netlists and shifted in 1,370 cycles (`check-scan`) | release 1.0, 8d18f5d |
+| Pins and bonding table | interface specification | pad sides and slots, bonding table and pin list agree with the layout (`check-pins`) | release 1.0, 8d18f5d |
 
 Misses and open items, each with its figure, are listed in signoff/pending. Checks written by the
 project are listed in the specification, section 15.6.
