@@ -76,7 +76,7 @@ unconnected supplies), placement and timing views of `timekeeping`, synthesis of
 floorplan check on the placed partition, the floorplan and CI checks on bad inputs that they must
 reject (tests/cases/), the project's checks that need no layout (the four-state reset simulation of the
 RTL and the bad inputs of the current-density, IR-sum, utilization and reset checks), and the reference
-model's self-test. The last line reads `N passed, N failed`; a whole run took about 6 minutes (13 passed, 0 failed at commit ad528a0); at commit f956839, on a machine loaded with two clean sign-off runs, 25 minutes 39 seconds (13 passed, 0 failed).
+model's self-test. The last line reads `N passed, N failed`; a whole run from a fresh clone took 5 minutes 45 seconds at commit 3cb1d7b (13 passed, 0 failed), and 25 minutes 39 seconds at commit f956839 on a machine loaded with two clean sign-off runs.
 
     make -j4 signoff
 
