@@ -271,11 +271,12 @@ more than 52 sequences apart are therefore both forwarded. ``DEDUP_CONTROL.drop_
 every message while the windows are still updated.
 
 Each sequence is forwarded exactly once when every copy arrives no more than 52 sequences behind and no
-more than 971 ahead of the newest sequence of its channel on either plane. A channel that is silent on
-both planes for 1,024 sequences or more, or whose sender restarts its sequence, breaks the second bound.
-Its next message then reads as an old one, and it and the messages that follow are dropped until the
-sequence comes back to within 52 below the old head, up to 972 messages when they arrive in order. Only a
-memory test clears the windows sooner.
+more than 971 ahead of the newest sequence of its channel on either plane. A channel whose sequence moves
+on by 1,024 or more while it is silent on both planes, or whose sender restarts its sequence, breaks the
+second bound. Its next message can then read as an old one, and it and the messages that follow are
+dropped until the sequence passes the old head. Behind a full window, with the messages in order, that is
+up to 1,025 messages: 972 that read as old and 53 that the window has seen. Only a memory test clears the
+windows sooner.
 
 The duplicate drop takes one message per eight ``clk_core`` cycles (16.6 million messages a second),
 above the 14.3 million that the ingress link can deliver. Its verdict is written back within eight

@@ -22,91 +22,163 @@ separately and run on ``clk_core`` alone, so every clock-domain crossing and eve
 the top level. The top instantiates them as ``u_forwarding`` and ``u_timekeeping`` with no parameter
 override.
 
-The units are listed below with their planned sizes. Sizes are synthesis estimates in IHP standard cells,
-without buffers and tie cells.
+The units are listed below with the size planned for each and the size that synthesis gave. Sizes
+are logic cells of the IHP standard-cell library, without buffers and tie cells.
 
-.. list-table:: Units and planned sizes
+.. list-table:: Units and sizes
    :header-rows: 1
-   :widths: 12 18 46 12 8
+   :widths: 12 18 40 12 9 9
 
    * - Level
      - Unit
      - Function
      - Memories
+     - Planned
      - Cells
    * - helsingor
      - link_rx
      - beat capture, framing and CRC check, commit or discard, arrival count
      - RX FIFO
      - 1,500
+     - 1,522
    * - helsingor
      - link_tx
      - egress credits, CRC generation, residence correction, forwarded clock
      - TX FIFO
      - 1,300
+     - 1,958
    * - helsingor
      - FIFO control
      - Gray-coded pointers, credit crossings, arrival time, port reset handshakes
      -
      - 900
+     - 3,377
    * - helsingor
      - SPI slave, register bank
      - SPI mode 0 slave, request crossing into ``clk_core``, top registers, interrupts
      -
      - 2,300
+     - 871
    * - helsingor
      - memory test
      - March C- sequencer and the collars of the two FIFO macros
      -
      - 1,500
+     - 536
    * - helsingor
      - clock, reset, test
-     - reset synchronizers, test clock muxes, scan access on the link pins
+     - reset synchronizers, test and memory clock muxes, scan access on the link pins
      -
      - 500
+     - 94
    * - forwarding
      - dedup
      - sequence windows per channel and plane, read-compare-write
      - 2 x 256x64
      - 3,500
+     - 1,903
+   * - forwarding
+     - message buffer
+     - message assembly, output buffer, pacing of the stream to timekeeping
+     -
+     -
+     - 528
    * - forwarding
      - log
      - 256 forwarded messages with arrival time, SPI readout
      - 2 x 256x64
      - 1,500
+     - 544
    * - forwarding
      - collars, registers
-     - four memory test collars, counters, configuration
+     - four memory test collars, counters, configuration, port registers
      -
      - 2,000
+     - 1,516
    * - timekeeping
      - link_delay
      - probes to 16 links, 16 samples per link, filter, asymmetry
      - 1 x 256x32
      - 3,500
+     - 3,373
    * - timekeeping
      - stamping
      - arrival correction, restamp per destination link
      -
      - 1,500
+     - 4,386
    * - timekeeping
      - gm_select
      - candidate table in flops, ranking, failover
      -
      - 6,800
+     - 2,810
    * - timekeeping
      - servo
      - 96-bit time accumulator, PI loop, holdover average, PPS
      -
      - 4,200
+     - 9,973
    * - timekeeping
      - registers, collar
-     - configuration and status, one memory test collar
+     - configuration and status, port registers, one memory test collar
      -
      - 1,000
+     - 1,421
 
-The top level holds about 8,000 cells, forwarding 7,000 and timekeeping 17,000, for a total of about
-32,000. The candidate table dominates timekeeping and is sized by the parameter of section 12.
+The planned sizes are the estimates made before synthesis. The flow synthesizes the partitions flat, so
+the measured sizes come from a second synthesis of every level with the same script and settings and
+the units' boundaries kept (run size-2 at commit 9108625, ``make unit-cells``). The top is synthesized
+with its hierarchy kept in the flow itself. The totals of each level are listed below.
+
+.. table:: Logic cells by level
+
+   ===========  =======  ==============  ============
+   Level        Planned  Flow synthesis  Sum of units
+   ===========  =======  ==============  ============
+   helsingor    8,000    8,358           8,358
+   forwarding   7,000    4,208           4,491
+   timekeeping  17,000   20,846          21,963
+   all levels   32,000   33,412          34,812
+   ===========  =======  ==============  ============
+
+The chip is built from the flow's synthesis. It gave 33,412 cells in run close-2, 1,412 (4.4%) above the
+estimate of about 32,000, and the same count for every level in run size-2. Each unit of the second
+synthesis is mapped apart from its neighbours, while the flat synthesis optimizes across their
+boundaries, so the units sum to 1,400 cells (4.2%) more than the flat count. The difference is 283
+cells (6.7%) in forwarding and 1,117 (5.4%) in timekeeping.
+
+Of the planned units, link_rx and link_delay lie within 4% of their plans. The others differ for the
+reasons below.
+
+At the top level, FIFO control differs most. Each side takes its link clock's 32-bit cycle count across
+in Gray code, and the reader turns a message's residence in the RX FIFO into nanoseconds and subtracts
+it from a 64-bit sample of the time to give the 64-bit arrival time. link_tx keeps the 32-bit tx_clk
+count in Gray code as well, takes the router's 16-bit egress credit count across, and adds a 64-bit
+residence to each timed message, 16 bits a beat. The register bank holds only the twelve top registers,
+since each partition keeps its registers in a unit of its own. The macros have their own test ports, so
+a collar only registers the command bus, writes one background bit across the word and compares the
+read word with it (57 cells at a 32-bit port), and a single sequencer of 300 cells serves all seven
+memories. The scan chains are inserted by the flow after synthesis, which leaves clock, reset and test
+with the reset synchronizers and stages, the clock muxes and the scan output muxes on ``tx_data``.
+
+In forwarding, the windows of dedup are held in its two macros, one 64-bit word per channel in each, and
+a single read-compare-write pipeline serves every channel at one message per eight cycles. The log keeps
+its entries in two macros as well. Its logic is the write index and count, the copy sequence and a
+128-bit holding register, and the readout lies with the registers. Message assembly, the output buffer
+and the pacing of the stream form the message buffer, which the plan did not list as a unit. Each of the
+four collars compares a 64-bit word in 149 cells, and the registers hold four counters (two of 16 bits
+and two of 32), two configuration registers and the log readout.
+
+In timekeeping, stamping holds a queue of three 97-bit message records and a working record, 388 flops,
+so that messages keep arriving while the restamped copies of an earlier one are sent. It adds origin and
+delay less arrival in 64 bits over two cycles, with a 48-bit round trip for probe responses and a 65-bit
+departure stamp. The servo holds two 32 x 16 multipliers for the proportional and integral terms, each
+working four bits a cycle in carry-save form over 48 bits, beside the 96-bit time accumulator with its
+step adders and the PPS generator with five 64-bit adders. The plan sized gm_select at the default depth
+of eight candidates, and it has four, at about 700 cells an entry (section 12). The registers hold sixteen
+16-bit configuration registers, and the partition's port registers and its stage of the time to the top
+are counted with them, 196 flops with the 64-bit arrival among them.
 
 2 Clocks and Modes
 ==================
@@ -655,7 +727,7 @@ levels. The derivation is listed below.
    ==================================================  ==================
    Quantity                                            Value
    ==================================================  ==================
-   standard cells, about 32,000 at 20.3 um2            650,000 um2
+   standard cells, about 32,000 estimated at 20.3 um2  650,000 um2
    macros, 4 x 93,181 + 49,489 + 2 x 96,267            614,744 um2
    core at 53% utilization                             2,386,000 um2
    core width, square root of area / 1.5               1,260 um
@@ -668,6 +740,9 @@ levels. The derivation is listed below.
 
 The die height exceeds the pad-limited height by only 70 um. If the first synthesis gives a smaller area,
 the height is set by the west and east pads and the core is at least 1,820 um tall.
+
+Synthesis gave 33,412 logic cells, 4.4% more than the estimate (section 1). The outline at RTL freeze is
+derived from the cell area of the signed-off layouts (section 9.4).
 
 9.2 Regions
 -----------
@@ -682,10 +757,10 @@ own macros and cells at about 60% of its area, as listed below.
    ===============  ==============  ========================================  ===========
    west strip       100 x 1,890     link_rx capture flops and spine           16%
    east strip       100 x 1,890     link_tx launch flops                      14%
-   forwarding       1,060 x 810     four 256x64 macros, 7,000 cells           60%
+   forwarding       1,060 x 810     four 256x64 macros, 7,000 cells planned   60%
    middle band      1,060 x 460     two FIFO macros, FIFO control, SPI,       59%
                                     register bank, memory test sequencer
-   timekeeping      1,060 x 620     one 256x32 macro, 17,000 cells            60%
+   timekeeping      1,060 x 620     one 256x32 macro, 17,000 cells planned    60%
    ===============  ==============  ========================================  ===========
 
 The edge strips are set by the port budgets of section 8 and not by their area. forwarding sits in the
@@ -826,14 +901,18 @@ run place-2 at commit bb6646f) are listed below, without buffers and tie cells.
    ==========  ===========  ===========  ===========  ===========
 
 Each entry costs about 700 cells. Even at the smallest accepted depth the chip lies 1,781 cells (5.6%)
-above the planned 32,000, so ``CANDIDATES`` is set to 4, the value nearest the estimate. The excess comes
-from stamping (3,400 cells against 1,500 planned, for its three-message queue) and the servo (6,100
-against 4,200, for two multipliers that take a sample every six cycles), while forwarding lies 2,800
-below its plan. Because the top passes no parameter, the value is set in the partition's default alone.
+above the planned 32,000, so ``CANDIDATES`` is set to 4, the value nearest the estimate. Because the top
+passes no parameter, the value is set in the partition's default alone.
 
 Mapping timekeeping and the top with ABC's speed script to close timing (run place-2, commit e319882)
 moved the counts to 4,220 for forwarding, 20,846 for timekeeping and 8,032 for the top, 33,098 in all,
-3.4% above the estimate.
+3.4% above the estimate. Run close-2 gave 4,208, 20,846 and 8,358, 33,412 in all, 4.4% above the
+estimate, and the RTL has not changed since. Run size-2 at commit 9108625 gave the same counts. With the
+parameter at the bottom of its range the excess stays, and section 1 gives the measured size of every
+unit beside its plan. The excess comes from stamping (4,386 cells against 1,500 planned, for its queue of
+three message records) and the servo (9,973 against 4,200, for its two multipliers, the 96-bit time
+accumulator and the PPS generator). With four entries, gm_select lies 3,990 below its plan, and
+forwarding lies 2,792 below its own.
 
 13 Decisions
 ============
@@ -980,7 +1059,8 @@ The rule holds within two bounds, given here at the chip's size: a copy arrives 
 behind the newest sequence of its channel on either plane, and at most 971 ahead. Widening either bound
 by one, or removing the other plane's invalidation, gives a counterexample. Beyond the reorder bound, two
 copies more than 52 apart are both forwarded, as the interface states. Beyond the gap bound, a jump of
-1,024 or more reads as an old message and up to 972 messages are dropped. A channel silent on both
+1,024 or more reads as an old message, and up to 1,025 messages are dropped, 972 that read as old and
+53 that the window has seen (run interface-figures). A channel silent on both
 planes for that long, or a sender that restarts its sequence, reaches this case. It is a stated
 limitation (Interface Specification, section 6.1), and only a memory test clears the windows.
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# reports.mk: exception and port bundle reports of sign-off runs
+# reports.mk: sign-off run reports and unit cell counts
 # ============================================================================
 
 REPORT_RUN_forwarding  ?= build/signoff/forwarding
@@ -14,13 +14,14 @@ REPORT_MOVED           ?=
 REPORT_ROOT            ?=
 REPORT_TABLES          ?= doc/tables
 RUN                    ?=
+UNIT_BUILD             ?= build/size
 
 REPORT_PLACES     = $(foreach pair,$(REPORT_MOVED),--moved $(pair)) $(if $(REPORT_ROOT),--root $(REPORT_ROOT))
 REPORT_EXCEPTIONS = python3 scripts/report_exceptions.py --out $(REPORT_BUILD) --jobs $(REPORT_JOBS) $(REPORT_PLACES)
 REPORT_BUNDLE     = python3 scripts/report_bundles.py --out $(REPORT_BUILD) --jobs $(REPORT_JOBS) $(REPORT_PLACES)
 REPORT_TABLE      = python3 scripts/report_tables.py
 
-.PHONY: report-exceptions report-bundles report-tables
+.PHONY: report-exceptions report-bundles report-tables unit-cells
 .PHONY: report-exceptions-bad-input report-bundles-bad-input report-tables-bad-input
 
 # ----------------------------------------------------------------------------
@@ -49,6 +50,15 @@ report-tables:
 	    --run $(REPORT_RUN_$(level)) $(if $(filter helsingor,$(level)),,--partition) &&) true
 	$(REPORT_TABLE) --run-name $(RUN) --exceptions $(REPORT_BUILD)/exceptions.json --out $(REPORT_TABLES) \
 	    $(foreach level,$(REPORT_LEVELS),--bundles $(level)=$(REPORT_BUILD)/bundles_$(level)/bundles.json)
+
+# ----------------------------------------------------------------------------
+# Logic cells by unit
+# ----------------------------------------------------------------------------
+# Every level synthesized as the flow does and again with its units'
+# boundaries kept, the tables written to UNIT_BUILD, as in RUN=size-2.
+unit-cells:
+	@test -n "$(RUN)" || { echo "unit-cells: name the run, as in RUN=size-2"; exit 1; }
+	python3 scripts/unit_cells.py --run-name $(RUN) --out $(UNIT_BUILD)
 
 # ----------------------------------------------------------------------------
 # Bad inputs: a missing run folder, then a forwarding run with a false path

@@ -168,6 +168,8 @@
     bit            found;
     bit            forwarded;
 
+    if (id >= 0)
+      beat0_time_of[id] = t_arrival;
     kind = window_class(t_arrival);
     if (trace)
       note($sformatf("commit item %0d class %0d %s", id, kind, message_text(m)));
@@ -308,6 +310,8 @@
       return;
     end
     expected = e.corrected_origin + rel_difference_ns(rel_launch, e.rel_arrival);
+    if (stamp_measure)
+      note_stamp_error(copy_error_low, copy_error_high, copy_samples, seen - expected);
     if (seen - expected > e.payload_tolerance || expected - seen > e.payload_tolerance)
       error($sformatf("TIME copy to link %0d (item %0d): payload %0.0f ns, grandmaster time at departure %0.1f ns, off by %0.1f ns (tolerance %0.0f)",
                       message_link(m), e.id, seen, expected, seen - expected, e.payload_tolerance));
@@ -418,6 +422,8 @@
         probe_launch_error_max = seen - expected;
       if (expected - seen > probe_launch_error_max)
         probe_launch_error_max = expected - seen;
+      if (stamp_measure)
+        note_stamp_error(departure_error_low, departure_error_high, departure_samples, seen - expected);
       if (seen - expected > 25.0 + calibration_spread || expected - seen > 25.0 + calibration_spread)
         error($sformatf("probe to link %0d: departure %0.0f ns, chip time at the launching edge %0.1f ns (off by %0.1f)",
                         link, seen, expected, seen - expected));

@@ -386,6 +386,37 @@
   bit     servo_in_holdover = 1'b1;
 
   // ==========================================================================
+  // Interface figures
+  // ==========================================================================
+
+  // interface bounds
+  localparam real STAMP_TOLERANCE = 25.0;
+  localparam real COPY_TOLERANCE  = 50.0;
+  localparam int  RELEASE_CYCLES  = 4;
+  localparam real READ_LEAD       = 200.0;
+
+  // messages dropped after a sequence jump of 1,024 behind a full window
+  localparam int  JUMP_DROPS      = 1025;
+
+  // stamp errors against the chip time at the pin edge, once the model is exact
+  bit  stamp_measure        = 1'b0;
+  real arrival_error_low    = 0.0;
+  real arrival_error_high   = 0.0;
+  int  arrival_samples      = 0;
+  real departure_error_low  = 0.0;
+  real departure_error_high = 0.0;
+  int  departure_samples    = 0;
+  real copy_error_low       = 0.0;
+  real copy_error_high      = 0.0;
+  int  copy_samples         = 0;
+  real read_lead_low        = 0.0;
+  real read_lead_high       = 0.0;
+  int  read_lead_samples    = 0;
+
+  // sampling edge of beat 0 per ingress item
+  real beat0_time_of [int];
+
+  // ==========================================================================
   // Memory test runs
   // ==========================================================================
 

@@ -589,6 +589,51 @@
     end
   endtask
 
+  // A load leaves a fraction of zero and the count then rises by whole increments, so the edge
+  // of pps, one cycle after the count reaches the second, gives the chip's time at every edge.
+  // The servo must be off and the increment the model's since the load.
+  static function automatic void calibrate_from_load(input longint loaded_ns, input longint second_ns);
+    longint unsigned distance;
+    longint unsigned steps;
+    logic [95:0]     at_pps;
+
+    distance = longint'(second_ns - loaded_ns) << 32;
+    steps = (distance + longint'(nominal_increment) - 1) / longint'(nominal_increment);
+    at_pps = {loaded_ns, 32'd0} + 96'((steps + 1) * longint'(nominal_increment));
+    calibration = at_pps - rel_at(pps_rise_time);
+    calibration_spread = 0.0;
+  endfunction
+
+  static function automatic void note_stamp_error(inout real low, inout real high, inout int samples,
+                                                  input real value);
+    if (samples == 0 || value < low)
+      low = value;
+    if (samples == 0 || value > high)
+      high = value;
+    samples++;
+  endfunction
+
+  // time of the count-th clk_core edge after t, from the edges the model has kept; -1 when an
+  // edge falls within a picosecond of t, where the order of the two is the simulator's choice
+  static function automatic real core_edge_after(input real t, input int count);
+    int index;
+    int first;
+    first = -1;
+    for (int k = 0; k < 2047; k++) begin
+      index = (ring_head - k + 2048) % 2048;
+      if (ring_time[index] < 0.0)
+        break;
+      if (ring_time[index] > t - 0.001 && ring_time[index] < t + 0.001)
+        return -1.0;
+      if (ring_time[index] < t)
+        break;
+      first = index;
+    end
+    if (first < 0 || (ring_head - first + 2048) % 2048 < count - 1)
+      return -1.0;
+    return ring_time[(first + count - 1) % 2048];
+  endfunction
+
   // offset sample as the chip reports it
   static task automatic read_offset(output int value);
     logic [31:0] data;

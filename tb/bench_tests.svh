@@ -471,6 +471,134 @@
   endtask
 
   // ==========================================================================
+  // Release window of the ingress port
+  // ==========================================================================
+
+  // The ingress port is released with rx_clk stopped, so STATUS keeps rx_in_reset until the
+  // clock returns, lead ns before the eighth edge of a STATUS read. Three messages wait, the
+  // first with its beat 0 gap cycles after the return. The read reports the port state after
+  // the third clk_core edge that follows the first one after the eighth SPI edge.
+  static task automatic release_trial(input int gap, input real lead, output int written,
+                                      output real first_beat0, output real status_edge,
+                                      output bit held, output real return_time);
+    int            ids [0:2];
+    ingress_item_t item;
+    logic [15:0]   status;
+    logic [15:0]   messages_before;
+    logic [15:0]   messages_after;
+    real           frame_start;
+
+    rx_clock_on = 1'b0;
+    #(100.0);
+    reg_write(REG_CONTROL, 16'h0001);
+    poll_status(0, 1'b1, "ingress port reset without rx_clk");
+    reg_write(REG_CONTROL, 16'h0000);
+    reg_read(REG_RX_MESSAGES, messages_before);
+    open_window(CLASS_OPTIONAL, $realtime);
+    item = new_item(data_message(8'h5C, 1'b0, next_seq[8'h5C]));
+    next_seq[8'h5C] = next_seq[8'h5C] + 11'd1;
+    item.gap = gap;
+    ids[0] = push_item(item);
+    ids[1] = push_fresh(8'h5C);
+    ids[2] = push_fresh(8'h5C);
+
+    // the frame starts at once after a period with chip select high
+    frame_start = spi_cs_high_since + spi_period;
+    if (frame_start > $realtime)
+      #(frame_start - $realtime);
+    return_time = $realtime + spi_period / 2.0 + 7.0 * spi_period - lead;
+    fork
+      begin
+        #(spi_period / 2.0 + 7.0 * spi_period - lead);
+        rx_clock_on = 1'b1;
+      end
+    join_none
+    reg_read(REG_STATUS, status);
+    held = status[0];
+    status_edge = core_edge_after(spi_edge_time[8], 3);
+    wait_drain("release with rx_clk stopped");
+    close_window($realtime);
+    reg_read(REG_RX_MESSAGES, messages_after);
+
+    written = int'(messages_after - messages_before);
+    first_beat0 = -1.0;
+    if (written < 0 || written > 3)
+      error($sformatf("RX_MESSAGES rose by %0d for three messages", written));
+    else if (written > 0 && beat0_time_of.exists(ids[3 - written]))
+      first_beat0 = beat0_time_of[ids[3 - written]];
+    for (int k = 0; k < 3 - written && k < 3; k++)
+      if (!held && status_edge > 0.0 && beat0_time_of.exists(ids[k]) && beat0_time_of[ids[k]] > status_edge)
+        error($sformatf("message with beat 0 %0.1f ns after STATUS showed the port running was not written",
+                        beat0_time_of[ids[k]] - status_edge));
+  endtask
+
+  // A message whose beat 0 arrives up to RELEASE_CYCLES clk_core cycles before rx_in_reset
+  // falls can be written. The smallest gap that writes the first message puts its beat 0 on
+  // the first edge that writes, and the return of rx_clk is then moved across the STATUS read.
+  // STATUS changes on clk_core edges only, so a read that still shows the port in reset puts
+  // the fall one cycle or more after the edge it reports.
+  static task automatic measure_release_window();
+    int  written;
+    real first_beat0;
+    real status_edge;
+    real return_time;
+    bit  held;
+    int  gap;
+    int  first_edge;
+    real window;
+    real longest;
+    real shortest;
+    int  held_count;
+    int  running_count;
+
+    gap = -1;
+    first_edge = 0;
+    for (int g = 0; g < 7 && gap < 0; g++) begin
+      release_trial(g, 60.0, written, first_beat0, status_edge, held, return_time);
+      if (written == 3) begin
+        gap = g;
+        first_edge = int'((first_beat0 - return_time) / rx_period + 0.5);
+      end
+    end
+    if (gap < 0) begin
+      error("release with rx_clk stopped: the first message is never written");
+      return;
+    end
+
+    held_count = 0;
+    running_count = 0;
+    longest = 0.0;
+    shortest = 0.0;
+    // the first edge that writes, from 15 ns after the eighth SPI edge to 12 ns before it
+    for (int trial = 0; trial < 30; trial++) begin
+      release_trial(gap, rx_period * (real'(first_edge) - 0.5) - 15.0 + 0.93 * real'(trial), written,
+                    first_beat0, status_edge, held, return_time);
+      if (written != 3 || status_edge < 0.0 || first_beat0 < 0.0)
+        continue;
+      if (held) begin
+        window = status_edge + core_period - first_beat0;
+        if (held_count == 0 || window > longest)
+          longest = window;
+        held_count++;
+        if (window > real'(RELEASE_CYCLES) * core_period + 0.001)
+          error($sformatf("a message with beat 0 at least %0.3f ns before rx_in_reset fell was written, at most %0d clk_core cycles",
+                          window, RELEASE_CYCLES));
+      end else begin
+        window = status_edge - first_beat0;
+        if (running_count == 0 || window < shortest)
+          shortest = window;
+        running_count++;
+      end
+    end
+    note($sformatf("port release: first beat 0 written on rx_clk edge %0d after its return", first_edge));
+    note($sformatf("port release: rx_in_reset fell at least %0.3f ns after it in one of %0d trials, at most %0.3f ns in one of %0d",
+                   longest, held_count, shortest, running_count));
+    if (held_count < 5 || running_count < 5)
+      error($sformatf("port release: %0d reads in reset and %0d running, too few to bound the window",
+                      held_count, running_count));
+  endtask
+
+  // ==========================================================================
   // framing: bad CRCs, hunting and port resets released at every beat offset
   // ==========================================================================
 
@@ -550,6 +678,10 @@
     check_ingress_full("port resets at every offset");
     check_egress_balance("framing");
 
+    // messages written around the release of the ingress port
+    measure_release_window();
+    check_ingress_full("release window");
+
     // an inserted beat: the framing hunts and locks again
     ingress_credit_limit = 37;
     for (int n = 0; n < 5; n++)
@@ -564,6 +696,126 @@
     if (ingress_credits < 35 || ingress_credits > 37)
       error($sformatf("router holds %0d ingress credits after a slip, expected 35 to 37", ingress_credits));
     reg_check(REG_STATUS, 16'h0008, "rx_locked after the slip", 16'h0008);
+  endtask
+
+  // ==========================================================================
+  // Stamp and read figures
+  // ==========================================================================
+
+  // arrival bits 31:0 of a log entry, from the copy that LOG_DATA0 makes
+  static task automatic read_log_arrival(input int index, output real arrival);
+    logic [15:0] unused;
+    logic [15:0] low;
+    logic [15:0] high;
+    reg_write(REG_LOG_SELECT, 16'(index));
+    reg_read(REG_LOG_DATA0, unused);
+    reg_read(REG_LOG_DATA0 + 7'd6, low);
+    reg_read(REG_LOG_DATA0 + 7'd7, high);
+    arrival = real'({high, low});
+  endtask
+
+  // Arrivals are read from the log, departures from the chip's own probes, and both together
+  // from restamped copies, each against the chip's time at its pin edge.
+  static task automatic measure_stamps();
+    int  ids [$];
+    int  index;
+    real arrival;
+    real expected;
+    real difference;
+
+    arrival_samples = 0;
+    departure_samples = 0;
+    copy_samples = 0;
+    stamp_measure = 1'b1;
+    reg_write(REG_TIME_DESTINATIONS, 16'h0006);
+    reg_write(REG_PROBE_CHANNEL, 16'h00E9);
+    reg_write(REG_PROBE_INTERVAL, 16'd1);
+    reg_write(REG_PROBE_ENABLE, 16'h0200);
+    for (int n = 0; n < 48; n++)
+      if (n % 6 == 5)
+        ids.push_back(push_time(1, 1'b0, real'(rand_range(-300, 300)), rand_range(0, 9)));
+      else
+        ids.push_back(push_fresh(8'h85, rand_range(0, 9)));
+    wait_drain("stamp measurement traffic");
+
+    foreach (ids[i]) begin
+      if (!log_index_of.exists(ids[i])) begin
+        error($sformatf("stamp measurement: item %0d was not logged", ids[i]));
+        continue;
+      end
+      index = log_index_of[ids[i]];
+      read_log_arrival(index, arrival);
+      expected = chip_ns(log_rel[index]);
+      difference = arrival - (expected - 4294967296.0 * $floor(expected / 4294967296.0));
+      if (difference > 2147483648.0)
+        difference = difference - 4294967296.0;
+      if (difference < -2147483648.0)
+        difference = difference + 4294967296.0;
+      note_stamp_error(arrival_error_low, arrival_error_high, arrival_samples, difference);
+    end
+    reg_write(REG_PROBE_ENABLE, 16'h0000);
+    #(3000.0);
+    wait_drain("stamp measurement probes");
+    stamp_measure = 1'b0;
+
+    note($sformatf("arrival stamps: %0d, %0.3f to %0.3f ns from the chip time at the rx_clk edge",
+                   arrival_samples, arrival_error_low, arrival_error_high));
+    note($sformatf("departure stamps: %0d probes, %0.3f to %0.3f ns from the chip time at the launching edge",
+                   departure_samples, departure_error_low, departure_error_high));
+    note($sformatf("restamped copies: %0d, %0.3f to %0.3f ns from the grandmaster time at departure",
+                   copy_samples, copy_error_low, copy_error_high));
+    if (arrival_samples < 40 || departure_samples < 40 || copy_samples < 8)
+      error($sformatf("stamp measurement: %0d arrivals, %0d departures and %0d copies, too few",
+                      arrival_samples, departure_samples, copy_samples));
+    if (arrival_error_low < -STAMP_TOLERANCE || arrival_error_high > STAMP_TOLERANCE)
+      error($sformatf("arrival stamps %0.3f to %0.3f ns from the chip time, limit %0.0f ns",
+                      arrival_error_low, arrival_error_high, STAMP_TOLERANCE));
+    if (departure_error_low < -STAMP_TOLERANCE || departure_error_high > STAMP_TOLERANCE)
+      error($sformatf("departure stamps %0.3f to %0.3f ns from the chip time, limit %0.0f ns",
+                      departure_error_low, departure_error_high, STAMP_TOLERANCE));
+    if (copy_error_low < -COPY_TOLERANCE || copy_error_high > COPY_TOLERANCE)
+      error($sformatf("restamped copies %0.3f to %0.3f ns from the grandmaster time, limit %0.0f ns",
+                      copy_error_low, copy_error_high, COPY_TOLERANCE));
+  endtask
+
+  // TIME0 returns the count held before the edge that copies it, so with the model exact the
+  // copy's edge is found among the edges kept, and with it its lead on the sixteenth SPI edge.
+  static task automatic measure_read_lead();
+    logic [15:0] words [0:3];
+    longint      value;
+    real         edge16;
+    int          index;
+    int          found;
+
+    read_lead_samples = 0;
+    spi_random_phase = 1'b1;
+    for (int n = 0; n < 12; n++) begin
+      reg_read(REG_TIME0, words[0]);
+      edge16 = spi_edge_time[16];
+      for (int k = 1; k < 4; k++)
+        reg_read(REG_TIME0 + 7'(k), words[k]);
+      value = longint'({words[3], words[2], words[1], words[0]});
+      found = -1;
+      for (int k = 1; k < 2047 && found < 0; k++) begin
+        index = (ring_head - k + 2048) % 2048;
+        if (ring_time[index] < 0.0)
+          break;
+        if (longint'($floor(chip_ns(ring_rel[index]))) == value)
+          found = index;
+      end
+      if (found < 0)
+        error($sformatf("TIME reads %0d ns, which the count held after no clk_core edge", value));
+      else
+        note_stamp_error(read_lead_low, read_lead_high, read_lead_samples,
+                         edge16 - ring_time[(found + 1) % 2048]);
+    end
+    spi_random_phase = 1'b0;
+
+    note($sformatf("TIME0 reads: %0d, copied %0.3f to %0.3f ns before the sixteenth SPI edge",
+                   read_lead_samples, read_lead_low, read_lead_high));
+    if (read_lead_samples < 12 || read_lead_low < READ_LEAD)
+      error($sformatf("TIME0 copied %0.3f ns before the sixteenth SPI edge in %0d reads, at least %0.0f ns",
+                      read_lead_low, read_lead_samples, READ_LEAD));
   endtask
 
   // ==========================================================================
@@ -583,7 +835,12 @@
     reg_write(REG_PPS_WIDTH, 16'd1);
     time_load(64'd1_000_000_000 - 64'd6000);
     pps_calibrate(1.0e9, 20000.0, 1);
+    calibrate_from_load(64'd1_000_000_000 - 64'd6000, 64'd1_000_000_000);
     check_time_read("after the time load");
+
+    // stamps and reads against the exact chip time
+    measure_stamps();
+    measure_read_lead();
 
     // about 30 messages queued behind 16 copies of each TIME message
     reg_write(REG_TIME_DESTINATIONS, 16'hFFFF);
@@ -740,6 +997,7 @@
     logic [15:0] data;
     logic [15:0] cycles;
     int          first;
+    int          dropped;
 
     watchdog_ns = 1000000.0;
     clocks_configured = 1'b1;
@@ -804,6 +1062,35 @@
         void'(push_data(8'h24, 1'b0, 11'(n % 2048)));
     end
     wait_drain("silent plane across a wrap", 400000.0);
+
+    // 971 ahead of the newest head: a copy on the plane that lags by 52 is forwarded once, and
+    // at 972 it reads as old on that plane and is lost when it is the only copy
+    worked(8'h3E, 0, 100, 1);
+    worked(8'h3E, 1, 48, 1);
+    worked(8'h3E, 1, 100 + 971, 1);
+    worked(8'h3E, 0, 100 + 971, 0);
+    worked(8'h3F, 0, 100, 1);
+    worked(8'h3F, 1, 48, 1);
+    worked(8'h3F, 1, 100 + 972, 0);
+    wait_drain("971 ahead of the newest head");
+
+    // A sequence that jumps by 1,024 reads as old behind a full window. Every message is then
+    // dropped until the sequence passes the old head, and the first one beyond it is forwarded.
+    for (int s = 0; s < 60; s++)
+      worked(8'h2E, 0, s, 1);
+    wait_drain("full window before the jump");
+    reg_read(REG_DROPPED, data);
+    dropped = int'(data);
+    for (int n = 0; n <= JUMP_DROPS; n++) begin
+      wait_queue_below(24);
+      worked(8'h2E, 0, (59 + 1024 + n) % 2048, n == JUMP_DROPS);
+    end
+    wait_drain("sequence jump of 1,024");
+    reg_read(REG_DROPPED, data);
+    dropped = (int'(data) - dropped + 65536) % 65536;
+    note($sformatf("sequence jump of 1,024 behind a full window: %0d messages dropped", dropped));
+    if (dropped != JUMP_DROPS)
+      error($sformatf("sequence jump of 1,024: %0d messages dropped, expected %0d", dropped, JUMP_DROPS));
 
     // every seen bit: each of the 52 sequences below the head arrives late, is forwarded once,
     // then dropped on its own plane and on the other

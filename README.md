@@ -14,12 +14,12 @@ The picture is rendered from the finished chip GDS of the clean run at 239bd84 (
 pad ring with its bond pads and seal ring, forwarding north and timekeeping south, the two FIFO memories
 stacked near the east end of the band between them, and the top's cells and grid.
 
-**Status: release 1.0 (commit 8d18f5d) is signed off, with two open items of the project's own.** One
+**Status: release 1.0 (commit 8d18f5d) is signed off, with one open item of the project's own.** One
 `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 8d18f5d gave SIGNOFF PASS at
 `forwarding`, `timekeeping` and `helsingor` (die area goal included) and passed every project check, in
 1 h 13 min, and `make handoff` in that checkout built every hand-off view (runs/release-1.0.rst). Still
-open in signoff/pending: the logic is 4.4% above the cell estimate, and the grid generator left out 64
-vias at the FIFO macros' strap edges (both supplies pass the sign-off grid check).
+open in signoff/pending: the grid generator left out 64 vias at the FIFO macros' strap edges (both
+supplies pass the sign-off grid check).
 
 **RTL freeze.** The RTL is frozen at the commit that carries this line. The outline at freeze, from
 the cell area of run top-2 at 53% utilization and a core 1.5 times as tall as wide, is derived in the
@@ -46,7 +46,7 @@ derates and the specification's uncertainties. Release 1.0 is commit 8d18f5d (ru
 | Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | +0.224 ns setup (slow), +0.074 ns hold (shift, fast); every check passes | release 1.0, 8d18f5d |
 | Flat timing, all levels linked | no negative slack in any mode at slow and fast | passes in every mode: setup +0.366 ns, hold +0.020 ns (`check-flat-timing`, own extraction) | release 1.0, 8d18f5d |
 | Die area | at most 6,170,000 um2 | 6,165,645 um2 (2,154.7 x 2,861.5 um) | release 1.0, 8d18f5d |
-| Logic cells, all levels | about 32,000 | 33,412 (+4.4%) at CANDIDATES = 4, the smallest accepted (signoff/pending) | close-2 (RTL frozen since) |
+| Logic cells, all levels | about 32,000 (estimate) | 33,412, 1,412 (4.4%) above the estimate at CANDIDATES = 4, the smallest accepted (each unit's size beside its plan in the specification, section 1) | close-2 (RTL frozen since), the same in size-2 at 9108625 (`make unit-cells`) |
 | Core utilization at RTL freeze, 1.5 aspect | 53% | 53.4% flat on the routed layouts (`check-utilization`) | release 1.0, 8d18f5d |
 | Dedup rate | at most 8 core cycles per message | 8.000 | release 1.0, 8d18f5d |
 | Memory test, all seven memories | at most 20,000 cycles | 5,143; a stuck bit planted in each macro in turn fails exactly that macro, started at reset and from SPI (`check-mbist-faults`) | release 1.0, 8d18f5d |
