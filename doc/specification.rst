@@ -1124,7 +1124,7 @@ before it.
 Detailed routing and the repairs run on eight threads, every other stage on four. Each partition's
 timing view is written from the layout it hands on, one corner per session, with the mean clock
 insertion of its registers at the slow corner. ``make signoff`` builds every level in order from a
-clean checkout, then runs the sign-off command on each level and the checks of section 15.6.
+clean checkout, then runs the sign-off command on each level and the checks of section 15.7.
 
 15.2 Scan
 ---------
@@ -1147,12 +1147,29 @@ registers. After the tree, a clock buffer with more than eight loads, or with a 
 0.15 ns at the slow corner, is cloned on the same input and takes half of the loads, and a clock
 gate with such a sink gets a buffer of its own behind it.
 
+The tree builder balances on estimated wires, and its H-tree buffers are moved off the macros by the
+legalizer. On the routed layouts of release 1.0 a register left on an inner tree net, the gated
+branches and the leaves beside the SRAMs spread ``clk_core`` over 0.58 ns in forwarding and 0.35 ns in
+timekeeping at the slow corner. Each level's rising-edge ``clk_core`` sinks (registers, SRAM clock
+pins and spare flops) are therefore trimmed twice. Sinks that lie more than a window ahead of the
+latest sink get a buffer ahead of them, behind a delay cell where they need more, one group for each
+clock net, until they lie in the upper half of the window. The first trim follows the tree in the
+partitions with a window of 0.20 ns on estimated wires. The second runs in the last repairs of every
+level with a window of 0.27 ns, on the sign-off command's parasitics of the routed layout. A buffer
+always drives the sinks, because a delay cell's own output slowed their clock edge to 368 ps against
+the 150 ps limit at the typical corner (run spares-1). Falling-edge registers, which capture half a
+period later, are left out.
+
 At the top, each partition's clock pin has a trunk of its own from the ``clk_core`` pad, with a
 ``sg13g2_buf_16`` every 400 um, and the top's own tree moves behind a root buffer. The partitions'
-registers then run their views' insertion delay after the pin. Delay cells go ahead of the top's root
-until no partition's registers are later than the top's, and then ahead of each trunk's last buffer
-until the partition is within half a delay cell of the top, all at the slow corner with the flow's
-parasitics.
+registers then run their views' insertion delay after the pin. After the tree, the top's registers
+are measured in operation, with ``test_mode`` and ``scan_en`` held low, because the shift trunks
+otherwise put the link domains' registers into the mean. Delay cells go ahead of the top's root until
+no partition's registers are later than the top's, then ahead of each trunk's last buffer, and a
+buffer with delay cells ahead of it brings the FIFO macros' core-side clock pins to the top's mean,
+since the tree builder's macro tree reached them 0.5 ns early. The last repairs measure the top and the
+partitions again on the routed layout and delay the top's root or a trunk until each partition's mean
+lies within 0.075 ns of the top's.
 
 15.4 Repairs and Wire Parasitics
 --------------------------------
@@ -1192,7 +1209,147 @@ is placed beside each partition input and beside each top gate that a partition 
 and the density fill are added to the top's GDS by a KLayout script after the flow, and the
 partitions' GDS are merged into it.
 
-15.6 Checks of the Project
+15.6 Spare Cells and Metal-Only Changes
+---------------------------------------
+
+Every level carries clusters of spare cells, so that a logic fix after tape-out can be made in the
+metal masks alone. The clusters are placed after global placement and keep that placement in the
+final layout. Each cluster fills two adjacent rows with the cells listed below, 20 cells and
+255.8 um2 over a width of 41.76 um. Its instances are named ``spare_cNNN_ROLE_K``, where NNN is the
+cluster's number in three digits and K counts the cells of a role from 0.
+
+.. table:: Cells of a spare cluster
+
+   =======  ========================  =====  ===================================================
+   Role     Cell                      Count  Inputs
+   =======  ========================  =====  ===================================================
+   tiehi    ``sg13g2_tiehi``          1
+   tielo    ``sg13g2_tielo``          3
+   nand2    ``sg13g2_nand2_2``        2      tied high
+   inv      ``sg13g2_inv_2``          2      tied low
+   nor2     ``sg13g2_nor2_2``         2      tied low
+   a21oi    ``sg13g2_a21oi_2``        1      tied low
+   o21ai    ``sg13g2_o21ai_1``        1      tied low
+   mux2     ``sg13g2_mux2_2``         1      tied low
+   xor2     ``sg13g2_xor2_1``         1      tied low
+   buf      ``sg13g2_buf_4``          1      tied low
+   delay    ``sg13g2_dlygate4sd3_1``  2      tied low
+   antenna  ``sg13g2_antennanp``      2      tied low
+   flop     ``sg13g2_dfrbp_1``        1      ``D`` and ``RESET_B`` tied low, ``CLK`` on the tree
+   =======  ========================  =====  ===================================================
+
+Every cluster must hold at least the logic cells, delay cells, antenna diodes and flop of the table,
+and tie cells of its own. Each tie cell drives a net named after it, ``spare_cNNN_ROLE_K_net``. The
+net reaches at most eight inputs, all of them spare inputs of the same cluster. The high tie holds
+the four NAND inputs and each low tie eight of the others. Outputs are left unconnected. The spare
+flop rests in reset, so a change that uses it moves ``RESET_B`` as well as ``D``.
+
+The clusters are placed on a regular pattern over the core. Its pitch gives them about 2% of the
+level's placed standard-cell area and is at most 250 um. Each point of the pattern takes the nearest
+free place for both rows within half a pitch, and points on macros and their halos are skipped. A
+further cluster is placed near any free row that is still more than 180 um from every cluster, which
+leaves 20 um for legalization. No standard cell may then lie more than 200 um from a cluster,
+measured from the cell's centre to the centre of the bounding box of the cluster's cells. Fill and
+decap cells are not counted, and the kit has no tap cell.
+
+The spare flop is a sink of its level's ``clk_core`` tree. In a partition the tree starts at the port
+``clk_core``, and at the top at the pad's core-side pin ``u_pad_clk_core/p2c``. Only clock buffers,
+inverters and delay cells lie between the root and the flop, at the top together with the trunk
+buffers and delay cells of section 15.3. A change that uses the flop therefore finds a balanced clock
+in place.
+
+Every spare instance and tie net is dont_touch, and the instances are LOCKED, which DEF writes as
+FIXED. Legalization, the repairs and the repair stage leave them as placed. The supplies of a
+cluster are connected when it is placed, because global connection skips dont_touch cells. The flop
+is marked only once its tree is built, since the tree builder leaves out a dont_touch sink.
+
+The hand-off holds a table of the spares of each level, written from the final layout by
+``check-spares`` once the level passes it. Its columns are listed below.
+
+.. table:: Spare table of the hand-off
+
+   ===========  =====================================================================
+   Column       Content
+   ===========  =====================================================================
+   instance     instance name
+   cell         library cell
+   x_um, y_um   placement origin as in DEF, in um
+   orientation  orientation as in DEF
+   inputs       each input with its net, such as ``A=spare_c000_tielo_0_net``
+   drives       the tie net of a tie cell
+   ===========  =====================================================================
+
+A metal-only change keeps every layer below Metal1 and may change only the thirteen masks from
+Metal1 to TopMetal2. Of these, the project changes the ones that carry signal wires and keeps the
+supply grid. The layers of IHP SG13G2 that the chip draws are listed below in stack order.
+
+.. table:: Layers in a metal-only change
+
+   ===========  =============  ====================================================
+   Layer        GDS            Change
+   ===========  =============  ====================================================
+   NWell        31/0           none
+   ThickGateOx  44/0           none
+   Activ        1/0, 1/22      none, fill included
+   GatPoly      5/0, 5/22      none, fill included
+   pSD          14/0           none
+   SalBlock     28/0           none
+   PolyRes      128/0          none
+   Cont         6/0            none
+   Metal1       8/0, 8/22      fill only, the cells' pins and rails stay
+   Via1         19/0           wires of the change
+   Metal2       10/0, 10/22    wires of the change and fill
+   Via2         29/0           wires of the change
+   Metal3       30/0, 30/22    wires of the change and fill
+   Via3         49/0           wires of the change
+   Metal4       50/0, 50/22    wires of the change and fill
+   Via4         66/0           wires of the change
+   Metal5       67/0, 67/22    wires of the change and fill
+   TopVia1      125/0          none, supply grid
+   TopMetal1    126/0, 126/22  none, supply grid
+   TopVia2      133/0          none, supply grid
+   TopMetal2    134/0, 134/22  none, supply grid and bond pads
+   Passiv       9/0            none
+   ===========  =============  ====================================================
+
+The change is routed as the flow routes signals, on Metal2 to Metal5 and clocks from Metal3, with
+Via1 landing on the cells' Metal1 pins. A spare input is reached by cutting its tie connection in
+metal next to the spare's pin and routing the new net to that pin. The spare's output is open and is
+routed to its loads. A cell that the change leaves without a function stays in place with its output
+cut and its inputs on a tie net, so that no input floats. The Activ and GatPoly fill of the chip's
+finishing step is kept from the GDS handed off, and only the metal fill is drawn again.
+
+A change adds no cell, so antenna and hold violations are fixed with metal and spares. A wire that
+collects too much charge for the gate it reaches is broken by a layer jump, climbing to a higher
+metal next to the gate. Where that is not enough, a spare antenna diode of the nearest cluster is
+cut from its tie and joined to the net next to the gate. Hold is fixed with the spare delay cells and
+the spare buffer. No repair of the flow runs on a change, because each one inserts cells, its
+antenna diodes included.
+
+A change is judged by the sign-off command with a ``[frozen]`` table in the level's configuration
+(sign-off command documentation, section frozen). Its start is the level's final database as handed
+off. The item ``base_layers`` holds every cell, fill included, to the same master at the same place,
+which is what keeps the layers below Metal1 unchanged. The project sets the table as listed below.
+
+.. table:: Frozen items of a metal-only change
+
+   ======  ==============================================================================
+   Key     Value
+   ======  ==============================================================================
+   start   the level's final database as handed off
+   keep    ``base_layers``, ``clock_tree``, ``pins``, ``pin_order``, ``outline``
+   layers  ``TopVia1``, ``TopMetal1``, ``TopVia2``, ``TopMetal2``
+   except  none
+   ======  ==============================================================================
+
+``clock_tree`` keeps the tree's cells, places and sinks, and the pins, pin order and outline keep a
+partition's abstract valid at the top. No entry of ``except`` is needed, since the change adds, moves
+and removes no cell, spares included, so the figure ``cells_added`` stays at zero and
+``nets_rerouted`` gives the size of the change. The function is not frozen. It is proved by the
+sign-off command's equivalence check against the changed RTL. ``check-spares`` reports each spare
+put to use in a changed layout as an input off its tie net or an output no longer open.
+
+15.7 Checks of the Project
 --------------------------
 
 The sign-off command judges the function, timing, layout and power of each level. The targets it
@@ -1224,6 +1381,10 @@ that it must reject.
    ``check-mbist-faults``  a stuck bit planted on each memory's data output in turn: exactly
                            that memory fails and the other six pass, within 20,000 core cycles,
                            started at reset and from SPI
+   ``check-spares``        the spare clusters of each level against section 15.6: cells, ties,
+                           open outputs, the flop on the clock tree, placement unchanged since
+                           the placement stage, every standard cell but fill and decap within
+                           200 um of a cluster
    ======================  ====================================================================
 
 ``check-em`` solves the grid of each level in OpenROAD. Every instance draws the power of the sign-off

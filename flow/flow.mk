@@ -20,7 +20,20 @@ ROUTE_CORES ?= 8
 # read a top register's hold 0.041 ns below sign-off's +0.019 ns (run close-3).
 # A second round repairs hold again on the sign-off extraction of the routed
 # layout (eco.tcl).
-eco_settings_helsingor = ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.10 ECO_BLOCK_HOLD_MARGIN=0.15 ECO_SECOND_ROUND=1
+eco_settings_helsingor = ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.10 ECO_BLOCK_HOLD_MARGIN=0.15 ECO_SECOND_ROUND=1 \
+    $(eco_clock) ECO_CLOCK_EXCLUDE=u_forwarding/*,u_timekeeping/* ECO_PARTITION_BALANCE=0.075
+
+# Every level's clk_core sinks are brought within 0.27 ns of the latest on the
+# routed layout, inside the 0.30 ns that the specification allows. The delay
+# cells cost timekeeping 0.16 ns of setup against release 1.0 and left one
+# hold miss of 0.029 ns (run spares-1), so the partitions repair setup below
+# 0.30 ns and hold again on the routed layout's own parasitics. Forwarding is
+# not trimmed: with 241 sink groups trimmed on the routed layout its ECO
+# route still had 181 violations after 13 rounds, and with 127 trimmed after
+# the tree its first route had 473 after 9 (run spares-1).
+eco_clock = ECO_CLOCK_WINDOW=0.27
+eco_settings_forwarding  = ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1
+eco_settings_timekeeping = $(eco_clock) ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1
 
 export FLOW_BUILD
 
@@ -31,7 +44,7 @@ flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(or $(2),base)
 
 # Scripts that the floorplan and placement stages run
 flow_common = $(addprefix flow/common/,config.mk lib.tcl layer_parasitics.tcl make_tracks.tcl fastroute.tcl \
-    post_floorplan.tcl pdn_partition.tcl post_global_place.tcl post_cts.tcl) flow/stage.sh
+    post_floorplan.tcl pdn_partition.tcl post_global_place.tcl post_cts.tcl spares.tcl clock_trim.tcl) flow/stage.sh
 
 # Scripts that only some levels source
 flow_inputs_forwarding = flow/common/whole_route.tcl
@@ -96,7 +109,7 @@ final-$(1): route-$(1)
 eco-$(1): final-$(1)
 	FLOW_VARIANT=eco RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) eco route \
 	    "NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco $(eco_settings_$(1)) run" \
-	    flow/common/eco.tcl $$(wildcard flow/$(1)/*) $$(flow_common) $$(wildcard constraints/$(1)*.sdc) $(5)
+	    flow/common/eco.tcl flow/common/clock_trim.tcl $$(wildcard flow/$(1)/*) $$(flow_common) $$(wildcard constraints/$(1)*.sdc) $(5)
 	python3 flow/common/partition_fill.py $(PARTITION_FILL)
 	FLOW_VARIANT=eco RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) eco_final eco \
 	    "$$(call flow_fill,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
@@ -128,10 +141,10 @@ $(eval $(call flow_level,helsingor,views-forwarding views-timekeeping,$$(VIEWS_L
 # One session for each corner: with several corners loaded, the fast view
 # gets the slow clock-to-output and hides hold misses at the top.
 ABSTRACT_SOURCE ?= 6_final
-# The layout each level hands on: forwarding's after the last repairs on its
-# routed database, timekeeping's and the top's from the flow.
+# The layout each level hands on: every level's after the last repairs on its
+# routed database, where the clock skew is trimmed.
 export FINAL_VARIANT_forwarding  = eco
-export FINAL_VARIANT_timekeeping = base
+export FINAL_VARIANT_timekeeping = eco
 export FINAL_VARIANT_helsingor   = eco
 final_variant = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(FINAL_VARIANT_$(1)),base)
 final_target  = $(if $(filter eco,$(call final_variant,$(1))),eco-$(1),$(if $(filter 6_final,$(ABSTRACT_SOURCE)),final-$(1),place-$(1)))

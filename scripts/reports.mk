@@ -1,5 +1,5 @@
 # ============================================================================
-# reports.mk: sign-off run reports and unit cell counts
+# reports.mk: sign-off run reports, unit cell counts, clock cells
 # ============================================================================
 
 REPORT_RUN_forwarding  ?= build/signoff/forwarding
@@ -129,3 +129,13 @@ report-bundles-bad-input:
 report-tables-bad-input:
 	$(call stopped,$@,no_fast,the bundle report without a fast corner)
 	@echo "$@: the bad input stopped the tables as expected"
+
+# ----------------------------------------------------------------------------
+# Clock cells and clock power
+# ----------------------------------------------------------------------------
+# Clock network cells, clock delay cells and hold buffers of each final
+# layout, and the clock network's share of the sign-off power run.
+.PHONY: clock-report
+clock-report:
+	python3 scripts/clock_report.py --flow $(or $(FLOW_BUILD),build/flow) --signoff build/signoff \
+	    --work $(REPORT_BUILD)/clock $(if $(RUN),--label $(RUN)) | tee $(REPORT_BUILD)/clock_report.txt

@@ -73,7 +73,7 @@ lib  = { slow = "build/flow/views/forwarding_slow.lib", typical = "build/flow/vi
 [[macro]]
 name = "timekeeping"
 lef  = "build/flow/views/timekeeping.lef"
-gds  = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/6_final.gds"
+gds  = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/eco/6_final.gds"
 lib  = { slow = "build/flow/views/timekeeping_slow.lib", typical = "build/flow/views/timekeeping_typ.lib", fast = "build/flow/views/timekeeping_fast.lib" }
 
 # ----------------------------------------------------------------------------

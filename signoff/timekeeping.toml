@@ -7,7 +7,7 @@ design = "designs/timekeeping.json"
 
 # the flow's own layout; variant = "eco" reads the one after the last repairs
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/timekeeping/results/ihp-sg13g2/timekeeping/base/1_2_yosys.v"

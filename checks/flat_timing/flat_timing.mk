@@ -34,8 +34,9 @@ check-skew:
 	$(FLAT_CHECK) skew $(FLAT_ARGS) --report $(FLAT_BUILD)/skew.txt
 
 # ----------------------------------------------------------------------------
-# Bad inputs: a tightened core clock, the timekeeping netlist left out, and
-# clk_core held at the forwarding partition's clock pin
+# Bad inputs: a tightened core clock, the timekeeping netlist left out,
+# clk_core held at the forwarding partition's clock pin, and a latency table
+# whose top is spread and whose forwarding registers are late
 # ----------------------------------------------------------------------------
 # Each must be rejected for its own fault, not because the check cannot run.
 FLAT_BAD                    := $(FLAT_BUILD)/bad_input
@@ -72,4 +73,11 @@ check-flat-timing-bad-input:
 	if [ $$status -eq 0 ]; then echo "check-flat-timing-bad-input: the held clock passed the skew check"; exit 1; fi; \
 	echo "$$out" | grep -q 'clk_core reaches no register in forwarding' || \
 	    { echo "check-flat-timing-bad-input: the held clock failed, but not for the unclocked partition"; exit 1; }
-	@echo "check-flat-timing-bad-input: all three bad inputs rejected as expected"
+	@set +e; \
+	out=$$($(FLAT_CHECK) balance --latency-table tests/cases/flat_timing/latency_unbalanced.tsv 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -eq 0 ]; then echo "check-flat-timing-bad-input: the unbalanced clock passed"; exit 1; fi; \
+	echo "$$out" | grep -q 'clk_core spread 0.750 ns in top' && \
+	echo "$$out" | grep -q 'clk_core mean of forwarding +0.560 ns' || \
+	    { echo "check-flat-timing-bad-input: the unbalanced clock failed, but not on its spread and offset"; exit 1; }
+	@echo "check-flat-timing-bad-input: all four bad inputs rejected as expected"

@@ -32,6 +32,16 @@ CORNERS = {
 }
 
 # Clocks whose insertion is reported, in each mode
+# Clock balance targets for clk_core in operation, at every corner: the
+# spread of each level's rising-edge sinks (registers, memory clock pins and
+# spare flops) and each partition's mean against the top's. Falling-edge
+# registers capture half a period later on the clock's falling edge, whose
+# insertion includes the pad's and the tree's fall delays, so they are shown
+# apart and left out of the spread.
+BALANCE_MODE = "func"
+BALANCE_SPREAD_NS = 0.300
+BALANCE_OFFSET_NS = 0.150
+
 SKEW_CLOCKS = {"func": ["clk_core", "rx_clk", "tx_clk", "spi_sclk"],
                "mbist": ["clk_core", "rx_clk", "tx_clk", "spi_sclk"],
                "shift": ["clk_core"]}
@@ -370,7 +380,9 @@ def read_latency(path):
                 slew = float(fields[7])
             except ValueError:
                 raise CheckError(f"{path}:{number}: unparsed number: {line.strip()}")
-            sinks.append((fields[0], fields[1], fields[2], fields[3], early, late, slew))
+            if fields[3] != "-" and fields[4] not in ("rise", "fall"):
+                raise CheckError(f"{path}:{number}: unparsed edge: {line.strip()}")
+            sinks.append((fields[0], fields[1], fields[2], fields[3], early, late, slew, fields[4]))
     if not sinks:
         raise CheckError(f"{path}: no clock sinks")
     return sinks
@@ -442,6 +454,8 @@ def skew(args):
                 own = clock_period(limits, level, clock, mode)
                 if own is not None and period is not None and own != period:
                     session_failures.append(f"{clock} period {own} ns in {level}'s limits, {period} ns at the top")
+        if mode == BALANCE_MODE:
+            session_failures += balance(lines, [sink for sink in sinks if sink[3] == "clk_core"])
         if session_failures:
             failures.append(f"{name}: " + "; ".join(session_failures))
         else:
@@ -449,6 +463,40 @@ def skew(args):
     lines += ["", "Failures:" if failures else "No failures."] + [f"  {item}" for item in failures]
     lines.append(f"skew: {passed} passed, {len(done) - passed} failed")
     return lines, not failures and passed == len(done)
+
+
+def balance(lines, sinks):
+    failures = []
+    middle = lambda sink: (sink[4] + sink[5]) / 2
+    levels = {level: [sink for sink in sinks if sink[1] == level and sink[7] == "rise"] for level in SINK_LEVELS}
+    if not levels["top"]:
+        return ["clk_core reaches no rising-edge sink at the top"]
+    reference = statistics.fmean(middle(sink) for sink in levels["top"])
+    lines.append(f"  clk_core balance, rising-edge registers, memory clock pins and spare flops "
+                 f"(spread at most {BALANCE_SPREAD_NS:.3f} ns, partition mean within {BALANCE_OFFSET_NS:.3f} ns "
+                 f"of the top's):")
+    for level, members in levels.items():
+        if not members:
+            failures.append(f"clk_core reaches no rising-edge sink in {level}")
+            continue
+        times = [middle(sink) for sink in members]
+        spread = max(times) - min(times)
+        mean = statistics.fmean(times)
+        spares = sum(1 for sink in members if "spare_c" in sink[0])
+        verdict = "met" if spread <= BALANCE_SPREAD_NS else "missed"
+        offset = mean - reference
+        if level != "top":
+            verdict += ", offset " + ("met" if abs(offset) <= BALANCE_OFFSET_NS else "missed")
+        lines.append(f"    {level:12} sinks {len(members):5d} (spare flops {spares:3d})  spread {spread:6.3f}  "
+                     f"mean {mean:6.3f}  offset {offset:+6.3f}  {verdict}")
+        if spread > BALANCE_SPREAD_NS:
+            failures.append(f"clk_core spread {spread:.3f} ns in {level}, over {BALANCE_SPREAD_NS:.3f} ns")
+        if level != "top" and abs(offset) > BALANCE_OFFSET_NS:
+            failures.append(f"clk_core mean of {level} {offset:+.3f} ns from the top's, beyond {BALANCE_OFFSET_NS:.3f} ns")
+    falling = [sink for sink in sinks if sink[7] == "fall"]
+    for sink in falling:
+        lines.append(f"    falling edge {sink[0]} ({sink[1]}) at {middle(sink):.3f} ns")
+    return failures
 
 
 # ----------------------------------------------------------------------------
@@ -467,7 +515,7 @@ def pairs(items, what):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["timing", "skew"])
+    parser.add_argument("check", choices=["timing", "skew", "balance"])
     parser.add_argument("--stage", default="6_final")
     parser.add_argument("--stage-of", action="append", default=[], help="LEVEL=STAGE")
     parser.add_argument("--parasitics", choices=PARASITICS, default="extract")
@@ -482,6 +530,7 @@ def main():
     parser.add_argument("--build", default="build/checks/flat_timing")
     parser.add_argument("--levels", default="build/checks/flat_timing/levels")
     parser.add_argument("--report")
+    parser.add_argument("--latency-table", help="balance: a latency table of one operation session")
     args = parser.parse_args()
 
     try:
@@ -501,7 +550,13 @@ def main():
         if unknown:
             raise CheckError(f"unknown mode, corner or level: {', '.join(unknown)}")
         args.jobs = max(1, min(args.jobs, 4))
-        lines, ok = timing(args) if args.check == "timing" else skew(args)
+        if args.check == "balance":
+            lines = [f"balance of {args.latency_table}"]
+            failures = balance(lines, [sink for sink in read_latency(args.latency_table) if sink[3] == "clk_core"])
+            lines += [f"  {item}" for item in failures] + [f"balance: {'failed' if failures else 'passed'}"]
+            ok = not failures
+        else:
+            lines, ok = timing(args) if args.check == "timing" else skew(args)
     except (CheckError, OSError, KeyError, ValueError) as error:
         lines, ok = [f"flat_timing: cannot run: {error}", f"{args.check}: 0 passed, 1 failed"], False
 

@@ -74,8 +74,18 @@ export SCAN_AVOID_LAST       = *sync_stage1*
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.68
+
 export PRE_IO_PLACEMENT_TCL  ?= $(FLOW_LEVEL)/pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/post_global_place.tcl
+
+# Spare clusters take about 2% of the cell area, and every cell has one
+# within 200 um. The margin allows for legalization after placement.
+export SPARE_SHARE            = 0.02
+export SPARE_REACH            = 200
+export SPARE_REACH_MARGIN     = 20
+export SPARE_PITCH_MAX        = 250
+export SPARE_CLOCK           ?= clk_core
+
 # The flow's own extraction reads about 0.13 ns more setup slack than
 # sign-off's (run route-1), and a hold margin of 0.03 ns left nothing at
 # sign-off, so repairs aim past zero.
@@ -96,6 +106,7 @@ export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
+export CTS_CLOCK_WINDOW      ?= 0.20
 
 # ----------------------------------------------------------------------------
 # Route and finish

@@ -10,6 +10,7 @@ file mkdir $::env(RESULTS_DIR)
 foreach file {5_route.odb 5_route.sdc} { file copy -force $base/$file $::env(RESULTS_DIR)/$file }
 load_design 5_route.odb 5_route.sdc
 source $::env(FLOW_COMMON)/lib.tcl
+source $::env(FLOW_COMMON)/clock_trim.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -87,8 +88,74 @@ source $::env(FLOW_COMMON)/whole_route.tcl
 set before [connection_snapshot]
 global_route -start_incremental
 
-# The clock tree is left as it is: the top is balanced against the latency
-# that the partition's views give.
+# ----------------------------------------------------------------------------
+# Clock skew
+# ----------------------------------------------------------------------------
+# The tree builder balances on estimated wires. On the routed layout a gated
+# branch, a register on an inner tree net and the leaves beside macros spread
+# forwarding's registers over 0.58 ns at the slow corner (release 1.0), so
+# sinks more than the window ahead of the latest get delay cells here, on the
+# sign-off parasitics. The new nets have none until they are routed.
+if {[info exists ::env(ECO_CLOCK_WINDOW)]} {
+    set exclude [expr {[info exists ::env(ECO_CLOCK_EXCLUDE)] ? [split $::env(ECO_CLOCK_EXCLUDE) ,] : {}}]
+    flow::trim_clock_skew clk_core $::env(ECO_CLOCK_WINDOW) $exclude 0
+}
+
+# The top's registers against each partition's: the pin's arrival plus the
+# insertion delay that the partition's view gives. A late partition delays
+# the top's own tree, an early one its trunk.
+proc partition_gaps {} {
+    set top [flow::clock_sinks clk_core {u_forwarding/* u_timekeeping/*}]
+    set top_mean [expr {[tcl::mathop::+ 0.0 {*}[lmap sink $top { lindex $sink 1 }]] / [llength $top]}]
+    set gaps {}
+    foreach name {u_forwarding u_timekeeping} {
+        set channel [open [file join $::env(PARTITION_VIEWS) [string range $name 2 end]_slow_latency.txt]]
+        set latency [string trim [read $channel]]
+        close $channel
+        dict set gaps $name [expr {$top_mean - [get_property [get_pins $name/clk_core] arrival_max_rise] - $latency}]
+    }
+    return $gaps
+}
+
+proc delay_ahead {inst_name stem gap} {
+    set block [flow::block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "ECO: no $inst_name to delay" }
+    set master sg13g2_buf_2
+    foreach {candidate delay} {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.22} {
+        if {$delay <= $gap} { set master $candidate; break }
+    }
+    set index 0
+    while {[$block findInst ${stem}_$index] ne "NULL"} { incr index }
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${stem}_$index]
+    set net [odb::dbNet_create $block ${stem}_${index}_net]
+    $net setSigType CLOCK
+    set input [$inst findITerm A]
+    [$delay findITerm A] connect [$input getNet]
+    [$delay findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    utl::info FLW 972 [format "ECO: %s ahead of %s for %.3f ns" $master $inst_name $gap]
+}
+
+if {[info exists ::env(ECO_PARTITION_BALANCE)]} {
+    set tolerance $::env(ECO_PARTITION_BALANCE)
+    for {set round 0} {$round < 8} {incr round} {
+        set gaps [partition_gaps]
+        utl::info FLW 973 "ECO: partitions ahead of the top's registers by [join [lmap {name gap} $gaps { format "%s %.3f ns" $name $gap }] {, }]"
+        set late [tcl::mathfunc::min {*}[dict values $gaps]]
+        if {$late < -$tolerance} {
+            delay_ahead clk_core_top_root clk_core_top_eco_delay [expr {-$late}]
+            continue
+        }
+        if {[lindex [lsort -real -decreasing [dict values $gaps]] 0] <= $tolerance} break
+        dict for {name gap} $gaps {
+            if {$gap > $tolerance} { delay_ahead ${name}_clock_trunk_end ${name}_clock_eco_delay $gap }
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance and timing
@@ -157,6 +224,17 @@ utl::info FLW 946 "ECO: $pin_delays delay cells at hardened blocks' inputs"
 # Only new and resized cells move: with every cell free, the legalizer moved
 # forwarding's cells by 4.6 um on average around 100 hold buffers, and 2,808
 # nets lost their wires (run close-2).
+# With every old cell held, a new cell at an SRAM pin can find no free site
+# within the default search once the spare clusters take their rows (a hold
+# buffer and an SRAM pin buffer in forwarding, run spares-1), so a failed
+# legalization is tried again with a wider search.
+proc legalize {} {
+    if {[catch {detailed_placement} message]} {
+        utl::warn FLW 974 "ECO: detailed placement failed ($message), retried with a wider search"
+        detailed_placement -max_displacement {3000 800}
+    }
+}
+
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -166,7 +244,7 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-detailed_placement
+legalize
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
@@ -200,6 +278,7 @@ proc crowded_nets {limit} {
     set crowded {}
     foreach net [[flow::block] getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+        if {[$net isDoNotTouch]} continue
         set loads 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} { incr loads }
@@ -221,9 +300,10 @@ proc split_crowded_net {net} {
         utl::warn FLW 948 "ECO: $name is over the fanout limit, and its driver cannot be copied or buffered"
         return {}
     }
+    # Spare flops on a clock leaf stay where the tree put them.
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+        if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} { lappend loads $iterm }
     }
     set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
     set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
@@ -286,7 +366,7 @@ proc place_new_cells {keep} {
             lappend held $inst
         }
     }
-    detailed_placement
+    legalize
     foreach inst $held { $inst setPlacementStatus PLACED }
 }
 

@@ -638,3 +638,64 @@ proc flow::into_core {x y} {
     set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
     return [list $x $y]
 }
+
+# ----------------------------------------------------------------------------
+# Macro straps
+# ----------------------------------------------------------------------------
+# Supply pin extents of a macro across its straps, in um from its lower
+# edge, as {net {from to} ...}: VDD for power pins, VSS for ground pins
+proc flow::macro_supply_pins {master_name layer} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "no macro $master_name" }
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        switch [$mterm getSigType] {
+            POWER   { set net VDD }
+            GROUND  { set net VSS }
+            default { continue }
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+                lappend pins [list $net [flow::um [$box yMin]] [flow::um [$box yMax]]]
+            }
+        }
+    }
+    if {![llength $pins]} { error "$master_name: no supply pins on $layer" }
+    return $pins
+}
+
+# The strap offset nearest the wanted one at which every strap of a macro
+# grid (ground strap centred at the offset above the macro's lower edge,
+# power strap half a pitch above it) lies inside each pin of its own net
+# that it touches, by at least the margin
+proc flow::macro_strap_offset {master_name layer pitch width wanted {margin 0.3}} {
+    set pins [flow::macro_supply_pins $master_name $layer]
+    set height [flow::um [[[ord::get_db] findMaster $master_name] getHeight]]
+    set candidates {}
+    for {set step 0} {$step < round($pitch / 0.01)} {incr step} {
+        set offset [expr {$step * 0.01}]
+        lappend candidates [list [expr {abs($offset - $wanted)}] $offset]
+    }
+    foreach candidate [lsort -real -index 0 $candidates] {
+        set offset [lindex $candidate 1]
+        set clean 1
+        for {set centre [expr {$offset - $pitch}]} {$centre < $height + $pitch && $clean} {set centre [expr {$centre + $pitch / 2.0}]} {
+            set net [expr {round(($centre - $offset) / ($pitch / 2.0)) % 2 ? "VDD" : "VSS"}]
+            set low  [expr {$centre - $width / 2.0}]
+            set high [expr {$centre + $width / 2.0}]
+            foreach pin $pins {
+                lassign $pin pin_net from to
+                if {$pin_net ne $net} continue
+                set apart  [expr {$high <= $from - $margin || $low >= $to + $margin}]
+                set inside [expr {$low >= $from + $margin && $high <= $to - $margin}]
+                if {!$apart && !$inside} { set clean 0; break }
+            }
+        }
+        if {$clean} {
+            utl::info FLW 964 [format "%s: Metal5 straps at offset %.2f um clear every pin end" $master_name $offset]
+            return $offset
+        }
+    }
+    error "$master_name: no strap offset clears every supply pin end"
+}

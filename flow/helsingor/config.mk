@@ -50,6 +50,8 @@ export PRE_IO_PLACEMENT_TCL =
 # the hardened blocks' scan pins are wired as in the RTL.
 export SCAN_SOURCE       = u_timekeeping/scan_out[%d]
 export SCAN_ENABLE       = u_pad_scan_en/p2c
+# Spare flops hang on the core clock behind its pad.
+export SPARE_CLOCK       = u_pad_clk_core/p2c
 # Flops inside the glitch-free memory clock muxes steer clocks, so they stay out of the chains.
 export SCAN_EXCLUDE      = u_rx_memory_clock_mux/* u_tx_memory_clock_mux/*
 
@@ -68,6 +70,9 @@ export ADDITIONAL_LIBS   = $(LIB_FILES)
 
 # Clock tree: hold buffers on the partitions' pins need a wider legalizer search.
 export POST_CTS_TCL      = $(FLOW_ROOT)/flow/helsingor/post_cts.tcl
+
+# The FIFO straps are checked against the macros' pins once the grid stands.
+export POST_PDN_TCL      = $(FLOW_ROOT)/flow/helsingor/post_pdn.tcl
 
 # Global route: antenna diodes at the partitions' edges first
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/helsingor/pre_grt.tcl

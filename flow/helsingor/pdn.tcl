@@ -35,10 +35,15 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # FIFO SRAMs
 # ----------------------------------------------------------------------------
 # Metal5 straps cross the macros' upright Metal4 supply pins and climb to the
-# core grid.
-define_pdn_grid -macro -name sram -cells {RM_IHPSG13_*} -orient {R0 MX} \
+# core grid. A strap that covers only the end of a pin gets no via (PDN-0110
+# on 64 VDD vias at the VDD! and VDDARRAY! pin ends with an offset of 3.0),
+# so the offset comes from the pins themselves: every strap either lies
+# inside a pin of its own net or clears it.
+source $::env(FLOW_COMMON)/lib.tcl
+set sram_offset [flow::macro_strap_offset RM_IHPSG13_2P_256x32_c2_bm_bist Metal4 11.0 2.20 3.0]
+define_pdn_grid -macro -name sram -cells {RM_IHPSG13_*} -orient {R0} \
     -halo {1 1} -grid_over_boundary
-add_pdn_stripe  -grid sram -layer Metal5 -width 2.20 -pitch 11.0 -offset 3.0
+add_pdn_stripe  -grid sram -layer Metal5 -width 2.20 -pitch 11.0 -offset $sram_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

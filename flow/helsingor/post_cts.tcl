@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON)/lib.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -206,17 +207,27 @@ foreach {mux domain} $shift_muxes {
 }
 legalize
 
-# Mean arrival of the top's own registers on clk_core
+# Mean arrival of the top's own rising-edge registers on clk_core in
+# operation. With test_mode free, clk_core also reaches the link and SPI
+# domains through the test muxes and their shift trunks, which put the mean
+# 0.9 ns late against the routed layout (run close-3, release 1.0).
 proc top_arrival {} {
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set others {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks {rx_clk tx_clk tx_clk_out spi_sclk}]] {
+        dict set others [get_full_name $pin] 1
+    }
     set total 0.0
     set count 0
-    foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
-        if {[string match u_forwarding/* [get_full_name $pin]] || [string match u_timekeeping/* [get_full_name $pin]]} continue
+    foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk_core]] {
+        set name [get_full_name $pin]
+        if {[string match u_forwarding/* $name] || [string match u_timekeeping/* $name] || [dict exists $others $name]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF"} continue
         set total [expr {$total + $arrival}]
         incr count
     }
+    unset_case_analysis [get_ports {test_mode scan_en}]
     return [expr {$count ? $total / $count : 0.0}]
 }
 
@@ -260,6 +271,64 @@ foreach name [dict keys $latency] {
     }
 }
 # ----------------------------------------------------------------------------
+# FIFO memory clocks
+# ----------------------------------------------------------------------------
+# The tree builder gives the FIFO macros' core-side clock pins a macro tree of
+# their own, which reached them 0.5 ns ahead of the top's registers at the
+# slow corner (release 1.0). Their read paths had 1.5 ns to spare, so a
+# buffer at the pins and delay cells ahead of it bring them to the
+# registers' mean.
+proc core_clock_pins {inst} {
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {![string match *CLK [get_name $pin]]} continue
+        set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+        set link_clocks [lmap clock $clocks { expr {$clock in {rx_clk tx_clk tx_clk_out spi_sclk} ? $clock : [continue]} }]
+        if {"clk_core" in $clocks && ![llength $link_clocks]} { lappend pins $pin }
+    }
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    return $pins
+}
+
+foreach inst [flow::macros *_fifo_ram*] {
+    set pins [core_clock_pins $inst]
+    if {![llength $pins]} { error "FIFO clocks: [$inst getName] has no pin on clk_core without a link clock" }
+    set iterms [lmap pin $pins { $inst findITerm [get_name $pin] }]
+    set previous_gap 1e9
+    for {set round 0} {$round < 12} {incr round} {
+        set_case_analysis 0 [get_ports {test_mode scan_en}]
+        set arrival [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+        unset_case_analysis [get_ports {test_mode scan_en}]
+        set gap [expr {[top_arrival] - $arrival}]
+        utl::info FLW 929 [format "FIFO clocks: %s pins %.3f ns ahead of the top's registers" [$inst getName] $gap]
+        if {$gap < 0.15 || $gap >= $previous_gap} break
+        set previous_gap $gap
+        # A buffer at the pins keeps their clock edge sharp, and delay cells
+        # go ahead of it.
+        set stem [string map {/ _} [$inst getName]]
+        if {$round == 0} {
+            set net [[lindex $iterms 0] getNet]
+            lassign [flow::into_core {*}[flow::outside_point $inst [lindex $iterms 0] [expr {$::env(BLOCK_HALO) + 2.0}]]] x y
+            set stage [add_stage [[ord::get_db] findMaster sg13g2_buf_4] ${stem}_clock_buffer $net $x $y]
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $stage
+            }
+        } else {
+            set buffer_input [[[flow::block] findInst ${stem}_clock_buffer] findITerm A]
+            set net [$buffer_input getNet]
+            lassign [[[flow::block] findInst ${stem}_clock_buffer] getLocation] x y
+            $buffer_input disconnect
+            $buffer_input connect [add_stage [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] ${stem}_clock_delay_$round $net $x $y]
+        }
+        legalize
+        estimate_parasitics -placement
+        incr delays
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Shift clock balance
 # ----------------------------------------------------------------------------
 # The insertion delay from a mux to its domain's registers is read with the
@@ -297,6 +366,7 @@ foreach name [dict keys $latency] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+utl::info FLW 963 "Spare flops held on the built tree: [flow::hold_spare_flops]"
 repair_timing_helper
 
 # A hold buffer can land far from any free row of the top's sparse core, so

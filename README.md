@@ -62,7 +62,7 @@ derates and the specification's uncertainties. Release 1.0 is commit 8d18f5d (ru
 | Pins and bonding table | interface specification | pad sides and slots, bonding table and pin list agree with the layout (`check-pins`) | release 1.0, 8d18f5d |
 
 Misses and open items, each with its figure, are listed in signoff/pending. Checks written by the
-project are listed in the specification, section 15.6.
+project are listed in the specification, section 15.7.
 
 ## Test command
 
