@@ -39,11 +39,12 @@ def main():
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--work", default="build/reports/clock")
     parser.add_argument("--label", default="")
+    parser.add_argument("--levels", default=",".join(LEVELS))
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
     print(f"{'level':12} {'clock cells':>11} {'clock delays':>12} {'hold buffers':>12} {'clock mW':>9} {'total mW':>9}  {args.label}")
-    for level in LEVELS:
+    for level in args.levels.split(","):
         variant = os.environ.get(f"FINAL_VARIANT_{level}", "base")
         odb = os.path.join(args.flow, level, "results", "ihp-sg13g2", level, variant, "6_final.odb")
         listed = cells(odb, os.path.join(args.work, f"{level}_cells.tsv"))

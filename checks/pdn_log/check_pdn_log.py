@@ -30,6 +30,9 @@ def main():
         if not any("PDN-0001" in line for line in open(grid_logs[0], errors="replace")):
             failures.append(f"{level}: {grid_logs[0]} holds no grid insertion, so it is not a grid log")
         logs = sorted(glob.glob(os.path.join(folder, "*.log")))
+        if level not in folders:
+            variants = os.path.join(os.path.dirname(folder), "*", "*.log")
+            logs = sorted(set(logs) | set(glob.glob(variants)))
         found = 0
         for path in logs:
             with open(path, errors="replace") as handle:

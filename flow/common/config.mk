@@ -79,12 +79,14 @@ export PRE_IO_PLACEMENT_TCL  ?= $(FLOW_LEVEL)/pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/post_global_place.tcl
 
 # Spare clusters take about 2% of the cell area, and every cell has one
-# within 200 um. The margin allows for legalization after placement.
+# within 200 um. The margin allows for legalization after placement, and
+# the clusters keep 55 um from a macro's signal pins, 15 um past the halo.
 export SPARE_SHARE            = 0.02
 export SPARE_REACH            = 200
 export SPARE_REACH_MARGIN     = 20
 export SPARE_PITCH_MAX        = 250
 export SPARE_CLOCK           ?= clk_core
+export SPARE_PIN_KEEPOUT      = 55
 
 # The flow's own extraction reads about 0.13 ns more setup slack than
 # sign-off's (run route-1), and a hold margin of 0.03 ns left nothing at

@@ -235,14 +235,41 @@ proc legalize {} {
     }
 }
 
+# Old cells within 10 um of a new one stay free as well, and within a halo
+# and 10 um of one that lies in a macro's halo, so that the new cell finds a
+# site near its pin: two cells that the wider search placed
+# far away broke the antenna rule on their long nets, and the repair's
+# diodes left the router congested guides (DRT-0352, forwarding, run
+# spares-1).
+set halos [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [continue] : [$blockage getBBox]} }]
+set new_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before inst $name] && [dict get $before inst $name] eq
+        [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    lassign [$inst getLocation] x y
+    set reach [flow::to_dbu 10.0]
+    foreach box $halos {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set reach [flow::to_dbu [expr {$::env(MACRO_HALO) + 10.0}]]
+        }
+    }
+    lappend new_cells [list $x $y $reach]
+}
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before inst $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $before inst $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+    if {[dict get $before inst $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach point $new_cells {
+        lassign $point new_x new_y reach
+        if {abs($new_x - $x) < $reach && abs($new_y - $y) < $reach} { set near 1; break }
     }
+    if {$near} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
 }
 legalize
 foreach inst $held { $inst setPlacementStatus PLACED }
@@ -251,6 +278,13 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Route the touched nets
 # ----------------------------------------------------------------------------
+# The short nets of pin buffers are held against repair, but an antenna diode
+# must be able to join one: a pin buffer that the wider search placed far from
+# its SRAM pin broke the antenna rule, and the repair stopped on the held net
+# (ODB-0373, forwarding, run spares-1). The spares' tie nets stay held.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && ![string match spare_c* [$net getName]]} { $net setDoNotTouch 0 }
+}
 set touched [touched_nets $before]
 foreach net $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -20,16 +20,33 @@ namespace eval flow {
 # ----------------------------------------------------------------------------
 # Rows already end at macros. Fixed cells and hard blockages (macro halos)
 # cut them further.
-proc flow::spare_row_spans {} {
+proc flow::spare_row_spans {{keep_pins 1}} {
     set block [flow::block]
     set obstacles {}
     foreach inst [$block getInsts] {
         if {![$inst isPlaced] || ![$inst isFixed]} continue
-        lappend obstacles [$inst getBBox]
+        set box [$inst getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     foreach blockage [$block getBlockages] {
         if {[$blockage isSoft]} continue
-        lappend obstacles [$blockage getBBox]
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    # The rows in front of a macro's signal pins stay free for the buffers
+    # and hold cells that the last repairs put at those pins. With clusters
+    # on the halo's edge there, forwarding's repairs found no site nearer
+    # than 295 um and its route did not converge (run spares-1).
+    set keep_out [flow::to_dbu $::env(SPARE_PIN_KEEPOUT)]
+    foreach inst [$block getInsts] {
+        if {!$keep_pins || ![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            lappend obstacles [list [expr {[$pin xMin] - $keep_out}] [expr {[$pin yMin] - $keep_out}] \
+                [expr {[$pin xMax] + $keep_out}] [expr {[$pin yMax] + $keep_out}]]
+        }
     }
 
     set rows {}
@@ -37,16 +54,17 @@ proc flow::spare_row_spans {} {
         set box [$row getBBox]
         set spans [list [list [$box xMin] [$box xMax]]]
         foreach obstacle $obstacles {
-            if {[$obstacle yMax] <= [$box yMin] || [$obstacle yMin] >= [$box yMax]} continue
+            lassign $obstacle left bottom right top
+            if {$top <= [$box yMin] || $bottom >= [$box yMax]} continue
             set cut {}
             foreach span $spans {
                 lassign $span x0 x1
-                if {[$obstacle xMax] <= $x0 || [$obstacle xMin] >= $x1} {
+                if {$right <= $x0 || $left >= $x1} {
                     lappend cut $span
                     continue
                 }
-                if {[$obstacle xMin] > $x0} { lappend cut [list $x0 [$obstacle xMin]] }
-                if {[$obstacle xMax] < $x1} { lappend cut [list [$obstacle xMax] $x1] }
+                if {$left > $x0} { lappend cut [list $x0 $left] }
+                if {$right < $x1} { lappend cut [list $right $x1] }
             }
             set spans $cut
         }
@@ -237,13 +255,14 @@ proc flow::place_spares {clock_net} {
         set cell_area [expr {$cell_area + [flow::master_area $master]}]
     }
 
-    # Every free stretch of row is sampled, since legalization can still
-    # move any cell to any of them.
+    # Every free stretch of row is sampled, those in front of macro pins
+    # too, since legalization can still move any cell to any of them.
     set rows [flow::spare_row_spans]
+    set all_rows [flow::spare_row_spans 0]
     set step [flow::to_dbu 20.0]
     set centres {}
-    for {set index 0} {$index < [llength $rows]} {incr index 5} {
-        lassign [lindex $rows $index] y0 y1 orient origin spans
+    for {set index 0} {$index < [llength $all_rows]} {incr index 5} {
+        lassign [lindex $all_rows $index] y0 y1 orient origin spans
         foreach span $spans {
             lassign $span x0 x1
             for {set x $x0} {$x <= $x1} {incr x $step} { lappend centres [list $x $y0] }
