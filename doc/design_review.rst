@@ -198,3 +198,101 @@ listed below.
        number of cycles before the write.
      - bench run backlog
      - bench run backlog passes (commit e42cd83)
+
+3 Base Layer Review
+===================
+
+The plan for release 1.1 (spare cells, every macro supply pin on the grid, one clock across the
+levels) was read against the flow, the project's checks and the sign-off command before the work
+began. Its findings are listed below with the run that shows each.
+
+.. list-table:: Findings of the base layer review
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - A spare flop with scan pins is stitched onto a chain by the scan stitcher, or, placed later,
+       fails ``check-scan`` as a scan flop on no chain.
+     - high
+     - The spare flop is ``sg13g2_dfrbp_1``, which has no scan pins, and the clusters are placed after
+       the chains are stitched.
+     - ``check-scan`` with the spares in, chain lengths unchanged
+     - open: ``check-scan`` reads every level, and the top has not been built with the spares (run
+       spares-1)
+   * - S2
+     - A spare flop with a tied clock is an unclocked sink for ``check-flat-timing`` and
+       ``check-skew``, and a dont_touch sink stops the tree builder.
+     - high
+     - The flop's clock pin is joined to ``clk_core`` before the tree is built, and the flop is marked
+       dont_touch only afterwards.
+     - ``check-flat-timing`` and ``check-skew`` with the spare flops counted as clocked sinks
+     - partly: ``check-spares`` found 13 tree buffers ahead of each of timekeeping's 37 spare flops;
+       ``check-skew`` and ``check-flat-timing`` open until the top is built (run spares-1)
+   * - S3
+     - One tie cell per cluster drives over twenty inputs, so the ECO stage's split of crowded nets
+       buffers the spare inputs.
+     - medium
+     - Four tie cells per cluster, at most eight loads each, and the tie nets are dont_touch and left
+       out of the split.
+     - ``check-spares`` on the final layouts
+     - passes on timekeeping's layout, every tie net at most eight loads (run spares-1); forwarding
+       and the top open
+   * - S4
+     - A metal-only change cannot add cells, so without spare delay cells and diodes a rewired path
+       that misses hold or breaks an antenna rule has no cure.
+     - medium
+     - Each cluster holds two ``sg13g2_dlygate4sd3_1`` and two ``sg13g2_antennanp``.
+     - cluster content in ``check-spares`` and the spare table
+     - passes on timekeeping's 37 clusters (run spares-1); forwarding and the top open
+   * - S5
+     - The spares and the tree move the recorded figures past the record check's 2%, and
+       ``--release`` cannot record.
+     - medium
+     - runs/signoff.csv is recorded with ``--record`` on a clean build of the final flow before the
+       release run.
+     - the record item in the release 1.1 run
+     - open: release 1.1 has not been run
+
+The changes of release 1.1 are listed below with the run that shows each.
+
+.. list-table:: Changes of release 1.1
+   :header-rows: 1
+   :widths: 5 33 34 20 8
+
+   * - ID
+     - Change
+     - Shown by
+     - Run
+     - Result
+   * - C1
+     - Spare clusters at every level (specification, section 15.6)
+     - ``check-spares`` on each final layout, sign-off of each level with the spares in
+     - spares-1
+     - timekeeping passes every sign-off item but the record and ``check-spares``; forwarding's
+       last repairs did not route in time; top open
+   * - C2
+     - FIFO macro straps placed from the macros' pin ends
+     - the grid stage's strap check and ``check-pdn-log``
+     - spares-1
+     - no warning on the release 1.0 floorplan; top open
+   * - C3
+     - Clock trim and partition alignment (specification, section 15.3)
+     - the balance targets of ``check-skew``, ``make clock-report``
+     - spares-1
+     - timekeeping 0.270 ns at its pin; forwarding untrimmed; top open
+   * - C4
+     - Planned sizes corrected to the measured ones (specification, section 1)
+     - ``make unit-cells``
+     - size-2
+     - done
+   * - C5
+     - Interface figures derived and measured (Interface Specification)
+     - new bench checks, each seen to fail on a wrong bound
+     - interface-figures
+     - four figures hold, the drop count corrected to 1,025

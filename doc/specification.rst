@@ -1153,12 +1153,14 @@ branches and the leaves beside the SRAMs spread ``clk_core`` over 0.58 ns in for
 timekeeping at the slow corner. Each level's rising-edge ``clk_core`` sinks (registers, SRAM clock
 pins and spare flops) are therefore trimmed twice. Sinks that lie more than a window ahead of the
 latest sink get a buffer ahead of them, behind a delay cell where they need more, one group for each
-clock net, until they lie in the upper half of the window. The first trim follows the tree in the
-partitions with a window of 0.20 ns on estimated wires. The second runs in the last repairs of every
-level with a window of 0.27 ns, on the sign-off command's parasitics of the routed layout. A buffer
-always drives the sinks, because a delay cell's own output slowed their clock edge to 368 ps against
-the 150 ps limit at the typical corner (run spares-1). Falling-edge registers, which capture half a
-period later, are left out.
+clock net, until they lie in the upper half of the window. The trim runs in the last repairs of
+timekeeping and the top with a window of 0.27 ns, on the sign-off command's parasitics of the routed
+layout. A buffer always drives the sinks, because a delay cell's own output slowed their clock edge to
+368 ps against the 150 ps limit at the typical corner (run spares-1). Falling-edge registers, which
+capture half a period later, are left out. Forwarding is not trimmed. Its late leaves made 241 sink
+groups on the routed layout, and the last repairs' route did not converge in time. A trim right after
+the tree, on estimated wires (``CTS_CLOCK_WINDOW``), gave forwarding's first route 473 violations after
+nine rounds and timekeeping 1,395 groups, so it is off at both partitions.
 
 At the top, each partition's clock pin has a trunk of its own from the ``clk_core`` pad, with a
 ``sg13g2_buf_16`` every 400 um, and the top's own tree moves behind a root buffer. The partitions'

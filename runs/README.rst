@@ -13,7 +13,9 @@ in their edge strips, route-1 for the first routed partitions, eco-1 for the rep
 top-1 for a trial top, top-2 for the routed chip and the sign-off runs of every level, close-1 for the
 closure runs of the partitions and the top's trial, close-2 for forwarding's sign-off and the top's new
 floorplan, close-3 for the top's clock root and last repairs, close-4 for the project's checks on
-those layouts and the ECO's second round, release-1.0 (rel-1.0 in the table) for the clean runs of release 1.0 (the release is commit 8d18f5d), and bench-1 for the testbench, the mutants and one whole CI run at commit
+those layouts and the ECO's second round, release-1.0 (rel-1.0 in the table) for the clean runs of release 1.0 (the release is commit 8d18f5d), interface-figures for the
+bench checks of the interface figures, spares-1 for the first builds with spare cells, FIFO straps from the pin ends and
+the clock trim (size-2, the unit cell counts, is described in the specification, section 1), and bench-1 for the testbench, the mutants and one whole CI run at commit
 e42cd83 (5 minutes 3 seconds, 11 steps passed). Setup figures are at the slow corner
 with 5% derates and the specification's uncertainties; before the clock tree they use ideal clocks, and
 hold is then not yet repaired. Overflow and DRC stay empty until global and detailed routing run.
@@ -59,6 +61,7 @@ hold is then not yet repaired. Overflow and DRC stay empty until global and deta
    rel-1.0   8d18f5d   forwarding   sign-off     +0.309     0          +0.052    0         0      161,770
    rel-1.0   8d18f5d   timekeeping  sign-off     +0.275     0          +0.022    0         0      569,404
    rel-1.0   8d18f5d   helsingor    sign-off     +0.224     0          +0.074    0         0      256,291
+   spares-1  6f6858c   timekeeping  sign-off     +0.255     0          +0.043    0         0      586,050
    ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
 
 The helsingor row gives its worst clock other than ``tx_clk_out``, which run place-2 explains. Up to

@@ -14,12 +14,20 @@ The picture is rendered from the finished chip GDS of the clean run at 239bd84 (
 pad ring with its bond pads and seal ring, forwarding north and timekeeping south, the two FIFO memories
 stacked near the east end of the band between them, and the top's cells and grid.
 
-**Status: release 1.0 (commit 8d18f5d) is signed off, with one open item of the project's own.** One
+**Status: release 1.0 (commit 8d18f5d) is the signed-off release. The head carries the flow and checks
+for release 1.1, whose layouts are not yet built and signed off.** One
 `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 8d18f5d gave SIGNOFF PASS at
 `forwarding`, `timekeeping` and `helsingor` (die area goal included) and passed every project check, in
-1 h 13 min, and `make handoff` in that checkout built every hand-off view (runs/release-1.0.rst). Still
-open in signoff/pending: the grid generator left out 64 vias at the FIFO macros' strap edges (both
-supplies pass the sign-off grid check).
+1 h 13 min, and `make handoff` in that checkout built every hand-off view (runs/release-1.0.rst). To
+build release 1.0 again, check out commit 8d18f5d into an empty folder, link `build/` to an empty
+folder, and run `make -j4 signoff SIGNOFF_FLAGS=--release` and then `make handoff` there.
+
+Since release 1.0 the head adds spare cell clusters at every level, FIFO macro straps placed from the
+macros' own pin ends, and a clock balance that trims each level's `clk_core` sinks on the routed layout
+and aligns the partitions to the top. Run spares-1 (runs/spares-1.rst) built and signed off the
+partitions with the spares; the top has not been built with the new flow, so the head's `make signoff`
+is not yet known to pass, and the release 1.0 figures below still stand for the layouts. The open
+items are listed in signoff/pending.
 
 **RTL freeze.** The RTL is frozen at the commit that carries this line. The outline at freeze, from
 the cell area of run top-2 at 53% utilization and a core 1.5 times as tall as wide, is derived in the
@@ -55,6 +63,9 @@ derates and the specification's uncertainties. Release 1.0 is commit 8d18f5d (ru
 | Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | VDD 0.371% top + 0.171% forwarding = 0.542%; VSS 0.324% + 0.131% = 0.455% (`check-ir-sum`); each level within its share | release 1.0, 8d18f5d |
 | DC current density | DC EM limits met | worst grid segment 34.5% of its DC limit (top VDD, Metal1); worst supply pad 16.176 mA against 1,040 mA (`check-em`) | release 1.0, 8d18f5d |
 | Clock skew and insertion across levels | reported per level (`check-skew`) | clk_core at slow, func: top registers 2.181 to 3.054 ns from the pad, forwarding's mean 0.649 ns and timekeeping's 0.704 ns after the top's; skew 1.895 ns latest late less earliest early (`check-skew`, 6 of 6 sessions) | release 1.0, 8d18f5d |
+| Spare cells (release 1.1) | clusters at every level, about 2% of the cell area, every cell within 200 um of one | forwarding 9 clusters, 1.78% of its placed cells; timekeeping 37, 1.92%; the top 32, 3.88% in a trial on the release 1.0 placement, not yet built (signoff/pending) | spares-1, head |
+| Macro supply pins on the grid (release 1.1) | no grid generator warning at any level | release 1.0: 64 PDN-0110 at the FIFO macros; the straps now take their offset from the pins, and a trial on the release 1.0 floorplan gave none; the top is not yet built with it (signoff/pending, `check-pdn-log`) | spares-1, head |
+| clk_core balance (release 1.1) | spread of each level's sinks at most 0.300 ns; each partition's mean within 0.150 ns of the top's; slow and fast | release 1.0 at slow: top 0.697, forwarding 0.573, timekeeping 0.349 ns, partitions +0.651 and +0.707 ns; timekeeping trimmed to 0.270 ns at its own pin on the sign-off parasitics; forwarding and the top open (signoff/pending) | release 1.0 layouts with the head's `check-skew`; spares-1 |
 | Signals on Metal1 to Metal5 | met | met on every level; the top's ports sit on their pad cells' Metal5 pins (routing check passes) | release 1.0, 8d18f5d |
 | DRC, LVS | clean | clean on every level, the finished chip included | release 1.0, 8d18f5d |
 | Seal ring and fill | present | seal ring inside the die; every density within its range | release 1.0, 8d18f5d |
