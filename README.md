@@ -24,10 +24,11 @@ folder, and run `make -j4 signoff SIGNOFF_FLAGS=--release` and then `make handof
 
 Since release 1.0 the head adds spare cell clusters at every level, FIFO macro straps placed from the
 macros' own pin ends, and a clock balance that trims each level's `clk_core` sinks on the routed layout
-and aligns the partitions to the top. Run spares-1 (runs/spares-1.rst) built and signed off the
-partitions with the spares; the top has not been built with the new flow, so the head's `make signoff`
-is not yet known to pass, and the release 1.0 figures below still stand for the layouts. The open
-items are listed in signoff/pending.
+and aligns the partitions to the top. In run spares-1 (runs/spares-1.rst) timekeeping, built with the
+spares and the trim, passed every sign-off item but the record, whose area, power and wire length the
+spares move by more than 2%. Forwarding's last repairs did not finish routing, and the top has not
+been built with the new flow, so the head's `make signoff` is not yet known to pass, and the release
+1.0 figures below still stand for the layouts. The open items are listed in signoff/pending.
 
 **RTL freeze.** The RTL is frozen at the commit that carries this line. The outline at freeze, from
 the cell area of run top-2 at 53% utilization and a core 1.5 times as tall as wide, is derived in the
