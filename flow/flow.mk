@@ -30,7 +30,10 @@ eco_settings_helsingor = ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.10 ECO_BLOCK_HO
 # 0.30 ns and hold again on the routed layout's own parasitics. Forwarding is
 # not trimmed: with 241 sink groups trimmed on the routed layout its ECO
 # route still had 181 violations after 13 rounds, and with 127 trimmed after
-# the tree its first route had 473 after 9 (run spares-1).
+# the tree its first route had 473 after 9 (run spares-1). Trimmed on the
+# routed layout again with every old cell held, 128 groups routed clean, but
+# the second round's hold buffers found no site and its route stood at 411
+# violations after 11 rounds when it was stopped (run spares-2).
 eco_clock = ECO_CLOCK_WINDOW=0.27
 eco_settings_forwarding  = ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1
 eco_settings_timekeeping = $(eco_clock) ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1

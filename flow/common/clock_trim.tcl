@@ -54,7 +54,34 @@ proc flow::trim_clock_skew {clock window {exclude {}} {reestimate 1} {rounds 4}}
             dict lappend groups [[$iterm getNet] getName] [list $iterm $arrival]
         }
         if {![dict size $groups]} break
+        # A leaf net's early sinks share a buffer only within the tree's
+        # cluster diameter of the first sink of their cluster: one trim
+        # buffer at the top drove
+        # sinks 280 um apart on both sides of a FIFO macro, at a clock slew
+        # of 239 ps against 150 (trial of the top, run spares-2).
+        set reach [flow::to_dbu [expr {[info exists ::env(CTS_CLUSTER_DIAMETER)] ? $::env(CTS_CLUSTER_DIAMETER) : 60.0}]]
+        set clusters {}
         dict for {net_name members} $groups {
+            set seeds {}
+            foreach member $members {
+                lassign [flow::centre [[lindex $member 0] getInst]] cx cy
+                set placed 0
+                for {set index 0} {$index < [llength $seeds]} {incr index} {
+                    lassign [lindex $seeds $index] sx sy
+                    if {abs($cx - $sx) <= $reach && abs($cy - $sy) <= $reach} {
+                        dict lappend clusters [list $net_name $index] $member
+                        set placed 1
+                        break
+                    }
+                }
+                if {!$placed} {
+                    dict lappend clusters [list $net_name [llength $seeds]] $member
+                    lappend seeds [list $cx $cy]
+                }
+            }
+        }
+        dict for {key members} $clusters {
+            set net_name [lindex $key 0]
             set need [expr {$aim - [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]}]
             set delay_name {}
             foreach {candidate delay} $cells {

@@ -108,7 +108,13 @@ export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
-export CTS_CLOCK_WINDOW      ?= 0.20
+# A trim of the tree's early sinks right after the tree (post_cts.tcl), off
+# unless a level sets a window: 0.20 ns on estimated wires gave 1,395 of
+# timekeeping's 4,656 clock sinks' groups a buffer, and forwarding's 127
+# groups held its first route at over 470 violations after nine rounds (run
+# spares-1). The partitions are trimmed on their routed layouts instead
+# (eco.tcl), and the top balances its own tree (flow/helsingor/post_cts.tcl).
+export CTS_CLOCK_WINDOW      ?=
 
 # ----------------------------------------------------------------------------
 # Route and finish

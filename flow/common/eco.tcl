@@ -235,45 +235,90 @@ proc legalize {} {
     }
 }
 
-# Old cells within 10 um of a new one stay free as well, and within a halo
-# and 10 um of one that lies in a macro's halo, so that the new cell finds a
-# site near its pin: two cells that the wider search placed
-# far away broke the antenna rule on their long nets, and the repair's
-# diodes left the router congested guides (DRT-0352, forwarding, run
-# spares-1).
-set halos [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [continue] : [$blockage getBBox]} }]
+# Legalization in steps. First every unchanged cell is held, as in release
+# 1.0, where 72 cells moved and 138 nets were routed again (run release-1.0).
+# Only where that fails are the old cells within 10 um of each new cell
+# freed, or within a halo and 10 um of one that lies in a macro's halo, and
+# the new cells legalized again from their spots: two cells that the wider
+# search placed far away broke the antenna rule on their long nets, and the
+# repair's diodes left the router congested guides (DRT-0352, forwarding,
+# run spares-1). Freeing the neighbours of every new cell at once moved
+# 1,337 cells in forwarding, 851 nets lost their wires, and the router was
+# still at 280 violations after 28 rounds (run spares-1): forwarding's
+# western column is 90 to 100% full, so the freed cells only push each
+# other along, and its hold buffers land up to 288 um from their spots
+# either way.
+set ::eco_halos [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [continue] : [$blockage getBBox]} }]
+proc new_cell_reach {inst} {
+    lassign [$inst getLocation] x y
+    set reach [flow::to_dbu 10.0]
+    foreach box $::eco_halos {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set reach [flow::to_dbu [expr {$::env(MACRO_HALO) + 10.0}]]
+        }
+    }
+    return $reach
+}
 set new_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before inst $name] && [dict get $before inst $name] eq
         [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
-    lassign [$inst getLocation] x y
-    set reach [flow::to_dbu 10.0]
-    foreach box $halos {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-            set reach [flow::to_dbu [expr {$::env(MACRO_HALO) + 10.0}]]
+    if {[$inst getPlacementStatus] ni {PLACED UNPLACED}} continue
+    lappend new_cells [list $inst {*}[$inst getLocation] [new_cell_reach $inst]]
+}
+
+# Holds every unchanged placed cell that lies outside the reach of the given
+# new cells, and returns the held cells.
+proc hold_old_cells {before free_around} {
+    set held {}
+    foreach inst [[flow::block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before inst $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $before inst $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach point $free_around {
+            lassign $point new new_x new_y reach
+            if {abs($new_x - $x) < $reach && abs($new_y - $y) < $reach} { set near 1; break }
         }
+        if {$near} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
     }
-    lappend new_cells [list $x $y $reach]
+    return $held
 }
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before inst $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $before inst $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
-    lassign [$inst getLocation] x y
-    set near 0
-    foreach point $new_cells {
-        lassign $point new_x new_y reach
-        if {abs($new_x - $x) < $reach && abs($new_y - $y) < $reach} { set near 1; break }
-    }
-    if {$near} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-}
-legalize
+
+set held [hold_old_cells $before {}]
+set failed [catch {detailed_placement} message]
 foreach inst $held { $inst setPlacementStatus PLACED }
+if {$failed} {
+    utl::warn FLW 975 "ECO: detailed placement with every old cell held failed ($message), [llength $new_cells] new cells legalized again with their neighbours free"
+    foreach point $new_cells {
+        lassign $point inst x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    set held [hold_old_cells $before $new_cells]
+    legalize
+    foreach inst $held { $inst setPlacementStatus PLACED }
+}
+set displaced [lmap point $new_cells { lassign $point inst x y; lassign [$inst getLocation] now_x now_y; expr {abs($now_x - $x) + abs($now_y - $y)} }]
+utl::info FLW 976 [format "ECO: %d new or changed cells legalized, farthest %.1f um from its spot" [llength $new_cells] \
+    [expr {[llength $displaced] ? [tcl::mathfunc::max {*}$displaced] / double([flow::dbu]) : 0.0}]]
 check_placement -verbose
+
+# The antenna repair reroutes its diodes' nets on the global router's last
+# result. After a whole route that had ended with overflow around nets
+# kept from the base layout, its guides stayed marked as congested and the
+# detailed route stopped (DRT-0352, forwarding, run spares-2). A whole global
+# route with every net routed first resets the global router: in a trial
+# session on the same placement the repair's 24 diodes then routed clean in
+# four rounds (run spares-2).
+proc repair_antennas_routed {} {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_antenna.rpt
+    repair_antennas
+}
 
 # ----------------------------------------------------------------------------
 # Route the touched nets
@@ -294,7 +339,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
+    repair_antennas_routed
     detailed_route {*}$route_args
 }
 
@@ -387,20 +432,45 @@ proc route_touched {touched} {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round.rpt
     detailed_route {*}$::route_args
     for {set repair 0} {$repair < 3 && [check_antennas]} {incr repair} {
-        repair_antennas
+        repair_antennas_routed
         detailed_route {*}$::route_args
     }
 }
 
+# New cells of a later round are legalized the same way: every kept cell
+# held first, and only where that fails the kept cells within reach of a new
+# cell freed. In forwarding's second round with the clock trimmed, the hold
+# buffers found no site with every old cell held, the wider search placed
+# them far off, and the route stood at 411 violations after 11 rounds (run
+# spares-2).
 proc place_new_cells {keep} {
     set held {}
+    set new_cells {}
     foreach inst [[flow::block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [apply $keep $inst]} {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[apply $keep $inst]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
+        } else {
+            lappend new_cells [list $inst {*}[$inst getLocation] [new_cell_reach $inst]]
         }
     }
-    legalize
+    if {[catch {detailed_placement} message]} {
+        utl::warn FLW 977 "ECO: detailed placement with every kept cell held failed ($message), [llength $new_cells] new cells legalized again with their neighbours free"
+        foreach point $new_cells {
+            lassign $point inst x y
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        foreach inst $held {
+            lassign [$inst getLocation] x y
+            foreach point $new_cells {
+                lassign $point new new_x new_y reach
+                if {abs($new_x - $x) < $reach && abs($new_y - $y) < $reach} { $inst setPlacementStatus PLACED; break }
+            }
+        }
+        legalize
+    }
     foreach inst $held { $inst setPlacementStatus PLACED }
 }
 
@@ -461,7 +531,7 @@ if {[info exists ::env(ECO_SECOND_ROUND)] && $::env(ECO_SECOND_ROUND)} {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round.rpt
     detailed_route {*}$route_args
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-        repair_antennas
+        repair_antennas_routed
         detailed_route {*}$route_args
     }
     split_crowded_rounds

@@ -23,8 +23,3 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/whole_route.tcl
 # overflow after the repairs (GRT-0232, run close-2), so antennas are repaired
 # after detailed routing, where the router takes the overflow.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-
-# Trimmed after the tree, the clock's new cells held its first route at over
-# 470 violations after nine rounds (run spares-1), so the tree is left as
-# built.
-export CTS_CLOCK_WINDOW =

@@ -15,8 +15,3 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
 # The time count adds every cycle, and the area script maps its adders as
 # ripple chains, so this level is mapped with the speed script.
 export ABC_AREA          = 0
-
-# A window of 0.20 ns on estimated wires gave 1,395 of the 4,656 clock sinks'
-# groups a buffer after the tree (run spares-1), so timekeeping is trimmed
-# only on its routed layout.
-export CTS_CLOCK_WINDOW  =
