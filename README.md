@@ -23,12 +23,14 @@ build release 1.0 again, check out commit 8d18f5d into an empty folder, link `bu
 folder, and run `make -j4 signoff SIGNOFF_FLAGS=--release` and then `make handoff` there.
 
 Since release 1.0 the head adds spare cell clusters at every level, FIFO macro straps placed from the
-macros' own pin ends, and a clock balance that trims each level's `clk_core` sinks on the routed layout
-and aligns the partitions to the top. In run spares-1 (runs/spares-1.rst) timekeeping, built with the
-spares and the trim, passed every sign-off item but the record, whose area, power and wire length the
-spares move by more than 2%. Forwarding's last repairs did not finish routing, and the top has not
-been built with the new flow, so the head's `make signoff` is not yet known to pass, and the release
-1.0 figures below still stand for the layouts. The open items are listed in signoff/pending.
+macros' own pin ends, and a clock balance that trims the `clk_core` sinks on the routed layout and
+aligns the partitions to the top. A clean `make -j4 signoff SIGNOFF_FLAGS=--record` of commit 94dcd24
+(run spares-2, runs/spares-2.rst) gave SIGNOFF PASS at all three levels and recorded runs/signoff.csv:
+forwarding setup +0.240 ns and hold +0.051 ns, timekeeping +0.250 and +0.043 ns, helsingor +0.277 and
++0.100 ns. Every project check passed there but `check-skew`, whose balance targets forwarding (0.394
+ns) and the top (0.382 ns) miss at the slow corner. The release run of 1.1 has not been made, so the
+release 1.0 figures below still stand for the released layouts. The open items are listed in
+signoff/pending.
 
 **RTL freeze.** The RTL is frozen at the commit that carries this line. The outline at freeze, from
 the cell area of run top-2 at 53% utilization and a core 1.5 times as tall as wide, is derived in the
