@@ -25,6 +25,7 @@ module pps_generator (
 
   state_t      state;
   logic [63:0] target;
+  logic        target_wrapped;
   logic [63:0] dividend;
   logic [29:0] remainder;
   logic [5:0]  iteration;
@@ -35,14 +36,23 @@ module pps_generator (
 
   // Every sum has fixed operands and the state only picks among the results,
   // so no state decode lies ahead of an adder.
+  //
+  // A sum that carries out of 64 bits lies past the wrap of the count to zero:
+  // target_wrapped marks it, and it is reached only once the count has wrapped.
+  // Whole seconds below 2^64 end at 2^64 - 709,551,616 ns, so from there the
+  // next second is the wrap itself, at count zero, and a pulse end, at most
+  // 67,107,840 ns after a second, never carries.
   logic        reached;
+  logic        time_reached;
   logic [63:0] unused_difference;
   logic [63:0] pulse_end;
   logic        unused_pulse_end_carry;
+  logic [63:0] target_sum;
+  logic        target_carry;
   logic [63:0] target_next_second;
-  logic        unused_target_carry;
+  logic [63:0] dividend_sum;
+  logic        dividend_carry;
   logic [63:0] dividend_next_second;
-  logic        unused_dividend_carry;
   logic [63:0] second_floor;
   logic        unused_floor_carry;
 
@@ -51,8 +61,11 @@ module pps_generator (
     .right     (~target),
     .carry_in  (1'b1),
     .sum       (unused_difference),
-    .carry_out (reached)
+    .carry_out (time_reached)
   );
+
+  // Before the wrap the count lies within a second of 2^64, with its top bit set.
+  assign reached = time_reached && !(target_wrapped && time_ns[63]);
 
   timekeeping_adder #(.WIDTH(64)) u_pulse_end_adder (
     .left      (target),
@@ -66,17 +79,20 @@ module pps_generator (
     .left      (target),
     .right     (SECOND),
     .carry_in  (1'b0),
-    .sum       (target_next_second),
-    .carry_out (unused_target_carry)
+    .sum       (target_sum),
+    .carry_out (target_carry)
   );
 
   timekeeping_adder #(.WIDTH(64)) u_dividend_adder (
     .left      (dividend),
     .right     (SECOND),
     .carry_in  (1'b0),
-    .sum       (dividend_next_second),
-    .carry_out (unused_dividend_carry)
+    .sum       (dividend_sum),
+    .carry_out (dividend_carry)
   );
+
+  assign target_next_second   = target_carry ? 64'd0 : target_sum;
+  assign dividend_next_second = dividend_carry ? 64'd0 : dividend_sum;
 
   timekeeping_adder #(.WIDTH(64)) u_floor_adder (
     .left      (dividend),
@@ -106,33 +122,38 @@ module pps_generator (
   // again when the remainder is complete. During a pulse it holds the second.
   logic        target_load;
   logic [63:0] target_next;
+  logic        target_wrapped_next;
   logic        dividend_load;
   logic [63:0] dividend_next;
 
   always_comb begin
-    target_load   = 1'b0;
-    target_next   = target_next_second;
-    dividend_load = 1'b0;
-    dividend_next = {dividend[62:0], dividend[63]};
+    target_load         = 1'b0;
+    target_next         = target_next_second;
+    target_wrapped_next = target_carry;
+    dividend_load       = 1'b0;
+    dividend_next       = {dividend[62:0], dividend[63]};
     if (recompute) begin
       dividend_load = 1'b1;
       dividend_next = time_ns;
     end else begin
       unique case (state)
         WAIT_SECOND: begin
-          target_load   = reached;
-          target_next   = pulse_end;
-          dividend_load = reached;
-          dividend_next = target;
+          target_load         = reached;
+          target_next         = pulse_end;
+          target_wrapped_next = 1'b0;
+          dividend_load       = reached;
+          dividend_next       = target;
         end
         PULSE: begin
-          target_load = reached;
-          target_next = dividend_next_second;
+          target_load         = reached;
+          target_next         = dividend_next_second;
+          target_wrapped_next = dividend_carry;
         end
         DIVIDE:      dividend_load = 1'b1;
         ALIGN: begin
-          target_load = 1'b1;
-          target_next = second_floor;
+          target_load         = 1'b1;
+          target_next         = second_floor;
+          target_wrapped_next = 1'b0;
         end
         NEXT_SECOND: target_load   = 1'b1;
         ARM:         target_load   = reached;
@@ -141,13 +162,13 @@ module pps_generator (
     end
   end
 
-  timekeeping_gated_register #(.WIDTH(64), .RESET_VALUE(SECOND)) u_target (
+  timekeeping_gated_register #(.WIDTH(65), .RESET_VALUE({1'b0, SECOND})) u_target (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_enable (test_enable),
     .load        (target_load),
-    .data_in     (target_next),
-    .data_out    (target)
+    .data_in     ({target_wrapped_next, target_next}),
+    .data_out    ({target_wrapped, target})
   );
 
   timekeeping_gated_register #(.WIDTH(64)) u_dividend (

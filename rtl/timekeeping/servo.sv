@@ -67,8 +67,9 @@ module servo #(
   // ==========================================================================
 
   // Holdover is entered on a lost grandmaster or an old sample and is left
-  // only by a new sample.
-  logic [15:0] sample_age;
+  // only by a new sample. The age has one bit more than the timeout and stops
+  // at 2^16, so it passes every timeout, 0xFFFF included.
+  logic [16:0] sample_age;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -77,15 +78,15 @@ module servo #(
     end else begin
       if (sample_valid) begin
         sample_age <= '0;
-      end else if (tick && sample_age != 16'hFFFF) begin
-        sample_age <= sample_age + 16'd1;
+      end else if (tick && !sample_age[16]) begin
+        sample_age <= sample_age + 17'd1;
       end
 
       if (!gm_valid) begin
         holdover <= 1'b1;
       end else if (sample_valid) begin
         holdover <= 1'b0;
-      end else if (sample_age > holdover_timeout) begin
+      end else if (sample_age > {1'b0, holdover_timeout}) begin
         holdover <= 1'b1;
       end
     end
