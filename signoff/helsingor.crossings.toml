@@ -142,8 +142,8 @@ reason = "framing lock level"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist_controller.clock_select"]
-reason = "memory clock select into the glitch-free mux's link side"
+from   = ["u_rx_memory_clock_mux.select_granted", "u_tx_memory_clock_mux.select_granted"]
+reason = "memory clock select, granted on the core side, into the glitch-free mux's link side"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -8,11 +8,29 @@ module clock_mux_glitch_free (
   input  logic link_reset_n,
   input  logic core_reset_n,
   input  logic select_core,
+  input  logic link_held,
   input  logic test_mode,
   output logic clock_out,
   output logic link_selected,
   output logic core_selected
 );
+
+  // ==========================================================================
+  // Select grant
+  // ==========================================================================
+  // A link side just out of its port reset may still act on samples taken before the select
+  // rose. The select is therefore passed on only once the link side is seen running, or while
+  // clk_core holds it in its port reset (link_held), which lasts until the select falls.
+  logic select_granted;
+  logic link_on_core;
+
+  always_ff @(posedge clock_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      select_granted <= 1'b0;
+    end else begin
+      select_granted <= select_core && (select_granted || link_on_core || link_held);
+    end
+  end
 
   // ==========================================================================
   // Link side
@@ -28,7 +46,7 @@ module clock_mux_glitch_free (
   ) u_link_sync (
     .clock    (clock_link),
     .reset_n  (link_reset_n),
-    .data_in  ({select_core, core_selected}),
+    .data_in  ({select_granted, core_selected}),
     .data_out ({select_on_link, core_on_link})
   );
 
@@ -45,7 +63,6 @@ module clock_mux_glitch_free (
   // ==========================================================================
   // Core side
   // ==========================================================================
-  logic link_on_core;
   logic core_enable;
 
   synchronizer u_core_sync (
@@ -59,11 +76,38 @@ module clock_mux_glitch_free (
     if (!core_reset_n) begin
       core_enable <= 1'b0;
     end else begin
-      core_enable <= select_core && !link_on_core;
+      core_enable <= select_granted && !link_on_core;
     end
   end
 
   assign core_selected = core_enable;
+
+  // ==========================================================================
+  // Break before make
+  // ==========================================================================
+  // The check holds from each side's first reset on, not on power-up contents.
+  // Only the assertion reads the flags, so synthesis removes them.
+  logic link_armed = 1'b0;
+  logic core_armed = 1'b0;
+
+  always_ff @(negedge clock_link or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      link_armed <= 1'b1;
+    end else begin
+      link_armed <= link_armed;
+    end
+  end
+
+  always_ff @(posedge clock_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_armed <= 1'b1;
+    end else begin
+      core_armed <= core_armed;
+
+      // never both clocks at once
+      assert (!(link_armed && core_armed && link_enable && core_enable));
+    end
+  end
 
   // ==========================================================================
   // Gates and merge
