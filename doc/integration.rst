@@ -159,8 +159,9 @@ stable, and released while ``spi_cs_n`` is high. The power-up sequence is as fol
    set once the credits have been released.
 4. The router sends on the ingress link. The chip takes the first beat after ``rst_n`` as beat 0 of a
    message, and ``STATUS.rx_locked`` is set.
-5. The router grants egress credits on ``rx_credit``. The chip's egress credit count starts at zero,
-   and credits given in the first four ``rx_clk`` cycles after ``rst_n`` rises are lost.
+5. The router grants egress credits on ``rx_credit``. The chip's egress credit count starts at zero.
+   ``rx_credit`` is counted from the third rising edge of ``rx_clk`` after ``rst_n`` rises (the fourth
+   when ``rst_n`` rises just before an edge), and a credit given on an earlier edge is lost.
 
 The timing of ``rst_n`` is listed below.
 
@@ -176,7 +177,8 @@ The timing of ``rst_n`` is listed below.
    release in the clock domains        ``clk_core``, ``rx_clk`` and ``tx_clk`` each through a
                                        synchronizer of their own, on their own clock's edges
    first SPI frame                     from the first ``spi_sclk`` cycle after the release
-   ``rx_credit`` ignored               for four ``rx_clk`` cycles after the release
+   ``rx_credit`` counted               from the third ``rx_clk`` rising edge after the release,
+                                       the fourth when the release falls just before an edge
    memory test                         takes 5,143 ``clk_core`` cycles from the release
    36 ingress credits                  after the memory test, with ``tx_clk_in`` running
    ==================================  ==========================================================

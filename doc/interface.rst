@@ -152,7 +152,7 @@ cycle as exactly 10 ns, so each 100 ppm of frequency error adds 1 ns per 10 us o
 has 32 bits, so a residence up to 42 s is converted without wrapping.
 
 A message whose residence exceeds ``STALE_LIMIT`` times 1,024 ``rx_clk`` cycles is stale. A stale TIME
-message is dropped by timekeeping and counted (section 7.4). Other stale messages are forwarded as usual.
+message is dropped by timekeeping and counted (section 7.4). Other stale messages are handled as usual (section 7.1).
 
 4.3 Ingress credits
 -------------------
@@ -226,7 +226,9 @@ counted in ``tx_clk`` cycles of exactly 10 ns.
 ---------------------
 
 Writing 1 to ``CONTROL.tx_reset`` holds the egress port in reset. The message on the wire is finished
-while ``tx_clk_in`` runs, then the TX FIFO is flushed and ``STATUS.tx_in_reset`` rises. Flushed messages
+while ``tx_clk_in`` runs, then the TX FIFO is flushed and ``STATUS.tx_in_reset`` rises. A message that
+starts up to 5 ``clk_core`` and 6 ``tx_clk`` cycles after the thirty-second edge of the write is still
+sent whole. Flushed messages
 are lost, and the egress credits held by the chip are kept. While the port is in reset nothing is sent,
 and the core's stream to the TX FIFO is stalled. After release, the TX FIFO accepts messages from their
 first beat, so a message that was cut by the reset on the core side is discarded whole.
@@ -305,8 +307,8 @@ cycle until then.
 6.2 Log
 -------
 
-Every forwarded message is written to a log of 256 entries, in order, at ``LOG_WRITE_INDEX``, which then
-advances by one modulo 256. An entry holds beats 0 to 5 and bits 31:0 of the arrival time.
+Every message that the duplicate drop forwards is written to a log of 256 entries, PROBE_RESPONSE and
+stale TIME messages included, in order, at ``LOG_WRITE_INDEX``, which then advances by one modulo 256. An entry holds beats 0 to 5 and bits 31:0 of the arrival time.
 ``LOG_COUNT`` counts entries written, modulo 2^16. Logging stops while ``DEDUP_CONTROL.log_enable`` is 0.
 
 An entry is read by writing its index to ``LOG_SELECT`` and then reading ``LOG_DATA0`` to ``LOG_DATA7``.
@@ -370,8 +372,9 @@ updates that entry's priority, class, accuracy and link and restarts its age. Ot
 free entry with the lowest index, or is dropped and counted in ``ANNOUNCE_DROPS`` when none is free. Every
 tick each entry's age rises by one, and an entry older than ``ANNOUNCE_TIMEOUT`` ticks is freed. The
 selected grandmaster is the valid entry with the lowest value of priority, class, accuracy and identity,
-compared in that order. When the selected entry times out, the next best takes over within 16 cycles,
-which is the failover from the nominal source to the redundant one.
+compared in that order. When the selected entry times out, the next best takes over within 16 cycles
+while ``gm_valid`` stays 1 and ``holdover`` does not rise, which is the failover from the nominal source to
+the redundant one.
 
 With no grandmaster selected, ``GM_IDENTITY``, ``GM_IDENTITY_H`` and ``GM_STATUS`` read 0. ``gm_change``
 is raised whenever the selected identity or ``gm_valid`` changes.
@@ -389,7 +392,8 @@ the copy's beat 0 is accepted by the TX FIFO. The TX FIFO accepts a beat 0 only 
 whole message, so S is taken at a fixed distance from the FIFO write, and the link adds the residence
 from there (section 5.2). The payload on the wire is thus the grandmaster's time at departure, within
 50 ns, the sum of the arrival and departure tolerances of sections 4.2 and 5.2. ``TIME_DESTINATIONS`` is
-read when the TIME message reaches the output, and the copies leave in increasing link order.
+read once, when the TIME message enters the output stage, before its first copy waits for room in the TX
+FIFO, and the copies leave in increasing link order.
 
 7.5 Servo and time
 ------------------
@@ -397,9 +401,11 @@ read when the TIME message reaches the output, and the copies leave in increasin
 The chip's time is a 96-bit count: 64 bits of nanoseconds and 32 fraction bits. It adds an increment of
 8 integer and 32 fraction bits in every ``clk_core`` cycle. After ``rst_n`` the time is zero and the
 increment is the nominal increment in ``NOMINAL_INC0`` to ``NOMINAL_INC2`` (0x7_84CF_E134, 7.518797 ns).
+Each of ``NOMINAL_INC0`` to ``NOMINAL_INC2`` takes effect alone, after its write, so between the writes
+the increment combines old and new parts.
 
-With ``TK_CONTROL.servo_enable`` set, each offset sample X (saturated to a signed 32-bit value) is
-applied as follows.
+With ``TK_CONTROL.servo_enable`` set, each offset sample X, the difference (T + delay(L)) - A taken
+modulo 2^64 as a signed value and saturated to a signed 32-bit value, is applied as follows.
 
 - When the magnitude of X is at least ``STEP_THRESHOLD`` nanoseconds, the time steps by X in one cycle
   and the PPS schedule is recomputed. The integral and the correction are left unchanged.
@@ -414,7 +420,9 @@ increment follows the nominal increment. Samples still update ``OFFSET`` and end
 
 ``holdover`` rises when no grandmaster is selected, or when the last offset sample is more than
 ``HOLDOVER_TIMEOUT`` ticks old. In holdover the increment is the average increment. Only the next offset
-sample ends holdover, so a grandmaster selected again does not end it by itself. ``holdover`` is high after ``rst_n``.
+sample ends holdover, so a grandmaster selected again does not end it by itself. From the sample that
+ends holdover until its new correction applies, 12 cycles later, the increment is the nominal increment
+plus the previous correction. ``holdover`` is high after ``rst_n``.
 
 Writing ``TIME_SET0`` to ``TIME_SET3`` and then 1 to ``TK_CONTROL.time_load`` sets the nanoseconds to
 that value and the fraction to zero. The same write sets ``servo_enable`` from bit 0. Reading ``TIME0``
@@ -424,8 +432,8 @@ copies the 64-bit nanoseconds to a holding register that ``TIME1`` to ``TIME3`` 
 -------
 
 ``pps`` rises within two ``clk_core`` cycles after the nanosecond count reaches a whole multiple of 10^9,
-and stays high for ``PPS_WIDTH`` times 1,024 ns. ``PPS_WIDTH`` 0 gives a pulse of one ``clk_core``
-cycle. The time of zero after ``rst_n`` gives no pulse, so the first pulse is at 1 s. After a step or a
+and stays high for ``PPS_WIDTH`` times 1,024 ns. ``PPS_WIDTH`` must be at least 1. 0 gives a
+pulse of one ``clk_core`` cycle, which a board sampling at 50 MHz or less can miss. The time of zero after ``rst_n`` gives no pulse, so the first pulse is at 1 s. After a step or a
 time load the next whole second is recomputed within 80 cycles, during which ``pps`` stays low. A whole
 second that passes during the recomputation gives no pulse.
 
@@ -483,10 +491,12 @@ write only (reads 0). Bits not listed read 0. A counter wraps at 2^16.
    0x04    MBIST_CYCLES       RO    0x0000      cycles of the last memory test
    0x05    MBIST_INJECT       RW    0x0000      6:0 invert the compare of these memories' collars
    0x06    IRQ_STATUS         W1C   0x0000      0 mbist_done, 1 mbist_fail, 2 mbist_refused, 3 rx_discard
+                                                  (raised with every count of RX_DISCARDS)
    0x07    IRQ_ENABLE         RW    0x0000      same bits as IRQ_STATUS
    0x08    RX_MESSAGES        RO    0x0000      messages committed to the RX FIFO
    0x09    RX_DISCARDS        RO    0x0000      messages discarded (section 4.3)
-   0x0A    TX_MESSAGES        RO    0x0000      messages sent
+   0x0A    TX_MESSAGES        RO    0x0000      messages whose beat 0 was sent, one cut by a stopped
+                                                  tx_clk included
    0x0B    STALE_LIMIT        RW    0x0400      residence limit in units of 1,024 rx_clk cycles
    ======  =================  ====  ==========  =========================================================
 
@@ -560,10 +570,14 @@ both 32-bit counters. The holding registers keep their values until the next rea
    0x60    OFFSET              RO    0            last offset sample, bits 15:0
    0x61    OFFSET_H            RO    0            bits 31:16
    0x62    STALE_COUNT         RO    0            stale TIME messages dropped
-   0x63    PPS_WIDTH           RW    0x0064       pulse width in units of 1,024 ns
+   0x63    PPS_WIDTH           RW    0x0064       pulse width in units of 1,024 ns, at least 1
    0x64    SAMPLE_DISCARDS     RO    0            probe responses discarded
    0x65    ANNOUNCE_DROPS      RO    0            announces dropped with the table full
    ======  ==================  ====  ===========  =========================================================
+
+``LINK_DELAY`` and ``LINK_DELAY_H``, ``GM_IDENTITY`` and ``GM_IDENTITY_H``, and ``OFFSET`` and
+``OFFSET_H`` are read independently, so a change between the two reads gives halves of two values. Read
+the high half, the low half and the high half again, and repeat if the high halves differ.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` or ``TK_IRQ_STATUS`` is set together with its enable
 bit. It is driven from a register, one ``clk_core`` cycle after the bits of ``IRQ_STATUS`` and two
@@ -579,7 +593,8 @@ so the test after ``rst_n`` takes 5,143 ``clk_core`` cycles (run release-1.0) an
 20,000. Every memory holds zeros afterwards, which empties every dedup window, the log and the link-delay
 samples. ``LOG_WRITE_INDEX`` and ``LOG_COUNT`` are cleared when the march ends, before ``done`` is set.
 ``MBIST_STATUS`` gives a fail bit per memory, ``done`` when the test has ended and ``busy`` while it
-runs, and ``MBIST_CYCLES`` its length.
+runs, and ``MBIST_CYCLES`` its length. ``mbist_done`` is raised at the end of every test, the one after
+``rst_n`` included, and ``mbist_fail`` with it when a fail bit is set.
 
 The test runs after every ``rst_n``. A write of 1 to ``CONTROL.mbist_start`` starts it when both
 ``STATUS.rx_in_reset`` and ``STATUS.tx_in_reset`` are 1 and no test runs. Otherwise it is refused:
@@ -624,22 +639,24 @@ is not specified otherwise.
 
 .. table:: Outcome where requests meet on one resource
 
-   ===========================================  ===================================================
-   Requests                                     Outcome
-   ===========================================  ===================================================
-   log write and LOG_DATA0 copy, same entry     write first, the copy holds the new entry
-   log write and LOG_DATA0 copy, other entry    both take effect
-   counter_clear and a counted event            the counter is zero afterwards
-   W1C write and an event on the same bit       the bit stays set
-   two messages of one channel                  taken in arrival order; no bypass is needed
-   delay sample and LINK_DELAY read             the read gives the delay before or after; free
-   LINK_ASYMMETRY write and a TIME message      the message uses the old or the new value; free
-   announce update and timeout of one entry     the update wins and restarts the age
-   memory test start with traffic               refused unless both ports are in reset
-   memory test start during a test              refused, the running test continues
-   probe due and the copies of a TIME message   the probe goes at the next boundary, which can lie
-                                                between two copies
-   port reset and the memory test               the test is not started; a running test continues
-   port release during a memory test            the port stays in reset until the test ends
-   time_load and a step                         the load wins
-   ===========================================  ===================================================
+   ======================================================  ===================================================
+   Requests                                                Outcome
+   ======================================================  ===================================================
+   log write and LOG_DATA0 copy, same entry                write first, the copy holds the new entry
+   log write and LOG_DATA0 copy, other entry               both take effect
+   counter_clear and a counted event                       the counter is zero afterwards
+   W1C write and an event on the same bit                  the bit stays set
+   two messages of one channel                             taken in arrival order; no bypass is needed
+   delay sample and LINK_DELAY read                        the read gives the delay before or after; free
+   delay sample and a TIME message from that link          the message uses the delay before or after the
+                                                           sample; free
+   announce update and timeout of one entry                the update wins and restarts the age
+   memory test start with traffic                          refused unless both ports are in reset
+   memory test start during a test                         refused, the running test continues
+   probe due and the copies of a TIME message              the probe goes at the next boundary, which can lie
+                                                           between two copies
+   port reset and the memory test                          the test is not started; a running test continues
+   port release during a memory test                       the port stays in reset until the test ends
+   time_load and a step                                    the load wins
+   probe already made and PROBE_ENABLE clearing its link   the probe is still sent
+   ======================================================  ===================================================

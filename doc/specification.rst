@@ -416,10 +416,10 @@ on ingress and generated again by link_tx. The rules are as follows.
   The TX FIFO holds six words per message, because link_tx generates the CRC, and up to 255 words, so
   ``out_ready`` is high while the reserved words plus 12 are at most 255.
   After an egress port reset, the TX FIFO writer discards beats until a beat with ``first``.
-- timekeeping stamps a TIME copy or a PROBE with ``time_now`` in the cycle in which its beat 0 leaves
-  the output register. The top writes that beat into the TX FIFO exactly ``STAMP_TO_WRITE_CYCLES`` (2)
-  cycles later. The constant is declared in both levels, and the stamp adds that many cycles of the
-  nominal increment.
+- timekeeping stamps a TIME copy or a PROBE with the time of the cycle in which its beat 0 is on
+  ``out_beat`` (``time_now`` one cycle later). The top writes that beat into the TX FIFO exactly
+  ``STAMP_TO_WRITE_CYCLES`` (2) cycles later. The constant is declared in both levels, and the stamp adds
+  that many cycles of the nominal increment.
 
 4.3 Register Bus
 ----------------
@@ -1000,7 +1000,8 @@ Specification (I) or in this document (D), and the reason.
    * - A message whose beat 0 finds fewer than seven free RX FIFO words is discarded and credited.
      - I 4.3
      - A beat inserted on the link cannot overwrite committed messages.
-   * - ``rx_credit`` is ignored until four ``rx_clk`` cycles after ``rst_n`` rises.
+   * - ``rx_credit`` is counted from the third rising edge of ``rx_clk`` after ``rst_n`` rises, the
+       fourth when ``rst_n`` rises just before an edge.
      - I 5.1
      - The ``rx_clk`` domain leaves reset through its reset synchronizer.
    * - The TX FIFO holds six words per message.
