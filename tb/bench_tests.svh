@@ -1307,33 +1307,44 @@
     end
   endtask
 
-  // A load 5 us before a whole second: pps rises at that second for PPS_WIDTH. Only pin times
-  // are used, because the chip time model does not reach so far.
-  static task automatic pps_after_load(input longint second, input int width_units, input string where);
+  // A load lead_ns before a whole second: pps rises at that second for PPS_WIDTH, and with
+  // quiet_ns set it rises no more in that time after the second. Only pin times are used,
+  // because the chip time model does not reach so far.
+  static task automatic pps_after_load(input longint second, input int width_units, input string where,
+                                       input longint lead_ns = 5000, input real quiet_ns = 0.0);
     int  rises;
     real t_load;
     real t_expected;
+    real t_rise;
     real width;
 
     rises = pps_rises;
-    time_load(second - 64'd5000);
+    time_load(second - lead_ns);
     t_load = spi_edge_time[32];
-    t_expected = t_load + 5000.0 / chip_rate();
-    while (pps_rises == rises && $realtime - t_load < 20000.0)
+    t_expected = t_load + real'(lead_ns) / chip_rate();
+    while (pps_rises == rises && $realtime - t_load < real'(lead_ns) + 15000.0)
       #(10.0);
     if (pps_rises == rises) begin
-      error($sformatf("%s: no pps within 20 us of a load 5 us before the second", where));
+      error($sformatf("%s: no pps within %0.0f ns of a load %0d ns before the second", where,
+                      real'(lead_ns) + 15000.0, lead_ns));
       return;
     end
-    if (pps_rise_time < t_expected - 50.0 || pps_rise_time > t_expected + 200.0)
+    t_rise = pps_rise_time;
+    if (t_rise < t_expected - 50.0 || t_rise > t_expected + 200.0)
       error($sformatf("%s: pps %0.1f ns after the load, expected %0.1f ns", where,
-                      pps_rise_time - t_load, t_expected - t_load));
-    while (pps && $realtime - pps_rise_time < 1024.0 * width_units + 1000.0)
+                      t_rise - t_load, t_expected - t_load));
+    while (pps && $realtime - t_rise < 1024.0 * width_units + 1000.0)
       #(5.0);
-    width = (pps_fall_time - pps_rise_time) * chip_rate();
+    width = (pps_fall_time - t_rise) * chip_rate();
     if (pps || width < 1024.0 * width_units - 2.0 * increment_ns() - 1.0 ||
         width > 1024.0 * width_units + 2.0 * increment_ns() + 1.0)
       error($sformatf("%s: pps high for %0.1f ns, PPS_WIDTH gives %0d ns", where, width, 1024 * width_units));
+    if (quiet_ns > 0.0) begin
+      #(t_rise + quiet_ns - $realtime);
+      if (pps_rises != rises + 1)
+        error($sformatf("%s: pps rose %0d times within %0.0f ns of the second, expected once", where,
+                        pps_rises - rises, quiet_ns));
+    end
   endtask
 
   // With a nominal increment of 0.5 ns, samples below the time pull the average increment just
@@ -1444,7 +1455,9 @@
   endtask
 
   static task automatic test_time();
+    localparam longint LAST_SECOND = 64'd18_446_744_073_000_000_000;
     int          servo_offsets [0:5] = '{-2600, -1200, -3400, 2200, -700, 300};
+    int          last_second_widths [0:2] = '{10, 0, 1};
     int          x;
     int          x_previous;
     real         t_applied;
@@ -1458,7 +1471,7 @@
     real         expected;
     ingress_item_t item;
 
-    watchdog_ns = 1100000.0;
+    watchdog_ns = 1500000.0;
     clocks_configured = 1'b1;
     chip_reset();
     wait_startup();
@@ -1660,6 +1673,16 @@
     // the end of the pulse carries into bit 32
     pps_after_load(64'd281_475_000_000_000, 1, "second across 2^48");
     pps_after_load(64'd2_279_206_000_000_000, 1, "pulse end across 2^32");
+
+    // The last whole second below 2^64 gives one pulse. The second after it carries out of
+    // 64 bits and is the wrap to zero, 0.71 s later.
+    foreach (last_second_widths[k]) begin
+      reg_write(REG_PPS_WIDTH, 16'(last_second_widths[k]));
+      pps_after_load(LAST_SECOND, last_second_widths[k],
+                     $sformatf("last second below 2^64, PPS_WIDTH %0d", last_second_widths[k]),
+                     (k == 0) ? 64'd30_000 : 64'd5_000, 100000.0);
+    end
+    reg_write(REG_PPS_WIDTH, 16'd1);
 
     // a second that passes while the next one is recomputed after a load gives no pulse
     reg_write(REG_TK_IRQ_STATUS, 16'h0010);
