@@ -433,7 +433,8 @@ copies the 64-bit nanoseconds to a holding register that ``TIME1`` to ``TIME3`` 
 
 ``pps`` rises within two ``clk_core`` cycles after the nanosecond count reaches a whole multiple of 10^9,
 and stays high for ``PPS_WIDTH`` times 1,024 ns. ``PPS_WIDTH`` must be at least 1. 0 gives a
-pulse of one ``clk_core`` cycle, which a board sampling at 50 MHz or less can miss. The time of zero after ``rst_n`` gives no pulse, so the first pulse is at 1 s. After a step or a
+pulse of one ``clk_core`` cycle, which a board sampling at 50 MHz or less can miss. The wrap of the count from 2^64 - 1 to zero gives a pulse, since zero is a whole multiple of 10^9. The
+time of zero after ``rst_n`` gives none, so the first pulse after ``rst_n`` is at 1 s. After a step or a
 time load the next whole second is recomputed within 80 cycles, during which ``pps`` stays low. A whole
 second that passes during the recomputation gives no pulse.
 

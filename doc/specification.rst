@@ -542,6 +542,14 @@ at its pins, from ``clk_core``. Every test read is then timed at 133 MHz by the 
 and the BIST enables change only while the port is idle, because the macro must not be accessed in the
 cycle before or after its BIST enable changes.
 
+The mux is break-before-make. Each side turns its clock enable on only after its synchronizer shows the
+other side's enable off, and changes it only while its own clock is low. The core side passes the select
+to the link side only once it has seen the link side running, or while ``clk_core`` holds that side in
+its port reset for a stopped link clock, which lasts until the select falls. A link side that leaves its
+port reset as the select rises therefore cannot act on samples taken before the rise, and the two
+enables are never on together. The sequencer sets the BIST enable once both muxes report the core
+side on.
+
 The test takes 10 operations per word over 256 words and two ports, 5,120 cycles, plus the pipeline
 latency, 5,143 cycles after ``rst_n`` against the limit of 20,000. The top-level testbench reports
 ``FIGURE mbist_cycles`` from the start to the done flag. No ingress credit is issued for a FIFO that is
