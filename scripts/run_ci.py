@@ -42,7 +42,8 @@ GROUPS = [
         ("model_selftest", "python3 model/test_model.py", "pass", 300),
         ("own_checks", "make -k check-xcheck-rtl check-xcheck-bad-input check-em-bad-input "
                        "check-ir-sum-bad-input check-utilization-bad-input check-mbist-faults "
-                       "check-mbist-faults-bad-input", "pass", 1200),
+                       "check-mbist-faults-bad-input check-clock-switch check-clock-switch-bad-input",
+         "pass", 1200),
     ],
     [
         ("floorplan_forwarding", "make check-floorplan-forwarding", "pass", 600),
