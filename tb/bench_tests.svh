@@ -340,7 +340,7 @@
     int          returned;
     real         t_release;
 
-    watchdog_ns = 900000.0;
+    watchdog_ns = 1200000.0;
     clocks_configured = 1'b1;
     chip_reset();
     wait_startup();
@@ -468,6 +468,23 @@
     check_ingress_full("after rst_n");
     check_egress_balance("after rst_n");
     check_counters("after rst_n");
+
+    // rst_n with both link clocks restarted at random phases while it is low
+    for (int n = 0; n < 6; n++) begin
+      fork
+        begin
+          #(20.0);
+          rx_clock_on = 1'b0;
+          tx_clock_on = 1'b0;
+          #(real'(rand_range(20000, 60000)) / 1000.0);
+          rx_clock_on = 1'b1;
+          #(real'(rand_range(0, 10000)) / 1000.0);
+          tx_clock_on = 1'b1;
+        end
+      join_none
+      chip_reset(150.0);
+      wait_startup();
+    end
   endtask
 
   // ==========================================================================
