@@ -30,10 +30,3 @@ reason = "the five port states fill five of eight codes, and no input reaches th
 module = "tx_fifo_control"
 text   = ["end else if (!accepting_next) begin"]
 reason = "timekeeping never pauses inside a message, so a cycle without a write always ends the message"
-
-# Both clock switches drop their core enable on the falling edge of clk_core after
-# clock_select falls, half a cycle before the controller looks.
-[[coverage.exclude]]
-module = "mbist_controller"
-text   = ["if (!rx_core_selected && !tx_core_selected) begin"]
-reason = "the core enables are already low at the first clock edge in this state"
