@@ -27,6 +27,7 @@
     "top": "helsingor_tb",
     "files": [
       "rtl/common/clock_mux.sv",
+      "rtl/common/reset_stage.sv",
       "rtl/common/reset_synchronizer.sv",
       "rtl/common/sram_1p_256x32.sv",
       "rtl/common/sram_2p_256x32.sv",
@@ -66,6 +67,7 @@
       "+test=workload",
       "+test=resets",
       "+test=framing",
+      "+test=overrun",
       "+test=backlog",
       "+test=phase +seed=1",
       "+test=phase +seed=2",

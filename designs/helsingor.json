@@ -4,8 +4,8 @@
     "rtl/common/bist_collar.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
-    "rtl/common/reset_synchronizer.sv",
     "rtl/common/reset_stage.sv",
+    "rtl/common/reset_synchronizer.sv",
     "rtl/common/sram_1p_256x32.sv",
     "rtl/common/sram_1p_256x64.sv",
     "rtl/common/sram_2p_256x32.sv",
@@ -82,6 +82,7 @@
       "+test=workload",
       "+test=resets",
       "+test=framing",
+      "+test=overrun",
       "+test=backlog",
       "+test=phase +seed=1",
       "+test=phase +seed=2",

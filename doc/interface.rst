@@ -160,17 +160,20 @@ message is dropped by timekeeping and counted (section 7.4). Other stale message
 The chip returns one ingress credit for each ``tx_clk_out`` cycle with ``tx_credit`` high. A credit
 stands for one message. The router's credit count is zero after ``rst_n``. The chip returns 36 credits
 once the memory test after ``rst_n`` has ended and the ingress port is not held in reset. From then on it
-returns one credit for each message that leaves the RX FIFO, for each discarded message, for every seven
-beats received while hunting or while the ingress port is held in reset, and for each message flushed from
-the RX FIFO by an ingress port reset. Credits owed are held while the ingress port is in reset or a memory
-test runs, and returned afterwards. No reset but ``rst_n`` loses or doubles a credit, so once the router
-stops sending and the messages have drained, its count is 36 again. A beat lost or inserted on the link
-can move that count by one.
+returns one credit for each message that leaves the RX FIFO, for each message with a bad CRC, for every
+seven beats received while hunting or while the ingress port is held in reset, and for each message
+flushed from the RX FIFO by an ingress port reset. Credits owed are held while the ingress port is in
+reset or a memory test runs, and returned afterwards. No reset but ``rst_n`` loses or doubles a credit, so
+once the router stops sending and the messages have drained, its count is 36 again. A beat lost or
+inserted on the link can move that count by one. A count of 35 loses no message. A count of 37 lasts
+until the RX FIFO is next full, when the message sent on the extra credit is an overrun, so the excess
+costs at most one message and the count is 36 again.
 
 A message whose beat 0 arrives while the RX FIFO has fewer than seven free words is an overrun. It is
-discarded and credited. ``STATUS.credits_ready`` is set when the ingress port first runs after ``rst_n``,
-in the cycle in which the 36 credits become owed, and it stays 1 until the next ``rst_n``. The credits
-leave on ``tx_credit`` afterwards, one per ``tx_clk_out`` cycle.
+discarded and counted in ``RX_DISCARDS`` whatever its CRC, and no credit is returned for it. A router
+that keeps to its credits never causes an overrun. ``STATUS.credits_ready`` is set when the ingress port
+first runs after ``rst_n``, in the cycle in which the 36 credits become owed, and it stays 1 until the next
+``rst_n``. The credits leave on ``tx_credit`` afterwards, one per ``tx_clk_out`` cycle.
 
 Received messages are credited and counted as listed below.
 
@@ -184,7 +187,7 @@ Received messages are credited and counted as listed below.
    seven beats received while hunting          one                         ``RX_DISCARDS``
    message received while the port is in       one                         ``RX_DISCARDS``
    reset
-   overrun                                     one                         ``RX_DISCARDS``
+   overrun                                     none                        ``RX_DISCARDS``
    message flushed by an ingress port reset    one                         ``RX_MESSAGES`` at its commit
                                                                            only
    ==========================================  ==========================  ============================

@@ -997,9 +997,12 @@ Specification (I) or in this document (D), and the reason.
    * - A held port whose link clock shows no edge for 16 ``clk_core`` cycles is reset by force.
      - I 5.3, D 11
      - The handshake and the memory test need no link clock.
-   * - A message whose beat 0 finds fewer than seven free RX FIFO words is discarded and credited.
+   * - A message whose beat 0 finds fewer than seven free RX FIFO words is discarded, counted in
+       ``RX_DISCARDS`` and not credited.
      - I 4.3
-     - A beat inserted on the link cannot overwrite committed messages.
+     - A beat inserted on the link cannot overwrite committed messages. Only a credit that the link
+       added lets the router overrun. Returned, that credit would be spent on a further overrun for as
+       long as the RX FIFO stays full, in every later egress stall.
    * - ``rx_credit`` is ignored until four ``rx_clk`` cycles after ``rst_n`` rises.
      - I 5.1
      - The ``rx_clk`` domain leaves reset through its reset synchronizer.

@@ -12,6 +12,7 @@ PLUSARGS = [
     "+test=workload",
     "+test=resets",
     "+test=framing",
+    "+test=overrun",
     "+test=backlog",
     "+test=phase +seed=1",
     "+test=phase +seed=2",

@@ -116,6 +116,7 @@ reason = "Gray free-running cycle count"
 scheme = "synchroniser"
 from   = ["u_link_rx.commit_count_gray", "u_link_rx.commit_count[2]",
           "u_link_rx.discard_count_gray", "u_link_rx.discard_count[2]",
+          "u_link_rx.overrun_count_gray", "u_link_rx.overrun_count[2]",
           "u_link_tx.sent_count_gray", "u_link_tx.sent_count[2]"]
 reason = "Gray message event count"
 

@@ -699,6 +699,109 @@
   endtask
 
   // ==========================================================================
+  // overrun: a credit added on the link is taken back by one overrun
+  // ==========================================================================
+
+  // seven beats that are not a message, at the head of the router's queue
+  static function automatic void push_stray_beats();
+    message_t      window;
+    ingress_item_t item;
+    logic [15:0]   beats [0:6];
+
+    for (int k = 0; k < 6; k++) begin
+      window[k] = 16'(rand32());
+      beats[k] = window[k];
+    end
+    beats[6] = crc16(window) ^ 16'h0001;
+    for (int k = 6; k >= 0; k--) begin
+      item = new_item('0);
+      item.raw = 1'b1;
+      item.beats[0] = beats[k];
+      send_q.push_front(item);
+    end
+  endfunction
+
+  static task automatic wait_egress_quiet();
+    int seen;
+    int quiet;
+    quiet = 0;
+    while (quiet < 30) begin
+      seen = tx_messages_seen;
+      #(100.0);
+      if (tx_messages_seen == seen && send_q.size() == 0 && !sender_busy)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  // The router fills the RX FIFO behind a held egress and keeps sending whenever it holds a
+  // credit. The messages that never reach egress are the ones lost.
+  static task automatic overrun_stall(input string where, input bit stray_beats, input int expected_lost);
+    int messages;
+    int seen_start;
+    int lost;
+
+    messages = 130;
+    seen_start = tx_messages_seen;
+    if (expected_lost > 0)
+      open_window(CLASS_OPTIONAL, $realtime);
+    hold_egress();
+    for (int n = 0; n < messages; n++)
+      void'(push_fresh(8'h90));
+    wait_blocked(20000.0);
+    #(2000.0);
+    if (ingress_credits != 0 || send_q.size() == 0)
+      error($sformatf("%s: router not held back by a full RX FIFO (%0d credits, %0d queued)", where,
+                      ingress_credits, send_q.size()));
+    if (stray_beats)
+      push_stray_beats();
+    #(6000.0);
+    release_egress();
+    wait_egress_quiet();
+    if (expected_lost > 0)
+      close_window($realtime);
+    wait_drain(where);
+
+    lost = messages - (tx_messages_seen - seen_start);
+    note($sformatf("%s: %0d of %0d messages lost", where, lost, messages));
+    if (lost != expected_lost)
+      error($sformatf("%s: %0d messages lost, expected %0d", where, lost, expected_lost));
+    wait_ingress_credits(36, 10000.0, where);
+  endtask
+
+  static task automatic test_overrun();
+    logic [15:0] messages_before;
+
+    watchdog_ns = 1000000.0;
+    clocks_configured = 1'b1;
+    chip_reset();
+    wait_startup();
+    reg_write(REG_IRQ_ENABLE, 16'h0008);
+    ingress_credit_limit = 37;
+
+    // stray beats that meet a full RX FIFO are the overrun, and nothing is lost
+    overrun_stall("stray beats into a full RX FIFO", 1'b1, 0);
+    reg_check(REG_RX_DISCARDS, 16'd1, "RX_DISCARDS after an overrun");
+    reg_check(REG_IRQ_STATUS, 16'h0008, "rx_discard interrupt after an overrun", 16'h0008);
+    reg_write(REG_IRQ_STATUS, 16'h0008);
+
+    // stray beats into an idle RX FIFO are a bad CRC, whose credit the router did not spend
+    reg_read(REG_RX_MESSAGES, messages_before);
+    push_stray_beats();
+    wait_ingress_credits(37, 10000.0, "stray beats into an idle RX FIFO");
+    reg_check(REG_RX_DISCARDS, 16'd2, "RX_DISCARDS after stray beats into an idle RX FIFO");
+
+    // the excess costs one message, and the next stall loses none
+    overrun_stall("first stall with a credit excess", 1'b0, 1);
+    reg_check(REG_RX_DISCARDS, 16'd3, "RX_DISCARDS after the first stall");
+    reg_check(REG_RX_MESSAGES, messages_before + 16'd129, "RX_MESSAGES after the first stall");
+    overrun_stall("second stall", 1'b0, 0);
+    reg_check(REG_RX_DISCARDS, 16'd3, "RX_DISCARDS after the second stall");
+    check_egress_balance("overrun");
+  endtask
+
+  // ==========================================================================
   // Stamp and read figures
   // ==========================================================================
 

@@ -93,6 +93,7 @@ module helsingor_tb;
       "workload":     bench::test_workload();
       "resets":       bench::test_resets();
       "framing":      bench::test_framing();
+      "overrun":      bench::test_overrun();
       "backlog":      bench::test_backlog();
       "phase":        bench::test_phase();
       "dedup":        bench::test_dedup();

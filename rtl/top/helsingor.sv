@@ -331,6 +331,7 @@ module helsingor (
   logic [7:0]  rx_read_pointer_gray;
   logic [2:0]  rx_commit_count_gray;
   logic [2:0]  rx_discard_count_gray;
+  logic [2:0]  rx_overrun_count_gray;
   logic [31:0] rx_cycle_count_gray;
   logic [15:0] egress_credit_gray;
   logic [7:0]  ingress_credit_gray;
@@ -393,6 +394,7 @@ module helsingor (
     .write_pointer_gray (rx_write_pointer_gray),
     .commit_count_gray  (rx_commit_count_gray),
     .discard_count_gray (rx_discard_count_gray),
+    .overrun_count_gray (rx_overrun_count_gray),
     .cycle_count_gray   (rx_cycle_count_gray),
     .egress_credit_gray (egress_credit_gray)
   );
@@ -481,6 +483,7 @@ module helsingor (
     .write_pointer_gray (rx_write_pointer_gray),
     .commit_count_gray  (rx_commit_count_gray),
     .discard_count_gray (rx_discard_count_gray),
+    .overrun_count_gray (rx_overrun_count_gray),
     .cycle_count_gray   (rx_cycle_count_gray),
     .read_pointer_gray  (rx_read_pointer_gray),
     .credit_count_gray  (ingress_credit_gray),

@@ -32,6 +32,7 @@ module link_rx (
   output logic [7:0]  write_pointer_gray,
   output logic [2:0]  commit_count_gray,
   output logic [2:0]  discard_count_gray,
+  output logic [2:0]  overrun_count_gray,
   output logic [31:0] cycle_count_gray,
   output logic [15:0] egress_credit_gray
 );
@@ -161,6 +162,8 @@ module link_rx (
   logic       group_end;
   logic       commit;
   logic       discard;
+  logic       overrun;
+  logic       refused;
   logic       lock;
   logic       writing;
 
@@ -168,7 +171,8 @@ module link_rx (
   assign group_end   = beat_valid && !hunting && (beat_index == 3'd6);
   assign commit      = group_end && writing && window_good;
   assign lock        = beat_valid && hunting && window_good && good_history[6];
-  assign discard     = (group_end && !commit)
+  assign overrun     = group_end && refused;
+  assign discard     = (group_end && !commit && !refused)
                     || (beat_valid && hunting && (hunt_beats == 3'd6));
 
   always_ff @(posedge rx_clock or negedge reset_n) begin
@@ -205,15 +209,18 @@ module link_rx (
   end
 
   // ==========================================================================
-  // Commit and discard counts
+  // Commit, discard and overrun counts
   // ==========================================================================
   logic [2:0] commit_count;
   logic [2:0] commit_count_next;
   logic [2:0] discard_count;
   logic [2:0] discard_count_next;
+  logic [2:0] overrun_count;
+  logic [2:0] overrun_count_next;
 
   assign commit_count_next  = commit_count + {2'd0, commit};
   assign discard_count_next = discard_count + {2'd0, discard};
+  assign overrun_count_next = overrun_count + {2'd0, overrun};
 
   always_ff @(posedge rx_clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -221,12 +228,16 @@ module link_rx (
       commit_count_gray  <= '0;
       discard_count      <= '0;
       discard_count_gray <= '0;
+      overrun_count      <= '0;
+      overrun_count_gray <= '0;
       locked             <= 1'b1;
     end else begin
       commit_count       <= commit_count_next;
       commit_count_gray  <= commit_count_next ^ (commit_count_next >> 1);
       discard_count      <= discard_count_next;
       discard_count_gray <= discard_count_next ^ (discard_count_next >> 1);
+      overrun_count      <= overrun_count_next;
+      overrun_count_gray <= overrun_count_next ^ (overrun_count_next >> 1);
       locked             <= !hunting;
     end
   end
@@ -267,6 +278,7 @@ module link_rx (
   logic [7:0] visible_pointer;
   logic [7:0] visible_pointer_next;
   logic [7:0] used_words;
+  logic       group_start;
   logic       start_message;
   logic       write_beat;
 
@@ -287,8 +299,8 @@ module link_rx (
   );
 
   assign used_words           = write_pointer - read_pointer_seen;
-  assign start_message        = beat_valid && running && !hunting && (beat_index == 3'd0)
-                             && (used_words <= START_LIMIT);
+  assign group_start          = beat_valid && !hunting && (beat_index == 3'd0);
+  assign start_message        = group_start && running && (used_words <= START_LIMIT);
   assign write_beat           = start_message
                              || (beat_valid && running && writing && (beat_index != 3'd0));
   assign visible_pointer_next = visible_pointer + 8'd1;
@@ -329,6 +341,16 @@ module link_rx (
         visible_pointer    <= visible_pointer_next;
         write_pointer_gray <= visible_pointer_next ^ (visible_pointer_next >> 1);
       end
+    end
+  end
+
+  // A group whose beat 0 finds no room is an overrun and returns no credit. The router sends
+  // one only on a credit that the link added, so the overrun takes that credit back.
+  always_ff @(posedge rx_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      refused <= 1'b0;
+    end else if (group_start) begin
+      refused <= running && (used_words > START_LIMIT);
     end
   end
 

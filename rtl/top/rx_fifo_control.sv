@@ -21,6 +21,7 @@ module rx_fifo_control (
   input  logic [7:0]  write_pointer_gray,
   input  logic [2:0]  commit_count_gray,
   input  logic [2:0]  discard_count_gray,
+  input  logic [2:0]  overrun_count_gray,
   input  logic [31:0] cycle_count_gray,
   output logic [7:0]  read_pointer_gray,
   output logic [7:0]  credit_count_gray,
@@ -73,6 +74,8 @@ module rx_fifo_control (
   logic [2:0]  commit_seen;
   logic [2:0]  discard_gray_seen;
   logic [2:0]  discard_seen;
+  logic [2:0]  overrun_gray_seen;
+  logic [2:0]  overrun_seen;
   logic [31:0] cycle_gray_seen;
   logic [31:0] cycle_seen;
 
@@ -111,12 +114,12 @@ module rx_fifo_control (
   );
 
   synchronizer #(
-    .WIDTH (6)
+    .WIDTH (9)
   ) u_event_sync (
     .clock    (clock),
     .reset_n  (reset_n),
-    .data_in  ({commit_count_gray, discard_count_gray}),
-    .data_out ({commit_gray_seen, discard_gray_seen})
+    .data_in  ({commit_count_gray, discard_count_gray, overrun_count_gray}),
+    .data_out ({commit_gray_seen, discard_gray_seen, overrun_gray_seen})
   );
 
   gray_to_binary #(
@@ -131,6 +134,13 @@ module rx_fifo_control (
   ) u_discard_binary (
     .gray   (discard_gray_seen),
     .binary (discard_seen)
+  );
+
+  gray_to_binary #(
+    .WIDTH (3)
+  ) u_overrun_binary (
+    .gray   (overrun_gray_seen),
+    .binary (overrun_seen)
   );
 
   synchronizer #(
@@ -154,25 +164,31 @@ module rx_fifo_control (
   // ==========================================================================
   logic [2:0]  commit_previous;
   logic [2:0]  discard_previous;
+  logic [2:0]  overrun_previous;
+  logic [2:0]  credited_discards;
   logic [31:0] cycle_count;
   logic [31:0] cycle_previous;
   logic [3:0]  stall_count;
   logic        link_stopped;
 
-  assign commit_delta  = commit_seen - commit_previous;
-  assign discard_delta = discard_seen - discard_previous;
-  assign link_stopped  = (stall_count == 4'hF);
+  // discards for RX_DISCARDS, overruns included
+  assign commit_delta      = commit_seen - commit_previous;
+  assign credited_discards = discard_seen - discard_previous;
+  assign discard_delta     = credited_discards + (overrun_seen - overrun_previous);
+  assign link_stopped      = (stall_count == 4'hF);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       commit_previous  <= '0;
       discard_previous <= '0;
+      overrun_previous <= '0;
       cycle_count      <= '0;
       cycle_previous   <= '0;
       stall_count      <= '0;
     end else begin
       commit_previous  <= commit_seen;
       discard_previous <= discard_seen;
+      overrun_previous <= overrun_seen;
       cycle_count      <= cycle_seen;
       cycle_previous   <= cycle_count;
       if (cycle_count != cycle_previous) begin
@@ -455,7 +471,7 @@ module rx_fifo_control (
   // Ingress credits
   // ==========================================================================
   // Committed messages are credited once, when read or when flushed. Credits owed wait while the
-  // port is held, which covers the memory test.
+  // port is held, which covers the memory test. Overruns are not credited.
   logic [7:0] owed;
   logic [7:0] owed_next;
   logic [7:0] unretired;
@@ -471,7 +487,7 @@ module rx_fifo_control (
   assign credit_count_next = credit_count + 8'd1;
 
   always_comb begin
-    owed_next = owed + {5'd0, discard_delta} + {7'd0, message_read} - {7'd0, issue};
+    owed_next = owed + {5'd0, credited_discards} + {7'd0, message_read} - {7'd0, issue};
     if (flush) begin
       owed_next = owed_next + unretired_next;
     end
