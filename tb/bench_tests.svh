@@ -799,6 +799,43 @@
     overrun_stall("second stall", 1'b0, 0);
     reg_check(REG_RX_DISCARDS, 16'd3, "RX_DISCARDS after the second stall");
     check_egress_balance("overrun");
+
+    // port resets with the read pointer 3 words past a wrap, each with one message whose beat 0
+    // arrives a little later after the write
+    ingress_credit_limit = 36;
+    reg_write(REG_CONTROL, 16'h0001);
+    poll_status(0, 1'b1, "ingress port reset");
+    reg_write(REG_CONTROL, 16'h0000);
+    poll_status(0, 1'b0, "ingress port release");
+    for (int delay = 0; delay <= 140; delay += 20)
+      port_reset_after_wrap(real'(delay));
+  endtask
+
+  // 37 messages leave the read pointer at 259 words. The write pointer restarts at 0 when the
+  // link side enters reset, so a beat 0 that arrives before the flush has crossed finds 253
+  // words used. That message is received in reset and must be credited, not taken as an overrun.
+  static task automatic port_reset_after_wrap(input real delay);
+    string where;
+    where = $sformatf("port reset, beat 0 %0.0f ns after the write", delay);
+    for (int n = 0; n < 37; n++)
+      void'(push_fresh(8'h91));
+    wait_drain(where);
+    open_window(CLASS_OPTIONAL, $realtime);
+    fork
+      begin
+        @(posedge spi_cs_n);
+        #(delay);
+        void'(push_fresh(8'h91));
+      end
+    join_none
+    reg_write(REG_CONTROL, 16'h0001);
+    poll_status(0, 1'b1, where);
+    #(500.0);
+    reg_write(REG_CONTROL, 16'h0000);
+    poll_status(0, 1'b0, where);
+    close_window($realtime);
+    wait_drain(where);
+    wait_ingress_credits(36, 5000.0, where);
   endtask
 
   // ==========================================================================
