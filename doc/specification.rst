@@ -1372,34 +1372,42 @@ that it must reject.
 
 .. table:: Own checks
 
-   ======================  ====================================================================
-   Target                  Judges
-   ======================  ====================================================================
-   ``check-scan``          each chain traced through all three netlists and shifted in Icarus
-                           with the kit's models: traced and simulated lengths equal, lengths
-                           within 10%, no chain ending on a synchronizer's first stage
-   ``check-xcheck``        four-state simulation of the chip from reset, on the RTL and on the
-                           gate-level netlist: no control output unknown for 500 cycles
-   ``check-flat-timing``   every mode at both corners in OpenSTA on the linked netlists of all
-                           levels, with each level's parasitics: no negative slack, no
-                           unconstrained endpoint
-   ``check-skew``          clock insertion delay from the pad to the registers and SRAM pins of
-                           each level, and the skew between levels
-   ``check-utilization``   cells and macros of all levels against the top's core
-   ``check-em``            DC current of each grid segment, via and supply pad against the
-                           technology LEF's limits
-   ``check-ir-sum``        the top's drop plus the worst partition's, at most 3% per rail, and
-                           each level within its own share of section 10
-   ``check-pins``          each pad's side and slot against the interface specification, and
-                           the committed bonding table and pin list against the layout
-   ``check-mbist-faults``  a stuck bit planted on each memory's data output in turn: exactly
-                           that memory fails and the other six pass, within 20,000 core cycles,
-                           started at reset and from SPI
-   ``check-spares``        the spare clusters of each level against section 15.6: cells, ties,
-                           open outputs, the flop on the clock tree, placement unchanged since
-                           the placement stage, every standard cell but fill and decap within
-                           200 um of a cluster
-   ======================  ====================================================================
+   =============================  ====================================================================
+   Target                         Judges
+   =============================  ====================================================================
+   ``check-scan``                 each chain traced through all three netlists and shifted in Icarus
+                                  with the kit's models: traced and simulated lengths equal, lengths
+                                  within 10%, no chain ending on a synchronizer's first stage
+   ``check-xcheck``               four-state simulation of the chip from reset, on the RTL and on the
+                                  gate-level netlist: no control output unknown for 500 cycles
+   ``check-flat-timing``          every mode at both corners in OpenSTA on the linked netlists of all
+                                  levels, with each level's parasitics: no negative slack, no
+                                  unconstrained endpoint
+   ``check-skew``                 clock insertion delay from the pad to the registers and SRAM pins of
+                                  each level, and the skew between levels
+   ``check-utilization``          cells and macros of all levels against the top's core
+   ``check-em``                   DC current of each grid segment, via and supply pad against the
+                                  technology LEF's limits
+   ``check-ir-sum``               the top's drop plus the worst partition's, at most 3% per rail, and
+                                  each level within its own share of section 10
+   ``check-pins``                 each pad's side and slot against the interface specification, and
+                                  the committed bonding table and pin list against the layout
+   ``check-mbist-faults``         a stuck bit planted on each memory's data output in turn: exactly
+                                  that memory fails and the other six pass, within 20,000 core cycles,
+                                  started at reset and from SPI
+   ``check-spares``               the spare clusters of each level against section 15.6: cells, ties,
+                                  open outputs, the flop on the clock tree, placement unchanged since
+                                  the placement stage, every standard cell but fill and decap within
+                                  200 um of a cluster
+   ``check-timekeeping-units``    unit benches of the servo, the PPS generator, the announce table and
+                                  the probe scheduler: holdover at every ``HOLDOVER_TIMEOUT`` up to
+                                  0xFFFF, pulses at the last whole second below 2^64 and at the wrap,
+                                  announce and probe timers at their largest values
+   ``check-clock-switch``         600 resets, port resets and stopped link clocks at random phases on
+                                  the chip's own clock, reset, port and memory test logic: never both
+                                  enables of a memory clock switch on, no pulse shorter than 3.757 ns,
+                                  the BIST enable only while the switch runs on ``clk_core`` alone
+   =============================  ====================================================================
 
 ``check-em`` solves the grid of each level in OpenROAD. Every instance draws the power of the sign-off
 run's workload, or a vectorless estimate at the typical corner where no sign-off run has judged the
