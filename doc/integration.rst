@@ -151,7 +151,7 @@ stable, and released while ``spi_cs_n`` is high. The power-up sequence is as fol
 
 1. ``rst_n`` rises. Every register takes its reset value, the time starts at zero and ``holdover`` is
    high.
-2. The memory test runs on all seven memories. It takes 5,143 ``clk_core`` cycles (39 us at 133 MHz)
+2. The memory test runs on all seven memories. It takes about 5,150 ``clk_core`` cycles (39 us at 133 MHz)
    and needs no link clock. ``MBIST_STATUS`` shows ``busy``, then ``done`` with one fail bit
    per memory.
 3. The chip returns 36 ingress credits on ``tx_credit``, which needs ``tx_clk_in``. The router's
@@ -179,7 +179,7 @@ The timing of ``rst_n`` is listed below.
    first SPI frame                     from the first ``spi_sclk`` cycle after the release
    ``rx_credit`` counted               from the third ``rx_clk`` rising edge after the release,
                                        the fourth when the release falls just before an edge
-   memory test                         takes 5,143 ``clk_core`` cycles from the release
+   memory test                         takes about 5,150 ``clk_core`` cycles from the release
    36 ingress credits                  after the memory test, with ``tx_clk_in`` running
    ==================================  ==========================================================
 

@@ -593,9 +593,9 @@ status bit leaves the bit set.
 
 A March C- test runs on all seven memories in parallel: up (w0); up (r0, w1); up (r1, w0); down (r0,
 w1); down (r1, w0); up (r0). A two-port memory is tested first through port A and then through port B,
-so the test after ``rst_n`` takes 5,143 ``clk_core`` cycles (run release-1.0) and any test at most
-20,000. Every memory holds zeros afterwards, which empties every dedup window, the log and the link-delay
-samples. ``LOG_WRITE_INDEX`` and ``LOG_COUNT`` are cleared when the march ends, before ``done`` is set.
+so the test after ``rst_n`` takes 5,152 to 5,172 ``clk_core`` cycles, depending on the link clocks
+(``check-clock-switch``, run faults-1), and any test at most 20,000. Every memory holds zeros afterwards,
+which empties every dedup window, the log and the link-delay samples. ``LOG_WRITE_INDEX`` and ``LOG_COUNT`` are cleared when the march ends, before ``done`` is set.
 ``MBIST_STATUS`` gives a fail bit per memory, ``done`` when the test has ended and ``busy`` while it
 runs, and ``MBIST_CYCLES`` its length. ``mbist_done`` is raised at the end of every test, the one after
 ``rst_n`` included, and ``mbist_fail`` with it when a fail bit is set.

@@ -551,7 +551,8 @@ enables are never on together. The sequencer sets the BIST enable once both muxe
 side on.
 
 The test takes 10 operations per word over 256 words and two ports, 5,120 cycles, plus the pipeline
-latency, 5,143 cycles after ``rst_n`` against the limit of 20,000. The top-level testbench reports
+latency and the clock switches' handshakes, 5,152 to 5,172 cycles after ``rst_n``
+(``check-clock-switch``, run faults-1) against the limit of 20,000. The top-level testbench reports
 ``FIGURE mbist_cycles`` from the start to the done flag. No ingress credit is issued for a FIFO that is
 under test or not yet cleared.
 
