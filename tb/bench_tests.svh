@@ -1611,6 +1611,90 @@
     reg_write(REG_TIME_DESTINATIONS, 16'h0100);
   endtask
 
+  // HOLDOVER_TIMEOUT 0 to 3, servo off. The sample age counts ticks, so a timeout rise of the pin
+  // marks the tick grid, 128 clk_core cycles a step. Each sample ends holdover well between two
+  // ticks, and holdover must rise again at the (HOLDOVER_TIMEOUT + 1)-th tick after the fall. Both
+  // edges are taken at the pin. The sample's path through the chip is unknown for the first
+  // sample, which is sent a quarter tick after the grid; the later ones aim at half a tick.
+  static task automatic holdover_timeout_ticks();
+    ingress_item_t item;
+    real           tick;
+    real           reference;
+    real           grid;
+    real           send;
+    real           fall;
+    real           rise;
+    real           lead;
+    real           phase;
+    real           ahead;
+    real           off_grid;
+    int            ticks;
+
+    tick      = 128.0 * core_period;
+    reference = holdover_rise_time;
+    grid      = reference;
+    lead      = 0.0;
+    if (holdover !== 1'b1 || reference < 0.0) begin
+      error("holdover timeout ticks: no holdover from a timeout to start from");
+      return;
+    end
+
+    for (int timeout = 0; timeout < 4; timeout++) begin
+      reg_write(REG_HOLDOVER_TIMEOUT, 16'(timeout));
+
+      // sample between two ticks
+      ahead = $ceil(($realtime + 500.0 + lead - reference) / tick);
+      send  = reference + (ahead + ((timeout == 0) ? 0.25 : 0.5)) * tick - lead;
+      item = new_item(make_message(CHANNEL_TIME, TYPE_TIME, 4'd1, 1'b0, next_seq[CHANNEL_TIME], 64'd0));
+      next_seq[CHANNEL_TIME] = next_seq[CHANNEL_TIME] + 11'd1;
+      item.auto_time   = 1'b1;
+      item.auto_offset = 0.0;
+      item.not_before  = send;
+      void'(push_item(item));
+
+      // the pin falls at a clk_core edge, seen just after it
+      do begin
+        @(posedge clk_core);
+        fall = $realtime;
+        #(0.1);
+      end while (holdover !== 1'b0 && fall - send < 2.0 * tick);
+      if (holdover !== 1'b0) begin
+        error($sformatf("HOLDOVER_TIMEOUT %0d: holdover stays high after a sample", timeout));
+        return;
+      end
+      if (timeout == 0)
+        lead = fall - send;
+      wait_drain($sformatf("sample with HOLDOVER_TIMEOUT %0d", timeout));
+
+      while (holdover_rise_time < fall && $realtime - fall < real'(timeout + 3) * tick)
+        #(200.0);
+      if (holdover_rise_time < fall) begin
+        error($sformatf("HOLDOVER_TIMEOUT %0d: no holdover %0d ticks after a sample", timeout,
+                        timeout + 3));
+        return;
+      end
+      rise = holdover_rise_time;
+
+      // ticks of the grid after the fall, the rise's included
+      phase    = (fall - reference) / tick - $floor((fall - reference) / tick);
+      ticks    = int'($floor((rise - reference) / tick + 0.5) - $floor((fall - reference) / tick));
+      off_grid = (rise - grid) / core_period - 128.0 * $floor((rise - grid) / tick + 0.5);
+      note($sformatf("HOLDOVER_TIMEOUT %0d: holdover %0.0f cycles after the sample, %0.0f cycles into its tick",
+                     timeout, (rise - fall) / core_period, phase * 128.0));
+      if (phase < 0.1 || phase > 0.9)
+        error($sformatf("bench: sample %0.0f cycles into its tick, too close to a tick", phase * 128.0));
+      if (off_grid > 0.5 || off_grid < -0.5)
+        error($sformatf("HOLDOVER_TIMEOUT %0d: holdover rose %0.1f cycles from the tick grid", timeout,
+                        off_grid));
+      else if (ticks != timeout + 1)
+        error($sformatf("HOLDOVER_TIMEOUT %0d: holdover rose at the tick %0d after the sample, expected %0d",
+                        timeout, ticks, timeout + 1));
+      reference = rise;
+    end
+
+    reg_write(REG_HOLDOVER_TIMEOUT, 16'd32);
+  endtask
+
   static task automatic test_time();
     localparam longint LAST_SECOND = 64'd18_446_744_073_000_000_000;
     int          servo_offsets [0:5] = '{-2600, -1200, -3400, 2200, -700, 300};
@@ -1699,6 +1783,7 @@
       #(1000.0);
     check_gm(1, 32'h0000_1111, "better candidate timed out");
     time_without_destinations();
+    holdover_timeout_ticks();
     reg_write(REG_TK_IRQ_STATUS, 16'h001F);
     holdover_on_average();
 
