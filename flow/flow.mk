@@ -20,8 +20,13 @@ ROUTE_CORES ?= 8
 # read a top register's hold 0.041 ns below sign-off's +0.019 ns (run close-3).
 # A second round repairs hold again on the sign-off extraction of the routed
 # layout (eco.tcl).
+# In that round a register or memory clock pin whose edge is slower than
+# 0.16 ns at the slow corner gets a buffer beside it. One collar flop read
+# 0.187 ns there and 0.153 ns at the typical corner, over its 0.150 ns; the
+# next pin read 0.133 ns (run faults-1).
 eco_settings_helsingor = ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.10 ECO_BLOCK_HOLD_MARGIN=0.15 ECO_SECOND_ROUND=1 \
-    $(eco_clock) ECO_CLOCK_EXCLUDE=u_forwarding/*,u_timekeeping/* ECO_PARTITION_BALANCE=0.075
+    $(eco_clock) ECO_CLOCK_EXCLUDE=u_forwarding/*,u_timekeeping/* ECO_PARTITION_BALANCE=0.075 \
+    ECO_ROUND_SINK_SLEW=0.16
 
 # Every level's clk_core sinks are brought within 0.27 ns of the latest on the
 # routed layout, inside the 0.30 ns that the specification allows. The delay
@@ -34,9 +39,14 @@ eco_settings_helsingor = ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.10 ECO_BLOCK_HO
 # routed layout again with every old cell held, 128 groups routed clean, but
 # the second round's hold buffers found no site and its route stood at 411
 # violations after 11 rounds when it was stopped (run spares-2).
+#
+# Timekeeping's first round left one path, from link_delay's test enable
+# through a chain of single-drive placement buffers, 0.052 ns short on the
+# sign-off extraction (run faults-1), so its second round repairs setup below
+# 0.15 ns as well.
 eco_clock = ECO_CLOCK_WINDOW=0.27
 eco_settings_forwarding  = ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1
-eco_settings_timekeeping = $(eco_clock) ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1
+eco_settings_timekeeping = $(eco_clock) ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1 ECO_ROUND_SETUP_MARGIN=0.15
 
 export FLOW_BUILD
 

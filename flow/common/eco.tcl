@@ -12,6 +12,18 @@ load_design 5_route.odb 5_route.sdc
 source $::env(FLOW_COMMON)/lib.tcl
 source $::env(FLOW_COMMON)/clock_trim.tcl
 
+# Spare cells stay locked. The base flow's antenna repair after detailed
+# routing legalized its diodes and left two spare flops of the top PLACED
+# where they stood (run faults-1).
+set unlocked 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_c* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        incr unlocked
+    }
+}
+utl::info FLW 955 "ECO: $unlocked spare cells locked again"
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -490,6 +502,43 @@ split_crowded_rounds
 # ----------------------------------------------------------------------------
 # Second round on the routed layout's own parasitics
 # ----------------------------------------------------------------------------
+# A register or memory clock pin that lies far from its tree driver can see a
+# slow edge on the extracted wire, which the tree's own estimate missed: a
+# memory test collar flop 300 um from its level-5 buffer read 152.8 ps at the
+# typical corner against 150 ps (run faults-1). Each such pin gets a buffer
+# beside it.
+proc buffer_slow_clock_sinks {limit} {
+    set block [flow::block]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {![regexp {^(sg13g2_s?df|RM_IHPSG13_)} $cell]} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $limit} continue
+            set name [$inst getName]_[[$iterm getMTerm] getName]_sink_buffer
+            set buffer [odb::dbInst_create $block $master $name]
+            set sink_net [odb::dbNet_create $block ${name}_net]
+            $sink_net setSigType CLOCK
+            $iterm disconnect
+            $iterm connect $sink_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $sink_net
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            utl::info FLW 954 "[$inst getName]/[[$iterm getMTerm] getName]: clock slew [format %.3f $slew] ns, buffered"
+            incr count
+        }
+    }
+    return $count
+}
+
 # The repairs above changed nets whose parasitics still come from the base
 # layout: a memory test address register lost three of its eight loads to a
 # repair buffer, kept its old 0.24 pF of wire in this session, and a
@@ -497,6 +546,8 @@ split_crowded_rounds
 # sign-off and -0.014 ns in flat timing (run close-3). The routed layout is
 # extracted by the sign-off command, and hold is repaired again on it, at the
 # partitions' inputs with their own margin. ECO_SECOND_ROUND = 1 turns it on.
+# With ECO_ROUND_SETUP_MARGIN set, setup is repaired there too, below that
+# margin.
 if {[info exists ::env(ECO_SECOND_ROUND)] && $::env(ECO_SECOND_ROUND)} {
     set round_variant eco_round
     set round_dir [file join [file dirname $::env(RESULTS_DIR)] $round_variant]
@@ -514,6 +565,12 @@ if {[info exists ::env(ECO_SECOND_ROUND)] && $::env(ECO_SECOND_ROUND)} {
 
     set before [connection_snapshot]
     global_route -start_incremental
+    if {[info exists ::env(ECO_ROUND_SINK_SLEW)]} {
+        utl::info FLW 953 "ECO second round: [buffer_slow_clock_sinks $::env(ECO_ROUND_SINK_SLEW)] clock sinks given a buffer of their own"
+    }
+    if {[info exists ::env(ECO_ROUND_SETUP_MARGIN)]} {
+        repair_timing -setup -setup_margin $::env(ECO_ROUND_SETUP_MARGIN) -repair_tns 100 -verbose
+    }
     repair_timing -hold -hold_margin $hold_margin -verbose
     set pin_delays [block_input_delays $block_hold_margin]
     utl::info FLW 951 "ECO second round: $pin_delays delay cells at hardened blocks' inputs"
