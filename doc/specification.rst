@@ -801,6 +801,8 @@ place-3 (commit e6e35ba) the outline is as listed below.
    timekeeping                 1,209.6 x 733.3             63%
    ==========================  ==========================  ==================
 
+After the RTL mends of run faults-1 timekeeping is 1,211.0 x 733.3 um, and the die is unchanged.
+
 The die is 150 um wider and 228 um taller than the estimate, because timekeeping came out 1,210 um wide
 and the core keeps its 1.5 aspect ratio. Each utilization is of the level's own placeable area; the
 flat utilization of section 9.1 is judged at RTL freeze. The strips are reserved by the regions' sizes

@@ -10,29 +10,42 @@ with seven SRAMs, at 133 MHz.
 
 ![Chip layout](runs/pictures/helsingor_chip.png)
 
-The picture is rendered from the finished chip GDS of the clean run at 239bd84 (`make picture-chip`), whose layout release 1.0 built again: the
+The picture is rendered from the finished chip GDS of run faults-1 at commit 64fa319 (`make picture-chip`): the
 pad ring with its bond pads and seal ring, forwarding north and timekeeping south, the two FIFO memories
 stacked near the east end of the band between them, and the top's cells and grid.
 
-**Status: release 1.0 (commit 8d18f5d) is the signed-off release. The head carries the flow and checks
-for release 1.1, whose layouts are not yet built and signed off.** One
-`make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 8d18f5d gave SIGNOFF PASS at
-`forwarding`, `timekeeping` and `helsingor` (die area goal included) and passed every project check, in
-1 h 13 min, and `make handoff` in that checkout built every hand-off view (runs/release-1.0.rst). To
-build release 1.0 again, check out commit 8d18f5d into an empty folder, link `build/` to an empty
-folder, and run `make -j4 signoff SIGNOFF_FLAGS=--release` and then `make handoff` there.
+**Status: release 1.0 (commit 8d18f5d) is the signed-off release. The head adds the flow of release
+1.1 and four RTL mends, and its layouts give SIGNOFF PASS at every level (run faults-1), but no
+release run of it has been made.** One `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of commit 8d18f5d gave SIGNOFF PASS at `forwarding`, `timekeeping` and `helsingor` (die area goal
+included) and passed every project check, in 1 h 13 min, and `make handoff` in that checkout built
+every hand-off view (runs/release-1.0.rst). To build release 1.0 again, check out commit 8d18f5d into
+an empty folder, link `build/` to an empty folder, and run `make -j4 signoff SIGNOFF_FLAGS=--release`
+and then `make handoff` there.
 
 Since release 1.0 the head adds spare cell clusters at every level, FIFO macro straps placed from the
 macros' own pin ends, and a clock balance that trims the `clk_core` sinks on the routed layout and
-aligns the partitions to the top. A clean `make -j4 signoff SIGNOFF_FLAGS=--record` of commit 94dcd24
-(run spares-2, runs/spares-2.rst) gave SIGNOFF PASS at all three levels and recorded runs/signoff.csv:
-forwarding setup +0.240 ns and hold +0.051 ns, timekeeping +0.250 and +0.043 ns, helsingor +0.277 and
-+0.100 ns. Every project check passed there but `check-skew`, whose balance targets forwarding (0.394
-ns) and the top (0.382 ns) miss at the slow corner. The release run of 1.1 has not been made, so the
-release 1.0 figures below still stand for the released layouts. The open items are listed in
-signoff/pending.
+aligns the partitions to the top (runs spares-1 and spares-2). It also mends four faults of the RTL,
+each with a test that fails on the RTL before it (runs/faults-1.rst):
 
-**RTL freeze.** The RTL is frozen at the commit that carries this line. The outline at freeze, from
+- An overrun is counted in `RX_DISCARDS` but returns no credit, so a router that holds one credit more
+  than the RX FIFO has places loses at most one message (interface specification, section 4.3).
+- The holdover age has a 17th bit, so `HOLDOVER_TIMEOUT` 0xFFFF raises holdover at the 65,536th tick.
+- A PPS target that carries past 2^64 ns waits for the count's wrap, which gives a pulse, instead of
+  being reached at once in the last second below 2^64 ns.
+- The memory clock switches pass the select to their link side only once it is seen running or held
+  in its port reset, so their two clock enables are never on together after `rst_n`.
+
+The layouts were built again from an empty build folder with these mends, not changed by an ECO of
+the released layouts, so no ECO script or metal-change patch belongs to them. `make -j4 signoff
+SIGNOFF_FLAGS=--record` at commit 64fa319 gave SIGNOFF PASS at all three levels and recorded
+runs/signoff.csv: forwarding setup +0.240 ns and hold +0.051 ns, timekeeping +0.166 and +0.045 ns,
+helsingor +0.665 and +0.100 ns. Every project check passed there but `check-skew`, whose balance
+targets forwarding (0.394 ns) and the top (0.365 ns) miss at the slow corner. The open items are
+listed in signoff/pending.
+
+**RTL freeze.** The RTL is frozen at the commit that carries this line, and the four mends of run
+faults-1 are its only changes since. The outline at freeze, from
 the cell area of run top-2 at 53% utilization and a core 1.5 times as tall as wide, is derived in the
 specification, section 9.4:
 
@@ -43,37 +56,36 @@ specification, section 9.4:
 
 ## Targets and results
 
-Each figure names the run that gave it; runs/ holds the records and the commit of each, and
-runs/signoff.csv the sign-off command's recorded figures, recorded with `--record` on the layouts
-that a clean `make signoff` built at commit e794ab6, which release 1.0 repeated (runs/release-1.0.rst). Timing is the sign-off command's, on its
-own parasitics, at the slow corner (1.08 V, 125 C) for setup and at every corner for hold, with 5%
-derates and the specification's uncertainties. Release 1.0 is commit 8d18f5d (runs/release-1.0.rst).
+The head's figures come from run faults-1 (runs/faults-1.rst), whose `make -j4 signoff
+SIGNOFF_FLAGS=--record` at commit 64fa319 also recorded runs/signoff.csv, and release 1.0's from its
+release runs (runs/release-1.0.rst). runs/ holds the records and the commit of each. Timing is the
+sign-off command's, on its own parasitics, at the slow corner (1.08 V, 125 C) for setup and at every
+corner for hold, with 5% derates and the specification's uncertainties.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Head (run faults-1, commit 64fa319) | Release 1.0 (commit 8d18f5d) |
 |---|---|---|---|
-| Sign-off, every level | SIGNOFF PASS | SIGNOFF PASS with `--release` at forwarding, timekeeping and helsingor | release 1.0, 8d18f5d |
-| clk_core, forwarding | 7.518 ns (133 MHz) | +0.309 ns setup, +0.052 ns hold | release 1.0, 8d18f5d |
-| clk_core, timekeeping | 7.518 ns | +0.275 ns setup, +0.022 ns hold | release 1.0, 8d18f5d |
-| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | +0.224 ns setup (slow), +0.074 ns hold (shift, fast); every check passes | release 1.0, 8d18f5d |
-| Flat timing, all levels linked | no negative slack in any mode at slow and fast | passes in every mode: setup +0.366 ns, hold +0.020 ns (`check-flat-timing`, own extraction) | release 1.0, 8d18f5d |
-| Die area | at most 6,170,000 um2 | 6,165,645 um2 (2,154.7 x 2,861.5 um) | release 1.0, 8d18f5d |
-| Logic cells, all levels | about 32,000 (estimate) | 33,412, 1,412 (4.4%) above the estimate at CANDIDATES = 4, the smallest accepted (each unit's size beside its plan in the specification, section 1) | close-2 (RTL frozen since), the same in size-2 at 9108625 (`make unit-cells`) |
-| Core utilization at RTL freeze, 1.5 aspect | 53% | 53.4% flat on the routed layouts (`check-utilization`) | release 1.0, 8d18f5d |
-| Dedup rate | at most 8 core cycles per message | 8.000 | release 1.0, 8d18f5d |
-| Memory test, all seven memories | at most 20,000 cycles | 5,143; a stuck bit planted in each macro in turn fails exactly that macro, started at reset and from SPI (`check-mbist-faults`) | release 1.0, 8d18f5d |
-| Coverage, lines and branches | 90% on each level | 100% lines and 100% branches on each level | release 1.0, 8d18f5d |
-| Mutants caught (bar 26 of 30, 14 of 20) | each level | forwarding 28 and 19, timekeeping 27 and 16, helsingor 27 and 17 | release 1.0, 8d18f5d |
-| Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | VDD 0.371% top + 0.171% forwarding = 0.542%; VSS 0.324% + 0.131% = 0.455% (`check-ir-sum`); each level within its share | release 1.0, 8d18f5d |
-| DC current density | DC EM limits met | worst grid segment 34.5% of its DC limit (top VDD, Metal1); worst supply pad 16.176 mA against 1,040 mA (`check-em`) | release 1.0, 8d18f5d |
-| Clock skew and insertion across levels | reported per level (`check-skew`) | clk_core at slow, func: top registers 2.181 to 3.054 ns from the pad, forwarding's mean 0.649 ns and timekeeping's 0.704 ns after the top's; skew 1.895 ns latest late less earliest early (`check-skew`, 6 of 6 sessions) | release 1.0, 8d18f5d |
-| Spare cells (release 1.1) | clusters at every level, about 2% of the cell area, every cell within 200 um of one | forwarding 9 clusters, 1.78% of its placed cells; timekeeping 37, 1.92%; the top 32, 3.88% in a trial on the release 1.0 placement, not yet built (signoff/pending) | spares-1, head |
-| Macro supply pins on the grid (release 1.1) | no grid generator warning at any level | release 1.0: 64 PDN-0110 at the FIFO macros; the straps now take their offset from the pins, and a trial on the release 1.0 floorplan gave none; the top is not yet built with it (signoff/pending, `check-pdn-log`) | spares-1, head |
-| clk_core balance (release 1.1) | spread of each level's sinks at most 0.300 ns; each partition's mean within 0.150 ns of the top's; slow and fast | release 1.0 at slow: top 0.697, forwarding 0.573, timekeeping 0.349 ns, partitions +0.651 and +0.707 ns; timekeeping trimmed to 0.270 ns at its own pin on the sign-off parasitics; forwarding and the top open (signoff/pending) | release 1.0 layouts with the head's `check-skew`; spares-1 |
-| Signals on Metal1 to Metal5 | met | met on every level; the top's ports sit on their pad cells' Metal5 pins (routing check passes) | release 1.0, 8d18f5d |
-| DRC, LVS | clean | clean on every level, the finished chip included | release 1.0, 8d18f5d |
-| Seal ring and fill | present | seal ring inside the die; every density within its range | release 1.0, 8d18f5d |
-| Scan | 8 chains within 10% | 984 to 986 flops per chain, 7,875 scan flops, traced through all three netlists and shifted in 1,370 cycles (`check-scan`) | release 1.0, 8d18f5d |
-| Pins and bonding table | interface specification | pad sides and slots, bonding table and pin list agree with the layout (`check-pins`) | release 1.0, 8d18f5d |
+| Sign-off, every level | SIGNOFF PASS | SIGNOFF PASS at forwarding, timekeeping and helsingor, recorded with `--record` (no `--release` run) | SIGNOFF PASS with `--release` |
+| clk_core, forwarding | 7.518 ns (133 MHz) | +0.240 ns setup, +0.051 ns hold (signoff/pending) | +0.309 ns, +0.052 ns |
+| clk_core, timekeeping | 7.518 ns | +0.166 ns setup, +0.045 ns hold (signoff/pending) | +0.275 ns, +0.022 ns |
+| Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | +0.665 ns setup (slow), +0.100 ns hold; every check passes | +0.224 ns, +0.074 ns |
+| Flat timing, all levels linked | no negative slack in any mode at slow and fast | passes in every mode: setup +0.264 ns, hold +0.021 ns (`check-flat-timing`, own extraction) | +0.366 ns, +0.020 ns |
+| Die area | at most 6,170,000 um2 | 6,165,645 um2 (2,154.7 x 2,861.5 um) | the same |
+| Logic cells, all levels | about 32,000 (estimate) | 33,739, 1,739 (5.4%) above the estimate at CANDIDATES = 4, the smallest accepted (the units against their plan in the specification, section 1, from run size-2 at 33,412) | 33,412 |
+| Core utilization at RTL freeze, 1.5 aspect | 53% | 54.7% flat on the routed layouts (`check-utilization`) | 53.4% |
+| Dedup rate | at most 8 core cycles per message | 8.000 | 8.000 |
+| Memory test, all seven memories | at most 20,000 cycles | 5,153 in the testbench, 5,152 to 5,172 over 600 random resets (`check-clock-switch`); a stuck bit planted in each macro in turn fails exactly that macro, started at reset and from SPI (`check-mbist-faults`) | 5,143 |
+| Coverage, lines and branches | 90% on each level | 100% lines and 100% branches on each level | the same |
+| Mutants caught (bar 26 of 30, 14 of 20) | each level | forwarding 28 and 19, timekeeping 27 and 16, helsingor 28 and 17 | 28 and 19, 27 and 16, 27 and 17 |
+| Static IR drop | 3% per rail (2.0 top, 1.0 each partition) | VDD 0.387% top + 0.219% forwarding = 0.606%; VSS 0.334% + 0.135% = 0.469% (`check-ir-sum`); each level within its share | VDD 0.542%, VSS 0.455% |
+| DC current density | DC EM limits met | worst grid segment 34.3% of its DC limit (top VDD, Metal1); worst supply pad 17.398 mA against 1,040 mA (`check-em`) | 34.5%, 16.176 mA |
+| Spare cells | clusters at every level, about 2% of the cell area, every cell within 200 um of one | forwarding 9 clusters, 1.41% of its cell area; timekeeping 37, 1.61%; the top 32, 2.98% (signoff/pending); every cell within 200 um (`check-spares`) | none |
+| Macro supply pins on the grid | no grid generator warning at any level | none at any level (`check-pdn-log`) | 64 PDN-0110 at the FIFO macros |
+| clk_core balance | spread of each level's sinks at most 0.300 ns; each partition's mean within 0.150 ns of the top's; slow and fast | slow: spread top 0.365, forwarding 0.394, timekeeping 0.247 ns, means 3.001, 3.046 and 3.051 ns from the pad (+0.045 and +0.050 ns); fast: 0.199, 0.247, 0.103 ns, +0.020 and 0.000 ns (`check-skew`; the slow spreads of the top and forwarding miss, signoff/pending) | slow: 0.697, 0.573, 0.349 ns, +0.651 and +0.707 ns |
+| Signals on Metal1 to Metal5 | met | met on every level; the top's ports sit on their pad cells' Metal5 pins (routing check passes) | the same |
+| DRC, LVS | clean | clean on every level, the finished chip included | the same |
+| Seal ring and fill | present | seal ring inside the die; every density within its range | the same |
+| Scan | 8 chains within 10% | 986 and 987 flops per chain, 7,892 scan flops, traced through all three netlists and shifted in 1,371 cycles (`check-scan`) | 984 to 986, 7,875 |
+| Pins and bonding table | interface specification | pad sides and slots, bonding table and pin list agree with the layout (`check-pins`) | the same |
 
 Misses and open items, each with its figure, are listed in signoff/pending. Checks written by the
 project are listed in the specification, section 15.7.
