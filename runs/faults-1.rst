@@ -161,6 +161,25 @@ Every project check passed but ``check-skew``:
 - ``check-xcheck``, ``check-pins``, ``check-mbist-faults``, ``check-pdn-log``,
   ``check-timekeeping-units`` and ``check-clock-switch`` passed, and every bad input was rejected.
 
+Weaknesses
+==========
+
+These were found while the mends were tested and are left as they are:
+
+- An overrun now returns no credit, which assumes that the read pointer freed by a message reaches
+  link_rx before the credit returned for it can come back as a beat 0. The margin, about 7.5 ns if the
+  router answers in the same cycle, was worked out from the RTL and not checked in timing or simulation.
+  Were it ever missed, the credit would be lost until ``rst_n``, where the old rule lost the message.
+- A router that holds 35 credits stays one short until ``rst_n``. It loses no message.
+- Holdover at ``HOLDOVER_TIMEOUT`` 0xFFFF and the PPS pulse at the wrap are tested only on the servo and
+  the PPS generator alone, with ``tick`` and the time driven by the unit benches.
+- The switch's assertion samples at ``clk_core`` edges, so an overlap shorter than half a cycle between
+  them could pass it. ``check-clock-switch`` watches the enables and pulse widths continuously.
+- The servo's 40-bit increment adder wraps if ``NOMINAL_INC`` is below 0.5 ns or above 255.5 ns with a
+  full correction. The specification sets no range for ``NOMINAL_INC``, and no test covers it.
+- The bad-input patches of the two unit-bench checks restore lines of servo.sv, pps_generator.sv,
+  gm_select.sv and clock_mux_glitch_free.sv, and must be written again when those lines change.
+
 Not run
 =======
 
