@@ -101,8 +101,9 @@ unconnected supplies), placement and timing views of `timekeeping`, synthesis of
 `signoff run --early` on every level, the
 floorplan check on the placed partition, the floorplan and CI checks on bad inputs that they must
 reject (tests/cases/), the project's checks that need no layout (the four-state reset simulation of the
-RTL and the bad inputs of the current-density, IR-sum, utilization and reset checks), and the reference
-model's self-test. The last line reads `N passed, N failed`; a whole run from a fresh clone took 5 minutes 45 seconds at commit 3cb1d7b (13 passed, 0 failed), and 25 minutes 39 seconds at commit f956839 on a machine loaded with two clean sign-off runs.
+RTL, the memory test fault bench, the unit benches of timekeeping and of the memory clock switches
+with their bad inputs, and the bad inputs of the current-density, IR-sum, utilization and reset checks), and the reference
+model's self-test. The last line reads `N passed, N failed`; a whole run from a fresh clone with an empty HOME took 10 minutes 48 seconds at commit 7e79825 (13 passed, 0 failed) on a machine that ran the three levels' sign-off beside it, and 5 minutes 45 seconds at commit 3cb1d7b on a machine of its own.
 
     make -j4 signoff
 
