@@ -122,7 +122,9 @@ runs/signoff.csv.
    helsingor: SIGNOFF PASS helsingor: 30 passed; not applicable: frozen, rebuilt, faults, record
    failed: own-checks-layout
 
-The record item is not applicable in a recording run. The one failed project check is ``check-skew``
+The record item is not applicable in a recording run. ``make signoff-levels`` at commit f0adb1f,
+without ``--record``, then judged the same layouts against the committed runs/signoff.csv and gave
+SIGNOFF PASS with the record included: forwarding and timekeeping 29 items, helsingor 31. The one failed project check is ``check-skew``
 (below). The final DEF files have the MD5 prefixes bfb5b87b (forwarding), abbaf041 (timekeeping) and
 58d7633d (helsingor).
 

@@ -64,7 +64,7 @@ corner for hold, with 5% derates and the specification's uncertainties.
 
 | Target | Specification | Head (run faults-1, commit 64fa319) | Release 1.0 (commit 8d18f5d) |
 |---|---|---|---|
-| Sign-off, every level | SIGNOFF PASS | SIGNOFF PASS at forwarding, timekeeping and helsingor, recorded with `--record` (no `--release` run) | SIGNOFF PASS with `--release` |
+| Sign-off, every level | SIGNOFF PASS | SIGNOFF PASS at forwarding, timekeeping and helsingor, recorded with `--record`, and again with the record judged (29, 29 and 31 items, `make signoff-levels` at f0adb1f); no `--release` run | SIGNOFF PASS with `--release` |
 | clk_core, forwarding | 7.518 ns (133 MHz) | +0.240 ns setup, +0.051 ns hold (signoff/pending) | +0.309 ns, +0.052 ns |
 | clk_core, timekeeping | 7.518 ns | +0.166 ns setup, +0.045 ns hold (signoff/pending) | +0.275 ns, +0.022 ns |
 | Top, all clocks and modes | 7.518, 10, 10, 40 ns; shift 40 ns | +0.665 ns setup (slow), +0.100 ns hold; every check passes | +0.224 ns, +0.074 ns |
