@@ -654,6 +654,7 @@ is not specified otherwise.
    delay sample and LINK_DELAY read                        the read gives the delay before or after; free
    delay sample and a TIME message from that link          the message uses the delay before or after the
                                                            sample; free
+   LINK_ASYMMETRY write and a TIME message                 the message uses the old or the new value; free
    announce update and timeout of one entry                the update wins and restarts the age
    memory test start with traffic                          refused unless both ports are in reset
    memory test start during a test                         refused, the running test continues
