@@ -842,7 +842,9 @@ if the cells would need more.
 10 Power Grid
 =============
 
-Signals are routed on Metal1 to Metal5. The core ring and grid use Metal5, TopMetal1 and TopMetal2. Each
+Signals are routed on Metal1 to Metal5. The core ring and grid use Metal5, TopMetal1 and TopMetal2. The
+ring's 10 um lines stand 5.0 um apart, the space that the kit asks beside a TopMetal2 line wider than
+5.0 um over a run of more than 50 um. Each
 partition brings its supply pins out on TopMetal1, with Metal5 straps across its macros, and the top
 connects them from TopMetal2. The 16 core supply pads are spread over all four sides.
 
@@ -1221,8 +1223,12 @@ parasitics (runs close-3 and close-4).
 15.5 Chip Finishing
 -------------------
 
-The partitions' abstracts carry no antenna areas, so before the top's global route an antenna diode
-is placed beside each partition input and beside each top gate that a partition drives. The seal ring
+A gate's antenna ratio is measured on the chip's GDS, with the metal and gates inside the partitions
+and SRAMs, and a driver or diode protects a gate only from the metal layer that joins it. The routers
+of a level see neither, so before each level's global route antenna diodes are placed: at the top
+beside each partition input, beside each top gate that a partition drives and beside each FIFO SRAM
+input; in each partition beside each gate that an input port drives and beside each SRAM input. An
+SRAM input driven by a tie cell gets none, since the tie's own diffusion stands on the net. The seal ring
 and the density fill are added to the top's GDS by a KLayout script after the flow, and the
 partitions' GDS are merged into it.
 

@@ -57,7 +57,8 @@ flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(or $(2),base)
 
 # Scripts that the floorplan and placement stages run
 flow_common = $(addprefix flow/common/,config.mk lib.tcl layer_parasitics.tcl make_tracks.tcl fastroute.tcl \
-    post_floorplan.tcl pdn_partition.tcl post_global_place.tcl post_cts.tcl spares.tcl clock_trim.tcl) flow/stage.sh
+    post_floorplan.tcl pdn_partition.tcl post_global_place.tcl post_cts.tcl spares.tcl clock_trim.tcl \
+    pre_grt.tcl) flow/stage.sh
 
 # Scripts that only some levels source
 flow_inputs_forwarding = flow/common/whole_route.tcl

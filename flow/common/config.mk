@@ -117,6 +117,13 @@ export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
 export CTS_CLOCK_WINDOW      ?=
 
 # ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Antenna diodes at the partition's input gates and SRAM inputs first
+export PRE_GLOBAL_ROUTE_TCL  ?= $(FLOW_COMMON)/pre_grt.tcl
+export WHOLE_ROUTE           ?= 0
+
+# ----------------------------------------------------------------------------
 # Route and finish
 # ----------------------------------------------------------------------------
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

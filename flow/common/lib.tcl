@@ -699,3 +699,100 @@ proc flow::macro_strap_offset {master_name layer pitch width wanted {margin 0.3}
     }
     error "$master_name: no strap offset clears every supply pin end"
 }
+
+# ----------------------------------------------------------------------------
+# Antenna diodes at a level's edges and at SRAM inputs
+# ----------------------------------------------------------------------------
+# The router's antenna check sees neither the metal and gates inside a
+# hardened block or an SRAM, nor that a driver outside a partition joins a
+# net only through upper metal. On the chip's GDS, where both are seen, two
+# nets from the top into forwarding's inputs stood at 668 and 535 times their
+# gate area on Metal2 and a top FIFO address at 241 on Metal3, against 200: a
+# driver or diode protects a gate only from the layer that joins it. A diode
+# therefore stands beside each gate that a partition input drives and beside
+# each SRAM input, where the route joins it on the lowest layers.
+
+# A diode on a net at a spot, legalized later. A pin buffer's short net is
+# kept from repair, not from its diode.
+proc flow::add_antenna_diode {net x y stem} {
+    set block [flow::block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    variable diodes
+    if {![info exists diodes]} { set diodes 0 }
+    while {[$block findInst ${stem}_$diodes] ne "NULL"} { incr diodes }
+    set inst [odb::dbInst_create $block $master ${stem}_$diodes]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
+    $inst setLocation [flow::to_dbu [flow::snap_x [flow::um $x]]] [flow::to_dbu [flow::snap_y [flow::um $y]]]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Nets of one kind: data, clock or all. Clock nets get their diodes once the
+# tree stands, so that no diode hangs on a clock net that the tree replaces.
+proc flow::net_kind_is {net kind} {
+    switch $kind {
+        data    { return [expr {[$net getSigType] ni {POWER GROUND CLOCK}}] }
+        clock   { return [expr {[$net getSigType] eq "CLOCK"}] }
+        default { return [expr {[$net getSigType] ni {POWER GROUND}}] }
+    }
+}
+
+# A diode beside each gate that an input port of the level drives
+proc flow::diodes_at_input_ports {kind} {
+    set added 0
+    foreach bterm [[flow::block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] ||
+            ![flow::net_kind_is $net $kind]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match CORE* [[$inst getMaster] getType]]} continue
+            lassign [$inst getLocation] x y
+            flow::add_antenna_diode $net $x $y port_antenna
+            incr added
+        }
+    }
+    utl::info FLW 980 "Antenna diodes beside the gates of input ports, $kind nets: $added"
+    return $added
+}
+
+# A diode beside each SRAM input, just outside the macro's halo. An input
+# that a tie cell drives is left out: the tie's own diffusion stands on the
+# net.
+proc flow::diodes_at_sram_inputs {kind} {
+    set added 0
+    set tied 0
+    foreach inst [flow::macros] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$iterm isSpecial] ||
+                ![flow::net_kind_is $net $kind]} continue
+            set driven_by_tie 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [flow::is_tie [[$other getInst] getMaster]]} { set driven_by_tie 1 }
+            }
+            if {$driven_by_tie} { incr tied; continue }
+            lassign [flow::outside_point $inst $iterm [expr {$::env(MACRO_HALO) + 2.0}]] x y
+            lassign [flow::into_core $x $y] x y
+            flow::add_antenna_diode $net $x $y sram_antenna
+            incr added
+        }
+    }
+    utl::info FLW 981 "Antenna diodes beside SRAM inputs, $kind nets: $added, and $tied inputs tied"
+    return $added
+}
+
+# Legalization of the diodes. Where the default search finds no site for
+# one, it is tried again with a wider search.
+proc flow::legalize_diodes {} {
+    if {[catch {detailed_placement} message]} {
+        utl::warn FLW 982 "detailed placement failed ($message), retried with a wider search"
+        detailed_placement -max_displacement {3000 800}
+    }
+    check_placement -verbose
+}

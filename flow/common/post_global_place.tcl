@@ -1,6 +1,6 @@
 # ============================================================================
 # post_global_place.tcl: scan chains stitched by placed location, buffers at
-# SRAM outputs and at chain-end ports
+# SRAM outputs and at chain-end ports, antenna diodes
 # ============================================================================
 
 source $::env(FLOW_COMMON)/lib.tcl
@@ -18,5 +18,11 @@ if {[string first / $::env(SPARE_CLOCK)] >= 0} {
 }
 if {$spare_clock eq "NULL"} { error "spares: no clock net at $::env(SPARE_CLOCK)" }
 flow::place_spares $spare_clock
+
+# Antenna diodes beside the gates of the input ports and beside the SRAM
+# inputs, on data nets; the placement's legalization keeps them beside their
+# gates. Clock nets get theirs before global routing, once the trees stand.
+flow::diodes_at_input_ports data
+flow::diodes_at_sram_inputs data
 global_connect
 estimate_parasitics -placement

@@ -17,7 +17,7 @@ export FASTROUTE_TCL   = $(FLOW_LEVEL)/fastroute.tcl
 # The incremental global route after repair stopped on a few gcells of
 # overflow between the dedup window macros (GRT-0232, run close-1), so each
 # incremental round is a whole global route here.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/whole_route.tcl
+export WHOLE_ROUTE = 1
 
 # The antenna repair's own incremental global route stopped on the same
 # overflow after the repairs (GRT-0232, run close-2), so antennas are repaired

@@ -21,9 +21,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core ring and grid
 # ----------------------------------------------------------------------------
-# The ring takes the pads' core supply through their abutting rails.
+# The ring takes the pads' core supply through their abutting rails. Its
+# 10 um lines stand 5.0 um apart, the kit's recommended TopMetal2 space beside
+# a line wider than 5.0 um over a run of more than 50 um (TM2.bR).
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring    -grid core -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {3.0} \
+add_pdn_ring    -grid core -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {5.0} \
     -core_offsets {6.0} -connect_to_pads
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -pitch 7.56 -offset 0 -followpins -extend_to_core_ring
 add_pdn_stripe  -grid core -layer TopMetal1 -width 4.00 -pitch 75.6 -offset 13.6 -extend_to_core_ring

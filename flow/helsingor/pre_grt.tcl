@@ -1,52 +1,45 @@
 # ============================================================================
-# pre_grt.tcl: antenna diodes at the partitions' edges
+# pre_grt.tcl: antenna diodes at the partitions' edges and the FIFO SRAMs
 # ============================================================================
 # The partitions' abstracts carry no antenna areas, so the router cannot see a
 # partition's gates behind its input pins, nor that a partition's driver joins
 # a top net only through upper metal. A diode goes beside each partition input
-# and beside each top gate that a partition drives.
+# and beside each top gate that a partition drives; inside each partition a
+# diode stands beside each gate behind an input (flow/common/pre_grt.tcl).
+# An SRAM's own wire takes up to 41% of the antenna limit, which the router
+# cannot see either, so each FIFO SRAM input gets a diode too
+# (flow/common/lib.tcl): on data nets after global placement, on clock nets
+# here.
 
-# The flow sources this file inside a procedure, so shared names are global.
-set ::block [ord::get_db_block]
-set ::diode [[ord::get_db] findMaster sg13g2_antennanp]
-set ::added 0
+source $::env(FLOW_COMMON)/lib.tcl
 
-proc add_diode {net x y} {
-    set name "partition_antenna_$::added"
-    set inst [odb::dbInst_create $::block $::diode $name]
-    # A pin buffer's short net is kept from repair, not from its diode.
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$inst findITerm A] connect $net
-    $net setDoNotTouch $kept
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr ::added
-}
-
+set added 0
 foreach partition [list u_forwarding u_timekeeping] {
-    set inst [$::block findInst $partition]
+    set inst [[flow::block] findInst $partition]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         if {[$iterm isInputSignal]} {
             set box [$iterm getBBox]
-            add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            flow::add_antenna_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}] partition_antenna
+            incr added
         } elseif {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
                 set gate [$load getInst]
                 if {$gate eq $inst || ![$load isInputSignal] || ![string match CORE* [[$gate getMaster] getType]]} continue
                 lassign [$gate getLocation] x y
-                add_diode $net $x $y
+                flow::add_antenna_diode $net $x $y partition_antenna
+                incr added
             }
         }
     }
 }
-utl::info FLW 930 "Antenna diodes at partition edges: $::added"
+utl::info FLW 930 "Antenna diodes at partition edges: $added"
+flow::diodes_at_sram_inputs clock
 
 global_connect
-detailed_placement
-check_placement -verbose
+flow::legalize_diodes
 
 # Hold buffers on the partitions' pins can land far from any free row of the
 # top's sparse core, where the default legalizer search stops (DPL-0036). The
