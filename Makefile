@@ -84,7 +84,9 @@ OWN_CHECKS_LAYOUT := check-scan check-scan-bad-input check-xcheck check-xcheck-b
                      check-utilization check-utilization-bad-input check-pins check-pins-bad-input \
                      check-mbist-faults check-mbist-faults-bad-input check-spares check-spares-bad-input \
                      check-pdn-log check-pdn-log-bad-input check-timekeeping-units \
-                     check-timekeeping-units-bad-input check-clock-switch check-clock-switch-bad-input
+                     check-timekeeping-units-bad-input check-clock-switch check-clock-switch-bad-input \
+                     check-topmetal-space check-topmetal-space-bad-input check-antenna-gds \
+                     check-antenna-gds-bad-input
 OWN_CHECKS_RUNS   := check-em check-em-bad-input check-ir-sum check-ir-sum-bad-input
 OWN_CHECKS        := $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_RUNS)
 SIGNOFF_STATUS    := build/signoff_logs/status

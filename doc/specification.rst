@@ -1416,6 +1416,12 @@ that it must reject.
                                   the chip's own clock, reset, port and memory test logic: never both
                                   enables of a memory clock switch on, no pulse shorter than 3.757 ns,
                                   the BIST enable only while the switch runs on ``clk_core`` alone
+   ``check-antenna-gds``          the chip's GDS with the partitions and SRAMs inside it, on a stricter
+                                  copy of the kit's antenna deck in which a driver or diode protects a
+                                  gate only from the metal layer that joins it: cumulative metal ratio
+                                  at most 200, via ratio at most 20
+   ``check-topmetal-space``       the chip's GDS: 5.0 um of space beside a TopMetal2 line wider than
+                                  5.0 um over a run of more than 50 um (the kit's TM2.bR)
    =============================  ====================================================================
 
 ``check-em`` solves the grid of each level in OpenROAD. Every instance draws the power of the sign-off

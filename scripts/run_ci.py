@@ -43,7 +43,8 @@ GROUPS = [
         ("own_checks", "make -k check-xcheck-rtl check-xcheck-bad-input check-em-bad-input "
                        "check-ir-sum-bad-input check-utilization-bad-input check-mbist-faults "
                        "check-mbist-faults-bad-input check-timekeeping-units "
-                       "check-timekeeping-units-bad-input check-clock-switch check-clock-switch-bad-input",
+                       "check-timekeeping-units-bad-input check-clock-switch check-clock-switch-bad-input "
+                       "check-antenna-gds-bad-input check-topmetal-space-bad-input",
          "pass", 1200),
     ],
     [
