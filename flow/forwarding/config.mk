@@ -23,3 +23,10 @@ export WHOLE_ROUTE = 1
 # overflow after the repairs (GRT-0232, run close-2), so antennas are repaired
 # after detailed routing, where the router takes the overflow.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# With a diode beside each SRAM input and each gate behind an input port,
+# the first global route ended with 143 gcells of one-track overflow west of
+# the dedup window macros (x 0 to 280 um, y 80 to 160 um), 78 of them with
+# the SRAM diodes taken out again on the same placement (GRT-0116). As at the
+# top, that overflow is left to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
