@@ -18,6 +18,7 @@ export FASTROUTE_TCL   = $(FLOW_LEVEL)/fastroute.tcl
 # overflow between the dedup window macros (GRT-0232, run close-1), so each
 # incremental round is a whole global route here.
 export WHOLE_ROUTE = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/pre_grt.tcl
 
 # The antenna repair's own incremental global route stopped on the same
 # overflow after the repairs (GRT-0232, run close-2), so antennas are repaired
