@@ -781,7 +781,8 @@ against the east strip above timekeeping. The register bank, SPI slave and seque
 beside them, with the SPI shift flops near the south pads.
 
 Macros are placed in R0 or MX only, with their pins towards the logic that uses them, and keep halos
-wide enough for global routing between stacked macros. The floorplan scripts find macros and pads by
+wide enough for global routing between stacked macros. Only the antenna diodes of an SRAM's inputs
+stand in its halo, locked beside its pins (section 15.5). The floorplan scripts find macros and pads by
 query and compute every outline from the core, the macro sizes and the synthesized cell area.
 
 9.3 As Placed
@@ -1228,7 +1229,10 @@ and SRAMs, and a driver or diode protects a gate only from the metal layer that 
 of a level see neither, so before each level's global route antenna diodes are placed: at the top
 beside each partition input, beside each top gate that a partition drives and beside each FIFO SRAM
 input; in each partition beside each gate that an input port drives and beside each SRAM input. An
-SRAM input driven by a tie cell gets none, since the tie's own diffusion stands on the net. The seal ring
+SRAM input driven by a tie cell gets none, since the tie's own diffusion stands on the net. An SRAM's
+diodes are locked in the first two rows of its halo next to its pin edge, each on the free site nearest
+its pin within 6 um, and the halo's blockage is cut around them; a diode with no such site goes just
+outside the halo. Data nets get their diodes after global placement, clock nets before global route. The seal ring
 and the density fill are added to the top's GDS by a KLayout script after the flow, and the
 partitions' GDS are merged into it.
 

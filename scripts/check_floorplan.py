@@ -171,6 +171,10 @@ def number(settings, name):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# Antenna diodes stand locked in a macro's halo beside its input pins.
+DIODE = "sg13g2_antennanp"
+
+
 def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
@@ -194,12 +198,22 @@ def check_macros(facts, settings, report):
         want = [max(core[0], box[0] - halo), max(core[1], box[1] - halo),
                 min(core[2], box[2] + halo), min(core[3], box[3] + halo)]
         covered = [b for b, owner in facts["blockages"] if owner == name]
-        if not any(b[0] <= want[0] + 0.5 and b[1] <= want[1] + 0.5 and b[2] >= want[2] - 0.5
-                   and b[3] >= want[3] - 0.5 for b in covered):
+        # The halo is one blockage, or blockages cut around the antenna diodes
+        # locked beside the SRAM's pins, which must not overlap and, with the
+        # diodes, must cover it.
+        diodes = [c["box"] for c in facts["insts"].values()
+                  if c["master"] == DIODE and c["status"] == "LOCKED" and overlap(c["box"], want) > 0]
+        whole = any(b[0] <= want[0] + 0.5 and b[1] <= want[1] + 0.5 and b[2] >= want[2] - 0.5
+                    and b[3] >= want[3] - 0.5 for b in covered)
+        pieces = covered + diodes
+        apart = all(overlap(a, b) == 0 for i, a in enumerate(pieces) for b in pieces[i + 1:])
+        cut = bool(covered) and apart and sum(overlap(b, want) for b in pieces) >= 0.999 * area(want)
+        if not (whole or cut):
             report(f"macro {name} has no keep-out of {halo:g} um")
         for other, cell in facts["insts"].items():
             if cell["type"] == "CORE" and cell["status"] != "NONE" and overlap(cell["box"], want) > 0 \
-                    and overlap(cell["box"], box) == 0 and not cell["master"].startswith("sg13g2_fill"):
+                    and overlap(cell["box"], box) == 0 and not cell["master"].startswith("sg13g2_fill") \
+                    and not (cell["master"] == DIODE and cell["status"] == "LOCKED"):
                 report(f"cell {other} lies in the keep-out of {name}")
                 break
     return macros

@@ -760,14 +760,139 @@ proc flow::diodes_at_input_ports {kind} {
     return $added
 }
 
-# A diode beside each SRAM input, just outside the macro's halo. An input
-# that a tie cell drives is left out: the tie's own diffusion stands on the
-# net.
+# A diode beside each SRAM input, in the rows of the macro's halo next to its
+# pin edge, locked there: outside the halo they crowded forwarding's band
+# between its dedup window macros, and its global route overflowed 10,925
+# gcells. Each diode takes the free site nearest its pin in the first or
+# second row from the edge, within 6 um, and the halo's blockage is cut
+# around it; where there is none, it goes just outside the halo and is
+# legalized. An input that a tie cell drives is left
+# out: the tie's own diffusion stands on the net.
+proc flow::halo_rows {macro} {
+    set box [$macro getBBox]
+    set pins_below 1
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isSpecial] || [$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+        set pin [$iterm getBBox]
+        set pins_below [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]}]
+        break
+    }
+    set halo [flow::to_dbu $::env(MACRO_HALO)]
+    set rows {}
+    foreach row [[flow::block] getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMin] > [$box xMin] || [$rbox xMax] < [$box xMax]} continue
+        if {$pins_below} {
+            if {[$rbox yMax] > [$box yMin] || [$rbox yMin] < [$box yMin] - $halo} continue
+            lappend rows [list [expr {[$box yMin] - [$rbox yMax]}] $row]
+        } else {
+            if {[$rbox yMin] < [$box yMax] || [$rbox yMax] > [$box yMax] + $halo} continue
+            lappend rows [list [expr {[$rbox yMin] - [$box yMax]}] $row]
+        }
+    }
+    return [lmap entry [lrange [lsort -integer -index 0 $rows] 0 1] { lindex $entry 1 }]
+}
+
+# Sites of a row already taken, as a sorted list of {from to} in dbu
+proc flow::row_taken {row} {
+    set rbox [$row getBBox]
+    set taken {}
+    foreach inst [[flow::block] getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+        set box [$inst getBBox]
+        if {[$box yMax] <= [$rbox yMin] || [$box yMin] >= [$rbox yMax]} continue
+        if {[$box xMax] <= [$rbox xMin] || [$box xMin] >= [$rbox xMax]} continue
+        lappend taken [list [$box xMin] [$box xMax]]
+    }
+    return [lsort -integer -index 0 $taken]
+}
+
+proc flow::free_at {taken from to} {
+    foreach span $taken {
+        lassign $span a b
+        if {$a < $to && $b > $from} { return 0 }
+    }
+    return 1
+}
+
+# The free site nearest a wanted x within a reach, in the first of the given
+# rows that has one, as {row x}, or {} where there is none
+proc flow::halo_site {rows takenvar want width reach} {
+    upvar $takenvar taken
+    foreach row $rows {
+        set origin [[$row getBBox] xMin]
+        set end [[$row getBBox] xMax]
+        set step [[$row getSite] getWidth]
+        set base [expr {$origin + round(double($want - $origin) / $step) * $step}]
+        for {set k 0} {$k * $step <= $reach} {incr k} {
+            foreach x [lsort -unique [list [expr {$base - $k * $step}] [expr {$base + $k * $step}]]] {
+                if {$x < $origin || $x + $width > $end} continue
+                if {[flow::free_at $taken($row) $x [expr {$x + $width}]]} { return [list $row $x] }
+            }
+        }
+    }
+    return {}
+}
+
+# A macro's halo blockage, cut around the diodes locked inside it, so that
+# the legalizer sees their sites free and keeps every other cell out. The
+# halo is rebuilt from its outline each time: rows of the diodes' rows hold
+# a blockage between each two diodes, the rest of the halo one blockage.
+proc flow::cut_halo {macro} {
+    set block [flow::block]
+    set halo {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getInstance] ne $macro} continue
+        set box [$blockage getBBox]
+        if {$halo eq ""} {
+            set halo [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lassign $halo x0 y0 x1 y1
+            set halo [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+        odb::dbBlockage_destroy $blockage
+    }
+    if {$halo eq ""} { error "[$macro getName]: no halo blockage" }
+    lassign $halo x0 y0 x1 y1
+    set macro_box [$macro getBBox]
+    # the diodes inside the halo, by row
+    foreach inst [$block getInsts] {
+        if {![string match sram_antenna_* [$inst getName]] || [$inst getPlacementStatus] ne "LOCKED"} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} continue
+        lappend rows([list [$box yMin] [$box yMax]]) [list [$box xMin] [$box xMax]]
+    }
+    # bands of rows with diodes, from bottom to top, and the spans between
+    set bands [lsort -integer -index 0 [array names rows]]
+    set y $y0
+    foreach band $bands {
+        lassign $band low high
+        if {$low > $y} { odb::dbBlockage_create $block $x0 $y $x1 $low $macro }
+        set x $x0
+        foreach span [lsort -integer -index 0 $rows($band)] {
+            lassign $span a b
+            if {$a > $x} { odb::dbBlockage_create $block $x $low $a $high $macro }
+            set x [expr {max($x, $b)}]
+        }
+        if {$x < $x1} { odb::dbBlockage_create $block $x $low $x1 $high $macro }
+        set y $high
+    }
+    if {$y < $y1} { odb::dbBlockage_create $block $x0 $y $x1 $y1 $macro }
+}
+
 proc flow::diodes_at_sram_inputs {kind} {
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set width [$master getWidth]
+    set reach [flow::to_dbu 6.0]
     set added 0
+    set outside 0
     set tied 0
     foreach inst [flow::macros] {
         if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        set rows [flow::halo_rows $inst]
+        foreach row $rows { set taken($row) [flow::row_taken $row] }
+        set pins {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {![$iterm isInputSignal] || $net eq "NULL" || [$iterm isSpecial] ||
@@ -777,13 +902,32 @@ proc flow::diodes_at_sram_inputs {kind} {
                 if {[$other isOutputSignal] && [flow::is_tie [[$other getInst] getMaster]]} { set driven_by_tie 1 }
             }
             if {$driven_by_tie} { incr tied; continue }
-            lassign [flow::outside_point $inst $iterm [expr {$::env(MACRO_HALO) + 2.0}]] x y
-            lassign [flow::into_core $x $y] x y
-            flow::add_antenna_diode $net $x $y sram_antenna
+            set pin [$iterm getBBox]
+            lappend pins [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $iterm]
+        }
+        foreach entry [lsort -integer -index 0 $pins] {
+            lassign $entry centre iterm
+            set net [$iterm getNet]
+            set site [flow::halo_site $rows taken [expr {$centre - $width / 2}] $width $reach]
+            if {$site ne ""} {
+                lassign $site row x
+                set diode [flow::add_antenna_diode $net 0 0 sram_antenna]
+                $diode setOrient [$row getOrient]
+                $diode setLocation $x [[$row getBBox] yMin]
+                $diode setPlacementStatus LOCKED
+                lappend taken($row) [list $x [expr {$x + $width}]]
+            } else {
+                lassign [flow::outside_point $inst $iterm [expr {$::env(MACRO_HALO) + 2.0}]] x y
+                lassign [flow::into_core $x $y] x y
+                flow::add_antenna_diode $net $x $y sram_antenna
+                incr outside
+            }
             incr added
         }
+        array unset taken
+        flow::cut_halo $inst
     }
-    utl::info FLW 981 "Antenna diodes beside SRAM inputs, $kind nets: $added, and $tied inputs tied"
+    utl::info FLW 981 "Antenna diodes beside SRAM inputs, $kind nets: $added, $outside of them outside the halo, and $tied inputs tied"
     return $added
 }
 

@@ -25,9 +25,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/pre_grt.tcl
 # after detailed routing, where the router takes the overflow.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# With a diode beside each SRAM input and each gate behind an input port,
-# the first global route ended with 143 gcells of one-track overflow west of
-# the dedup window macros (x 0 to 280 um, y 80 to 160 um), 78 of them with
-# the SRAM diodes taken out again on the same placement (GRT-0116). As at the
-# top, that overflow is left to the detailed router.
+# With a diode beside each gate behind an input port and each SRAM input
+# just outside its macro's halo, the first global route ended with 143
+# gcells of one-track overflow west of the dedup window macros (x 0 to
+# 280 um, y 80 to 160 um), 78 of them with the SRAM diodes taken out again
+# on the same placement (GRT-0116). As at the top, overflow is left to the
+# detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
