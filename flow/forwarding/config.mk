@@ -32,3 +32,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # on the same placement (GRT-0116). As at the top, overflow is left to the
 # detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Global route's own repairs are skipped here. Each repair is followed by a
+# legalization with the detailed placement's padding, and in forwarding's
+# full western column those after the repairs moved cells by 17,960 and
+# 76,460 um in all, up to 253 um, with 9% more wire, and the whole global
+# route after them went from no overflow to 5,974 gcells. Slew, load, setup
+# and hold are repaired on the routed layout's sign-off parasitics
+# (flow/common/eco.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
