@@ -122,6 +122,9 @@ export CTS_CLOCK_WINDOW      ?=
 # Antenna diodes at the partition's input gates and SRAM inputs first
 export PRE_GLOBAL_ROUTE_TCL  ?= $(FLOW_COMMON)/pre_grt.tcl
 export WHOLE_ROUTE           ?= 0
+# Where the diodes of input ports' gates on data nets are placed: after
+# global placement ("placement") or before global route ("route")
+export PORT_DIODES_AT        ?= placement
 
 # ----------------------------------------------------------------------------
 # Route and finish

@@ -21,8 +21,9 @@ flow::place_spares $spare_clock
 
 # Antenna diodes beside the gates of the input ports and beside the SRAM
 # inputs, on data nets; the placement's legalization keeps them beside their
-# gates. Clock nets get theirs before global routing, once the trees stand.
-flow::diodes_at_input_ports data
+# gates. Clock nets get theirs before global routing, once the trees stand,
+# and so do all of a level's port diodes where PORT_DIODES_AT is "route".
+if {$::env(PORT_DIODES_AT) eq "placement"} { flow::diodes_at_input_ports data }
 flow::diodes_at_sram_inputs data
 global_connect
 estimate_parasitics -placement

@@ -9,7 +9,7 @@
 
 source $::env(FLOW_COMMON)/lib.tcl
 
-flow::diodes_at_input_ports clock
+flow::diodes_at_input_ports [expr {$::env(PORT_DIODES_AT) eq "route" ? "all" : "clock"}]
 flow::diodes_at_sram_inputs clock
 global_connect
 flow::legalize_diodes
