@@ -1232,9 +1232,10 @@ input; in each partition beside each gate that an input port drives and beside e
 SRAM input driven by a tie cell gets none, since the tie's own diffusion stands on the net. An SRAM's
 diodes are locked in the first two rows of its halo next to its pin edge, each on the free site nearest
 its pin within 6 um, and the halo's blockage is cut around them; a diode with no such site goes just
-outside the halo. Data nets get their diodes after global placement, clock nets before global route;
-forwarding places all its port diodes before global route, since after global placement they changed
-the placement of its full western column. The seal ring
+outside the halo. Data nets get their diodes after global placement, clock nets before global route.
+In forwarding, each legalization after global route's repairs holds every cell that the repairs left
+unchanged, since a whole legalization of its full western column moved cells by 96,149 um in all and
+left global route with 5,974 gcells of overflow. The seal ring
 and the density fill are added to the top's GDS by a KLayout script after the flow, and the
 partitions' GDS are merged into it.
 

@@ -33,13 +33,3 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The diodes beside the gates of forwarding's input ports are placed before
-# global route, so that placement and the clock tree stand as before them.
-# Placed after global placement, 129 of them in the full western column
-# changed the placement there: the legalizations after global route's
-# repairs moved cells by 17,960 and 76,460 um in all, up to 253 um, and the
-# whole global route after them went from no overflow to 5,974 gcells.
-# Without those repairs the last repairs on the routed layout rerouted 1,927
-# nets, and their detailed route stood at about 120 violations after 20
-# rounds.
-export PORT_DIODES_AT = route
