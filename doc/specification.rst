@@ -1230,7 +1230,8 @@ of a level see neither, so before each level's global route antenna diodes are p
 beside each partition input, beside each top gate that a partition drives and beside each FIFO SRAM
 input; in each partition beside each gate that an input port drives and beside each SRAM input. An
 SRAM input driven by a tie cell gets none, since the tie's own diffusion stands on the net. An SRAM's
-diodes are locked in the first two rows of its halo next to its pin edge, each on the free site nearest
+diodes are locked in the first two rows of its halo that stand at least 4 um from its pin edge, clear
+of the macro's own wells, each on the free site nearest
 its pin within 6 um, and the halo's blockage is cut around them; a diode with no such site goes just
 outside the halo. Data nets get their diodes after global placement, clock nets before global route.
 In forwarding, each legalization after global route's repairs holds every cell that the repairs left

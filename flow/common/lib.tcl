@@ -761,10 +761,10 @@ proc flow::diodes_at_input_ports {kind} {
 }
 
 # A diode beside each SRAM input, in the rows of the macro's halo next to its
-# pin edge, locked there: outside the halo they crowded forwarding's band
+# pin edge but 4 um clear of it, locked there: outside the halo they crowded forwarding's band
 # between its dedup window macros, and its global route overflowed 10,925
 # gcells. Each diode takes the free site nearest its pin in the first or
-# second row from the edge, within 6 um, and the halo's blockage is cut
+# second such row, within 6 um, and the halo's blockage is cut
 # around it; where there is none, it goes just outside the halo and is
 # legalized. An input that a tie cell drives is left
 # out: the tie's own diffusion stands on the net.
@@ -778,17 +778,22 @@ proc flow::halo_rows {macro} {
         break
     }
     set halo [flow::to_dbu $::env(MACRO_HALO)]
+    # A diode's n-well must stand 1.8 um of p-well from the SRAM's own wells
+    # of another net (NW.b1): in the row 2.18 um from forwarding's message log
+    # macros, 66 diodes broke that rule, so a row keeps 4 um from the macro.
+    set clear [flow::to_dbu 4.0]
     set rows {}
     foreach row [[flow::block] getRows] {
         set rbox [$row getBBox]
         if {[$rbox xMin] > [$box xMin] || [$rbox xMax] < [$box xMax]} continue
         if {$pins_below} {
-            if {[$rbox yMax] > [$box yMin] || [$rbox yMin] < [$box yMin] - $halo} continue
-            lappend rows [list [expr {[$box yMin] - [$rbox yMax]}] $row]
+            set gap [expr {[$box yMin] - [$rbox yMax]}]
+            if {$gap < $clear || [$rbox yMin] < [$box yMin] - $halo} continue
         } else {
-            if {[$rbox yMin] < [$box yMax] || [$rbox yMax] > [$box yMax] + $halo} continue
-            lappend rows [list [expr {[$rbox yMin] - [$box yMax]}] $row]
+            set gap [expr {[$rbox yMin] - [$box yMax]}]
+            if {$gap < $clear || [$rbox yMax] > [$box yMax] + $halo} continue
         }
+        lappend rows [list $gap $row]
     }
     return [lmap entry [lrange [lsort -integer -index 0 $rows] 0 1] { lindex $entry 1 }]
 }
