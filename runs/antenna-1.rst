@@ -1,0 +1,83 @@
+.. ============================================================================
+.. antenna-1.rst: antenna diodes at the levels' edges and SRAMs, core ring space
+.. ============================================================================
+
+=================================================================
+Run antenna-1: Antenna Diodes at Edges and SRAMs, Core Ring Space
+=================================================================
+
+The chip's GDS of commit a3080b1 broke two of the kit's rules that the sign-off command does not show.
+Read with a driver or diode protecting a gate only from the metal layer that joins it, three gates
+stood above the antenna limit of 200: behind forwarding's inputs ``in_arrival[2]`` and
+``in_arrival[5]`` (nets ``stream_rx_arrival[2]`` and ``[5]``) at 668 and 535 on Metal2, and the RX
+FIFO's ``A_ADDR[7]`` at 241 on Metal3. And the core ring's 10 um TopMetal2 lines stood 3.0 um apart,
+under the 5.0 um that the kit recommends beside a line wider than 5.0 um over a run of more than 50 um
+(TM2.bR), once along the south side and once along the north side. The layouts were changed as below
+and built again from an empty build folder on 2026-12-26.
+
+Changes
+=======
+
+- Each level places an antenna diode beside each gate that an input port drives, and beside each
+  SRAM input that no tie cell drives; at the top, beside each partition input and each top gate that a
+  partition drives, as before, and beside each FIFO SRAM input. Data nets get their diodes after
+  global placement, where the placement's legalization keeps them beside their gates; clock nets get
+  theirs before global route, once the trees stand.
+- An SRAM's diodes stand locked in the first two rows of its halo that keep 4 um from the pin edge,
+  each on the free site nearest its pin within 6 um, and the halo's blockage is cut around them. The
+  floorplan check accepts such a halo and lets locked diodes stand in it.
+- The core ring's lines on both layers stand 5.0 um apart.
+- Forwarding's first global route may end with overflow, as the top's may, and each legalization of
+  its global route stage holds every cell that the repairs left unchanged.
+- Two project checks read the chip's GDS: ``check-antenna-gds`` (a stricter copy of the kit's antenna
+  deck, written at run time) and ``check-topmetal-space`` (the kit's TM2.bR). Each rejects a bad layout
+  written by tests/cases/kit_rules/make_bad_gds.py.
+
+Attempts on forwarding
+======================
+
+Forwarding is the level that the diodes made hard to route. Each attempt below was stopped, or failed,
+and the next change answered it:
+
+.. table:: Forwarding's builds
+
+   =======  ======================================  =================================================
+   Commit   Diodes and flow                         Outcome
+   =======  ======================================  =================================================
+   24cdf56  SRAM diodes just outside the halos,     first global route 143 gcells of overflow
+            port diodes beside their gates          (GRT-0116); 78 with the SRAM diodes taken out
+   34167db  the same, overflow allowed              legalization after the repairs failed (DPL-0036)
+   3af6130  the same, wider search on failure       overflow 10,925 after the repairs; detailed
+                                                    route at 11,113 violations after four rounds
+   433ea18  SRAM diodes locked in the halos         overflow 0 at first, 5,974 after the repairs
+   35bee36  the same, global route's repairs        base route clean; the last repairs rerouted 1,927
+            skipped                                 nets and stalled near 120 violations
+   3c307df  port diodes before global route         legalization after the repairs moved cells by
+                                                    96,149 um; stopped
+   8a283fe  port diodes after placement, unchanged  overflow 9 after the repairs, base route clean with
+            cells held in global route's            its antenna repairs; base layout 66 NW.b1 at the 
+            legalizations                           diodes 2.18 um from a macro
+   69c587e  SRAM diodes 4 um from the macro edge    this run
+   =======  ======================================  =================================================
+
+Timekeeping built clean in each attempt: at commit 3af6130 it gave SIGNOFF PASS (setup +0.187 ns,
+hold +0.053 ns), and ``check-antenna-gds`` passed on its GDS alone, with no gate above either limit.
+
+Project checks on bad inputs
+============================
+
+``make check-antenna-gds-bad-input check-topmetal-space-bad-input`` at commit adefd7a: the gate on
+200 um of Metal2 read 618 on Metal2 and was rejected, and the two 10 um TopMetal2 lines 3.0 um apart
+over 100 um gave one marker and were rejected. Two 10 um lines 5.0 um apart, two 4 um lines 3.0 um
+apart and a 10 um line beside a 4 um line over 40 um passed ``check-topmetal-space``. The kit's own
+TM2.bR, a separation of TopMetal2 from its own wide part, found nothing on the bad layout with KLayout
+0.30.8, which is why the project measures the rule itself.
+
+Not run
+=======
+
+- The full build of commit 69c587e (``make -j4 -k signoff SIGNOFF_FLAGS=--record`` from an empty build
+  folder, started 03:33 UTC) had not finished when this record was written: no layout of the head has
+  yet been judged by the sign-off command or by ``check-antenna-gds`` and ``check-topmetal-space``.
+- The strict antenna reading was not repeated on the layouts of run faults-1; the figures of the
+  Known issues are those found on the GDS of commit a3080b1, whose layouts equal faults-1's.

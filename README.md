@@ -14,9 +14,10 @@ The picture is rendered from the finished chip GDS of run faults-1 at commit 64f
 pad ring with its bond pads and seal ring, forwarding north and timekeeping south, the two FIFO memories
 stacked near the east end of the band between them, and the top's cells and grid.
 
-**Status: release 1.0 (commit 8d18f5d) is the signed-off release. The head adds the flow of release
-1.1 and four RTL mends, and its layouts give SIGNOFF PASS at every level (run faults-1), but no
-release run of it has been made.** One `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout
+**Status: release 1.0 (commit 8d18f5d) is the signed-off release. The layouts of run faults-1 (commit
+64fa319) give SIGNOFF PASS at every level, but their GDS breaks two rules of the kit that the sign-off
+command does not show (see Known issues). The head changes the flow to mend both (run antenna-1), and
+its layouts have not yet been signed off.** One `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout
 of commit 8d18f5d gave SIGNOFF PASS at `forwarding`, `timekeeping` and `helsingor` (die area goal
 included) and passed every project check, in 1 h 13 min, and `make handoff` in that checkout built
 every hand-off view (runs/release-1.0.rst). To build release 1.0 again, check out commit 8d18f5d into
@@ -36,7 +37,12 @@ each with a test that fails on the RTL before it (runs/faults-1.rst):
 - The memory clock switches pass the select to their link side only once it is seen running or held
   in its port reset, so their two clock enables are never on together after `rst_n`.
 
-The layouts were built again from an empty build folder with these mends, not changed by an ECO of
+The head also places antenna diodes beside every gate that a partition input drives and beside every
+SRAM input, at each level, and stands the core ring's lines 5.0 um apart (runs/antenna-1.rst;
+specification, sections 10 and 15.5). Two project checks read the chip's GDS for these rules:
+`check-antenna-gds` and `check-topmetal-space`.
+
+The layouts of run faults-1 were built again from an empty build folder with the four mends, not changed by an ECO of
 the released layouts, so no ECO script or metal-change patch belongs to them. `make -j4 signoff
 SIGNOFF_FLAGS=--record` at commit 64fa319 gave SIGNOFF PASS at all three levels and recorded
 runs/signoff.csv: forwarding setup +0.240 ns and hold +0.051 ns, timekeeping +0.166 and +0.045 ns,
@@ -54,15 +60,26 @@ specification, section 9.4:
 | Core | 1,414.7 | 2,122.1 | 3.00 mm2 |
 | Die | 2,154.7 | 2,862.1 | 6.17 mm2 |
 
+## Known issues
+
+Rules of the kit that the layouts of run faults-1 (commit 64fa319) break, though the sign-off command
+does not show them. The head's flow changes the layouts to mend them; no layout of the head has yet
+been checked.
+
+| Name | Found | Figure | State at the head |
+|---|---|---|---|
+| `helsingor:antenna` | on the chip's GDS of commit a3080b1, a driver or diode counting only from the metal that joins it | 3 gates above 200: behind forwarding's `in_arrival[2]` and `in_arrival[5]` (nets `stream_rx_arrival[2]`, `[5]`) 668 and 535 on Metal2, RX FIFO `u_rx_fifo_ram/u_macro/A_ADDR[7]` 241 on Metal3 | diodes beside each gate behind a partition input and each SRAM input (commit 24cdf56 on); `check-antenna-gds` not yet run on a layout of the head |
+| `helsingor:drc:rule/TM2.bR` | on the same GDS | 2 markers, the core ring's 10 um TopMetal2 lines 3.0 um apart along the south and north sides, against 5.0 um; release 1.0 has the same ring | ring lines 5.0 um apart (commit 24cdf56); `check-topmetal-space` not yet run on a layout of the head |
+
 ## Targets and results
 
-The head's figures come from run faults-1 (runs/faults-1.rst), whose `make -j4 signoff
+No layout of the head has been signed off yet (run antenna-1). The figures below come from run faults-1 (runs/faults-1.rst), whose `make -j4 signoff
 SIGNOFF_FLAGS=--record` at commit 64fa319 also recorded runs/signoff.csv, and release 1.0's from its
 release runs (runs/release-1.0.rst). runs/ holds the records and the commit of each. Timing is the
 sign-off command's, on its own parasitics, at the slow corner (1.08 V, 125 C) for setup and at every
 corner for hold, with 5% derates and the specification's uncertainties.
 
-| Target | Specification | Head (run faults-1, commit 64fa319) | Release 1.0 (commit 8d18f5d) |
+| Target | Specification | Run faults-1 (commit 64fa319) | Release 1.0 (commit 8d18f5d) |
 |---|---|---|---|
 | Sign-off, every level | SIGNOFF PASS | SIGNOFF PASS at forwarding, timekeeping and helsingor, recorded with `--record`, and again with the record judged (29, 29 and 31 items, `make signoff-levels` at f0adb1f); no `--release` run | SIGNOFF PASS with `--release` |
 | clk_core, forwarding | 7.518 ns (133 MHz) | +0.240 ns setup, +0.051 ns hold (signoff/pending) | +0.309 ns, +0.052 ns |
@@ -81,6 +98,8 @@ corner for hold, with 5% derates and the specification's uncertainties.
 | Spare cells | clusters at every level, about 2% of the cell area, every cell within 200 um of one | forwarding 9 clusters, 1.41% of its cell area; timekeeping 37, 1.61%; the top 32, 2.98% (signoff/pending); every cell within 200 um (`check-spares`) | none |
 | Macro supply pins on the grid | no grid generator warning at any level | none at any level (`check-pdn-log`) | 64 PDN-0110 at the FIFO macros |
 | clk_core balance | spread of each level's sinks at most 0.300 ns; each partition's mean within 0.150 ns of the top's; slow and fast | slow: spread top 0.365, forwarding 0.394, timekeeping 0.247 ns, means 3.001, 3.046 and 3.051 ns from the pad (+0.045 and +0.050 ns); fast: 0.199, 0.247, 0.103 ns, +0.020 and 0.000 ns (`check-skew`; the slow spreads of the top and forwarding miss, signoff/pending) | slow: 0.697, 0.573, 0.349 ns, +0.651 and +0.707 ns |
+| Antenna ratio on the chip's GDS, a driver or diode counting only from the metal that joins it | at most 200 (technology LEF) | 3 gates above: 668, 535 (Metal2), 241 (Metal3); Known issues | not measured |
+| TopMetal2 space beside a line wider than 5 um over more than 50 um (kit, TM2.bR) | 5.0 um | 3.0 um between the core ring's lines (2 markers); Known issues | the same ring |
 | Signals on Metal1 to Metal5 | met | met on every level; the top's ports sit on their pad cells' Metal5 pins (routing check passes) | the same |
 | DRC, LVS | clean | clean on every level, the finished chip included | the same |
 | Seal ring and fill | present | seal ring inside the die; every density within its range | the same |
@@ -102,7 +121,7 @@ unconnected supplies), placement and timing views of `timekeeping`, synthesis of
 floorplan check on the placed partition, the floorplan and CI checks on bad inputs that they must
 reject (tests/cases/), the project's checks that need no layout (the four-state reset simulation of the
 RTL, the memory test fault bench, the unit benches of timekeeping and of the memory clock switches
-with their bad inputs, and the bad inputs of the current-density, IR-sum, utilization and reset checks), and the reference
+with their bad inputs, and the bad inputs of the current-density, IR-sum, utilization, reset, antenna and TopMetal2 space checks), and the reference
 model's self-test. The last line reads `N passed, N failed`; a whole run from a fresh clone with an empty HOME took 10 minutes 48 seconds at commit 7e79825 (13 passed, 0 failed) on a machine that ran the three levels' sign-off beside it, and 5 minutes 45 seconds at commit 3cb1d7b on a machine of its own.
 
     make -j4 signoff
