@@ -115,6 +115,10 @@ def main():
         sys.exit(f"check-antenna-gds: failed: no antenna deck at {kit_deck}")
     if not os.path.isfile(args.gds):
         sys.exit(f"check-antenna-gds: failed: no GDS at {args.gds}")
+    # KLayout reads a relative report path from the input's folder, so every
+    # path it gets is absolute.
+    args.gds = os.path.abspath(args.gds)
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     deck = os.path.join(args.work, "strict_antenna.drc")
     report = os.path.join(args.work, "antenna.lyrdb")
