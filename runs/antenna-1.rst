@@ -73,11 +73,26 @@ apart and a 10 um line beside a 4 um line over 40 um passed ``check-topmetal-spa
 TM2.bR, a separation of TopMetal2 from its own wide part, found nothing on the bad layout with KLayout
 0.30.8, which is why the project measures the rule itself.
 
+Build of the head
+=================
+
+``make -j4 -k signoff SIGNOFF_FLAGS=--record`` at commit 69c587e, from an empty build folder, started
+at 03:33 UTC. When this record was written (04:50 UTC):
+
+- Timekeeping was through its last repairs and gave SIGNOFF PASS, 28 items (setup +0.073 ns, hold
+  +0.056 ns, cell area 596,340 um2). Its setup slack is 0.093 ns below run faults-1's +0.166 ns and
+  0.202 ns below release 1.0's; the path was not yet read. ``check-antenna-gds`` on its GDS alone found
+  2 gates above 200, both at 201 on Metal4 and both inputs of the flop ``u_registers.irq``, with no
+  via ratio above 20.
+- Forwarding's first global route had no overflow; after the repairs the whole global route ended
+  with 1,125 gcells of overflow (against 9 at commit 8a283fe), and its detailed route stood at 135
+  violations after 16 rounds (95 Metal4 shorts), running on one thread. The top had not started.
+
 Not run
 =======
 
-- The full build of commit 69c587e (``make -j4 -k signoff SIGNOFF_FLAGS=--record`` from an empty build
-  folder, started 03:33 UTC) had not finished when this record was written: no layout of the head has
-  yet been judged by the sign-off command or by ``check-antenna-gds`` and ``check-topmetal-space``.
+- No layout of the head has been judged at forwarding or the top, and ``check-antenna-gds`` and
+  ``check-topmetal-space`` have not been run on a chip GDS of the head.
 - The strict antenna reading was not repeated on the layouts of run faults-1; the figures of the
   Known issues are those found on the GDS of commit a3080b1, whose layouts equal faults-1's.
+- The record runs/signoff.csv is still run faults-1's.
