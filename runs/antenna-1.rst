@@ -73,6 +73,12 @@ apart and a 10 um line beside a 4 um line over 40 um passed ``check-topmetal-spa
 TM2.bR, a separation of TopMetal2 from its own wide part, found nothing on the bad layout with KLayout
 0.30.8, which is why the project measures the rule itself.
 
+In CI from a fresh clone at commit 5454a13, ``check-antenna-gds-bad-input`` failed: KLayout reads a
+relative report path from the input's folder, wrote no report, and the check failed on that rather than
+on the planted gate. The check gives KLayout absolute paths since commit 2fdf909, where a whole CI run
+from a fresh clone with an empty HOME passed, 13 of 13 steps, in 12 minutes 3 seconds beside the
+layout build.
+
 Build of the head
 =================
 

@@ -122,7 +122,7 @@ floorplan check on the placed partition, the floorplan and CI checks on bad inpu
 reject (tests/cases/), the project's checks that need no layout (the four-state reset simulation of the
 RTL, the memory test fault bench, the unit benches of timekeeping and of the memory clock switches
 with their bad inputs, and the bad inputs of the current-density, IR-sum, utilization, reset, antenna and TopMetal2 space checks), and the reference
-model's self-test. The last line reads `N passed, N failed`; a whole run from a fresh clone with an empty HOME took 10 minutes 48 seconds at commit 7e79825 (13 passed, 0 failed) on a machine that ran the three levels' sign-off beside it, and 5 minutes 45 seconds at commit 3cb1d7b on a machine of its own.
+model's self-test. The last line reads `N passed, N failed`; a whole run from a fresh clone with an empty HOME took 12 minutes 3 seconds at commit 2fdf909 (13 passed, 0 failed) on a machine that built the layouts beside it, and 5 minutes 45 seconds at commit 3cb1d7b on a machine of its own.
 
     make -j4 signoff
 
