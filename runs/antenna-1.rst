@@ -93,6 +93,11 @@ at 03:33 UTC. When this record was written (04:50 UTC):
 - Forwarding's first global route had no overflow; after the repairs the whole global route ended
   with 1,125 gcells of overflow (against 9 at commit 8a283fe), and its detailed route stood at 135
   violations after 16 rounds (95 Metal4 shorts), running on one thread. The top had not started.
+- A global route of forwarding's database after the repairs, in a session of its own without timing
+  (4 threads, 30 congestion rounds), ended with 1,151 gcells of overflow (Metal2 333, Metal3 240,
+  Metal4 508, Metal5 70), so the overflow comes with the placement after the repairs and not with the
+  order of the flow's routes. 519 of its 769 congested gcells have no capacity and carry one net; most
+  of the overflow lies west of and over the dedup window macros (x 0 to 600 um, y 0 to 200 um).
 
 Not run
 =======
