@@ -271,6 +271,9 @@ proc new_cell_reach {inst} {
     }
     return $reach
 }
+# Diodes that the repairs cut off from their gates follow them
+# (flow/common/lib.tcl).
+flow::follow_diodes
 set new_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -574,6 +577,7 @@ if {[info exists ::env(ECO_SECOND_ROUND)] && $::env(ECO_SECOND_ROUND)} {
     repair_timing -hold -hold_margin $hold_margin -verbose
     set pin_delays [block_input_delays $block_hold_margin]
     utl::info FLW 951 "ECO second round: $pin_delays delay cells at hardened blocks' inputs"
+    flow::follow_diodes
     set ::eco_before $before
     place_new_cells {{inst} {
         set name [$inst getName]

@@ -945,3 +945,152 @@ proc flow::legalize_diodes {} {
     }
     check_placement -verbose
 }
+
+# ----------------------------------------------------------------------------
+# Diodes after a repair
+# ----------------------------------------------------------------------------
+# A repair that puts a buffer between a port or an SRAM and its gate leaves
+# the diode on the old net: at forwarding's clock tree stage 103 of 129 port
+# diodes stood more than 20 um from every gate of their port, after hold
+# buffers had taken the ports' loads, and their wires across the western
+# column overflowed its global route by 1,125 gcells (run antenna-1). After
+# each repair, therefore:
+# - each gate that an input port drives gets a diode within 20 um of it, and
+#   a port diode beside no gate of its port is removed;
+# - at the top, each partition input pin and each gate that a partition
+#   output drives does the same with the partition diodes, once they stand;
+# - an SRAM diode whose net no longer reaches an SRAM input is joined to the
+#   net of the input that it was placed for, one or more buffers on.
+# Diodes that are added stand at their gate and are legalized with the
+# repair's cells. Returns the number of diodes added, removed or joined anew.
+proc flow::near_point {inst point reach} {
+    lassign [$inst getLocation] x y
+    lassign $point px py
+    return [expr {abs($x - $px) + abs($y - $py) <= $reach}]
+}
+
+proc flow::diode_insts {net stem} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && [string match ${stem}_* [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Gives each point of a net one diode of the stem within reach: the diodes
+# that no point claims are removed, and a point without one gets a new diode.
+proc flow::cover_points {net stem points reach} {
+    set free [flow::diode_insts $net $stem]
+    set missing {}
+    foreach point $points {
+        set found -1
+        for {set i 0} {$i < [llength $free]} {incr i} {
+            if {[flow::near_point [lindex $free $i] $point $reach]} { set found $i; break }
+        }
+        if {$found < 0} { lappend missing $point } else { set free [lreplace $free $found $found] }
+    }
+    foreach inst $free { odb::dbInst_destroy $inst }
+    foreach point $missing {
+        lassign $point x y
+        flow::add_antenna_diode $net $x $y $stem
+    }
+    return [expr {[llength $free] + [llength $missing]}]
+}
+
+# Origins of the core gates with an input on the net, diodes left out
+proc flow::gate_points {net {skip ""}} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $skip || ![$iterm isInputSignal] || ![string match CORE* [[$inst getMaster] getType]] ||
+            [[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+        lappend points [$inst getLocation]
+    }
+    return $points
+}
+
+proc flow::sram_inputs {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc flow::follow_diodes {} {
+    set block [flow::block]
+    set reach [flow::to_dbu 20.0]
+    set changed 0
+    # Port diodes, on the nets that carry them
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} continue
+        if {![llength [flow::diode_insts $net port_antenna]]} continue
+        incr changed [flow::cover_points $net port_antenna [flow::gate_points $net] $reach]
+    }
+    # Partition diodes at the top, once they stand
+    set partitions [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] &&
+        ![string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+    set standing 0
+    foreach inst [$block getInsts] {
+        if {[string match partition_antenna_* [$inst getName]]} { set standing 1; break }
+    }
+    if {$standing} {
+        set points [dict create]
+        foreach partition $partitions {
+            foreach iterm [$partition getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                if {![dict exists $points $net]} { dict set points $net {} }
+                if {[$iterm isInputSignal]} {
+                    set box [$iterm getBBox]
+                    dict lappend points $net [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                } elseif {[$iterm isOutputSignal]} {
+                    dict lappend points $net {*}[flow::gate_points $net $partition]
+                }
+            }
+        }
+        dict for {net list} $points {
+            incr changed [flow::cover_points $net partition_antenna [lsort -unique $list] $reach]
+        }
+    }
+    # SRAM diodes cut off by a buffer
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || ![string match sram_antenna_* [$inst getName]]} continue
+        set diode_iterm [$inst findITerm A]
+        set net [$diode_iterm getNet]
+        if {$net eq "NULL" || [llength [flow::sram_inputs $net]]} continue
+        set nets [list $net]
+        set target ""
+        for {set depth 0} {$depth < 4 && $target eq ""} {incr depth} {
+            set next {}
+            foreach from $nets {
+                foreach iterm [$from getITerms] {
+                    set gate [$iterm getInst]
+                    if {![$iterm isInputSignal] || ![flow::is_buffer [$gate getMaster]]} continue
+                    set out [flow::net_of $gate X]
+                    if {$out eq "NULL"} continue
+                    set pins [flow::sram_inputs $out]
+                    if {[llength $pins] > [llength [flow::diode_insts $out sram_antenna]]} { set target $out; break }
+                    lappend next $out
+                }
+                if {$target ne ""} break
+            }
+            set nets $next
+        }
+        if {$target eq ""} continue
+        $diode_iterm disconnect
+        set kept [$target isDoNotTouch]
+        $target setDoNotTouch 0
+        $diode_iterm connect $target
+        $target setDoNotTouch $kept
+        incr changed
+    }
+    utl::info FLW 986 "Antenna diodes added, removed or joined anew after the repair: $changed"
+    return $changed
+}

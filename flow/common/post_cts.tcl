@@ -32,5 +32,6 @@ if {[info exists ::env(CTS_CLOCK_WINDOW)] && $::env(CTS_CLOCK_WINDOW) ne ""} {
 utl::info FLW 963 "Spare flops held on the built tree: [flow::hold_spare_flops]"
 
 repair_timing_helper
+flow::follow_diodes
 detailed_placement
 check_placement -verbose

@@ -14,6 +14,16 @@ flow::diodes_at_sram_inputs clock
 global_connect
 flow::legalize_diodes
 
+# The repairs after global route legalize their cells: the diodes that a
+# repair cut off from their gates follow them first (flow/common/lib.tcl).
+if {[info commands ::flow_place_after_repair] eq ""} {
+    rename ::detailed_placement ::flow_place_after_repair
+    proc ::detailed_placement {args} {
+        flow::follow_diodes
+        ::flow_place_after_repair {*}$args
+    }
+}
+
 # Each incremental round of global route becomes a whole route where the
 # level asks for it.
 if {[info exists ::env(WHOLE_ROUTE)] && $::env(WHOLE_ROUTE)} {

@@ -34,6 +34,7 @@ proc ::grt_place::changed {inst} {
 }
 
 proc ::grt_place::legalize {args} {
+    flow::follow_diodes
     set block [ord::get_db_block]
     set reach [expr {10 * [$block getDbUnitsPerMicron]}]
     set new {}

@@ -368,6 +368,7 @@ foreach name [dict keys $latency] {
 # ----------------------------------------------------------------------------
 utl::info FLW 963 "Spare flops held on the built tree: [flow::hold_spare_flops]"
 repair_timing_helper
+flow::follow_diodes
 
 # A hold buffer can land far from any free row of the top's sparse core, so
 # the legalizer gets a wider search when the default one fails.

@@ -41,12 +41,14 @@ flow::diodes_at_sram_inputs clock
 global_connect
 flow::legalize_diodes
 
-# Hold buffers on the partitions' pins can land far from any free row of the
+# Before each, the diodes that a repair cut off from their gates follow them
+# (flow/common/lib.tcl). Hold buffers on the partitions' pins can land far from any free row of the
 # top's sparse core, where the default legalizer search stops (DPL-0036). The
 # stage's later legalizations retry with a wider search.
 if {[info commands ::flow_legalize] eq ""} {
     rename ::detailed_placement ::flow_legalize
     proc ::detailed_placement {args} {
+        flow::follow_diodes
         if {[catch {::flow_legalize {*}$args} message]} {
             utl::warn FLW 931 "detailed placement failed ($message), retried with a wider search"
             ::flow_legalize -max_displacement {3000 800}
