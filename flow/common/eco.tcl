@@ -12,6 +12,68 @@ load_design 5_route.odb 5_route.sdc
 source $::env(FLOW_COMMON)/lib.tcl
 source $::env(FLOW_COMMON)/clock_trim.tcl
 
+# ----------------------------------------------------------------------------
+# Diodes after a repair, on the routed layout
+# ----------------------------------------------------------------------------
+# Before routing, a diode that legalization set more than 20 um from its gate
+# is placed again beside it (flow/common/lib.tcl). On the routed layout that
+# would reroute the port's whole net: in forwarding's full western column 174
+# of them were so far off after each legalization of the global route stage
+# (run antenna-1). Here such a diode keeps its place. Only a diode that
+# stands beside a gate which a repair buffer has taken off the net is
+# removed, and a gate with no diode near it gets a new one where no such
+# displaced diode is left over for it.
+proc flow::downstream_points {net depth} {
+    set points {}
+    if {$depth <= 0} { return $points }
+    foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if {![$iterm isInputSignal] || ![flow::is_buffer [$gate getMaster]]} continue
+        set out [flow::net_of $gate X]
+        if {$out eq "NULL"} continue
+        lappend points {*}[flow::gate_points $out]
+        foreach other [$out getITerms] {
+            if {[$other isInputSignal] && [[[$other getInst] getMaster] isBlock]} {
+                set box [$other getBBox]
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        lappend points {*}[flow::downstream_points $out [expr {$depth - 1}]]
+    }
+    return $points
+}
+
+proc flow::cover_points {net stem points reach} {
+    set free [flow::diode_insts $net $stem]
+    set missing {}
+    foreach point $points {
+        set found -1
+        for {set i 0} {$i < [llength $free]} {incr i} {
+            if {[flow::near_point [lindex $free $i] $point $reach]} { set found $i; break }
+        }
+        if {$found < 0} { lappend missing $point } else { set free [lreplace $free $found $found] }
+    }
+    set stale {}
+    set displaced {}
+    set downstream [flow::downstream_points $net 4]
+    foreach inst $free {
+        set beside 0
+        foreach point $downstream {
+            if {[flow::near_point $inst $point $reach]} { set beside 1; break }
+        }
+        if {$beside} { lappend stale $inst } else { lappend displaced $inst }
+    }
+    set kept [expr {min([llength $displaced], [llength $missing])}]
+    set removed [concat $stale [lrange $displaced $kept end]]
+    set missing [lrange $missing $kept end]
+    foreach inst $removed { odb::dbInst_destroy $inst }
+    foreach point $missing {
+        lassign $point x y
+        flow::add_antenna_diode $net $x $y $stem
+    }
+    return [expr {[llength $removed] + [llength $missing]}]
+}
+
 # Spare cells stay locked. The base flow's antenna repair after detailed
 # routing legalized its diodes and left two spare flops of the top PLACED
 # where they stood (run faults-1).
