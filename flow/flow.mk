@@ -61,8 +61,8 @@ flow_common = $(addprefix flow/common/,config.mk lib.tcl layer_parasitics.tcl ma
     pre_grt.tcl) flow/stage.sh
 
 # Scripts that only some levels source
-flow_inputs_forwarding = flow/common/whole_route.tcl
-flow_inputs_helsingor  = flow/common/whole_route.tcl
+flow_inputs_forwarding = flow/common/whole_route.tcl flow/common/repair_antennas.tcl
+flow_inputs_helsingor  = flow/common/whole_route.tcl flow/common/repair_antennas.tcl
 
 # Partitions fill Metal1 to Metal5 in the flow; the chip's finishing step fills
 # the rest over the whole die.
@@ -123,7 +123,7 @@ final-$(1): route-$(1)
 eco-$(1): final-$(1)
 	FLOW_VARIANT=eco RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) eco route \
 	    "NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco $(eco_settings_$(1)) run" \
-	    flow/common/eco.tcl flow/common/clock_trim.tcl $$(wildcard flow/$(1)/*) $$(flow_common) $$(wildcard constraints/$(1)*.sdc) $(5)
+	    flow/common/eco.tcl flow/common/clock_trim.tcl flow/common/whole_route.tcl flow/common/repair_antennas.tcl $$(wildcard flow/$(1)/*) $$(flow_common) $$(wildcard constraints/$(1)*.sdc) $(5)
 	python3 flow/common/partition_fill.py $(PARTITION_FILL)
 	FLOW_VARIANT=eco RTL_FILES="$$(call flow_rtl,$(1))" $(FLOW_STAGE) $(1) eco_final eco \
 	    "$$(call flow_fill,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \

@@ -20,3 +20,7 @@ if {[info commands ::flow_global_route] eq ""} {
         ::flow_global_route {*}$args
     }
 }
+
+# The antenna repairs that follow such rounds, on the routed layout too,
+# legalize their diodes with a wider search where the default one fails.
+source $::env(FLOW_COMMON)/repair_antennas.tcl

@@ -24,6 +24,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/pre_grt.tcl
 # overflow after the repairs (GRT-0232, run close-2), so antennas are repaired
 # after detailed routing, where the router takes the overflow.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_LEVEL)/pre_drt.tcl
 
 # With a diode beside each gate behind an input port and each SRAM input
 # just outside its macro's halo, the first global route ended with 143
