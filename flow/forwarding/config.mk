@@ -11,6 +11,10 @@ export PIN_LAYERS_V    = Metal2 Metal4
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
 
+# Room kept free behind the pins during global placement
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_LEVEL)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/post_global_place.tcl
+
 # Global route capacity of the dedup channel
 export FASTROUTE_TCL   = $(FLOW_LEVEL)/fastroute.tcl
 
@@ -21,10 +25,13 @@ export WHOLE_ROUTE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/pre_grt.tcl
 
 # The antenna repair's own incremental global route stopped on the same
-# overflow after the repairs (GRT-0232, run close-2), so antennas are repaired
-# after detailed routing, where the router takes the overflow.
+# overflow after the repairs (GRT-0232, run close-2), so the global routes
+# get jumpers only (post_grt.tcl), and diodes come after detailed routing,
+# where the router takes the overflow, legalized with a wider search where
+# the default one fails (pre_drt.tcl).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_LEVEL)/pre_drt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/post_grt.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_LEVEL)/pre_drt.tcl
 
 # With a diode beside each gate behind an input port and each SRAM input
 # just outside its macro's halo, the first global route ended with 143
