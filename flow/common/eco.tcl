@@ -556,7 +556,19 @@ proc split_crowded_rounds {} {
         set touched {}
         foreach net [crowded_nets 8] { lappend touched {*}[split_crowded_net $net] }
         if {![llength $touched]} break
+        set spots [dict create]
+        foreach inst [[flow::block] getInsts] { dict set spots $inst [list {*}[$inst getLocation] [$inst getOrient]] }
         place_new_cells {{inst} { expr {![string match eco_split_* [$inst getName]]} }}
+        # Kept cells that a failed held legalization freed and moved lose
+        # their wires too: left out, forwarding's route after a split stopped
+        # on a pin that its wire no longer reached (DRT-0206, run antenna-1).
+        foreach inst [[flow::block] getInsts] {
+            if {[dict exists $spots $inst] && [dict get $spots $inst] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { lappend touched $net }
+            }
+        }
         route_touched $touched
     }
 }
