@@ -45,7 +45,13 @@ eco_settings_helsingor = ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.10 ECO_BLOCK_HO
 # sign-off extraction (run faults-1), so its second round repairs setup below
 # 0.15 ns as well.
 eco_clock = ECO_CLOCK_WINDOW=0.27
-eco_settings_forwarding  = ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1
+#
+# With the diodes and the free strips behind its pins, forwarding's first
+# round left one path through single-drive gates on long wires 0.322 ns short,
+# and three message log BIST inputs at 0.596 ns of slew against 0.595, on the
+# sign-off extraction (run antenna-1), so its second round repairs setup below
+# 0.15 ns and buffers SRAM inputs over 0.50 ns as well.
+eco_settings_forwarding  = ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1 ECO_ROUND_SETUP_MARGIN=0.15 ECO_ROUND_SRAM_SLEW=0.50
 eco_settings_timekeeping = $(eco_clock) ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1 ECO_ROUND_SETUP_MARGIN=0.15
 
 export FLOW_BUILD

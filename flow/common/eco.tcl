@@ -245,21 +245,26 @@ repair_design -slew_margin 20 -cap_margin 40
 # SRAM inputs that repair leaves over 0.50 ns at the slow corner (the macros'
 # Liberty allows 0.595 ns) get a buffer at the pin. Repair left a window
 # macro's A_WEN at 0.615 ns, driven by an a21oi_1 70 um away (run close-2).
-set pin_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set pin_buffers 0
-foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$slew <= 0.50} continue
-        lassign [flow::outside_point $inst $iterm 2.0] x y
-        flow::buffer_pin $iterm $pin_buffer eco_pin_buffer_$pin_buffers $x $y
-        incr pin_buffers
+set ::eco_pin_buffers 0
+proc buffer_slow_sram_inputs {limit} {
+    set pin_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+    set added 0
+    foreach inst [[flow::block] getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew <= $limit} continue
+            lassign [flow::outside_point $inst $iterm 2.0] x y
+            flow::buffer_pin $iterm $pin_buffer eco_pin_buffer_$::eco_pin_buffers $x $y
+            incr ::eco_pin_buffers
+            incr added
+        }
     }
+    return $added
 }
-utl::info FLW 945 "ECO: $pin_buffers SRAM inputs given a buffer at the pin"
+utl::info FLW 945 "ECO: [buffer_slow_sram_inputs 0.50] SRAM inputs given a buffer at the pin"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -649,6 +654,13 @@ if {[info exists ::env(ECO_SECOND_ROUND)] && $::env(ECO_SECOND_ROUND)} {
         repair_timing -setup -setup_margin $::env(ECO_ROUND_SETUP_MARGIN) -repair_tns 100 -verbose
     }
     repair_timing -hold -hold_margin $hold_margin -verbose
+    # With ECO_ROUND_SRAM_SLEW set, SRAM inputs over that slew on the routed
+    # layout's parasitics get a buffer at the pin too: three of forwarding's
+    # message log BIST inputs read 0.596 ns at sign-off against 0.595 after
+    # the first round had rerouted their nets (run antenna-1).
+    if {[info exists ::env(ECO_ROUND_SRAM_SLEW)]} {
+        utl::info FLW 956 "ECO second round: [buffer_slow_sram_inputs $::env(ECO_ROUND_SRAM_SLEW)] SRAM inputs given a buffer at the pin"
+    }
     set pin_delays [block_input_delays $block_hold_margin]
     utl::info FLW 951 "ECO second round: $pin_delays delay cells at hardened blocks' inputs"
     flow::follow_diodes
