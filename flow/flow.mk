@@ -50,8 +50,11 @@ eco_clock = ECO_CLOCK_WINDOW=0.27
 # round left one path through single-drive gates on long wires 0.322 ns short,
 # and three message log BIST inputs at 0.596 ns of slew against 0.595, on the
 # sign-off extraction (run antenna-1), so its second round repairs setup below
-# 0.15 ns and buffers SRAM inputs over 0.50 ns as well.
-eco_settings_forwarding  = ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1 ECO_ROUND_SETUP_MARGIN=0.15 ECO_ROUND_SRAM_SLEW=0.50
+# 0.15 ns and buffers SRAM inputs over 0.50 ns as well. That repair left the
+# path at -0.326 ns, so gates on paths under 0.15 ns whose output slew is
+# over 0.75 ns get a buffer first (eco.tcl).
+eco_settings_forwarding  = ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1 ECO_ROUND_SETUP_MARGIN=0.15 ECO_ROUND_SRAM_SLEW=0.50 \
+                           ECO_ROUND_DRIVER_SLEW=0.75
 eco_settings_timekeeping = $(eco_clock) ECO_SETUP_MARGIN=0.30 ECO_SECOND_ROUND=1 ECO_ROUND_SETUP_MARGIN=0.15
 
 export FLOW_BUILD

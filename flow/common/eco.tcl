@@ -621,6 +621,41 @@ proc buffer_slow_clock_sinks {limit} {
     return $count
 }
 
+# A gate on a path under the setup margin whose output slew on the routed
+# layout's parasitics is over the limit gets a buf_8 beside it, which takes
+# over its net. In forwarding's second round, repair_timing read +0.107 ns
+# after its buffers and resizing, and sign-off then read -0.326 ns on the same
+# path: an o21ai_1 drove 96 fF at a slew of 1.46 ns, another 70 fF at 1.07 ns
+# and an xor2_1 72 fF at 0.94 ns, and the repair had left them (run
+# antenna-1). ECO_ROUND_DRIVER_SLEW sets the limit and turns this on.
+set ::eco_driver_buffers 0
+proc buffer_slow_path_drivers {limit margin} {
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set done [dict create]
+    set added 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set slew [get_property $pin slew_max]
+            if {$slew <= $limit} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "" || $iterm eq "NULL" || [dict exists $done $iterm]} continue
+            dict set done $iterm 1
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [$iterm getNet] eq "NULL" ||
+                [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            lassign [$inst getLocation] x y
+            flow::buffer_pin $iterm $master eco_driver_buffer_$::eco_driver_buffers $x $y
+            utl::info FLW 957 [format "ECO second round: %s/%s, slew %.3f ns, given a buffer" \
+                [$inst getName] [[$iterm getMTerm] getName] $slew]
+            incr ::eco_driver_buffers
+            incr added
+        }
+    }
+    return $added
+}
+
 # The repairs above changed nets whose parasitics still come from the base
 # layout: a memory test address register lost three of its eight loads to a
 # repair buffer, kept its old 0.24 pF of wire in this session, and a
@@ -649,6 +684,9 @@ if {[info exists ::env(ECO_SECOND_ROUND)] && $::env(ECO_SECOND_ROUND)} {
     global_route -start_incremental
     if {[info exists ::env(ECO_ROUND_SINK_SLEW)]} {
         utl::info FLW 953 "ECO second round: [buffer_slow_clock_sinks $::env(ECO_ROUND_SINK_SLEW)] clock sinks given a buffer of their own"
+    }
+    if {[info exists ::env(ECO_ROUND_DRIVER_SLEW)]} {
+        buffer_slow_path_drivers $::env(ECO_ROUND_DRIVER_SLEW) $::env(ECO_ROUND_SETUP_MARGIN)
     }
     if {[info exists ::env(ECO_ROUND_SETUP_MARGIN)]} {
         repair_timing -setup -setup_margin $::env(ECO_ROUND_SETUP_MARGIN) -repair_tns 100 -verbose
