@@ -66,7 +66,12 @@ proc flow::cover_points {net stem points reach} {
     set kept [expr {min([llength $displaced], [llength $missing])}]
     set removed [concat $stale [lrange $displaced $kept end]]
     set missing [lrange $missing $kept end]
+    # A partition pin's short net at the top is held against repair, not
+    # against its diodes.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach inst $removed { odb::dbInst_destroy $inst }
+    $net setDoNotTouch $held
     foreach point $missing {
         lassign $point x y
         flow::add_antenna_diode $net $x $y $stem

@@ -41,6 +41,19 @@ flow::diodes_at_sram_inputs clock
 global_connect
 flow::legalize_diodes
 
+# A partition pin's short net is held against repair, not against its
+# diodes: a diode on one stopped the stage (ODB-0372, run antenna-1).
+if {[info commands flow::cover_points_held] eq ""} {
+    rename flow::cover_points flow::cover_points_held
+    proc flow::cover_points {net stem points reach} {
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set changed [flow::cover_points_held $net $stem $points $reach]
+        $net setDoNotTouch $held
+        return $changed
+    }
+}
+
 # Before each, the diodes that a repair cut off from their gates follow them
 # (flow/common/lib.tcl). Hold buffers on the partitions' pins can land far from any free row of the
 # top's sparse core, where the default legalizer search stops (DPL-0036). The
