@@ -97,7 +97,7 @@ SIGNOFF_STATUS    := build/signoff_logs/status
 
 layouts:
 	$(MAKE) views-forwarding views-timekeeping
-	$(MAKE) chip-gds
+	$(MAKE) chip-nwell
 
 signoff-%:
 	mkdir -p build/signoff_logs
@@ -123,10 +123,10 @@ signoff-branch-forwarding: views-forwarding | signoff-start
 signoff-branch-timekeeping: views-timekeeping | signoff-start
 	$(MAKE) signoff-timekeeping || touch $(SIGNOFF_STATUS)/timekeeping.failed
 
-signoff-branch-helsingor: chip-gds signoff-branch-forwarding signoff-branch-timekeeping | signoff-start
+signoff-branch-helsingor: chip-nwell signoff-branch-forwarding signoff-branch-timekeeping | signoff-start
 	$(MAKE) signoff-helsingor || touch $(SIGNOFF_STATUS)/helsingor.failed
 
-own-checks-layout: chip-gds | signoff-start
+own-checks-layout: chip-nwell | signoff-start
 	$(MAKE) -j1 -k $(OWN_CHECKS_LAYOUT) || touch $(SIGNOFF_STATUS)/own-checks-layout.failed
 
 own-checks-runs: signoff-branch-helsingor | signoff-start

@@ -231,3 +231,12 @@ ci-checks-bad-input: place-forwarding
 # Chip finishing: seal ring and fill on the top's GDS
 # ----------------------------------------------------------------------------
 -include flow/helsingor/finish.mk
+
+# NWell between the top's SRAM diodes, closed on the finished chip GDS
+# (flow/close_diode_nwell.py). Every file under flow/helsingor enters each of
+# the top's stage stamps, so this step stands outside the finishing script.
+.PHONY: chip-nwell
+chip-nwell: chip-gds
+	klayout -b -r flow/close_diode_nwell.py -rd input=$(CHIP_RESULTS)/helsingor_chip.gds \
+	    -rd output=$(CHIP_RESULTS)/helsingor_chip.gds >>$(CHIP_LOG) 2>&1 || { tail -5 $(CHIP_LOG); exit 1; }
+	grep '^close_diode_nwell' $(CHIP_LOG)
