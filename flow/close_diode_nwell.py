@@ -58,17 +58,28 @@ if nwell is None:
     fail(f"{source} has no NWell layer {NWELL}")
 
 diode = layout.cell(DIODE_CELL)
-diode_well = pya.Region(diode.begin_shapes_rec(nwell))
-if diode_well.is_empty():
+well = diode.bbox_per_layer(nwell)
+if well.empty():
     fail(f"{DIODE_CELL} has no NWell")
-wells = pya.Region()
+gap_limit = int(round(space / layout.dbu))
+# Each diode's well as a box in the top cell, by row band
+rows = {}
 placed = 0
 for instance in top.each_inst():
     if instance.cell_index == diode.cell_index():
-        wells.insert(diode_well.transformed(instance.cplx_trans))
+        box = well.transformed(instance.trans)
+        rows.setdefault((box.bottom, box.top), []).append(box)
         placed += 1
-reach = int(round(space / layout.dbu)) // 2 + 1
-closed = wells.sized(reach, 0).sized(-reach, 0) - wells
-top.shapes(nwell).insert(closed)
+# Between neighbours in a band, a gap under the rule becomes a box of NWell
+# of the band's full height; wells that touch or overlap, and wider gaps, stay.
+closed = 0
+for (bottom, top_edge), boxes in rows.items():
+    boxes.sort(key=lambda box: box.left)
+    reach = boxes[0].right
+    for box in boxes[1:]:
+        if 0 < box.left - reach < gap_limit:
+            top.shapes(nwell).insert(pya.Box(reach, bottom, box.left, top_edge))
+            closed += 1
+        reach = max(reach, box.right)
 layout.write(target)
-log(f"{placed} diodes in {name}, {closed.count()} gaps under {space} um between their wells closed; wrote {target}")
+log(f"{placed} diodes in {name}, {closed} gaps under {space} um between their wells closed; wrote {target}")
