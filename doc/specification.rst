@@ -1234,6 +1234,16 @@ diodes are locked in the first two rows of its halo that stand at least 4 um fro
 of the macro's own wells, each on the free site nearest
 its pin within 6 um, and the halo's blockage is cut around them; a diode with no such site goes just
 outside the halo. Data nets get their diodes after global placement, clock nets before global route.
+A repair that puts a buffer between a port or an SRAM and its gate would leave the diode on the old
+net, so after the tree's repair, before each legalization of the global route stage and after each
+ECO round's repairs the diodes follow their gates: each gate that an input port (at the top, a
+partition output) drives, and each partition input pin, that has no diode within 20 um gets one at
+its spot, which is then legalized, a diode beside no such gate is removed, and an SRAM diode is joined to the net of the input that it was
+placed for, past the repair's buffers. On the routed layout a diode that legalization set farther off
+keeps its place, since placing it again would reroute its port's net; only a diode beside a gate that
+a repair buffer took off the net is removed there. Where the router's antenna repair finds no site for
+a diode in the default search, its diodes are legalized with a wider one, as the flow's other
+legalizations are.
 In forwarding, each legalization after global route's repairs holds every cell that the repairs left
 unchanged, since a whole legalization of its full western column moved cells by 96,149 um in all and
 left global route with 5,974 gcells of overflow. The seal ring
