@@ -1246,7 +1246,11 @@ a diode in the default search, its diodes are legalized with a wider one, as the
 legalizations are.
 In forwarding, each legalization after global route's repairs holds every cell that the repairs left
 unchanged, since a whole legalization of its full western column moved cells by 96,149 um in all and
-left global route with 5,974 gcells of overflow. The seal ring
+left global route with 5,974 gcells of overflow. Forwarding also keeps a fifth of the corner behind its
+pins free during global placement, by soft blockages in upright strips 4 um wide every 20 um west of
+the dedup window macros' halo and south of the top of the nominal macro's halo, which are taken away
+after it, so that the tree's and the repairs' cells and the diodes find sites near their gates; and
+its global routes get antenna jumpers to a higher layer before detailed routing. The seal ring
 and the density fill are added to the top's GDS by a KLayout script after the flow, and the
 partitions' GDS are merged into it.
 
