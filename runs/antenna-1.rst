@@ -57,7 +57,17 @@ and the next change answered it:
    8a283fe  port diodes after placement, unchanged  overflow 9 after the repairs, base route clean with
             cells held in global route's            its antenna repairs; base layout 66 NW.b1 at the 
             legalizations                           diodes 2.18 um from a macro
-   69c587e  SRAM diodes 4 um from the macro edge    this run
+   69c587e  SRAM diodes 4 um from the macro edge    overflow 1,125 after the repairs; detailed route
+                                                    stalled at 135 violations
+   e62685c  diodes follow their gates after each    overflow 11 after the repairs, detailed route
+            repair                                  clean; the antenna repair after it stopped the
+                                                    stage (DPL-0036)
+   b5dfe46  the antenna repair's diodes legalized   60 nets still over the router's antenna rule after
+            with a wider search                     five repair rounds, and open (below)
+   7827bcb  free strips behind the pins, antenna    base route clean, no antenna violation; the ECO
+            jumpers on the global routes            stopped after a fanout split (DRT-0206)
+   90d805a  the ECO routes the nets of the cells    see below
+            that a split's legalization moved
    =======  ======================================  =================================================
 
 Timekeeping built clean in each attempt: at commit 3af6130 it gave SIGNOFF PASS (setup +0.187 ns,
@@ -79,8 +89,8 @@ on the planted gate. The check gives KLayout absolute paths since commit 2fdf909
 from a fresh clone with an empty HOME passed, 13 of 13 steps, in 12 minutes 3 seconds beside the
 layout build.
 
-Build of the head
-=================
+Build of commit 69c587e
+=======================
 
 ``make -j4 -k signoff SIGNOFF_FLAGS=--record`` at commit 69c587e, from an empty build folder, started
 at 03:33 UTC. When this record was written (04:50 UTC):
@@ -98,6 +108,51 @@ at 03:33 UTC. When this record was written (04:50 UTC):
   Metal4 508, Metal5 70), so the overflow comes with the placement after the repairs and not with the
   order of the flow's routes. 519 of its 769 congested gcells have no capacity and carry one net; most
   of the overflow lies west of and over the dedup window macros (x 0 to 600 um, y 0 to 200 um).
+
+Builds of 2026-12-26
+====================
+
+Each build below is ``make -j4 -k signoff SIGNOFF_FLAGS=--record`` on the same build folder, which
+reruns a stage only where its inputs' content changed.
+
+Commit e62685c. On forwarding's global-routed database of commit 69c587e, 103 of 131 port diodes stood
+more than 20 um from every gate of their port, since the hold buffers of the tree's repair had taken
+the ports' loads, and 100 SRAM diodes hung on nets that no longer reached an SRAM input; on
+timekeeping's final layout 120 port diodes and 3 SRAM diodes. Their wires from the ports' corner to
+the old gates were what crowded the western column. After each repair the diodes now follow their
+gates (specification, section 15.5). Forwarding's first global route had no overflow, the route after
+the repairs 11 congested gcells, and its detailed route came out clean in 5 min 25 s. The antenna
+repair after it then stopped the stage: one diode found no site (DPL-0036), with 60 nets over the
+router's antenna rule.
+
+Commit 86c8c7d keeps a diode that legalization set far from its gate in place on the routed layout,
+since in forwarding's global route stage 174 port diodes were placed again at each legalization and
+89 of 131 still stood more than 20 um from their gates afterwards.
+
+Commit b5dfe46 legalized the antenna repair's diodes with a wider search where the default one failed.
+Five repair rounds then left the same 60 nets over the rule, each with five to ten of the repair's
+diodes, placed up to 195 um from their gates and joined through upper metal. That legalization had
+left every cell free, which moved routed cells off their wires: the ECO's sign-off extraction found
+60 nets with no or partial parasitics and stopped. Timekeeping gave SIGNOFF PASS, 28 items: setup
++0.153 ns, hold +0.050 ns.
+
+The cause was room. West of x = 100 um and south of y = 150 um, behind forwarding's pins, cells took
+81% of the sites after placement and 95% after the tree, whose buffers took 700 sites and the hold
+buffers 693. A diode put beside a gate at (30.7, 18.9) um was legalized 181 um away, one at
+(33.6, 7.56) um 196 um away. Two trial placements in a build folder of their own did not relieve the
+corner: with the global placer's overflow target at 0.05, and with one site of padding a side, its
+50 um bins still held 94 to 117% of their sites after the tree. With soft blockages in upright strips
+of 3 um in every 20 um during global placement, the corner held 70% after placement and 88% after the
+tree, and clk_core met setup by 0.38 ns there. On the global routes of commit b5dfe46, antenna jumpers
+took the router's count from 67 nets to 21; further rounds left 21.
+
+Commit 7827bcb keeps strips of 4 um in every 20 um free during forwarding's global placement, puts
+jumpers on its global routes, and legalizes the repair's diodes with every other cell held. The
+jumpers took the count from 44 nets to 7, the detailed route came out clean, and the repair after it
+mended the last 2: no net broke the rule. Timekeeping gave SIGNOFF PASS again with the same figures.
+Forwarding's ECO then stopped in the route after a fanout split (DRT-0206): the split's two new cells
+found no site with every kept cell held, the neighbours that the second try freed were moved, and
+their nets kept wires that no longer reached their pins. Commit 90d805a routes those nets again.
 
 Not run
 =======
