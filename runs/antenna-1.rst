@@ -66,8 +66,12 @@ and the next change answered it:
             with a wider search                     five repair rounds, and open (below)
    7827bcb  free strips behind the pins, antenna    base route clean, no antenna violation; the ECO
             jumpers on the global routes            stopped after a fanout split (DRT-0206)
-   90d805a  the ECO routes the nets of the cells    see below
-            that a split's legalization moved
+   90d805a  the ECO routes the nets of the cells    ECO clean; sign-off: setup -0.322 ns on one path,
+            that a split's legalization moved       slew 0.596 ns at three SRAM inputs
+   777c066  the ECO's second round repairs setup    slew mended; setup -0.326 ns on the same path
+            and SRAM input slew
+   34ed822  the second round buffers the slowest    setup -0.089 ns on the same path: SIGNOFF OPEN
+            drivers on paths under 0.15 ns          with the path in signoff/pending
    =======  ======================================  =================================================
 
 Timekeeping built clean in each attempt: at commit 3af6130 it gave SIGNOFF PASS (setup +0.187 ns,
@@ -153,6 +157,25 @@ mended the last 2: no net broke the rule. Timekeeping gave SIGNOFF PASS again wi
 Forwarding's ECO then stopped in the route after a fanout split (DRT-0206): the split's two new cells
 found no site with every kept cell held, the neighbours that the second try freed were moved, and
 their nets kept wires that no longer reached their pins. Commit 90d805a routes those nets again.
+
+At commit 90d805a forwarding's ECO routed clean, and sign-off failed on two items: setup -0.322 ns on
+one path, from ``u_dedup.read_nominal[53]`` to ``u_dedup.update_own_recent``, and a slew of 0.596 ns
+against 0.595 at three message log BIST inputs. On that path an o21ai_1 drove 96 fF at a slew of
+1.46 ns, another o21ai_1 70 fF at 1.07 ns and an xor2_1 72 fF at 0.94 ns, its gates standing from
+x = 94 to 708 um. Commit 777c066 repairs setup below 0.15 ns and buffers SRAM inputs over 0.50 ns in
+forwarding's second round, on the sign-off extraction. That mended the slew; the repair read +0.107 ns
+on the path, and sign-off -0.326 ns. Commit 34ed822 first gives each gate on a path under 0.15 ns whose
+output slew is over 0.75 ns a buf_8 beside it: the three gates above, and no other. Sign-off then read
+-0.089 ns on the path, since the buffers were legalized 190 to 280 um from their drivers. With every
+other cell held, even a buf_2 put at the o21ai_1's spot went 226 um away: the band between the dedup
+window macros has no free site there. The nearest spare cluster stands beside the drivers, but its
+inputs must stay tied (``check-spares``). The path is listed in signoff/pending, and forwarding gives
+SIGNOFF OPEN (27 items passed, ``make signoff-forwarding SIGNOFF_FLAGS=--record`` at commit b813dc1 on
+the layout of commit 34ed822).
+
+The top's global route stage of commit 34ed822 stopped at its first legalization after the repairs
+(ODB-0372): the diode step tried to remove a partition diode on a partition pin's short net, which is
+held against repair. Commit fc0f0d0 lets it, at the top's global route stage and in the ECO.
 
 Not run
 =======
