@@ -1250,7 +1250,9 @@ left global route with 5,974 gcells of overflow. Forwarding also keeps a fifth o
 pins free during global placement, by soft blockages in upright strips 4 um wide every 20 um west of
 the dedup window macros' halo and south of the top of the nominal macro's halo, which are taken away
 after it, so that the tree's and the repairs' cells and the diodes find sites near their gates; and
-its global routes get antenna jumpers to a higher layer before detailed routing. The seal ring
+its global routes get antenna jumpers to a higher layer before detailed routing. The SRAM diodes stand
+alone in their halo rows, where no filler joins their wells, so after finishing the chip's GDS every gap
+narrower than NW.b (0.62 um) between two diode wells of one row in the top cell is closed with NWell. The seal ring
 and the density fill are added to the top's GDS by a KLayout script after the flow, and the
 partitions' GDS are merged into it.
 

@@ -16,8 +16,10 @@ stacked near the east end of the band between them, and the top's cells and grid
 
 **Status: release 1.0 (commit 8d18f5d) is the signed-off release. The layouts of run faults-1 (commit
 64fa319) give SIGNOFF PASS at every level, but their GDS breaks two rules of the kit that the sign-off
-command does not show (see Known issues). The head changes the flow to mend both (run antenna-1), and
-its layouts have not yet been signed off.** One `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout
+command does not show (see Known issues). The head mends the TopMetal2 space and cuts the antenna
+ratios from 668 to 244, which is still above the limit; at the head timekeeping gives SIGNOFF PASS,
+forwarding SIGNOFF OPEN (one setup path 0.089 ns short, signoff/pending) and the top HELSINGOR_VERDICT
+(run antenna-1).** One `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout
 of commit 8d18f5d gave SIGNOFF PASS at `forwarding`, `timekeeping` and `helsingor` (die area goal
 included) and passed every project check, in 1 h 13 min, and `make handoff` in that checkout built
 every hand-off view (runs/release-1.0.rst). To build release 1.0 again, check out commit 8d18f5d into
@@ -62,21 +64,33 @@ specification, section 9.4:
 
 ## Known issues
 
-Rules of the kit that the layouts of run faults-1 (commit 64fa319) break, though the sign-off command
-does not show them. The head's flow changes the layouts to mend them; no layout of the head has yet
-been checked.
+Rules of the kit that the sign-off command does not show. They were found on the chip's GDS of commit
+a3080b1, whose layouts equal run faults-1's, and read again on the chip's GDS of the head's build
+(commit fc0f0d0, run antenna-1) with the project's checks `check-antenna-gds` and `check-topmetal-space`.
 
-| Name | Found | Figure | State at the head |
+| Name | Found | Figure at faults-1 | State at the head |
 |---|---|---|---|
-| `helsingor:antenna` | on the chip's GDS of commit a3080b1, a driver or diode counting only from the metal that joins it | 3 gates above 200: behind forwarding's `in_arrival[2]` and `in_arrival[5]` (nets `stream_rx_arrival[2]`, `[5]`) 668 and 535 on Metal2, RX FIFO `u_rx_fifo_ram/u_macro/A_ADDR[7]` 241 on Metal3 | diodes beside each gate behind a partition input and each SRAM input (commit 24cdf56 on); `check-antenna-gds` not yet run on a layout of the head |
-| `helsingor:drc:rule/TM2.bR` | on the same GDS | 2 markers, the core ring's 10 um TopMetal2 lines 3.0 um apart along the south and north sides, against 5.0 um; release 1.0 has the same ring | ring lines 5.0 um apart (commit 24cdf56); `check-topmetal-space` not yet run on a layout of the head |
+| `helsingor:antenna` | on the chip's GDS, a driver or diode counting only from the metal that joins it | 3 gates above 200: behind forwarding's `in_arrival[2]` and `in_arrival[5]` (nets `stream_rx_arrival[2]`, `[5]`) 668 and 535 on Metal2, RX FIFO `u_rx_fifo_ram/u_macro/A_ADDR[7]` 241 on Metal3 | **still open**: 2 gates (each two poly fingers) above 200, both hold buffers behind forwarding's inputs, on Metal2: `hold4545` behind `in_arrival[16]` at 244, whose port diode stands 60 um away in the full corner behind the pins, and `hold4594` behind `in_arrival[60]` at 212, with its diode 9 um away. 244 is above the 220 that may stand. No via ratio above 20. The FIFO SRAM inputs are clear. |
+| `helsingor:drc:rule/TM2.bR` | on the same GDS | 2 markers, the core ring's 10 um TopMetal2 lines 3.0 um apart along the south and north sides, against 5.0 um; release 1.0 has the same ring | mended: the ring's lines stand 5.0 um apart, and `check-topmetal-space` finds no space under 5.0 um beside a line wider than 5.0 um over more than 50 um (268 TopMetal2 shapes, 203 of them wide) |
 
 ## Targets and results
 
-No layout of the head has been signed off yet (run antenna-1). The figures below come from run faults-1 (runs/faults-1.rst), whose `make -j4 signoff
-SIGNOFF_FLAGS=--record` at commit 64fa319 also recorded runs/signoff.csv, and release 1.0's from its
-release runs (runs/release-1.0.rst). runs/ holds the records and the commit of each. Timing is the
-sign-off command's, on its own parasitics, at the slow corner (1.08 V, 125 C) for setup and at every
+The head's layouts (run antenna-1) were built with `make -j4 -k signoff SIGNOFF_FLAGS=--record` on one
+build folder over the commits of the run, the last stage changes at commit fc0f0d0, and signed off
+level by level with `make signoff-LEVEL SIGNOFF_FLAGS=--record` (commit 1fbcb36 closes the NWell gaps
+between the top's SRAM diodes on the chip GDS). Sign-off figures, the command's own:
+
+| Level | Sign-off | Setup (slow) | Hold (all corners) | Cell area (um2) |
+|---|---|---|---|---|
+| forwarding | SIGNOFF OPEN: 27 items passed; one path misses setup (signoff/pending) | -0.089 ns | +0.044 ns | 168,222 |
+| timekeeping | TIMEKEEPING_VERDICT | +0.153 ns | +0.050 ns | 596,341 |
+| helsingor | HELSINGOR_VERDICT | HELSINGOR_SETUP | HELSINGOR_HOLD | HELSINGOR_AREA |
+
+The project's layout checks besides `check-antenna-gds` and `check-topmetal-space` were not run on the
+head's layouts. The figures below come from run faults-1 (runs/faults-1.rst), whose `make -j4 signoff
+SIGNOFF_FLAGS=--record` at commit 64fa319 recorded the runs/signoff.csv of that run, and release 1.0's
+from its release runs (runs/release-1.0.rst). runs/ holds the records and the commit of each. Timing is
+the sign-off command's, on its own parasitics, at the slow corner (1.08 V, 125 C) for setup and at every
 corner for hold, with 5% derates and the specification's uncertainties.
 
 | Target | Specification | Run faults-1 (commit 64fa319) | Release 1.0 (commit 8d18f5d) |
@@ -98,8 +112,8 @@ corner for hold, with 5% derates and the specification's uncertainties.
 | Spare cells | clusters at every level, about 2% of the cell area, every cell within 200 um of one | forwarding 9 clusters, 1.41% of its cell area; timekeeping 37, 1.61%; the top 32, 2.98% (signoff/pending); every cell within 200 um (`check-spares`) | none |
 | Macro supply pins on the grid | no grid generator warning at any level | none at any level (`check-pdn-log`) | 64 PDN-0110 at the FIFO macros |
 | clk_core balance | spread of each level's sinks at most 0.300 ns; each partition's mean within 0.150 ns of the top's; slow and fast | slow: spread top 0.365, forwarding 0.394, timekeeping 0.247 ns, means 3.001, 3.046 and 3.051 ns from the pad (+0.045 and +0.050 ns); fast: 0.199, 0.247, 0.103 ns, +0.020 and 0.000 ns (`check-skew`; the slow spreads of the top and forwarding miss, signoff/pending) | slow: 0.697, 0.573, 0.349 ns, +0.651 and +0.707 ns |
-| Antenna ratio on the chip's GDS, a driver or diode counting only from the metal that joins it | at most 200 (technology LEF) | 3 gates above: 668, 535 (Metal2), 241 (Metal3); Known issues | not measured |
-| TopMetal2 space beside a line wider than 5 um over more than 50 um (kit, TM2.bR) | 5.0 um | 3.0 um between the core ring's lines (2 markers); Known issues | the same ring |
+| Antenna ratio on the chip's GDS, a driver or diode counting only from the metal that joins it | at most 200 (technology LEF) | 3 gates above: 668, 535 (Metal2), 241 (Metal3); Known issues (the head: 244 and 212 on Metal2) | not measured |
+| TopMetal2 space beside a line wider than 5 um over more than 50 um (kit, TM2.bR) | 5.0 um | 3.0 um between the core ring's lines (2 markers); Known issues (the head: 5.0 um, none) | the same ring |
 | Signals on Metal1 to Metal5 | met | met on every level; the top's ports sit on their pad cells' Metal5 pins (routing check passes) | the same |
 | DRC, LVS | clean | clean on every level, the finished chip included | the same |
 | Seal ring and fill | present | seal ring inside the die; every density within its range | the same |
