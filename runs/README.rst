@@ -15,7 +15,7 @@ closure runs of the partitions and the top's trial, close-2 for forwarding's sig
 floorplan, close-3 for the top's clock root and last repairs, close-4 for the project's checks on
 those layouts and the ECO's second round, release-1.0 (rel-1.0 in the table) for the clean runs of release 1.0 (the release is commit 8d18f5d), interface-figures for the
 bench checks of the interface figures, spares-1 for the first builds with spare cells, FIFO straps from the pin ends and
-the clock trim, spares-2 for the last repairs made to converge, the top's first build with them and the record of a clean build at 94dcd24, faults-1 for four RTL mends and the layouts built and recorded again with them (size-2, the unit cell counts, is described in the specification, section 1), antenna-1 for the antenna diodes at the levels' edges and SRAMs and the core ring's space, and bench-1 for the testbench, the mutants and one whole CI run at commit
+the clock trim, spares-2 for the last repairs made to converge, the top's first build with them and the record of a clean build at 94dcd24, faults-1 for four RTL mends and the layouts built and recorded again with them (size-2, the unit cell counts, is described in the specification, section 1), antenna-1 (ant-1 in the table) for the antenna diodes at the levels' edges and SRAMs and the core ring's space, and bench-1 for the testbench, the mutants and one whole CI run at commit
 e42cd83 (5 minutes 3 seconds, 11 steps passed). Setup figures are at the slow corner
 with 5% derates and the specification's uncertainties; before the clock tree they use ideal clocks, and
 hold is then not yet repaired. Overflow and DRC stay empty until global and detailed routing run.
@@ -68,6 +68,9 @@ hold is then not yet repaired. Overflow and DRC stay empty until global and deta
    faults-1  64fa319   forwarding   sign-off     +0.240     0          +0.051    0         0      163,699
    faults-1  64fa319   timekeeping  sign-off     +0.166     0          +0.045    0         0      587,925
    faults-1  64fa319   helsingor    sign-off     +0.665     0          +0.100    0         0      274,481
+   ant-1     34ed822  forwarding   sign-off     -0.089     -0.089     +0.044    0         0      168,222
+   ant-1     fc0f0d0  timekeeping  sign-off     +0.153     0          +0.050    0         0      596,341
+   ant-1     1fbcb36  helsingor    sign-off     HSETUP     0          HHOLD     0         HDRC   HAREA
    ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
 
 The helsingor row gives its worst clock other than ``tx_clk_out``, which run place-2 explains. Up to

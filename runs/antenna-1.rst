@@ -177,11 +177,41 @@ The top's global route stage of commit 34ed822 stopped at its first legalization
 (ODB-0372): the diode step tried to remove a partition diode on a partition pin's short net, which is
 held against repair. Commit fc0f0d0 lets it, at the top's global route stage and in the ECO.
 
+Build of the head
+=================
+
+``make -j4 -k signoff SIGNOFF_FLAGS=--record`` at commit fc0f0d0 reran the partitions' ECO stages, whose
+results matched the build of commit 34ed822 (forwarding again SIGNOFF OPEN with setup -0.089 ns), and
+built the top. The top's global route stage placed 498 partition diodes; its detailed route came out
+clean, with one antenna violation that the repair after it mended. Its sign-off then failed only on
+DRC: 6 NW.b markers (same-net NWell space 0.48 um against 0.62 um), each between two FIFO SRAM diodes
+two sites apart in a halo row, where no filler joins their wells. Every other item passed, setup
++0.706 ns and hold +0.100 ns among them. Commit 1fbcb36 closes such gaps on the chip's GDS after
+finishing (``make chip-nwell``); on that GDS it closed 80 gaps among 914 diodes.
+
+On the chip's GDS of commit fc0f0d0:
+
+- ``check-topmetal-space`` passed: 268 TopMetal2 shapes, 203 of them wider than 5.0 um, and no space
+  under 5.0 um beside one over more than 50 um.
+- ``check-antenna-gds`` failed, in 15 minutes on 4 threads: 4 gate fingers above 200, all on Metal2 and
+  all inside forwarding, the two fingers each of two hold buffers behind its inputs. ``hold4545``, behind
+  ``in_arrival[16]``, reads 244; its port diode stands 60 um from it, at (29.3, 79.4) um in forwarding, in
+  the full corner behind the pins. ``hold4594``, behind ``in_arrival[60]``, reads 212, with its diode
+  9 um away. No via ratio is above 20, and no FIFO SRAM input is above 200. On forwarding's GDS alone
+  (commit 777c066) the same check found no gate above either limit.
+
+While the top was being built, an edit to the finishing script, under flow/helsingor, changed every
+stage stamp of the top, and its floorplan, placement and tree stages ran again before they were
+stopped. Their logs matched the earlier run line for line (the same placement figures and hold
+buffers), so the edit was moved out of flow/helsingor and those stamps were written again for the
+unchanged inputs; the later stamps of the top then matched.
+
+HEAD_SIGNOFF
+
 Not run
 =======
 
-- No layout of the head has been judged at forwarding or the top, and ``check-antenna-gds`` and
-  ``check-topmetal-space`` have not been run on a chip GDS of the head.
-- The strict antenna reading was not repeated on the layouts of run faults-1; the figures of the
-  Known issues are those found on the GDS of commit a3080b1, whose layouts equal faults-1's.
-- The record runs/signoff.csv is still run faults-1's.
+- The project's other layout checks (``make own-checks-layout`` and ``own-checks-runs``: skew, scan,
+  IR sum, current density, spares, pins, flat timing and the rest) were not run on the head's layouts.
+- ``check-antenna-gds`` was not run again on the chip's GDS after commit 1fbcb36, which adds only NWell.
+- No ``--release`` run and no ``make handoff`` were made.

@@ -10,7 +10,7 @@ with seven SRAMs, at 133 MHz.
 
 ![Chip layout](runs/pictures/helsingor_chip.png)
 
-The picture is rendered from the finished chip GDS of run faults-1 at commit 64fa319 (`make picture-chip`): the
+The picture is rendered from the finished chip GDS of run antenna-1 at commit 1fbcb36 (`make picture-chip`): the
 pad ring with its bond pads and seal ring, forwarding north and timekeeping south, the two FIFO memories
 stacked near the east end of the band between them, and the top's cells and grid.
 
