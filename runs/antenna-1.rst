@@ -186,8 +186,11 @@ built the top. The top's global route stage placed 498 partition diodes; its det
 clean, with one antenna violation that the repair after it mended. Its sign-off then failed only on
 DRC: 6 NW.b markers (same-net NWell space 0.48 um against 0.62 um), each between two FIFO SRAM diodes
 two sites apart in a halo row, where no filler joins their wells. Every other item passed, setup
-+0.706 ns and hold +0.100 ns among them. Commit 1fbcb36 closes such gaps on the chip's GDS after
-finishing (``make chip-nwell``); on that GDS it closed 80 gaps among 914 diodes.
++0.706 ns and hold +0.100 ns among them. Commit 1fbcb36 closed such gaps on the chip's GDS after
+finishing (``make chip-nwell``) by sizing the merged diode wells out and back; that left off-grid NWell
+(52 markers), 18 NW.b and 6 NBL.a markers at the same diodes. Commit be3a7ae takes each diode's well as
+a box and closes each gap under 0.62 um between neighbours of one row with one box of the row's well
+height: 15 gaps among 914 diodes.
 
 On the chip's GDS of commit fc0f0d0:
 
@@ -213,5 +216,6 @@ Not run
 
 - The project's other layout checks (``make own-checks-layout`` and ``own-checks-runs``: skew, scan,
   IR sum, current density, spares, pins, flat timing and the rest) were not run on the head's layouts.
-- ``check-antenna-gds`` was not run again on the chip's GDS after commit 1fbcb36, which adds only NWell.
+- ``check-antenna-gds`` on the chip's GDS of commit 1fbcb36 gave the same 4 gate fingers; it was not run
+  on the GDS of commit be3a7ae, which differs from it only in NWell.
 - No ``--release`` run and no ``make handoff`` were made.

@@ -10,7 +10,7 @@ with seven SRAMs, at 133 MHz.
 
 ![Chip layout](runs/pictures/helsingor_chip.png)
 
-The picture is rendered from the finished chip GDS of run antenna-1 at commit 1fbcb36 (`make picture-chip`): the
+The picture is rendered from the finished chip GDS of run antenna-1, layouts of commit fc0f0d0 (`make picture-chip`): the
 pad ring with its bond pads and seal ring, forwarding north and timekeeping south, the two FIFO memories
 stacked near the east end of the band between them, and the top's cells and grid.
 
@@ -77,13 +77,13 @@ a3080b1, whose layouts equal run faults-1's, and read again on the chip's GDS of
 
 The head's layouts (run antenna-1) were built with `make -j4 -k signoff SIGNOFF_FLAGS=--record` on one
 build folder over the commits of the run, the last stage changes at commit fc0f0d0, and signed off
-level by level with `make signoff-LEVEL SIGNOFF_FLAGS=--record` (commit 1fbcb36 closes the NWell gaps
+level by level with `make signoff-LEVEL SIGNOFF_FLAGS=--record` (commit be3a7ae closes the NWell gaps
 between the top's SRAM diodes on the chip GDS). Sign-off figures, the command's own:
 
 | Level | Sign-off | Setup (slow) | Hold (all corners) | Cell area (um2) |
 |---|---|---|---|---|
 | forwarding | SIGNOFF OPEN: 27 items passed; one path misses setup (signoff/pending) | -0.089 ns | +0.044 ns | 168,222 |
-| timekeeping | TIMEKEEPING_VERDICT | +0.153 ns | +0.050 ns | 596,341 |
+| timekeeping | SIGNOFF PASS, 28 items | +0.153 ns | +0.050 ns | 596,341 |
 | helsingor | HELSINGOR_VERDICT | HELSINGOR_SETUP | HELSINGOR_HOLD | HELSINGOR_AREA |
 
 The project's layout checks besides `check-antenna-gds` and `check-topmetal-space` were not run on the
@@ -136,7 +136,7 @@ floorplan check on the placed partition, the floorplan and CI checks on bad inpu
 reject (tests/cases/), the project's checks that need no layout (the four-state reset simulation of the
 RTL, the memory test fault bench, the unit benches of timekeeping and of the memory clock switches
 with their bad inputs, and the bad inputs of the current-density, IR-sum, utilization, reset, antenna and TopMetal2 space checks), and the reference
-model's self-test. The last line reads `N passed, N failed`; a whole run from a fresh clone with an empty HOME took 12 minutes 3 seconds at commit 2fdf909 (13 passed, 0 failed) on a machine that built the layouts beside it, and 5 minutes 45 seconds at commit 3cb1d7b on a machine of its own.
+model's self-test. The last line reads `N passed, N failed`; a whole run from a fresh clone with an empty HOME took 9 minutes 54 seconds at commit fc0f0d0 (13 passed, 0 failed) on a machine that built the layouts beside it, and 5 minutes 45 seconds at commit 3cb1d7b on a machine of its own.
 
     make -j4 signoff
 
