@@ -209,7 +209,21 @@ stopped. Their logs matched the earlier run line for line (the same placement fi
 buffers), so the edit was moved out of flow/helsingor and those stamps were written again for the
 unchanged inputs; the later stamps of the top then matched.
 
-HEAD_SIGNOFF
+The levels were then signed off one at a time with ``make signoff-LEVEL SIGNOFF_FLAGS=--record``,
+which recorded runs/signoff.csv:
+
+.. table:: Sign-off of the head's layouts
+
+   ===========  ========  =====================================================  =========  =========
+   Level        Commit    Verdict                                                Setup      Hold
+   ===========  ========  =====================================================  =========  =========
+   forwarding   1fbcb36   SIGNOFF OPEN, 27 items passed, slack open (pending)    -0.089     +0.044
+   timekeeping  1fbcb36   SIGNOFF PASS, 28 items                                 +0.153     +0.050
+   helsingor    be3a7ae   SIGNOFF OPEN, 29 items passed, levels open            +0.706     +0.100
+   ===========  ========  =====================================================  =========  =========
+
+The top's DRC and LVS of the finished chip pass; its ``levels`` item is open only because forwarding's
+verdict is.
 
 Not run
 =======

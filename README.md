@@ -18,7 +18,7 @@ stacked near the east end of the band between them, and the top's cells and grid
 64fa319) give SIGNOFF PASS at every level, but their GDS breaks two rules of the kit that the sign-off
 command does not show (see Known issues). The head mends the TopMetal2 space and cuts the antenna
 ratios from 668 to 244, which is still above the limit; at the head timekeeping gives SIGNOFF PASS,
-forwarding SIGNOFF OPEN (one setup path 0.089 ns short, signoff/pending) and the top HELSINGOR_VERDICT
+forwarding SIGNOFF OPEN (one setup path 0.089 ns short, signoff/pending) and the top SIGNOFF OPEN, open only through forwarding's verdict
 (run antenna-1).** One `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout
 of commit 8d18f5d gave SIGNOFF PASS at `forwarding`, `timekeeping` and `helsingor` (die area goal
 included) and passed every project check, in 1 h 13 min, and `make handoff` in that checkout built
@@ -40,14 +40,15 @@ each with a test that fails on the RTL before it (runs/faults-1.rst):
   in its port reset, so their two clock enables are never on together after `rst_n`.
 
 The head also places antenna diodes beside every gate that a partition input drives and beside every
-SRAM input, at each level, and stands the core ring's lines 5.0 um apart (runs/antenna-1.rst;
-specification, sections 10 and 15.5). Two project checks read the chip's GDS for these rules:
+SRAM input, at each level, moves them after each repair to the gates that the repair left on the net,
+and stands the core ring's lines 5.0 um apart (runs/antenna-1.rst; specification, sections 10 and
+15.5). Two project checks read the chip's GDS for these rules:
 `check-antenna-gds` and `check-topmetal-space`.
 
 The layouts of run faults-1 were built again from an empty build folder with the four mends, not changed by an ECO of
 the released layouts, so no ECO script or metal-change patch belongs to them. `make -j4 signoff
 SIGNOFF_FLAGS=--record` at commit 64fa319 gave SIGNOFF PASS at all three levels and recorded
-runs/signoff.csv: forwarding setup +0.240 ns and hold +0.051 ns, timekeeping +0.166 and +0.045 ns,
+runs/signoff.csv then: forwarding setup +0.240 ns and hold +0.051 ns, timekeeping +0.166 and +0.045 ns,
 helsingor +0.665 and +0.100 ns. Every project check passed there but `check-skew`, whose balance
 targets forwarding (0.394 ns) and the top (0.365 ns) miss at the slow corner. The open items are
 listed in signoff/pending.
@@ -84,11 +85,11 @@ between the top's SRAM diodes on the chip GDS). Sign-off figures, the command's 
 |---|---|---|---|---|
 | forwarding | SIGNOFF OPEN: 27 items passed; one path misses setup (signoff/pending) | -0.089 ns | +0.044 ns | 168,222 |
 | timekeeping | SIGNOFF PASS, 28 items | +0.153 ns | +0.050 ns | 596,341 |
-| helsingor | HELSINGOR_VERDICT | HELSINGOR_SETUP | HELSINGOR_HOLD | HELSINGOR_AREA |
+| helsingor | SIGNOFF OPEN: 29 items passed, DRC and LVS of the finished chip among them; open only `levels`, for forwarding's verdict | +0.706 ns | +0.100 ns | 277,380 |
 
 The project's layout checks besides `check-antenna-gds` and `check-topmetal-space` were not run on the
 head's layouts. The figures below come from run faults-1 (runs/faults-1.rst), whose `make -j4 signoff
-SIGNOFF_FLAGS=--record` at commit 64fa319 recorded the runs/signoff.csv of that run, and release 1.0's
+SIGNOFF_FLAGS=--record` at commit 64fa319 recorded runs/signoff.csv then (it now holds the head's figures), and release 1.0's
 from its release runs (runs/release-1.0.rst). runs/ holds the records and the commit of each. Timing is
 the sign-off command's, on its own parasitics, at the slow corner (1.08 V, 125 C) for setup and at every
 corner for hold, with 5% derates and the specification's uncertainties.
