@@ -68,9 +68,9 @@ hold is then not yet repaired. Overflow and DRC stay empty until global and deta
    faults-1  64fa319   forwarding   sign-off     +0.240     0          +0.051    0         0      163,699
    faults-1  64fa319   timekeeping  sign-off     +0.166     0          +0.045    0         0      587,925
    faults-1  64fa319   helsingor    sign-off     +0.665     0          +0.100    0         0      274,481
-   ant-1     34ed822  forwarding   sign-off     -0.089     -0.089     +0.044    0         0      168,222
-   ant-1     fc0f0d0  timekeeping  sign-off     +0.153     0          +0.050    0         0      596,341
-   ant-1     be3a7ae  helsingor    sign-off     +0.706     0          +0.100    0         0      277,380
+   ant-1     34ed822   forwarding   sign-off     -0.089     -0.089     +0.044    0         0      168,222
+   ant-1     fc0f0d0   timekeeping  sign-off     +0.153     0          +0.050    0         0      596,341
+   ant-1     be3a7ae   helsingor    sign-off     +0.706     0          +0.100    0         0      277,380
    ========  ========  ===========  ===========  =========  =========  ========  ========  =====  ============
 
 The helsingor row gives its worst clock other than ``tx_clk_out``, which run place-2 explains. Up to

@@ -219,7 +219,7 @@ which recorded runs/signoff.csv:
    ===========  ========  =====================================================  =========  =========
    forwarding   1fbcb36   SIGNOFF OPEN, 27 items passed, slack open (pending)    -0.089     +0.044
    timekeeping  1fbcb36   SIGNOFF PASS, 28 items                                 +0.153     +0.050
-   helsingor    be3a7ae   SIGNOFF OPEN, 29 items passed, levels open            +0.706     +0.100
+   helsingor    be3a7ae   SIGNOFF OPEN, 29 items passed, levels open             +0.706     +0.100
    ===========  ========  =====================================================  =========  =========
 
 The top's DRC and LVS of the finished chip pass; its ``levels`` item is open only because forwarding's
